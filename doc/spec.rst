@@ -1,0 +1,178 @@
+Moneywort-IFU specification
+===========================
+
+Moneywort-IFU is the fetch block splitter and instruction-cache bank scheduler
+of a server core. It is built in ASAP7 for a 0.9 GHz core clock, with one
+top level, ``ifu_top``, and a bank partition, ``ifu_bank``, that is hardened
+once and placed eight times as ``u_bank0`` to ``u_bank7``. Bank ``b`` holds the
+chunks whose address bits ``[7:5]`` equal ``b``. The ports and registers are
+in the interface specification. This page gives the units, the pipeline, the
+clocks and the floorplan.
+
+Pipeline
+--------
+
+A block with no queued work in its banks takes these steps, counted in core
+cycles from the edge that accepted it (edge 0).
+
+=====  =========================================================
+edge   step
+=====  =========================================================
+1      input register of the splitter
+2      chunks and windows formed, block dispatched (splitter register)
+3      bank column register (top)
+4      request queue write (partition)
+5      macro read
+6      parity formed, slot written, ``slot_written`` set
+7      ``slot_written`` registered at the top
+8      pointer issues the window's slot reads
+9      ``slot_read`` captured in the partition
+10     slot macro read
+11     partition output register
+12     east-end register, after the even and odd OR chains
+13     checks and half swap, window into the return buffer
+14     ``dec_valid`` high
+=====  =========================================================
+
+Two cycles of the 16-cycle target are left. A fill beat takes the fill port
+register, a buffer write, the forward register and the partition's fill queue
+write, so a beat reaches its partition three edges after it was accepted at
+the earliest.
+
+Top units
+---------
+
+Splitter (``ifu_split``)
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The input register takes a block whenever it is empty or its block is
+dispatched in the same cycle. Alongside the block it keeps the bank mask and
+window count, computed on the way in, so that ``ftq_ready`` is a short path
+from flops. A block is dispatched whole, in one cycle, when every bank in its
+mask has a request credit and a slot credit, the window queue has room for
+all its windows, and no fill beat that arrived before it is still waiting for
+one of its banks. Each bank's row is formed by its own adder
+(``S[13:8] + 1`` when the bank lies below the block's first bank, else
+``S[13:8]``), so the five-to-eight fan-out needs no crossbar. The requests are
+registered at the splitter and again in a column register next to each bank.
+The sequence tag of a request is a 5-bit count of the requests sent to its
+bank.
+
+================  ==========================  =====================================
+credit            initial value               returned by
+================  ==========================  =====================================
+request, a bank   ``REQ_QUEUE_DEPTH`` (16)    the bank's ``req_free``
+slot, a bank      32                          the pointer's slot read
+window queue      32                          the pointer's issue of a window
+================  ==========================  =====================================
+
+Fill receive (``ifu_fill``)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The port register feeds an 8-entry buffer. Each cycle the oldest beat whose
+bank has a fill credit (2 for each bank, returned by ``fill_free``) and is not
+held back by the order rule is forwarded on a broadcast bus with one valid
+for each bank. A beat for one bank never blocks beats for others. Each entry
+carries a flag that says it arrived before the block now in the splitter's
+input register. When a new block enters that register, every entry then in
+the buffer or being written into it gets the flag. Entries with the flag hold
+back the dispatch of a block that uses their bank, and entries without it are
+not forwarded to a bank that the waiting block uses. A credit pulse goes out
+on ``fill_credit`` as each entry leaves. The link reset and the initial
+credits follow the interface specification.
+
+Reassembly (``ifu_reasm``)
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The window queue (32 entries) holds, in order, each window's first bank,
+whether its second chunk is present, its first and last valid parcel, and the
+block ID. The top keeps, for each bank, the count of slots written and not yet
+read, from the banks' ``slot_written`` pulses, and the count of slots read
+(the expected sequence tag). The in-order pointer issues the head window when
+its banks have written slots and the return buffer has a free entry. It then
+pulses ``slot_read`` to the pair's banks, pops the queue, and returns a slot
+credit and a window credit to the splitter. Its loop stays within one cycle
+because the next head and each bank's "has a slot" flag are registered. Even
+banks drive the even bus and odd banks the odd bus, each an OR of four
+banks' ``slot_rdata`` running east along the spine to one register at the
+east end. Each bank's contribution is ANDed with a delayed copy of the read
+that the top issued, so a bank whose clock is gated or whose register holds
+old data cannot corrupt the bus. At the east end the parity, tag parity,
+block ID and sequence tag are checked, and the halves are swapped when the
+window starts on an odd bank. The return buffer has 8 entries, and the
+pointer issues only when the windows in flight and in the buffer number fewer
+than 8, which covers the loop from issue to a freed entry.
+
+Control and status (``ifu_csr``)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The AXI4-Lite slave and its registers run on ``axi_clk``. The counters and the
+first error run on ``core_clk`` and are read over the synchronous path. A
+write of the start bit reaches the core domain as a one-core-cycle pulse.
+
+Memory test control (``ifu_bist_ctl``)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The sequencer has the states idle, drain, settle, run, unsettle. In drain it
+holds ``ftq_ready`` low and fill credits back, and waits until the splitter,
+the fill buffer, the window queue, the return buffer and every slot count are
+empty. Settle and unsettle each last 8 cycles with the BIST select high, so
+the select has settled before the banks start and stays until after they
+finish. Paths from the select register are timed as single-cycle paths in
+``func`` mode all the same.
+
+Clocks and reset (``ifu_clk_rst``)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+This unit holds the test clock mux, the AXI clock gate, one clock gate for
+each partition, the reset synchronizer and the reset registers that feed each
+partition. The AXI gate's enable is a flop that samples the inverse of
+``clk_axi_en`` and is not reset, so ``axi_clk`` runs during reset and rises at
+the edges named in the interface specification. A partition's gate is open
+during reset and 2 cycles after, while anything is in flight for it
+(requests from dispatch to ``slot_written`` at the top, fills from forward to
+``fill_free`` at the top, slot reads from issue until the output register has
+cleared, and the memory test), and for 3 cycles after the last of these.
+
+Bank partition units
+--------------------
+
+- Request queue (``bank_reqq``): ``REQ_QUEUE_DEPTH`` entries of row, block ID
+  and sequence tag, in order, with a write count and an issue count.
+- Port arbiter and data read (``bank_data``): the two 256x128 single-port
+  macros, read together. A fill at the head of the fill queue issues once the
+  issue count has reached its stamp, and then goes before any read. Otherwise
+  the head request is read. The read data goes from the macro outputs through
+  parity generation into the slot write.
+- Fill path (``bank_fill``): a two-entry queue of row, data and stamp.
+- Reassembly slice (``bank_slice``): six 32x46 two-port macros form 32 slots of
+  276 bits, written and read in order, with both pointers kept here. The
+  output register loads zero in a cycle without a read.
+- Memory test (``bank_mbist``): March C- on all eight macros at the core clock,
+  with a fail bit for each macro and a done bit.
+
+No macro is enabled in a cycle without an access.
+
+Top internal interfaces
+-----------------------
+
+All signals below are on the core clock and registered at their source unless
+marked. ``[8]`` means one per bank.
+
+=====================  ==============  ===========================================================
+signal                 from, to        meaning
+=====================  ==============  ===========================================================
+``blk_accept``         split, fill     ftq handshake in this cycle (not registered)
+``blk_wait_mask[8]``   split, fill     banks of the block in the input register, while it waits
+``fill_ahead_mask[8]`` fill, split     banks with a buffered beat that arrived before that block
+``win_push[2]``        split, reasm    number of windows pushed (0 to 3)
+``win_entry[3]``       split, reasm    20 bits each: first bank 3, second present 1, first parcel 5,
+                                       last parcel 5, block ID 6
+``win_pop``            reasm, split    one window credit
+``slot_free[8]``       reasm, split    one slot credit of a bank
+``*_busy[8]``          units, clk_rst  work in flight for a partition
+``*_idle``             units, bist     the unit holds nothing
+``bist_hold``          bist, split     keep ``ftq_ready`` low
+``bist_fill_drop``     bist, fill      BIST select is high: drop beats, hold their credits
+``bist_credit_hold``   bist, fill      return no credit
+=====================  ==============  ===========================================================

@@ -1,0 +1,20 @@
+// Two-flop synchronizer
+
+module ifu_sync2 (
+  input  logic clk,
+  input  logic async_in,
+  output logic sync_out
+);
+
+  logic first_stage;
+  logic second_stage;
+
+  // Keep the two stages apart from any other logic
+  always_ff @(posedge clk) begin
+    first_stage  <= async_in;
+    second_stage <= first_stage;
+  end
+
+  assign sync_out = second_stage;
+
+endmodule
