@@ -49,8 +49,8 @@ port              dir    bits  meaning
 The block covers bytes ``S = ftq_start`` to ``E = S + ftq_len - 1``. Its chunks
 are ``C(i) = S[47:5] + i`` for ``i = 0 .. n-1``, where ``n = E[47:5] - S[47:5] + 1``
 (1 to 5). Chunk ``i`` is read from bank ``C(i)[2:0]`` at row
-``{w, C(i)[8:3]}``, where ``w`` is the way of its line ``j = C(i)[47:1] -
-S[47:6]`` (0 to 2). Because consecutive chunks lie in consecutive banks, the
+``{w, C(i)[8:3]}``, where ``w`` is the way of its line ``j = C(i)[42:1] -
+S[47:6]`` (0 to 2). ``C(i)`` is the 43-bit chunk index, address bits ``[47:5]``. Because consecutive chunks lie in consecutive banks, the
 chunks of one block always use distinct banks.
 
 ``ftq_ready`` is low during reset and while a memory test is pending or
@@ -81,10 +81,10 @@ Windows leave in the order in which their blocks were accepted. Once
 ``dec_valid`` is high, the window and ``dec_valid`` stay unchanged until
 ``dec_ready`` is high at an edge. ``dec_ready`` may be low for any number of
 cycles without loss. With ``dec_ready`` held high and no two chunks in flight
-for one bank, the block delivers one window per cycle. The first window of a
-block leaves at most 16 cycles after the edge that accepted it, when the block
-finds no queued work in its banks (14 cycles in this design, see the latency
-table in the specification).
+for one bank, the block delivers one window per cycle. When a block finds no
+queued work in its banks, its first window can be taken at the 14th edge after
+the edge that accepted the block (the latency table in the specification), and
+at the 16th at the latest.
 
 Fill link from L2 (``fill_``)
 -----------------------------
@@ -181,7 +181,7 @@ offset     name              access  fields
 ``0x004``  ``BIST_CTRL``     RW      ``[7:0]`` bank mask (reset ``0xFF``); bit ``[31]`` start, write 1, reads 0
 ``0x008``  ``STATUS``        RO/W1C  ``[0]`` BIST busy (RO), ``[1]`` BIST done (RO), ``[2]`` cache contents lost (W1C),
                                      ``[3]`` parity error seen (W1C, clears ``ERR_INFO`` too)
-``0x00C``  ``BIST_BANKFAIL`` RO      ``[7:0]`` fail of each bank in the last test
+``0x00C``  ``BIST_BANKFAIL`` RO      ``[7:0]`` fail of each bank in the last test (0 for banks outside its mask)
 ``0x010``  ``BIST_FAIL_LO``  RO      fail bit of each macro, bank 0 in ``[7:0]`` to bank 3 in ``[31:24]``
 ``0x014``  ``BIST_FAIL_HI``  RO      banks 4 to 7
 ``0x018``  ``ERR_INFO``      RO      ``[31]`` valid, ``[10:8]`` bank, ``[4:0]`` slot of the first error
@@ -202,7 +202,8 @@ banks in the mask that the same write gives.
 A window has a check error when a 32-bit word fails its parity, the slot's tag
 parity fails, or the slot's block ID or sequence tag differs from the one
 expected. The window is delivered all the same. ``ERR_INFO`` keeps the first
-such error until ``STATUS[3]`` is cleared.
+such error until ``STATUS[3]`` is cleared. When both chunks of one window fail,
+the one in ``dec_data[255:0]`` is recorded.
 
 Test and memory test (``tst_``)
 -------------------------------
@@ -221,7 +222,8 @@ port                dir    bits  meaning
 ==================  =====  ====  ==================================================
 
 A memory test can be started from ``BIST_CTRL`` or from ``tst_bist_start``
-(synchronised, then edge-detected). A start is taken only when no test is
+(synchronised, then edge-detected; a level held high through reset starts
+nothing, and each level must last at least one ``tst_clk`` period). A start is taken only when no test is
 pending or running, and one that comes during a test is ignored. When both
 sources start in the same cycle, the test covers the union of their banks.
 Once a start is taken, ``ftq_ready`` goes low, no new fill credit is returned,

@@ -13,12 +13,13 @@ Pipeline
 --------
 
 A block with no queued work in its banks takes these steps, counted in core
-cycles from the edge that accepted it (edge 0).
+cycles from the edge that accepted it. The testbench's latency run measures
+the last line.
 
 =====  =========================================================
-edge   step
+cycle  step
 =====  =========================================================
-1      input register of the splitter
+1      block in the splitter's input register
 2      chunks and windows formed, block dispatched (splitter register)
 3      bank column register (top)
 4      request queue write (partition)
@@ -31,7 +32,7 @@ edge   step
 11     partition output register
 12     east-end register, after the even and odd OR chains
 13     checks and half swap, window into the return buffer
-14     ``dec_valid`` high
+14     ``dec_valid`` high; decode takes the window at edge 14
 =====  =========================================================
 
 Two cycles of the 16-cycle target are left. A fill beat takes the fill port

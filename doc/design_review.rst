@@ -1,0 +1,183 @@
+Design review
+=============
+
+The plan was reviewed twice by working concrete cases through it, and every
+fault found was shown with its failing case. Rows R1 to R10 come from the
+review of the architecture, and rows C1 to C5 from the review of the plan that
+followed. Every fault was fixed in the plan, and the last column names the
+testbench run (``+test=NAME``) or the flow run that must show the fix. No run
+has been made yet, so every entry there is planned.
+
+Severity is high where the fault loses or corrupts data, deadlocks, or misses
+a target in normal operation, and medium where it is limited to a mode change,
+a test mode or simulation.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - A sustained stream, then ``dec_ready`` low for one cycle. About six
+       windows are between the pointer's issue and the output, and a
+       two-entry output buffer holds two, so windows are lost, or with a
+       credit the rate falls to about 300 per 1000 cycles.
+     - high
+     - An 8-entry return buffer at the east end. The pointer issues only
+       against free entries, which covers the 7-cycle loop.
+     - ``workload`` with ``dec_ready`` low for 1, 2 and 10 cycles mid-stream
+       (planned)
+   * - R2
+     - At about x = 340 um the spine carried both buses west to a middle
+       stage and back east, with fill and requests, about 1,440 nets against
+       about 1,400 usable tracks in a 30 um spine.
+     - high
+     - Each bus is one eastward OR chain with one register at the east end.
+       The spine height is set from a per-column net count.
+     - Net count in Floorplan and budgets, section Spine height (36 um).
+       Global route of the top without overflow (planned)
+   * - R3
+     - The clock's path from the southwest corner to the northeast partition
+       pin is about 534 um and takes about 330 ps at SS with RVT buffers.
+       250 ps at the top was below that floor, and 330 + 300 ps with the 5%
+       derate exceeds the 595 ps cap.
+     - high
+     - At most 300 ps at the top with LVT or SLVT trunk buffers on M6 and
+       M7, at most 250 ps in the partition, and (top + partition) x 1.05
+       under 595 ps.
+     - Insertion and cross-partition skew by the project's script at SS on
+       the routed top (planned). The path is now about 559 um.
+   * - R4
+     - The top's own flops had no gates, so only about 67% of all flops were
+       gated, against 92%, and the top clocked in every idle cycle.
+     - high
+     - Unit gates on the splitter, window queue, east-end stages, return
+       buffer and fill receive, and register gates on wide stages and buffer
+       entries.
+     - Gated-flop count on the synthesized netlist (planned). Idle power from
+       ``idle`` (planned)
+   * - R5
+     - A loop in one line reads bank 2 every cycle while a fill beat waits,
+       so the fill starves after its credit was returned and a later read of
+       its row returns old data. With a full fill queue a fill could also
+       overtake an older read of the line it evicts.
+     - high
+     - Reads and fills take effect in bank arrival order. A fill is stamped
+       with the request queue's write count and issues after every older
+       read and before younger ones, so its wait is bounded by the queue
+       depth.
+     - ``fill_order`` (planned)
+   * - R6
+     - The control registers ran on ``axi_clk``. A window counter read 500
+       after 1000 windows, a one-cycle parity error between AXI edges was
+       missed, and a BIST start lasted two core cycles. A ``clk_axi_en``
+       register reset to 0 stopped ``axi_clk``, so the AXI domain never
+       reset.
+     - medium
+     - Counters and the first error run on ``core_clk`` and are read over the
+       synchronous path. Strobes are one-core-cycle pulses. The
+       ``clk_axi_en`` register follows its input during reset.
+     - ``axi`` (exact counters, access in the first cycle after reset),
+       ``parity`` (errors in both core-clock phases) (planned)
+   * - R7
+     - A lone chunk to an idle bank. If the partition gate shuts when the
+       queue empties, ``slot_written`` and the clearing of the output
+       register miss their edges, the top counts phantom slots and old data
+       is ORed into later windows. A gate opened only by activity never
+       resets the partition.
+     - high
+     - The partition gate is open during reset and 2 cycles after, while
+       anything is in flight, and 3 cycles after the last event. The top
+       qualifies each bank's bus with its own copy of the read it issued.
+     - ``idle`` (a lone chunk to each bank, then 50 idle cycles), ``reset``
+       (first fetch to every bank), bus assertion in every run (planned)
+   * - R8
+     - BIST started on bank 3 with traffic in its slots and queue. March C-
+       overwrites them, the pointer delivers zero chunks with good parity,
+       and later hits return zeros. A test-port start during a started test
+       had no defined outcome.
+     - medium
+     - A start is taken only when idle. The block holds new input and fill
+       credits and drains first, a start during a test is ignored, and a
+       status bit reports that the cache contents are lost.
+     - ``bist`` (started from each source in mid-traffic, and from both
+       together) (planned)
+   * - R9
+     - The kit's macro models OR each write into the old word, drive X when
+       not enabled, and the two-port model does not compile. Every fetch
+       returns X and March C- fails on all 64 macros in netlist simulation.
+     - medium
+     - The project's own models behind the SRAM wrappers, checked against
+       the Liberty and LEF pin lists. The bank output register loads zero
+       without a read.
+     - ``bist`` and ``bist_fault`` on RTL and netlist, a write and read of
+       each macro type, the four-state check after reset (planned)
+   * - R10
+     - A 64-byte block starting at a line's second chunk gave two half-empty
+       windows, because windows were tied to lines.
+     - medium
+     - Windows are pairs of consecutive chunks from the block's first chunk.
+       The east end swaps the halves when a pair starts on an odd bank.
+     - ``offsets`` (every chunk offset, lengths 1 to 128), ``workload`` with
+       64-byte blocks at odd starts (planned)
+   * - C1
+     - A fill and a fetch of one line could pass each other before the bank.
+       A block accepted first could wait in the splitter's input register
+       while a later fill of its line went straight to the bank, so the
+       block read the new line although it hit on the old one. A beat could
+       wait in the top's fill buffer while a fetch accepted after it reached
+       the bank first and read the old data.
+     - high
+     - The order is set at port acceptance (interface specification, section
+       Order of fills and reads). Beats that arrived before the waiting block
+       hold it back, and later beats wait until it is dispatched.
+     - ``fill_order``, ``random`` (planned)
+   * - C2
+     - A reset of the block alone returned the initial credits again while L2
+       still held its old ones, so L2 could send more beats than the buffer
+       holds.
+     - high
+     - The ``fill_link_rst`` output tells L2 to clear its count, and the
+       initial credits follow only after it falls.
+     - ``reset`` (planned)
+   * - C3
+     - ``axi_clk`` rose one core cycle away from the edge at which the AXI
+       master, enabled by ``clk_axi_en``, acts, so the two sides sampled each
+       other at different edges.
+     - high
+     - The AXI gate's enable samples the inverse of ``clk_axi_en``, so
+       ``axi_clk`` rises at the edge at which the master sees ``clk_axi_en``
+       high.
+     - ``axi`` with the master enabled by ``clk_axi_en`` (planned). The
+       generated clock's edges in sign-off timing (planned)
+   * - C4
+     - A memory test started while L2 still held fill credits. A beat sent
+       during the test would be written into a macro under test, or lost
+       together with its credit, which leaves L2 short of credits for good.
+     - high
+     - Beats that arrive while the BIST select is high are dropped without a
+       macro access, and their credits are held back and returned after the
+       test. Any line with a beat sent before done rose must be refilled.
+     - ``bist`` with fills in flight at the start (planned)
+   * - C5
+     - The switching of the BIST select was never timed. Held by case
+       analysis in both modes, the paths from the select register to the
+       macro muxes were timed in neither, and a switch next to a macro access
+       could corrupt it.
+     - medium
+     - 8 cycles of settle and unsettle around the test. In ``func`` mode the
+       select is not held by case analysis, so its paths are timed as
+       single-cycle paths.
+     - Sign-off timing in ``func`` mode (planned). ``bist`` checks the settle
+       and unsettle cycles (planned)
+
+The architecture review also recomputed the following and found them sound:
+the cache mapping, the 276-bit slot of six 46-bit words, the 14-cycle latency,
+the request credit loop of about 6 cycles against a queue depth of 8, the
+order of slot reuse, the freedom from deadlock of whole-block dispatch, the
+AXI clock's ``-edges {1 2 5}``, the scan chain counts, the IR-drop split, and
+the macro sizes and pin edges against the kit's LEF files.
