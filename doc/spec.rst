@@ -36,9 +36,12 @@ cycle  step
 =====  =========================================================
 
 Two cycles of the 16-cycle target are left. A fill beat takes the fill port
-register, a buffer write, the forward register and the partition's fill queue
-write, so a beat reaches its partition three edges after it was accepted at
-the earliest.
+register and the forward register, going through the buffer only when older
+beats wait there, so it reaches its partition two edges after it was accepted
+at the earliest. A request reaches its partition three edges after its
+dispatch decision, a fill one edge after its forward decision. A fill and a
+request that reach a partition at the same edge are ordered request first,
+since the fill's stamp counts that request.
 
 Top units
 ---------
@@ -78,7 +81,10 @@ carries a flag that says it arrived before the block now in the splitter's
 input register. When a new block enters that register, every entry then in
 the buffer or being written into it gets the flag. Entries with the flag hold
 back the dispatch of a block that uses their bank, and entries without it are
-not forwarded to a bank that the waiting block uses. A credit pulse goes out
+not forwarded to a bank that the waiting block uses. The flag is set from the
+entries as they stand after the edge at which the block enters, including a
+beat written from the port register at that edge. A beat taken at the edge at
+which the BIST select rises is dropped as well. A credit pulse goes out
 on ``fill_credit`` as each entry leaves. The link reset and the initial
 credits follow the interface specification.
 

@@ -26,6 +26,14 @@ module ifu_reasm
   output logic [4:0]    error_slot
 );
 
+  // Arm the assertions once reset has acted, because flops start in any state
+  logic assert_armed;
+
+  always_ff @(posedge clk) begin
+    if (rst)
+      assert_armed <= 1'b1;
+  end
+
   logic                     head_valid;
   logic [WIN_BITS-1:0]      head_entry;
   logic [NUM_BANKS-1:0]     head_banks;
@@ -193,17 +201,17 @@ module ifu_reasm
 
   // Check slot reads and the bus qualification
   for (genvar b = 0; b < NUM_BANKS; b++) begin : g_check
-    read_of_written_slot: assert property (@(posedge clk) disable iff (rst)
+    read_of_written_slot: assert property (@(posedge clk) disable iff (rst || assert_armed !== 1'b1)
       read_now[b] |-> (slot_count[b] != 6'd0) || slot_written_q[b]);
 
-    slot_count_limit: assert property (@(posedge clk) disable iff (rst)
+    slot_count_limit: assert property (@(posedge clk) disable iff (rst || assert_armed !== 1'b1)
       slot_count[b] <= 6'(NUM_SLOTS));
 
-    bus_without_read: assert property (@(posedge clk) disable iff (rst)
+    bus_without_read: assert property (@(posedge clk) disable iff (rst || assert_armed !== 1'b1)
       (|bank_slot_rdata[SLOT_BITS*b +: SLOT_BITS]) |-> $past(bank_slot_read[b], 3));
   end
 
-  window_count_limit: assert property (@(posedge clk) disable iff (rst)
+  window_count_limit: assert property (@(posedge clk) disable iff (rst || assert_armed !== 1'b1)
     window_count <= 4'(RETURN_ENTRIES));
 
 endmodule

@@ -18,6 +18,14 @@ module ifu_retbuf
   output logic                     taken
 );
 
+  // Arm the assertions once reset has acted, because flops start in any state
+  logic assert_armed;
+
+  always_ff @(posedge clk) begin
+    if (rst)
+      assert_armed <= 1'b1;
+  end
+
   localparam int ENTRY_BITS = 2 * CHUNK_BITS + 32 + BLOCK_ID_BITS;
 
   // The output register is the eighth entry
@@ -108,10 +116,10 @@ module ifu_retbuf
   assign dec_block_id     = output_entry[2*CHUNK_BITS+32 +: BLOCK_ID_BITS];
 
   // Check capacity and the output handshake
-  store_overflow: assert property (@(posedge clk) disable iff (rst)
+  store_overflow: assert property (@(posedge clk) disable iff (rst || assert_armed !== 1'b1)
     store_write |-> (store_count < 3'(STORE_ENTRIES)) || store_read);
 
-  output_held: assert property (@(posedge clk) disable iff (rst)
+  output_held: assert property (@(posedge clk) disable iff (rst || assert_armed !== 1'b1)
     dec_valid && !dec_ready |=> dec_valid && $stable(output_entry));
 
 endmodule

@@ -15,6 +15,14 @@ module ifu_winq
   output logic                  empty
 );
 
+  // Arm the assertions once reset has acted, because flops start in any state
+  logic assert_armed;
+
+  always_ff @(posedge clk) begin
+    if (rst)
+      assert_armed <= 1'b1;
+  end
+
   logic                    queue_clk;
   logic                    push_any;
   logic [WIN_BITS-1:0]     entries [WIN_DEPTH];
@@ -122,16 +130,16 @@ module ifu_winq
   assign empty = ~head_valid;
 
   // Check the splitter's window credits
-  push_into_full: assert property (@(posedge clk) disable iff (rst)
+  push_into_full: assert property (@(posedge clk) disable iff (rst || assert_armed !== 1'b1)
     push_any |-> (7'(count) + 7'(push_count) <= 7'(WIN_DEPTH)));
 
-  pop_with_head: assert property (@(posedge clk) disable iff (rst)
+  pop_with_head: assert property (@(posedge clk) disable iff (rst || assert_armed !== 1'b1)
     pop |-> head_valid);
 
-  head_matches_count: assert property (@(posedge clk) disable iff (rst)
+  head_matches_count: assert property (@(posedge clk) disable iff (rst || assert_armed !== 1'b1)
     head_valid == (count != 0));
 
-  one_hot_pointers: assert property (@(posedge clk) disable iff (rst)
+  one_hot_pointers: assert property (@(posedge clk) disable iff (rst || assert_armed !== 1'b1)
     $onehot(write_select) && $onehot(next_select));
 
 endmodule
