@@ -193,9 +193,8 @@ offset     name              access  fields
 
 Any other offset reads zero with SLVERR, and a write there has no effect and
 answers SLVERR. Counters count on the core clock, so every event is counted
-exactly. Each event passes one register in its unit and one in the counter,
-so a read returns the count of the events at every edge up to and including
-the second edge before the AXI edge that accepted the read.
+exactly. A read returns the count of the events at every edge up to and
+including the edge before the AXI edge that accepted the read.
 Within a bank's byte lane of ``BIST_FAIL``, bit 0 is the first 256x128 macro
 (bytes 0 to 15 of each row), bit 1 the second, and bits 2 to 7 the six 32x46
 macros. A write of 1 to bit 31 of ``BIST_CTRL`` starts a memory test of the
