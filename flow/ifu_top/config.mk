@@ -1,0 +1,89 @@
+# Top level flow settings
+
+TOP_ROOT := $(abspath $(dir $(DESIGN_CONFIG))/../..)
+
+export DESIGN_NAME     = ifu_top
+export DESIGN_NICKNAME = ifu_top
+export PLATFORM        = asap7
+
+# Netlist and constraints
+#
+# The flow reads the core clock constraints without the modes' scan enable,
+# so that the shift paths get hold repair. TOP_SDC keeps the path for the
+# step after the clock tree.
+export SYNTH_NETLIST_FILES = $(TOP_ROOT)/build/ifu_top/synth/ifu_top.v
+export SDC_FILE            = $(TOP_ROOT)/constraints/ifu_top/core_clk.sdc
+export TOP_SDC             = $(SDC_FILE)
+
+# Partition views
+#
+# The bank partition comes as an abstract: its LEF and a Liberty view for
+# each corner. Until its routed views exist, the views are those of its
+# placed database (TOP_BANK_VIEWS, set by the make include).
+export TOP_BANK_VIEWS ?= $(TOP_ROOT)/build/ifu_top/bank_abstract
+
+# Libraries: RVT for the flops, taps and ties, LVT for late paths and the clock tree
+export ASAP7_USE_VT   = RVT LVT
+export CORNER         = WC
+export CORNERS        = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(TOP_BANK_VIEWS)/ifu_bank_slow.lib
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(TOP_BANK_VIEWS)/ifu_bank_fast.lib
+export ADDITIONAL_LEFS = $(TOP_BANK_VIEWS)/ifu_bank.lef
+
+# Floorplan
+#
+# The partition is 92.448 x 93.96 um with its pins on the north edge.
+# Four columns of two partitions with 9.936 um channels take 4 x 92.448
+# + 3 x 9.936 = 399.6 um, and a 5.184 um margin on each side makes the
+# die 409.968 um wide. The spine between the rows carries every
+# east-west net of the top. The first placement (with a 37.8 um spine)
+# crossed the cuts between columns 0 and 1, 1 and 2, and 2 and 3 with
+# 1,438, 1,316 and 1,555 nets, against an estimate of 1,136 at most
+# (Floorplan and budgets, section Spine height), and global routing
+# overflowed around the last cut: the return buffer is too large for the
+# east end alone and spreads over columns 2 and 3. Against 44.0 tracks
+# per um on M2, M4 and M6 after the router's 25% adjustment, and with a
+# quarter of the tracks kept for detours, the peak needs 1,555 / (0.75 x
+# 44.0) = 47.1 um. The partitions sit on a 2.16 um grid in y (rows and
+# M4 tracks, also when mirrored), so the spine is an odd multiple of
+# 1.08 um: 48.6 um. With 4.32 um margins the die is 2 x 93.96 + 48.6 +
+# 8.64 = 245.16 um high, 1.67 to 1. The core lies 2.16 um inside the
+# die, which keeps the partitions' x on a multiple of the M5 pitch and
+# the site width (0.432 um).
+export DIE_AREA  = 0 0 409.968 245.160
+export CORE_AREA = 2.160 2.160 407.808 243.000
+
+export TOP_CHANNEL_WIDTH = 9.936
+export TOP_SPINE_HEIGHT  = 48.6
+
+export MACRO_PLACEMENT_TCL = $(TOP_ROOT)/flow/scripts/top_macro_place.tcl
+export MACRO_PLACE_HALO    = 1.08 1.08
+export MACRO_ROWS_HALO_X   = 2.16
+export MACRO_ROWS_HALO_Y   = 1.08
+export TAPCELL_TCL         = $(TOP_ROOT)/flow/scripts/top_tapcell.tcl
+export PDN_TCL             = $(TOP_ROOT)/flow/scripts/top_pdn.tcl
+export POST_PDN_TCL        = $(TOP_ROOT)/flow/scripts/top_pdn_check.tcl
+export POST_FLOORPLAN_TCL  = $(TOP_ROOT)/flow/scripts/top_scan_swap.tcl
+
+# Signal routing on M2 to M7, with the spine's tracks as derived above
+export MIN_ROUTING_LAYER        = M2
+export MAX_ROUTING_LAYER        = M7
+export ROUTING_LAYER_ADJUSTMENT = 0.25
+
+# Placement
+#
+# The top's cells take about a third of the spine's rows. A density of
+# 0.45 spreads them over most of its length, where 0.60 packed them into
+# the middle and left the ends empty: global routing after placement then
+# showed 90 overflowing tracks in the spine instead of 244.
+export PLACE_DENSITY                 = 0.45
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(TOP_ROOT)/flow/scripts/top_scan_stitch.tcl
+export PRE_IO_PLACEMENT_TCL          = $(TOP_ROOT)/flow/scripts/top_pins.tcl
+export IO_PLACER_H                   = M4 M6
+export IO_PLACER_V                   = M7
+export POST_DETAIL_PLACE_TCL         = $(TOP_ROOT)/flow/scripts/top_place_repair.tcl
+export TNS_END_PERCENT               = 100
+
+# Runs
+export OR_SEED             = 1
+export SKIP_REPORT_METRICS = 1

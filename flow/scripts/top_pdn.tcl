@@ -1,0 +1,45 @@
+# Power grid of the top level
+
+# Supply nets
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# Standard cell grid of the spine: rails on M1 and M2, straps on M5 and M6,
+# as in the partitions. pdngen cuts the M5 and M6 straps at the partitions,
+# which take M1 to M6.
+define_pdn_grid -name core -voltage_domains CORE -pins M9
+add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
+add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 2.7
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
+
+# M7 straps over the whole block, which join the partitions' M6 supply
+# pins and the spine's M6 straps. A pair every 10.8 um takes an eighth of
+# the M7 tracks and leaves the rest to the fill, AXI and test wires that
+# pass over the partitions.
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 4.856 -pitch 10.8 -offset 2.7
+
+# M8 and M9 carry the current from the bumps, 50 um apart for each rail
+# with VSS 25 um east and north of VDD (VDD at x = 17.5 + 50i, y = 17 + 50j
+# on the die). Two M9 straps of each rail lie under every 16 um bump pad,
+# 5 um either side of its centre, where the feed points are. A strap's
+# offset is that of its centre from the core's west edge (2.16 um).
+add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 4.65 -pitch 12.5 -offset 3.0
+add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 23.4 -pitch 50 -offset [expr {12.5 - 2.16}] -starts_with POWER
+add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 23.4 -pitch 50 -offset [expr {22.5 - 2.16}] -starts_with POWER
+
+# Vias between the layers. Those from M6 to M7 and from M8 to M9 take the
+# cut pitches that the kit's rules need (V6 spacing, and the wide-via rules
+# of V8), which pdngen's default arrays break.
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
+add_pdn_connect -grid core -layers {M5 M6}
+add_pdn_connect -grid core -layers {M6 M7} -cut_pitch 0.078
+add_pdn_connect -grid core -layers {M7 M8}
+add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
+
+# Partitions: join their M6 supply pins from the M7 straps above
+define_pdn_grid -name partitions -macro -cells {ifu_bank} -voltage_domains CORE
+add_pdn_connect -grid partitions -layers {M6 M7} -cut_pitch 0.078

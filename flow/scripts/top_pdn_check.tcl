@@ -1,0 +1,9 @@
+# Power grid check of the top level
+
+# Give M8 and M9 the resistance of the extraction rules, which the platform leaves out
+set_layer_rc -layer M8 -resistance 8.4e-3
+set_layer_rc -layer M9 -resistance 8.9e-3
+
+# Stop the flow on a supply shape that does not reach the grid
+check_power_grid -net VDD
+check_power_grid -net VSS

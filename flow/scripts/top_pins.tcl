@@ -1,0 +1,53 @@
+# Pin placement of the top level
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set die [$block getDieArea]
+set die_width [expr {double([$die xMax] - [$die xMin]) / $dbu}]
+
+# Find the spine and the channel between columns 0 and 1
+set spine_bottom -inf
+set spine_top inf
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "ifu_bank"} continue
+  set box [$inst getBBox]
+  if {[$inst getOrient] eq "MX"} {
+    set spine_top [expr {min($spine_top, double([$box yMin]) / $dbu)}]
+  } else {
+    set spine_bottom [expr {max($spine_bottom, double([$box yMax]) / $dbu)}]
+  }
+}
+set channel_west [expr {double([[[$block findInst u_bank1] getBBox] xMax]) / $dbu}]
+set channel_east [expr {double([[[$block findInst u_bank3] getBBox] xMin]) / $dbu}]
+set channel_middle [expr {($channel_west + $channel_east) / 2}]
+set spine_span [format "%.3f-%.3f" $spine_bottom $spine_top]
+
+proc ports {patterns} {
+  set names {}
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    foreach pattern $patterns {
+      if {[string match $pattern [$bterm getName]]} { lappend names [$bterm getName] }
+    }
+  }
+  return $names
+}
+
+# Fetch blocks enter the west end of the spine, and windows leave its east end
+set_io_pin_constraint -region "left:$spine_span" -pin_names [ports {ftq_*}]
+set_io_pin_constraint -region "right:$spine_span" -pin_names [ports {dec_*}]
+
+# Fill beats come down on M7 over the north partitions to fill receive in
+# the middle of the spine: 270 pins at two M7 tracks each need 35 um
+set fill_half 24.0
+set_io_pin_constraint -region [format "top:%.3f-%.3f" [expr {$die_width / 2 - $fill_half}] \
+  [expr {$die_width / 2 + $fill_half}]] -pin_names [ports {fill_*}]
+
+# The AXI and test ports reach the spine's southwest end through the
+# channel between columns 0 and 1 and over its sides: 151 pins need 19 um
+set south_half 12.0
+set_io_pin_constraint -region [format "bottom:%.3f-%.3f" [expr {$channel_middle - $south_half}] \
+  [expr {$channel_middle + $south_half}]] -pin_names [ports {axi_* tst_*}]
+
+# The core clock, its AXI phase and the reset enter at the southwest corner
+set_io_pin_constraint -region "bottom:0.500-4.500" -pin_names {clk clk_axi_en rst_n}
+puts [format "pins: spine %s um, AXI and test pins around x = %.3f um" $spine_span $channel_middle]

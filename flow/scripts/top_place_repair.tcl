@@ -1,0 +1,10 @@
+# Placement timing repair of the top level
+
+# Repair setup on the legal placement; hold waits for the clock tree.
+# The barred cells are not kept in the database, so bar them again.
+set_dont_use $::env(DONT_USE_CELLS)
+estimate_parasitics -placement
+repair_timing_helper -setup
+detailed_placement
+estimate_parasitics -placement
+report_worst_slack -max
