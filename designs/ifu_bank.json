@@ -27,9 +27,47 @@
     "active": "high",
     "sync": true
   },
-  "bench": null,
-  "spec": "doc/spec.rst",
-  "model": null,
+  "bench": {
+    "top": "ifu_tb",
+    "files": [
+      "rtl/top/ifu_split.sv",
+      "rtl/top/ifu_fill.sv",
+      "rtl/top/ifu_winq.sv",
+      "rtl/top/ifu_retbuf.sv",
+      "rtl/top/ifu_east.sv",
+      "rtl/top/ifu_reasm.sv",
+      "rtl/top/ifu_bist_ctl.sv",
+      "rtl/top/ifu_csr.sv",
+      "rtl/top/ifu_clk_rst.sv",
+      "rtl/top/ifu_top.sv",
+      "sim/models/sram_fault_pkg.sv",
+      "sim/models/fakeram_256x128.sv",
+      "sim/models/fakeregfile_32x46.sv",
+      "tb/ifu_ref_pkg.sv",
+      "tb/ifu_stim_pkg.sv",
+      "tb/ifu_tb.sv"
+    ],
+    "inc": [],
+    "data": [],
+    "seconds": 40,
+    "instance": "dut.u_bank0",
+    "plusargs": [
+      "+test=workload",
+      "+test=latency",
+      "+test=random +seed=1",
+      "+test=offsets",
+      "+test=fill_order",
+      "+test=reset",
+      "+test=axi",
+      "+test=bist",
+      "+test=bist_fault",
+      "+test=parity",
+      "+test=idle",
+      "+test=partial"
+    ]
+  },
+  "spec": "doc/interface.rst",
+  "model": "tb/ifu_ref_pkg.sv",
   "macros": [
     "fakeram_256x128",
     "fakeregfile_32x46"

@@ -42,9 +42,36 @@
     "active": "low",
     "sync": false
   },
-  "bench": null,
-  "spec": "doc/spec.rst",
-  "model": null,
+  "bench": {
+    "top": "ifu_tb",
+    "files": [
+      "sim/models/sram_fault_pkg.sv",
+      "sim/models/fakeram_256x128.sv",
+      "sim/models/fakeregfile_32x46.sv",
+      "tb/ifu_ref_pkg.sv",
+      "tb/ifu_stim_pkg.sv",
+      "tb/ifu_tb.sv"
+    ],
+    "inc": [],
+    "data": [],
+    "seconds": 40,
+    "plusargs": [
+      "+test=workload",
+      "+test=latency",
+      "+test=random +seed=1",
+      "+test=offsets",
+      "+test=fill_order",
+      "+test=reset",
+      "+test=axi",
+      "+test=bist",
+      "+test=bist_fault",
+      "+test=parity",
+      "+test=idle",
+      "+test=partial"
+    ]
+  },
+  "spec": "doc/interface.rst",
+  "model": "tb/ifu_ref_pkg.sv",
   "macros": [
     "ifu_bank",
     "fakeram_256x128",
