@@ -82,9 +82,9 @@ Windows leave in the order in which their blocks were accepted. Once
 ``dec_ready`` is high at an edge. ``dec_ready`` may be low for any number of
 cycles without loss. With ``dec_ready`` held high and no two chunks in flight
 for one bank, the block delivers one window per cycle. When a block finds no
-queued work in its banks, its first window can be taken at the 14th edge after
-the edge that accepted the block (the latency table in the specification), and
-at the 16th at the latest.
+queued work in its banks, ``dec_valid`` shows its first window from the 12th
+edge after the edge that accepted the block (the latency table in the
+specification), and from the 16th at the latest.
 
 Fill link from L2 (``fill_``)
 -----------------------------

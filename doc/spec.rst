@@ -12,34 +12,38 @@ clocks and the floorplan.
 Pipeline
 --------
 
-A block with no queued work in its banks takes these steps, counted in core
-cycles from the edge that accepted it. The testbench's latency run measures
-the last line.
+A block with no queued work in its banks takes these steps. Edge 0 is the
+edge that accepts the block at the port, and each step is captured at the
+edge given.
 
 =====  =========================================================
-cycle  step
+edge   step
 =====  =========================================================
-1      block in the splitter's input register
-2      chunks and windows formed, block dispatched (splitter register)
-3      bank column register (top)
-4      request queue write (partition)
-5      macro read
-6      parity formed, slot written, ``slot_written`` set
-7      ``slot_written`` registered at the top
-8      pointer issues the window's slot reads
-9      ``slot_read`` captured in the partition
-10     slot macro read
-11     partition output register
-12     east-end register, after the even and odd OR chains
-13     checks and half swap, window into the return buffer
-14     ``dec_valid`` high; decode takes the window at edge 14
+0      block into the splitter's input register
+1      chunks and windows formed, block dispatched (splitter register)
+2      bank column register (top)
+3      request queue write (partition)
+4      macro read
+5      parity formed, slot written, ``slot_written`` set
+6      ``slot_written`` registered at the top
+7      pointer issues the window's slot reads
+8      ``slot_read`` captured in the partition
+9      slot macro read
+10     partition output register
+11     east-end register, after the even and odd OR chains
+12     checks and half swap, window into the return buffer's output register
 =====  =========================================================
 
-Two cycles of the 16-cycle target are left. A fill beat takes the fill port
+``dec_valid`` is high from edge 12, so decode can take the first window at
+edge 13. The testbench's latency run measures 12 (run ``bench`` of the
+function sign-off, ``first_window_latency_cycles``).
+
+Four cycles of the 16-cycle target are left. A fill beat takes the fill port
 register and the forward register, going through the buffer only when older
 beats wait there, so it reaches its partition two edges after it was accepted
-at the earliest. A request reaches its partition three edges after its
-dispatch decision, a fill one edge after its forward decision. A fill and a
+at the earliest. From its dispatch decision a request passes three registers to the
+partition's queue (splitter, column, queue), and from its forward decision a
+fill passes two (forward register, queue). A fill and a
 request that reach a partition at the same edge are ordered request first,
 since the fill's stamp counts that request.
 
