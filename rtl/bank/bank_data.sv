@@ -29,6 +29,20 @@ module bank_data
   output logic [CHUNK_BITS-1:0]    ram_rdata
 );
 
+  // Arm the assertions after four cycles of reset in a row, because flops
+  // start in any state and a random start can pulse the reset for a cycle
+  logic [2:0] reset_cycles = 3'd0;
+  logic       assert_armed = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst)
+      reset_cycles <= 3'd0;
+    else if (reset_cycles != 3'd4)
+      reset_cycles <= reset_cycles + 3'd1;
+    if (reset_cycles == 3'd4)
+      assert_armed <= 1'b1;
+  end
+
   localparam int HALF_BITS = CHUNK_BITS / 2;
   localparam int WORDS     = CHUNK_BITS / 32;
 
@@ -131,11 +145,11 @@ module bank_data
   assign slot_wdata = {^{read_seq, read_block_id}, read_seq, read_block_id, word_parity, ram_rdata};
 
   // Assertions
-  a_ram_enable_access: assert property (@(posedge clk) disable iff (rst || reset)
+  a_ram_enable_access: assert property (@(posedge clk) disable iff (rst || reset || assert_armed !== 1'b1)
     ram_enable |-> (bist_select ? bist_ram_enable
                                 : (read_issue && request_valid) || (fill_issue && fill_pending)));
 
-  a_ram_write_access: assert property (@(posedge clk) disable iff (rst || reset)
+  a_ram_write_access: assert property (@(posedge clk) disable iff (rst || reset || assert_armed !== 1'b1)
     ram_write |-> ram_enable);
 
 endmodule

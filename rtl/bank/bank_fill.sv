@@ -20,6 +20,20 @@ module bank_fill
   output logic                  fill_free
 );
 
+  // Arm the assertions after four cycles of reset in a row, because flops
+  // start in any state and a random start can pulse the reset for a cycle
+  logic [2:0] reset_cycles = 3'd0;
+  logic       assert_armed = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst)
+      reset_cycles <= 3'd0;
+    else if (reset_cycles != 3'd4)
+      reset_cycles <= reset_cycles + 3'd1;
+    if (reset_cycles == 3'd4)
+      assert_armed <= 1'b1;
+  end
+
   logic                       reset;
   logic                       unit_clk;
   logic                       clock_enable;
@@ -82,10 +96,10 @@ module bank_fill
   assign head_stamp = entry_stamp[read_pointer];
 
   // Assertions
-  a_fill_not_full: assert property (@(posedge clk) disable iff (rst || reset)
+  a_fill_not_full: assert property (@(posedge clk) disable iff (rst || reset || assert_armed !== 1'b1)
     fill_valid |-> !(&entry_valid));
 
-  a_issue_from_head: assert property (@(posedge clk) disable iff (rst || reset)
+  a_issue_from_head: assert property (@(posedge clk) disable iff (rst || reset || assert_armed !== 1'b1)
     fill_issue |-> head_valid);
 
 endmodule

@@ -22,6 +22,20 @@ module bank_reqq
   output logic                     req_free
 );
 
+  // Arm the assertions after four cycles of reset in a row, because flops
+  // start in any state and a random start can pulse the reset for a cycle
+  logic [2:0] reset_cycles = 3'd0;
+  logic       assert_armed = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst)
+      reset_cycles <= 3'd0;
+    else if (reset_cycles != 3'd4)
+      reset_cycles <= reset_cycles + 3'd1;
+    if (reset_cycles == 3'd4)
+      assert_armed <= 1'b1;
+  end
+
   localparam int INDEX_BITS = COUNT_BITS - 1;
   localparam int ENTRY_BITS = ROW_BITS + BLOCK_ID_BITS + SEQ_BITS;
 
@@ -92,10 +106,10 @@ module bank_reqq
                     && (write_count[INDEX_BITS] != issue_count[INDEX_BITS]);
 
   // Assertions
-  a_request_not_full: assert property (@(posedge clk) disable iff (rst || reset)
+  a_request_not_full: assert property (@(posedge clk) disable iff (rst || reset || assert_armed !== 1'b1)
     req_valid |-> !queue_full);
 
-  a_issue_from_head: assert property (@(posedge clk) disable iff (rst || reset)
+  a_issue_from_head: assert property (@(posedge clk) disable iff (rst || reset || assert_armed !== 1'b1)
     read_issue |-> head_valid);
 
 endmodule

@@ -19,6 +19,20 @@ module bank_slice
   output logic [SLOT_BITS-1:0] rf_rdata
 );
 
+  // Arm the assertions after four cycles of reset in a row, because flops
+  // start in any state and a random start can pulse the reset for a cycle
+  logic [2:0] reset_cycles = 3'd0;
+  logic       assert_armed = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst)
+      reset_cycles <= 3'd0;
+    else if (reset_cycles != 3'd4)
+      reset_cycles <= reset_cycles + 3'd1;
+    if (reset_cycles == 3'd4)
+      assert_armed <= 1'b1;
+  end
+
   logic                 reset;
   logic                 bist_select;
   logic                 unit_clk;
@@ -175,19 +189,19 @@ module bank_slice
       written_slots <= written_slots + 6'(slot_write) - 6'(read_request);
   end
 
-  a_rf_read_access: assert property (@(posedge clk) disable iff (rst || reset)
+  a_rf_read_access: assert property (@(posedge clk) disable iff (rst || reset || assert_armed !== 1'b1)
     rf_read |-> (bist_select ? bist_rf_read : read_request));
 
-  a_rf_write_access: assert property (@(posedge clk) disable iff (rst || reset)
+  a_rf_write_access: assert property (@(posedge clk) disable iff (rst || reset || assert_armed !== 1'b1)
     rf_write |-> (bist_select ? bist_rf_write : slot_write));
 
-  a_read_written_slot: assert property (@(posedge clk) disable iff (rst || reset)
+  a_read_written_slot: assert property (@(posedge clk) disable iff (rst || reset || assert_armed !== 1'b1)
     slot_read |-> written_slots + 6'(slot_write) > 6'(read_request));
 
-  a_rdata_after_read: assert property (@(posedge clk) disable iff (rst || reset)
+  a_rdata_after_read: assert property (@(posedge clk) disable iff (rst || reset || assert_armed !== 1'b1)
     slot_rdata != '0 |-> $past(slot_read, 3));
 
-  a_bist_rise_empty: assert property (@(posedge clk) disable iff (rst || reset)
+  a_bist_rise_empty: assert property (@(posedge clk) disable iff (rst || reset || assert_armed !== 1'b1)
     $rose(bist_select) |-> written_slots == '0 && !slot_write && !read_request && !read_pending
                            && !rdata_loaded);
 

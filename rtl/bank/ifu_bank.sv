@@ -26,6 +26,20 @@ module ifu_bank
   output logic [7:0]   bist_fail
 );
 
+  // Arm the assertions after four cycles of reset in a row, because flops
+  // start in any state and a random start can pulse the reset for a cycle
+  logic [2:0] reset_cycles = 3'd0;
+  logic       assert_armed = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst)
+      reset_cycles <= 3'd0;
+    else if (reset_cycles != 3'd4)
+      reset_cycles <= reset_cycles + 3'd1;
+    if (reset_cycles == 3'd4)
+      assert_armed <= 1'b1;
+  end
+
   localparam int COUNT_BITS = $clog2(REQ_QUEUE_DEPTH) + 1;
 
   // Request queue and arbiter
@@ -162,13 +176,13 @@ module ifu_bank
 
   // Assertions
   // The slice checks its own slots when the select rises.
-  a_bist_rise_empty: assert property (@(posedge clk) disable iff (rst)
+  a_bist_rise_empty: assert property (@(posedge clk) disable iff (rst || assert_armed !== 1'b1)
     $rose(bist_mode) |-> !request_valid && !fill_pending && !slot_write);
 
-  a_bist_no_traffic: assert property (@(posedge clk) disable iff (rst)
+  a_bist_no_traffic: assert property (@(posedge clk) disable iff (rst || assert_armed !== 1'b1)
     bist_mode && $past(bist_mode) |-> !req_valid && !fill_valid && !slot_read);
 
-  a_bist_start_in_mode: assert property (@(posedge clk) disable iff (rst)
+  a_bist_start_in_mode: assert property (@(posedge clk) disable iff (rst || assert_armed !== 1'b1)
     bist_start |-> bist_mode && $past(bist_mode));
 
 endmodule

@@ -27,6 +27,20 @@ module ifu_fill
   output logic         event_fill
 );
 
+  // Arm the assertions after four cycles of reset in a row, because flops
+  // start in any state and a random start can pulse the reset for a cycle
+  logic [2:0] reset_cycles = 3'd0;
+  logic       assert_armed = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst)
+      reset_cycles <= 3'd0;
+    else if (reset_cycles != 3'd4)
+      reset_cycles <= reset_cycles + 3'd1;
+    if (reset_cycles == 3'd4)
+      assert_armed <= 1'b1;
+  end
+
   localparam int ENTRIES          = FILL_ENTRIES;
   localparam int BANK_CREDIT_BITS = $clog2(BANK_FILL_SLOTS) + 1;
   localparam int OWED_BITS        = $clog2(FILL_ENTRIES) + 1;
@@ -346,39 +360,39 @@ module ifu_fill
   end
 
   no_forward_behind_block: assert property (
-    @(posedge clk) disable iff (rst !== 1'b0 || $isunknown(entry_valid))
+    @(posedge clk) disable iff (rst || assert_armed !== 1'b1)
     forward |-> ((forward_bank & blk_wait_mask) == '0) || ((select & entry_ahead) != '0));
 
   one_selected: assert property (
-    @(posedge clk) disable iff (rst !== 1'b0 || $isunknown(entry_valid))
+    @(posedge clk) disable iff (rst || assert_armed !== 1'b1)
     $onehot0({port_select, select}) && (forward == ({port_select, select} != '0))
     && $onehot0(forward_bank));
 
   no_overflow: assert property (
-    @(posedge clk) disable iff (rst !== 1'b0 || $isunknown(entry_valid))
+    @(posedge clk) disable iff (rst || assert_armed !== 1'b1)
     store |-> free_slot != '0);
 
   no_forward_in_drop: assert property (
-    @(posedge clk) disable iff (rst !== 1'b0 || $isunknown(entry_valid))
+    @(posedge clk) disable iff (rst || assert_armed !== 1'b1)
     forward |-> !bist_fill_drop);
 
   owed_range: assert property (
-    @(posedge clk) disable iff (rst !== 1'b0 || $isunknown(entry_valid))
+    @(posedge clk) disable iff (rst || assert_armed !== 1'b1)
     owed <= LINK_CREDITS && (!pay || owed != '0));
 
   for (genvar i = 0; i < ENTRIES; i++) begin : g_entry
     for (genvar j = 0; j < ENTRIES; j++) begin : g_older
       if (i != j) begin : g_pair
         bank_order: assert property (
-          @(posedge clk) disable iff (rst !== 1'b0 || $isunknown(entry_valid))
+          @(posedge clk) disable iff (rst || assert_armed !== 1'b1)
           select[i] && entry_valid[j] && entry_older[i][j] |-> entry_bank[j] != entry_bank[i]);
 
         ahead_by_age: assert property (
-          @(posedge clk) disable iff (rst !== 1'b0 || $isunknown(entry_valid))
+          @(posedge clk) disable iff (rst || assert_armed !== 1'b1)
           entry_valid[i] && entry_valid[j] && entry_older[i][j] && entry_ahead[i] |-> entry_ahead[j]);
 
         age_order: assert property (
-          @(posedge clk) disable iff (rst !== 1'b0 || $isunknown(entry_valid))
+          @(posedge clk) disable iff (rst || assert_armed !== 1'b1)
           entry_valid[i] && entry_valid[j] |-> entry_older[i][j] != entry_older[j][i]);
       end
     end
@@ -386,11 +400,11 @@ module ifu_fill
 
   for (genvar b = 0; b < NUM_BANKS; b++) begin : g_check
     ahead_mask_matches: assert property (
-      @(posedge clk) disable iff (rst !== 1'b0 || $isunknown(entry_valid))
+      @(posedge clk) disable iff (rst || assert_armed !== 1'b1)
       fill_ahead_mask[b] == |(entry_valid & entry_ahead & bank_entries[b]));
 
     bank_credit_range: assert property (
-      @(posedge clk) disable iff (rst !== 1'b0 || $isunknown(entry_valid))
+      @(posedge clk) disable iff (rst || assert_armed !== 1'b1)
       bank_credit[b] <= BANK_CREDITS && (!forward_bank[b] || bank_credit[b] != '0)
       && (!fill_free_q[b] || bank_credit[b] != BANK_CREDITS));
   end

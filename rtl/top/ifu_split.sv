@@ -30,6 +30,20 @@ module ifu_split
   output logic         event_block
 );
 
+  // Arm the assertions after four cycles of reset in a row, because flops
+  // start in any state and a random start can pulse the reset for a cycle
+  logic [2:0] reset_cycles = 3'd0;
+  logic       assert_armed = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst)
+      reset_cycles <= 3'd0;
+    else if (reset_cycles != 3'd4)
+      reset_cycles <= reset_cycles + 3'd1;
+    if (reset_cycles == 3'd4)
+      assert_armed <= 1'b1;
+  end
+
   localparam int REQ_CREDIT_BITS  = $clog2(REQ_QUEUE_DEPTH) + 1;
   localparam int SLOT_CREDIT_BITS = $clog2(NUM_SLOTS) + 1;
   localparam int WIN_CREDIT_BITS  = $clog2(WIN_DEPTH) + 1;
@@ -415,30 +429,30 @@ module ifu_split
   end
 
   no_dispatch_behind_fill: assert property (
-    @(posedge clk) disable iff (rst !== 1'b0 || $isunknown(in_valid))
+    @(posedge clk) disable iff (rst || assert_armed !== 1'b1)
     dispatch |-> (fill_ahead_mask & in_mask) == '0);
 
   credit_ready_matches: assert property (
-    @(posedge clk) disable iff (rst !== 1'b0 || $isunknown(in_valid))
+    @(posedge clk) disable iff (rst || assert_armed !== 1'b1)
     credit_ready == (in_valid && window_has_room && (&(bank_has_credit | ~in_mask))));
 
   window_credit_range: assert property (
-    @(posedge clk) disable iff (rst !== 1'b0 || $isunknown(in_valid))
+    @(posedge clk) disable iff (rst || assert_armed !== 1'b1)
     win_credit <= WIN_CREDITS && (!dispatch || win_credit >= WIN_CREDIT_BITS'(in_windows))
     && (!win_pop || win_credit != WIN_CREDITS));
 
   mask_matches_valid: assert property (
-    @(posedge clk) disable iff (rst !== 1'b0 || $isunknown(in_valid))
+    @(posedge clk) disable iff (rst || assert_armed !== 1'b1)
     in_valid == (in_mask != '0));
 
   for (genvar b = 0; b < NUM_BANKS; b++) begin : g_check
     request_credit_range: assert property (
-    @(posedge clk) disable iff (rst !== 1'b0 || $isunknown(in_valid))
+    @(posedge clk) disable iff (rst || assert_armed !== 1'b1)
       req_credit[b] <= REQ_CREDITS && (!take[b] || req_credit[b] != '0)
       && (!req_free_q[b] || req_credit[b] != REQ_CREDITS));
 
     slot_credit_range: assert property (
-    @(posedge clk) disable iff (rst !== 1'b0 || $isunknown(in_valid))
+    @(posedge clk) disable iff (rst || assert_armed !== 1'b1)
       slot_credit[b] <= SLOT_CREDITS && (!take[b] || slot_credit[b] != '0)
       && (!slot_free[b] || slot_credit[b] != SLOT_CREDITS));
   end

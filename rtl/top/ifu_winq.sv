@@ -15,11 +15,17 @@ module ifu_winq
   output logic                  empty
 );
 
-  // Arm the assertions once reset has acted, because flops start in any state
-  logic assert_armed;
+  // Arm the assertions after four cycles of reset in a row, because flops
+  // start in any state and a random start can pulse the reset for a cycle
+  logic [2:0] reset_cycles = 3'd0;
+  logic       assert_armed = 1'b0;
 
   always_ff @(posedge clk) begin
-    if (rst)
+    if (!rst)
+      reset_cycles <= 3'd0;
+    else if (reset_cycles != 3'd4)
+      reset_cycles <= reset_cycles + 3'd1;
+    if (reset_cycles == 3'd4)
       assert_armed <= 1'b1;
   end
 
