@@ -4,6 +4,8 @@
 # make bench       the testbench on the RTL
 # make model       the ordering models (needs rumur; outside CI)
 # make signoff     every level from RTL to GDS, then the sign-off runs
+# make power-workloads, scan-shift, ir-sum
+#                  the project's own checks of the final layouts
 
 SHELL := /bin/bash
 
@@ -11,10 +13,20 @@ include tools/tools.mk
 include flow/ifu_bank/Makefile.inc
 -include flow/ifu_top/Makefile.inc
 
-.PHONY: ci bench model signoff
+.PHONY: ci bench model signoff check-floorplan
+.PHONY: power-workloads scan-shift ir-sum
 
 ci:
 	bash scripts/ci.sh
+
+# Placed floorplan and scan chains of both levels against their targets
+check-floorplan: bank-place-report top-place-report
+	status=0; \
+	$(BANK_FLOW) run RUN_SCRIPT=$(CURDIR)/scripts/check_floorplan.tcl RUN_LOG_NAME_STEM=check_floorplan \
+	  CHECK_DEF=$(CURDIR)/$(BANK_BUILD)/ifu_bank_placed.def || status=1; \
+	$(TOP_FLOW) run RUN_SCRIPT=$(CURDIR)/scripts/check_floorplan.tcl RUN_LOG_NAME_STEM=check_floorplan \
+	  CHECK_DEF=$(CURDIR)/$(TOP_DEF) || status=1; \
+	exit $$status
 
 bench:
 	signoff run signoff/ifu_top.toml --only lock,design,bench --out build/bench_top
@@ -25,3 +37,17 @@ model:
 
 signoff:
 	bash scripts/signoff_all.sh
+
+# Idle and partial-load power against full load, standard cells only
+power-workloads:
+	GATE_SIM=$(GATE_SIM) IDLE_LIMIT_PCT=15 PARTIAL_LIMIT_PCT=45 bash scripts/power_workloads.sh build/checks/power
+
+# A pattern through every scan chain of both levels
+scan-shift:
+	GATE_SIM=$(GATE_SIM) bash scripts/scan_shift.sh bank build/checks/scan_bank
+	GATE_SIM=$(GATE_SIM) bash scripts/scan_shift.sh top build/checks/scan_top
+
+# The levels' static IR drops add: 3% at 1.25 times full load is 2.4% at full load
+IR_REPORTS ?= build/signoff/ifu_bank/report.json build/signoff/ifu_top/report.json
+ir-sum:
+	tclsh scripts/ir_sum.tcl 2.4 $(IR_REPORTS)

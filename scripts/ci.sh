@@ -1,8 +1,5 @@
 #!/usr/bin/env bash
 # Landing checks
-#
-# Each step prints its own progress; the last line counts the steps that
-# passed and failed, and the script exits nonzero when any failed.
 
 set -u
 cd "$(dirname "$0")/.."
@@ -10,59 +7,65 @@ cd "$(dirname "$0")/.."
 passed=0
 failed=0
 failures=()
+mkdir -p build/ci
 
-# Run one named step and count it
+# Run one named step and count it. The time limit, in minutes, makes a
+# step that hangs fail rather than hold the run.
 step() {
-  local name=$1
-  shift
+  local name=$1 limit=$2
+  shift 2
   echo "=== ci: $name"
   local start=$SECONDS
-  if "$@"; then
+  local status=0
+  timeout --kill-after=60 $((limit * 60)) "$@" || status=$?
+  if [ $status -eq 0 ]; then
     passed=$((passed + 1))
     echo "=== ci: $name passed in $((SECONDS - start)) s"
   else
     failed=$((failed + 1))
     failures+=("$name")
+    [ $status -eq 124 ] && echo "=== ci: $name ran past its limit of $limit min"
     echo "=== ci: $name FAILED in $((SECONDS - start)) s"
   fi
 }
 
-# Sign-off verdicts: only PASS, PARTIAL (for --only and --early) or OPEN count
-verdict_ok() {
-  local log=$1
-  tail -1 "$log" | grep -qE 'SIGNOFF (PASS|PARTIAL|OPEN)'
-}
-
+# Run sign-off into a log; only PASS, PARTIAL (for --only and --early) or
+# OPEN on the last line counts, with exit 0
 signoff_step() {
   local log=$1
   shift
-  mkdir -p build/ci
-  signoff run "$@" > "$log" 2>&1
-  local status=$?
+  local status=0
+  signoff run "$@" > "$log" 2>&1 || status=$?
   tail -25 "$log"
-  [ $status -eq 0 ] && verdict_ok "$log"
+  [ $status -eq 0 ] && tail -1 "$log" | grep -qE '^SIGNOFF (PASS|PARTIAL|OPEN)'
 }
+export -f signoff_step
 
-mkdir -p build/ci
-
-step "function checks of the top (lock, design, bench, mutants)" \
-  signoff_step build/ci/top_function.log signoff/ifu_top.toml --only lock,design,bench,mutants --out build/ci/top_function
-step "function checks of the partition (lock, design)" \
-  signoff_step build/ci/bank_function.log signoff/ifu_bank.toml --only lock,design --out build/ci/bank_function
-step "partition flow through global placement" \
+step "function checks of the top (lock, design, bench, mutants)" 60 \
+  bash -c 'signoff_step "$@"' _ build/ci/top_function.log signoff/ifu_top.toml \
+  --only lock,design,bench,mutants --out build/ci/top_function
+step "function checks of the partition (lock, design)" 10 \
+  bash -c 'signoff_step "$@"' _ build/ci/bank_function.log signoff/ifu_bank.toml \
+  --only lock,design --out build/ci/bank_function
+step "four-state check: no control output unknown after reset" 10 \
+  bash tools/xcheck.sh
+step "partition flow through global placement" 30 \
   make --no-print-directory bank-place bank-place-report
-step "partition netlist equal to the RTL" \
+step "partition netlist equal to the RTL" 20 \
   make --no-print-directory bank-equiv
-step "early sign-off of the partition" \
-  signoff_step build/ci/bank_early.log signoff/ifu_bank.toml --early build/ifu_bank/ifu_bank_placed.def --out build/ci/bank_early
-step "early sign-off of the top" \
+step "early sign-off of the partition" 20 \
+  bash -c 'signoff_step "$@"' _ build/ci/bank_early.log signoff/ifu_bank.toml \
+  --early build/ifu_bank/ifu_bank_placed.def --out build/ci/bank_early
+step "early sign-off of the top" 40 \
   make --no-print-directory top-early-ci
-step "floorplan and scan targets" \
+step "floorplan and scan targets" 30 \
   make --no-print-directory check-floorplan
 
 echo
+echo "ci: $((SECONDS / 60)) min $((SECONDS % 60)) s in all"
 for name in "${failures[@]}"; do
   echo "failed: $name"
 done
+# Count the steps on the last line
 echo "$passed passed, $failed failed"
 [ $failed -eq 0 ]

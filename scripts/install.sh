@@ -22,6 +22,10 @@ for tool in signoff openroad verilator yosys klayout python3 make; do
     missing=1
   fi
 done
+if ! python3 -c 'import tomllib' 2>/dev/null; then
+  echo "install: python3 $(python3 -V 2>&1) cannot read TOML (3.11 or newer is needed)"
+  missing=1
+fi
 bash tools/check_tools.sh || missing=1
 [ $missing -eq 0 ]
 echo "install: every tool found"

@@ -1,0 +1,117 @@
+Landing checks on a clean clone
+===============================
+
+The landing checks ran on a fresh clone of commit ``427f885``, with the
+landing scripts, the equivalence job and the floorplan check of this change
+added, from an empty environment as CI starts them::
+
+    env -i HOME=/tmp/ci_home PATH="$PATH" CI=true bash .ci/run
+
+The run took 6 min 28 s and ended with ``6 passed, 1 failed`` (exit 2).
+
+=====================================================  ======  ==========================================
+step                                                   time    result
+=====================================================  ======  ==========================================
+function checks of the top (lock, design, bench,       222 s   failed: mutants, 24 of 30 caught (80%),
+mutants)                                                       the bar is 85%; mutants alone took 220 s
+function checks of the partition (lock, design)        7 s     passed
+partition flow through global placement                28 s    passed
+partition netlist equal to the RTL                     5 s     passed, two proofs of 1 s each
+early sign-off of the partition                        18 s    passed (PARTIAL, as an early run ends)
+early sign-off of the top, on its synthesized netlist  60 s    passed (PARTIAL), synthesis included
+floorplan and scan targets                             48 s    passed, 15 items of the partition and 19
+                                                               of the top, top placement included
+=====================================================  ======  ==========================================
+
+The floorplan check holds the partition's utilization to 54% within a band
+of one percentage point, counted as sign-off counts it (cells, taps and
+macros over the core). The placed partition measured 54.32% (5,838 cells
+and taps and 8 macros, 4,290.9 of 7,899.8 um²), and the same count gives
+54.84% on the routed partition, as sign-off reported for it.
+
+The mutant survivors are those of the testbench's own runs, for example:
+
+.. code-block:: text
+
+   FAIL  mutants      1 of 2 items passed, 220 s
+   note: survivor 12 (all): rtl/top/ifu_clk_rst.sv:105: 'reset_tail != 2'd0' inverted in
+         'rst | bank_rst[b] | (reset_tail != 2'd0)', in the logic of u_clk_rst.bank_enable
+   note: survivor 97 (control): rtl/top/ifu_reasm.sv:149: 'window_count == 4'd8' stuck at 1 in
+         '(window_count == 4'd8) & taken', in the logic of u_reasm.return_credit_next
+
+The lock check was not applicable in the clone, because sign-off found no
+locked files beside it. In the working tree it passes.
+
+Equivalence of the placed partition
+-----------------------------------
+
+A direct proof of the placed netlist against the RTL gave no answer after
+about three minutes, because the scan flops, their lockup latches and the
+buffered scan enable left the checker without a relation between the
+registers. The check now proves the chain from the RTL to the synthesized
+netlist and from there to the placed netlist. Both proofs start from the
+same reset and hold the scan enable low, so their claims compose.
+
+==================================  =====================  ====================
+job                                 before                 after
+==================================  =====================  ====================
+RTL against placed netlist          no answer, 131-197 s   not run
+RTL against synthesized netlist     not run                proved, 1 s
+synthesized against placed netlist  not run                proved, 1 s
+==================================  =====================  ====================
+
+Glitches on clocks and resets are looked for between the RTL and the
+synthesized netlist, not in what placement added. The settings and the
+checker's lines are in Equivalence job notes.
+
+Checks seen to fail
+-------------------
+
+Each of the three checks of this change was run once on a damaged input.
+
+The floorplan check read a copy of the partition's placed DEF with four
+edits: a cell moved into the halo of the east data RAM, the ``req_valid``
+pin moved to the south edge, the west data RAM turned from ``MY`` to
+``R0``, and the scan input of ``u_data.read_valid`` cut off its chain. It
+failed five items and exited 1, and the unchanged DEF passed all 15:
+
+.. code-block:: text
+
+   floorplan: ifu_bank keepouts: FAIL, cells within 2.16 x 2.16 um of 8 macros: 1: {_06307_ at u_data.u_ram1.u_macro}
+   floorplan: ifu_bank pins *: FAIL, 586 of 587 on the north edge; off it: {req_valid at (47.628, 0.042)}
+   floorplan: ifu_bank orientation fakeram_256x128: FAIL, 1 of 2 with pins toward the core centre; not: {u_data.u_ram0.u_macro (R0, pins west)}
+   floorplan: ifu_bank scan chains: FAIL, 3 of 4 complete, flops 207 298 298 299; {chain 1 stops after 207 flops}
+   floorplan: ifu_bank scan flops on a chain: FAIL, 1102 of 1193, off: ...
+   floorplan: ifu_bank 15 items, 10 passed, 5 failed
+
+The four-state check ran on a copy of the sources in which the reset of
+the fill unit's credit count (``owed``) was removed. From cycle 25 every
+cycle failed, and the run stopped after 25 errors. The unchanged sources
+pass in 253 cycles with 40 blocks checked:
+
+.. code-block:: text
+
+   ERROR cycle 25: control output unknown after reset
+   xcheck: 25 errors
+   BENCH FAIL
+   xcheck: FAIL, simulator exit 1
+
+The equivalence check ran on a copy of the placed netlist with one gate
+changed from an AND to an OR, in the enable of the data unit's clock gate.
+The second proof found the difference in 2 s and the check failed.
+
+Not checked
+-----------
+
+- The flow through global placement does not stop by itself on an
+  unconstrained endpoint or a constraint that matches nothing. The early
+  sign-off steps judge both (``constrained``, ``sdc``).
+- The top's early sign-off reads the synthesized netlist, so no taps are
+  judged at the top.
+- The top is placed with an abstract of the partition's placed database,
+  since CI builds no routed partition views.
+- The floorplan check holds pins to their edges, not to their spans along
+  the edge, and does not check the channel widths between partitions or the
+  scan enable's connections. Signal wires are judged only in a routed DEF,
+  up to the top signal layer, with M1 allowed for pin access.
+- The four-state check (``tools/xcheck.sh``) is not a landing step.
