@@ -16,3 +16,6 @@ PICTURE_CMD := openroad
 # Equivalence and simulation
 EQUIV_CMD := eqcheck
 SIM_CMD := poppy sim
+
+# Gate-level simulation of netlists with the kit's cell models
+GATE_SIM := tools/gate_sim.sh
