@@ -66,6 +66,22 @@ Where the figures stand
 
 The constraints of each mode (``func``, ``bist`` and ``shift``) give these
 budgets, and the sign-off configuration of the partition holds them to the
-same values. In the first placed layout of the partition, the worst setup
-slack at SS was 299 ps in ``func`` and ``bist``, on the ``slot_rdata``
-outputs, with ideal clocks.
+same values. The routed partition meets them with margin in its full sign-off
+run (``build/so_bank_full``):
+
+==========================================  ===========  ==================================
+path, ``func`` and ``bist``                 slack        worst end
+==========================================  ===========  ==================================
+output, setup at SS                         +295.3 ps    ``slot_rdata[91]``
+input, setup at SS                          +309.1 ps    ``fill_valid`` to the fill unit's
+                                                         clock gate
+input, hold at FF                           +3.5 ps      ``fill_data[49]`` into the fill
+                                                         queue
+output, hold at FF                          +51.7 ps     ``slot_rdata[83]``
+==========================================  ===========  ==================================
+
+The port registers sit within 13.1 ps of their mean clock arrival at SS,
+against a limit of 55.6 ps. The top side of each budget is checked flat, with
+the partitions' netlists and parasitics under the top's
+(``make top-flat``). There the worst setup slack between registers is
++103.2 ps at SS and the worst hold slack +17.0 ps at FF, in every mode.

@@ -20,18 +20,19 @@ clock          source                                            period    modes
 
 All clocks have 33 ps of setup and 8 ps of hold uncertainty. Timing is closed
 at SS (0.63 V, 100 C) and at FF (0.77 V, 0 C), with a 5% early and late derate
-on cells and nets, setup and hold at both corners.
+on cells and nets, setup and hold at both corners. In the partition the macros
+take 10%, because their timing views are typical only.
 
 Modes and case analysis
 -----------------------
 
-===========  ============  ===============  ============  ======================
+===========  ============  ===============  ============  ==========================
 mode         ``tst_mode``  ``tst_scan_en``  BIST select   clocks
-===========  ============  ===============  ============  ======================
+===========  ============  ===============  ============  ==========================
 ``func``     0             0                free          ``core_clk``, ``axi_clk``
 ``bist``     0             0                1             ``core_clk``, ``axi_clk``
 ``shift``    1             1                free          ``test_clk``
-===========  ============  ===============  ============  ======================
+===========  ============  ===============  ============  ==========================
 
 At the top the BIST select is the output of the memory test control's select
 register, one bit for each bank, and in the partition it is the input port
@@ -40,9 +41,10 @@ paths from the select register through the macro input muxes are timed as
 ordinary single-cycle paths. The select does switch while the core clock runs,
 and these paths are therefore met at speed. The 8 cycles of settle and
 unsettle around a memory test, given in the specification (section Memory test
-control), are margin on top of that and carry no multicycle exception. The
-``bist`` mode holds the select at 1 and reports the memory test's paths to the
-macros separately.
+control), are margin on top of that and carry no multicycle exception. An
+assertion in the memory test control checks that each bank's start comes only
+after 8 cycles of select. The ``bist`` mode holds the select at 1 (at the top,
+the select register's ``QN`` at 0).
 
 In the partition, ``func`` and ``bist`` differ only in ``bist_mode``, and
 ``shift`` puts ``test_clk`` on port ``clk`` with ``tst_scan_en`` at 1. The
@@ -88,73 +90,111 @@ Paths between ``core_clk`` and ``axi_clk`` are timed as synchronous paths in
 both directions, with no clock groups and no false paths. A core flop read by
 the AXI side, such as a counter, thus has one core period. The ``axi_`` port
 budgets count against ``axi_clk``. In ``shift`` mode the gate is open and
-passes ``test_clk``.
+passes ``test_clk``. In the routed top the AXI port registers see a mean
+arrival of 463.7 ps at SS, against 468.3 ps for the core clock's port
+registers (layout sign-off of the top, ``build/signoff_top_layout``).
 
 Clock gating
 ------------
 
 Clocks are gated at three levels. All gates are the kit's integrated clock
-gate, through the wrapper, with ``tst_scan_en`` on the test enable, which
-opens them all in scan shift.
+gate with ``tst_scan_en`` on the test enable, which opens them all in scan
+shift.
 
-==========  ==============================  ===================================  ==================================
-level       gate                            placed                               open while
-==========  ==============================  ===================================  ==================================
-partition   one per partition, at the top   end of the partition's branch,       as the specification gives in
-                                            beside its clock pin                 section Clocks and reset
-                                                                                 (``ifu_clk_rst``)
-unit        one per unit                    top: splitter, window queue,         the unit holds or receives work
-                                            east-end stages, return buffer,
-                                            fill receive. Partition: one per
-                                            unit, straight from the clock pin
-register    one per wide register           leaf driver of the register          the register loads
-==========  ==============================  ===================================  ==================================
+==========  ======================================  ===================================  ================================
+level       gates                                   placed                               open while
+==========  ======================================  ===================================  ================================
+partition   one per partition, at the top           spine edge, beside the partition's   as the specification gives in
+                                                    clock pin, last cell of its branch   section Clocks and reset
+unit        top: splitter, window queue, east-end   top: on its tree branch.             the unit holds or receives work
+            stages and their bus register, return   Partition: in a row beside the
+            buffer, fill receive, the control and   clock pin's buffer
+            status counters, the memory test
+            sequencer. Partition: request queue,
+            data, fill, slot slice, memory test
+register    inferred by synthesis on registers      leaf driver of the register          the register loads
+            with a load enable, 209 in a
+            partition
+==========  ======================================  ===================================  ================================
 
 The partition gate is open during reset and for a few cycles after, because
 the partition's flops must see the reset edges whether or not work is pending.
-The control and status unit, the memory test control and the clocks and reset
-unit are left ungated, because they are small and watch events in each cycle.
-At least 92% of all flops must be behind a gate, which the project's count
-checks on the synthesized netlist (first synthesis: pending).
+The clocks and reset unit, the reassembly pointer's slot counts and flags,
+the memory test control's state, select and start registers and a few strobes
+of control and status are left ungated, because they watch events in every
+cycle. At least 92% of all flops must be behind a gate, which
+``scripts/gated_flops.tcl`` counts on the routed databases:
+
+=========  ================  ============  =====================================
+level      flops behind a    share         run
+           gate
+=========  ================  ============  =====================================
+partition  1,193 of 1,193    100.0%        ``make bank-measure``
+top        9,553 of 9,695    98.5%         the script on ``6_final.odb`` of
+                                           ``make top-final``
+block      19,097 of 19,239  99.3%         the two above, with eight partitions
+=========  ================  ============  =====================================
 
 Clock tree
 ----------
 
-The core clock enters at the southwest corner and passes the test clock mux
-there. The trunk runs east along the south margin on M6 and north up the
-middle south channel on M7 to the centre of the spine. From there a balanced
-tree runs along the spine, first to the centre of each half, then to each
-column, and then north and south to the clock pin in the middle of each
-partition's spine edge. The partition gate is the last cell of each branch.
-The branches have equal wire lengths, and the arrival at the eight partition
-pins differs only by the buffers' variation. The trunk and branch buffers are
-LVT or SLVT, on M6 and M7, to keep the top within its insertion budget.
+In the partition the clock pin drives one buffer, as sign-off asks of every
+port, and the five unit gates (``ICGx3``, LVT) stand in a row beside it and
+hang on that buffer. Buffers that the tree builder puts in front of a small
+unit's gate are moved behind the gate. Register gates are the leaf drivers.
+The SRAM clock pins are taken off the tree while it is built. Each unit gate
+that clocks macros then drives one trunk buffer, which drives a buffer at
+each macro's clock pin, so the macros are two stages behind their unit gate
+and the registers three or four. The macros are thus clocked ahead of the
+registers that write them, which covers their 50 ps input hold with few hold
+buffers. Repair is kept off the clock cells, because it sized them down to
+mend hold and moved the macros' clock behind their registers.
 
-Inside a partition, the pin drives the unit gates directly, and register gates
-are the leaf drivers. The top's registers hang on the spine tree behind their
-unit gates and are balanced to the arrival at the partitions' registers,
-because each partition port is a flop-to-flop path across the boundary. The
-AXI gate sits beside the control and status unit, on the same tree node as
-that unit's core-clock registers, and the core and AXI flops of the unit see
-the same arrival.
+At the top the core clock enters at the southwest corner, where the test
+clock mux (LVT) sits beside the clock pins, and each clock port gets a buffer
+of its own. A trunk of ``BUFx16f`` LVT buffers runs from the mux up the west
+margin to the spine's west end and east along the middle of the spine to a
+``BUFx24`` at its centre (x = 205 um), four buffers in all. From the centre,
+one buffer in the middle of each half drives the partition gates (``ICGx2``,
+LVT) of its two columns, which stand on the spine's edges beside the
+partitions' clock pins. The top's own sinks hang on two register roots, one
+in each half, which the centre drives. The tree builder builds the register
+trees below these roots and balances them against the partitions' insertion,
+taken from the partition's timing views, because each partition port is a
+flop-to-flop path across the boundary. The trunk, the spine tree and the
+partition gates are kept from the tree builder and from repair. Clock wires
+are estimated on M6 at the top and on M5 in the partition.
 
-The SRAM clock pins are left off the tree while it is built and joined to the
-register tree of their unit afterwards. A macro on a separate tree would be
-clocked well before the flops that drive its inputs, and the hold repair that
-follows would cost many buffers.
+============================================  ======================  ============================
+figure at SS, late, with derate               measured                run
+============================================  ======================  ============================
+partition, clock pin to latest register       201.5 ps                ``make bank-measure``
+partition, register skew                      41.2 ps                 ``make bank-measure``
+top, ``clk`` to the partition clock pins      334.1 to 337.0 ps       ``make top-clock-tree``
+top, ``clk`` to the top's registers           469.8 to 533.3 ps       ``make top-clock-tree``
+block, ``clk`` to the latest register         534.3 ps (limit 595)    ``make top-clock-tree``
+skew across the partitions' registers         44.3 ps (limit 100)     ``make top-clock-tree``
+============================================  ======================  ============================
 
-The insertion budgets (300 ps for the top and 250 ps for the partition at SS)
-and the wire length behind them are derived in Floorplan and budgets, section
-Clock insertion.
+The top's share is 22 ps over its plan of 300 ps (315 ps with derate), and the
+partition's is 61 ps under its 262.5 ps, so the sum keeps 61 ps to the cap.
+The top's registers arrive at 495.6 ps on average and the partitions' at
+517.5 ps. The
+budgets and the wire behind them are derived in Floorplan and budgets, section
+Clock insertion. Clock slew stays within the Liberty and SDC limits at every
+corner and mode, and within the kit's 60 ps at clock pins at the typical
+corner (worst 50.0 ps in the partition and 54.0 ps in the flat top). The flat
+runs of the top read no parasitics for 1,147 nets (the scripts allow 2,000),
+which are then timed from their pin loads alone.
 
 Reset
 -----
 
 ``rst_n`` is asynchronous and active low. A two-flop synchronizer on the core
 clock turns it into the internal reset, which acts synchronously. Each
-partition gets the internal reset through a register in ``ifu_clk_rst``,
-placed at its column, and captures it in an input flop. The partition thus
-enters and leaves reset two edges after the top.
+partition gets the internal reset through a register in ``ifu_clk_rst`` and
+captures it in an input flop. The partition thus enters and leaves reset two
+edges after the top.
 
 All control flops reset synchronously, since the kit's scan flops have no
 asynchronous reset. The plan rests here on the RADC Testability Notebook,
@@ -198,18 +238,21 @@ floorplan, and the chains are stitched by location after the first global
 placement. The macros are not on the chains. They are covered by the memory
 test.
 
-==========  ======  ==================================  ==========================================
-level       chains  ports                               length (estimate)
-==========  ======  ==================================  ==========================================
-partition   4       ``tst_scan_in[3:0]``,               about 390 flops
+==========  ======  ===================================  ==================================================
+level       chains  ports                                length and lockup latches
+==========  ======  ===================================  ==================================================
+partition   4       ``tst_scan_in[3:0]``,                298, 298, 298 and 299 flops, 49 to 59 latches each
                     ``tst_scan_out[3:0]``
-top         16      ``tst_scan_in[15:0]``,              two partition chains and about 640 of the
-                    ``tst_scan_out[15:0]``              top's flops, about 1,420 flops
-==========  ======  ==================================  ==========================================
+top         16      ``tst_scan_in[15:0]``,               1,201 to 1,203 flops: 605 or 606 of the top's
+                    ``tst_scan_out[15:0]``               flops, then two chains of one partition
+==========  ======  ===================================  ==================================================
 
-The 16 top chains pass through all 32 partition chains, two each. One load at
-100 MHz takes about 14 us (estimate). The scan shift simulation through all
-chains is the project's check (first stitched netlist: pending).
+Top chain 2b+c runs through a sixteenth of the top's flops, cut west to east,
+and then through chains 2c and 2c+1 of partition b. One load at 100 MHz takes
+1,203 cycles, about 12 us. The routed top holds 1,331 lockup latches and each
+partition 213. The shift simulation through every chain passes at both levels
+(``make scan-shift``), the top's on its placed netlist. The run record of the
+workload power, scan shift and IR-drop sum gives the details.
 
 In ``shift`` mode ``tst_mode`` selects ``tst_clk`` at the mux and
 ``tst_scan_en`` opens all clock gates, and all flops shift on ``test_clk``
@@ -217,8 +260,7 @@ through their gate branches. Where a chain passes from one gate's branch to
 another, a lockup latch (``DLLx1``, transparent while its clock is low) is
 placed after the last flop of the branch it leaves and clocked by that branch.
 The next flop then holds for half a cycle against the skew between the
-branches. Each partition's chain ports cross from a top branch into the
-partition's branch, and back, so the latches at these crossings sit in the
-top. A latch is clocked by the top's branch where a chain enters a partition,
-and by the partition gate's output where it leaves one. ``tst_scan_en``
-reaches all flops and gates and is buffered as a tree.
+branches. At the top, a latch on the top's branch stands where a chain enters
+a partition, and a latch on the partition gate's output stands between the
+partition's two chains. ``tst_scan_en`` reaches all flops and gates and is
+buffered as a tree.

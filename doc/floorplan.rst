@@ -1,177 +1,165 @@
 Floorplan and budgets
 =====================
 
-The block is a rectangle of about 1.85 to 1, with the eight bank partitions in
-two rows of four and the top's own logic in a spine between the rows. Fetch
-blocks enter at the west end of the spine, fill beats come down from the north
-edge to the middle of the spine, and windows leave at the east end. All
-east-west nets of the top run in the spine, because the partitions take M1 to
-M6 and M7 is vertical.
+The block is a rectangle of 409.968 x 245.16 um, about 1.67 to 1, with the
+eight bank partitions in two rows of four and the top's own logic in a spine
+between the rows. Fetch blocks enter at the west end of the spine, fill beats
+come down from the north edge to the middle of the spine, and windows leave at
+the east end. All east-west nets of the top run in the spine, because the
+partitions take M1 to M6 and M7 is vertical.
 
-Figures marked (estimate) come from the arithmetic on this page and are
-replaced from the first synthesis and floorplan. Macro sizes, cell sizes and
-track pitches are read from the kit's LEF files and are exact. Placeholders
-such as "(first synthesis: pending)" stand where a run will give the figure.
+Sizes below come from the flow settings (``flow/ifu_bank/config.mk`` and
+``flow/ifu_top/config.mk``) and from the runs named with them. Macro sizes,
+cell sizes and track pitches are read from the kit's LEF files.
 
 Cells and area
 --------------
 
-The partition is planned at 20,000 cells. Its flops are estimated from the
-units in the specification:
+The partition was planned at 20,000 cells. Its first synthesis gave far
+fewer, and the request queue depth was swept to see what it moves (synthesis
+runs in ``build/h_bank/syn8``, ``syn16`` and ``syn24``):
 
-======================================================  ==================
-partition unit                                          flops (estimate)
-======================================================  ==================
-port registers (inputs, and outputs other than slot)    300
-request queue, 16 entries of 19 bits, and its counts    315
-fill queue, 2 entries of row, data and stamp            540
-port arbiter and read tag                               25
-slot pointers and the 276-bit output register           285
-memory test                                             80
-total                                                   1,550
-======================================================  ==================
+=====================  =======  =========  ==========================  ==============
+``REQ_QUEUE_DEPTH``    cells    flops      area with macros (um²)      worst slack
+=====================  =======  =========  ==========================  ==============
+8                      3,467    1,037      3,798                       +286 ps
+16                     3,741    1,193      3,861                       +294 ps
+24                     4,000    1,349      3,924                       +247 ps
+=====================  =======  =========  ==========================  ==============
 
-A scan flop (``SDFHx1``, 1.35 x 0.27 um) takes 0.365 um². The other cells are
-taken at 0.09 um² on average (estimate), between a ``NAND2xp5`` (0.058 um²)
-and an ``AO22x1`` (0.131 um²), because repair adds many buffers.
+Eight entries move the cell area by about 63 um², less than one point of the
+partition's utilization, so the depth stays at 16. The plan had estimated
+1,550 flops. The routed partition holds 5,407 placed cells, taps and buffers
+included, with 887 um² of standard-cell area (sign-off run
+``build/so_bank_full``).
 
-=========================  ======  ================  ============
-item                       count   area each (um²)   area (um²)
-=========================  ======  ================  ============
-scan flops                 1,550   0.365             566
-other standard cells       18,450  0.09              1,661
-``fakeram_256x128``        2       16.72 x 84.0      2,809
-``fakeregfile_32x46``      6       6.08 x 16.8       613
-total                                                5,649
-=========================  ======  ================  ============
-
-The cell rows above are estimates, and the macro rows come from the ``SIZE``
-lines of the kit's LEF files. Each request queue entry adds 19 flops and its
-share of the issue mux, about 9 um² (estimate). Moving ``REQ_QUEUE_DEPTH``
-anywhere from 8 to 24 changes the utilization by less than one point.
-
-The top's logic is planned at 18,000 cells. Its flops alone come to about
-10,200 (estimate), and the first synthesis will probably count more. The
-planned size is corrected from that count (first synthesis: pending).
-
-========================================  ==================
-top unit                                  flops (estimate)
-========================================  ==================
-splitter (``ifu_split``)                  600
-window queue and pointer (``ifu_reasm``)  930
-fill receive (``ifu_fill``)               2,720
-east-end register, checks and swap        1,120
-return buffer, 8 entries of 550 bits      4,410
-control and status (``ifu_csr``)          320
-memory test control, clocks and reset     70
-total                                     10,170
-========================================  ==================
-
-At 18,000 cells the top's standard cells take about 4,400 um² (estimate), and
-each further cell adds about 0.09 um². That fills about a quarter of the
-spine. The spine's height is therefore set by its wiring, not by its area.
+The top's own logic was planned at 18,000 cells. Its synthesis gives 24,826
+cells and 9,695 flops, about 4,640 um², besides the eight partitions
+(``make top-synth``). The flops are close to the plan's estimate of about
+10,200. The placed cells take about a third of the spine's rows, so the
+spine's height is still set by its wiring.
 
 Partition outline
 -----------------
 
-At the specification's 54% utilization the partition's core must be
-5,649 / 0.54 = 10,460 um² (estimate). The height must hold the 84 um data
-macros with room above them for the port registers and the fill path, and the
-core is kept near square. The core is 103.68 x 100.44 um (10,414 um², 54.2% at
-the estimate), a whole number of sites and rows. The die adds 2.16 um on each
-side, a multiple of the row height and of the M4 pitch, which makes the die
-108.00 x 104.76 um. The die height is an odd multiple of 1.08 um, because a
-copy mirrored about the x axis must keep its rows and M4 tracks on the top's
-grid. If the first synthesis gives another cell area, you keep the height and
-set the core width to (cell area + 3,422 um²) / (0.54 x 100.44 um).
+=====  ===================  ================  =========================================
+item   size (um)            area (um²)        derivation
+=====  ===================  ================  =========================================
+core   88.128 x 89.64       7,899.8           width from the macro row, height from the
+                                              utilization
+die    92.448 x 93.96       8,686.4           core plus 2.16 um on each side
+=====  ===================  ================  =========================================
+
+The core width holds the two data RAMs (16.72 um each) at its ends and, between
+them, the six slot register files (6.08 um each, in back-to-back pairs 12.18 um
+wide) with four gaps of at least two macro halos (4.32 um). That needs 87.3 um,
+and 88.128 um is the next width on the site and M5 grids. The height then sets
+the utilization: 3,422 um² of macros and about 870 um² of cells and taps in
+88.128 x 89.64 um give 54%. The die height is an odd multiple of 1.08 um,
+because a copy mirrored about the x axis must keep its rows and M4 tracks on
+the top's grid. The routed partition measures 54.84% (cells, taps and macros,
+4,332 of 7,900 um²) against the specification's 54%, with ``make bank-measure``
+(``scripts/utilization.tcl``, limit one percentage point).
 
 The partition is drawn with its spine-facing edge to the north. South-row
 partitions are placed as drawn (``R0``) and north-row partitions mirrored
-about the x axis (``MX``). The pins of both rows then lie at the same x.
+about the x axis (``MX``), so the pins of both rows lie at the same x.
 
 Both macro types have all their pins on the left edge, on M4, and obstruct M1
-to M4 only, so the partition routes over them on M5 and M6.
+to M4 only, so the partition routes over them on M5 and M6. The macros have a
+2.16 um placement halo. The positions below and the pin spans after them are
+those of the routed partition (``make bank-final``).
 
-===============================  ====================  ==================================================
-macro                            orientation           place (partition as drawn)
-===============================  ====================  ==================================================
-256x128, bytes 0 to 15           ``MY``                southwest corner of the core, flush with the
-                                                       south and west edges
-256x128, bytes 16 to 31          ``R0``                southeast corner of the core, flush with the
-                                                       south and east edges
-six 32x46, slot bits in order    pairs of ``R0`` and   one row centred in x, just below the north
-                                 ``MY``                core edge
-===============================  ====================  ==================================================
+=================================  ===========  =================  ===============
+macro                              orientation  x (um)             y (um)
+=================================  ===========  =================  ===============
+256x128, bytes 0 to 15             ``MY``       2.160 to 18.880    2.16 to 86.16
+256x128, bytes 16 to 31            ``R0``       73.568 to 90.288   2.16 to 86.16
+six 32x46, slot bits west to east  pairs of     23.382 to 68.990   71.28 to 88.08
+                                   ``R0`` and
+                                   ``MY``
+=================================  ===========  =================  ===============
 
-The two data macros thus stand against the outer edge with their pins facing
-the logic between them. The slot macros stand in three back-to-back pairs, so
-each pin edge faces logic or a channel two halos wide between pairs. The row
-is about 45 um wide and clears the data macros by more than 10 um on each
-side, and it may overlap them in y. The port registers sit along the spine
-edge, beside and below the slot row. The macros have a 2.16 um placement halo.
-Keep room for hold buffers next to the macro pin edges, because the macro
-inputs need hold repair at both corners.
+The data RAMs stand in the south corners with their pins facing the logic
+between them. The slot row sits 3.72 um below the north core edge and
+overlaps the data RAMs in y. Its four gaps are 4.53 um wide, and each carries
+the pins of the register files beside it down to the logic.
 
-All 587 partition pins are on the spine-facing edge, on M5 (M3 where a group
-is dense), grouped so that each lies above the logic it serves. The clock pin
-is in the middle of the edge, at x = 54 um.
+All 587 partition pins are on the north edge, on M5. Each group lies above the
+logic it serves:
 
-===================================================================  ====  ========================
-group                                                                pins  x on the die edge (um)
-===================================================================  ====  ========================
-``fill_data[127:0]``                                                 128   2 to 26
-half of ``slot_rdata``                                               138   26 to 48
-requests, fill and slot control, memory test, clock, reset, scan     55    48 to 60
-other half of ``slot_rdata``                                         138   60 to 82
-``fill_data[255:128]``                                               128   82 to 106
-===================================================================  ====  ========================
+===================================================  ====  ========================
+group                                                pins  x on the die edge (um)
+===================================================  ====  ========================
+``fill_data[127:0]``                                 128   11.148 to 23.340
+``slot_rdata[137:0]``                                138   23.436 to 41.196
+requests, fill and slot control, memory test,        55    41.292 to 51.180
+reset and scan
+``clk``                                              1     46.236
+``slot_rdata[275:138]``                              138   51.276 to 68.940
+``fill_data[255:128]``                               128   69.036 to 81.228
+===================================================  ====  ========================
 
-The groups are counted from the interface specification, section Bank
-partition ``ifu_bank``: requests 21, fill 266, slot 278, memory test 11, and
-clock, reset and scan 11. The densest group uses one M5 track in three. The
-partition's supply pins are its M6 straps.
+The fill data groups use every second M5 track. The partition's supply pins
+are its M6 straps.
 
 Top outline
 -----------
 
-The top is four columns of two partitions each. With 10 um channels between
-columns and a 5 um margin at the die edges, the width is
-5 + 4 x 108 + 3 x 10 + 5 = 472 um. The height is 5 + 104.76 + 36 + 104.76 + 5,
-about 256 um, with the 36 um spine derived below. The outline is thus about
-472 x 256 um (estimate, following the partition outline).
+The die is 409.968 x 245.16 um, and the core lies 2.16 um inside it. Four
+columns of 92.448 um partitions with 9.936 um channels take 399.6 um, and a
+5.184 um margin on each side gives the width. Two rows of 93.96 um, the
+48.6 um spine and a 4.32 um margin at the north and south edges give the
+height. The channel width and the margins keep every partition's x on the M5
+pitch and the site width, and its y on a multiple of 2.16 um.
 
-=====  =====  ======  =====================  ===========
-bank   row    column  die origin (um)        orientation
-=====  =====  ======  =====================  ===========
-1      south  0       (5, 5)                 ``R0``
-3      south  1       (123, 5)               ``R0``
-5      south  2       (241, 5)               ``R0``
-7      south  3       (359, 5)               ``R0``
-0      north  0       (5, 145.76)            ``MX``
-2      north  1       (123, 145.76)          ``MX``
-4      north  2       (241, 145.76)          ``MX``
-6      north  3       (359, 145.76)          ``MX``
-=====  =====  ======  =====================  ===========
+=====  =====  ======  ====================  ===========
+bank   row    column  die origin (um)       orientation
+=====  =====  ======  ====================  ===========
+1      south  0       (5.184, 4.32)         ``R0``
+3      south  1       (107.568, 4.32)       ``R0``
+5      south  2       (209.952, 4.32)       ``R0``
+7      south  3       (312.336, 4.32)       ``R0``
+0      north  0       (5.184, 146.88)       ``MX``
+2      north  1       (107.568, 146.88)     ``MX``
+4      north  2       (209.952, 146.88)     ``MX``
+6      north  3       (312.336, 146.88)     ``MX``
+=====  =====  ======  ====================  ===========
 
-Column ``k`` has its partitions' clock pins at x = 59 + 118k (59, 177, 295 and
-413 um). The top's units sit along the spine as the data flows:
+The spine runs from y = 98.28 to 146.88 um. Column ``k`` has its partitions'
+clock pins at x = 51.420 + 102.384k um (51.420, 153.804, 256.188 and
+358.572 um), on the spine's edges.
 
-==============================================  =====================================
-unit                                            place in the spine
-==============================================  =====================================
-splitter, window queue and pointer              west end, within column 0
-control and status, memory test control         west end, south half
-clock entry, test clock mux                     southwest corner
-bank column registers and bus qualification     at each column, under its pins
-fill receive                                    middle, under the fill pins
-east-end register, checks, swap, return buffer  east end, within column 3
-==============================================  =====================================
+The placer puts the top's units along the spine as the data flows. Only the
+return buffer, the east-end stages and the logic that serves them alone are
+held to a region until the clock tree, a band from column 2 to the east end
+that keeps 8.64 um clear of each spine edge. Left free, they spread over the
+edges of columns 2 and 3, where the slot and fill data of banks 4 to 7 meet
+their pins, and global routing overflowed there. The rows within 3.24 um of
+the partitions' edges stay empty, where the pins' wires turn into the
+spine.
+
+===========================  ============  ==============
+unit                         x span (um)   median x (um)
+===========================  ============  ==============
+window queue                 29 to 53      41
+reassembly pointer           65 to 77      70
+splitter                     57 to 206     72
+memory test control          87 to 205     97
+control and status           97 to 110     104
+fill receive                 101 to 193    152
+east end                     94 to 275     249
+return buffer                223 to 391    325
+===========================  ============  ==============
+
+Each span holds the middle 80% of the unit's cells in the routed top.
+Control and status sits under the AXI pins, and fill receive under the fill
+pins.
 
 Spine height
 ------------
 
-The spine carries all east-west nets of the top. The tracks come from the
-kit's technology LEF and the platform's track grid:
+The tracks come from the kit's technology LEF and the platform's track grid:
 
 =====  ===============================================================  ==========
 layer  pitch                                                            tracks/um
@@ -182,95 +170,93 @@ M6     0.064 um                                                         15.6
 sum                                                                     58.7
 =====  ===============================================================  ==========
 
-The global router keeps 75% of each layer (layer adjustment 0.25), which
+The router keeps 75% of each layer (``ROUTING_LAYER_ADJUSTMENT`` 0.25), which
 leaves 44.0 tracks for each micron of spine height.
 
-The nets are counted at three cuts: A between columns 0 and 1, B at the middle
-channel on the west side of fill receive, and C between columns 2 and 3. A net
-counts where its driver and a load lie on opposite sides of the cut.
-Bank-specific nets count for the banks beyond the cut, as seen from the unit
-that drives or receives them.
+The plan estimated at most 1,136 nets across a cut between columns. The first
+placement, with a 37.8 um spine, crossed the cuts between columns 0 and 1, 1
+and 2, and 2 and 3 with 1,438, 1,316 and 1,555 nets, and global routing
+overflowed around the last cut, where the return buffer spreads over columns 2
+and 3. The spine is sized from that measurement. With a quarter of the tracks
+kept for detours, the peak needs 1,555 / (0.75 x 44.0) = 47.1 um, and the next
+odd multiple of 1.08 um is 48.6 um.
 
-=============================================================  =====  =====  =====
-nets                                                           A      B      C
-=============================================================  =====  =====  =====
-even and odd OR buses, 2 x 276                                 552    552    552
-fill broadcast data and row, 256 + 8                           264    264    264
-fill valid and ``fill_free``, one each per bank                4      8      4
-requests, 20 per bank                                          120    80     40
-``req_free``, ``slot_read``, ``slot_written``                  18     12     6
-memory test, 11 per bank                                       66     44     22
-partition reset and gate enable, 2 per bank                    12     8      4
-window descriptor to the east end                              31     31     31
-event and error reports to control and status                  11     11     11
-splitter and fill order signals                                17     17     0
-fill busy, memory test holds, idle flags                       12     12     1
-scan (estimate) and scan enable                                17     17     17
-clock, 4 nets at 3 tracks each                                 12     12     12
-total                                                          1,136  1,068  964
-=============================================================  =====  =====  =====
+===================  ==================  ==================  ==================
+placement            columns 0 and 1     columns 1 and 2     columns 2 and 3
+===================  ==================  ==================  ==================
+first, 37.8 um       1,438               1,316               1,555
+final, 48.6 um       1,312               1,138               1,570
+===================  ==================  ==================  ==================
 
-The peak is at cut A, where both buses are complete and six banks' requests
-still pass. The through nets alone need 1,136 / 44.0 = 25.8 um. To leave a
-quarter of the tracks for the nets of the logic placed in the spine (bus
-qualification gates, column registers, the splitter's outputs), the through
-nets may take at most three quarters, which needs 34.4 um. The spine is 36 um,
-and the floorplan settings snap it to the row grid. At 36 um the peak takes
-72% of the adjusted tracks. Global routing of the top must show no overflow in
-the spine (first top floorplan: pending).
+At the final placement the peak takes 73% of the adjusted tracks. Global
+routing of the top ends with 40 gcell edges one track over the adjusted
+capacity, all with free tracks, and the tightest area (x = 179 to 181 um, at
+the spine's north edge) at 103% of what detailed routing can fill. Detailed
+routing ends with no violation, and the layout sign-off of the top
+(``build/signoff_top_layout``) finds no open and no short on 38,565 nets. The
+trials behind the final placement are in the run record of the top's clock
+tree, routing and layout sign-off.
+
+The partition's own global route overflows in a similar way at the mouths of
+the four gaps under the slot row: 171 gcell edges exceed the adjusted capacity
+by 204 tracks, all with free tracks, and detailed routing ends with no
+violation. Each inner gap carries the pins of two register files, about 208
+wires, against about 160 tracks of M3 and M5 after the reserve. The gap width
+follows from the die width, so this stays a listed miss. Runs and the attempts
+that were not kept are in the run record of the partition's clock tree,
+routing and views.
 
 Top pins
 --------
 
 Pins on the west and east edges are on M4 and M6, and pins on the north and
-south edges on M7, which passes over the partitions.
+south edges on M7, which passes over the partitions. The spans are those of
+the routed top (``make top-final``).
 
-==================  ==================================  =====  ==========================
-edge                interface                           pins   span
-==================  ==================================  =====  ==========================
-west                fetch target queue                  70     within the spine
-east                decode window                       552    within the spine
-north               fill link                           270    x about 208 to 264, over
-                                                               banks 2 and 4
-south               AXI4-Lite (106) and test (45)       151    x about 10 to 128, over
-                                                               bank 1
-south, at x < 5     ``clk``, ``clk_axi_en``, ``rst_n``  3      southwest corner
-total                                                   1,046
-==================  ==================================  =====  ==========================
+=============  =====================================  =====  ======================================
+edge           interface                              pins   span (um)
+=============  =====================================  =====  ======================================
+west           fetch target queue                     70     y = 98.316 to 146.832, the spine
+east           decode window                          552    y = 98.316 to 137.868, the spine
+north          fill link                              270    x = 181.008 to 215.440, over banks 2
+                                                             and 4 and the channel between them
+south          AXI4-Lite (106), memory test and       118    x = 90.640 to 114.576, around the
+               test mode (12)                                channel between columns 0 and 1
+south          scan chains of column ``k``            8 x 4  x = 45.456 + 102.4k to 57.360
+                                                             + 102.4k, under bank 2k+1
+south          ``tst_clk``, ``rst_n``,                4      x = 4.112 to 4.496, southwest corner
+               ``clk_axi_en``, ``clk``
+total                                                 1,046
+=============  =====================================  =====  ======================================
 
-The counts come from the interface specification. The decode pins use 552 of
-the 656 slots that alternate M4 and M6 tracks give over the 36 um spine. The
-power grid must leave M7 tracks free between its straps over banks 1, 2 and 4
-for the fill and south nets.
+The scan ports sit under their own column because the scan outputs are timed
+in every mode, and from the east columns to the southwest corner they missed
+their budget. The M7 power straps come in pairs every 10.8 um and take an
+eighth of the M7 tracks, which leaves the rest to the fill, AXI and test wires
+over the partitions.
 
 Clock insertion
 ---------------
 
 The core clock enters at the southwest corner. Its insertion to any register
-must stay within the specification's 595 ps at SS with the 5% late derate, so
-the sum before derating of the top's and the partition's shares is at most
-595 / 1.05 = 566 ps.
+must stay within the specification's 595 ps at SS with the 5% late derate. The
+plan split it between the levels as follows, and the routed layouts measure:
 
-===============================================  ================  ===============
-share                                            budget, SS        with 5% derate
-===============================================  ================  ===============
-top, ``clk`` to the partition clock pins         300 ps            315 ps
-partition, clock pin to registers                250 ps            262.5 ps
-total                                            550 ps            577.5 ps
-===============================================  ================  ===============
+=============================================  ===========  ============  ===================
+share                                          plan, SS     with derate   measured, SS late
+=============================================  ===========  ============  ===================
+top, ``clk`` to the partition clock pins       300 ps       315 ps        334.1 to 337.0 ps
+partition, clock pin to registers              250 ps       262.5 ps      201.5 ps (latest)
+total, ``clk`` to the latest register          550 ps       577.5 ps      534.3 ps
+=============================================  ===========  ============  ===================
 
-This leaves 17.5 ps under the cap. The wire sets a floor under the top's
-share. From the corner to the northeast partition's pin (bank 6, at (413,
-145.76) um) the Manhattan distance is about 559 um. The balanced tree gives
-each partition pin the same length. The trunk runs about 364 um to the spine
-centre (236, 128), and each branch runs 118 um to its half, 59 um to its
-column and 18 um to the pin. The design review's figure (R3) of about 330 ps
-for 534 um with RVT buffers (estimate) shows that the trunk needs LVT or SLVT
-buffers on M6 and M7 to stay at 300 ps. Inside the partition, the farthest
-register is about 154 um from the pin, through a unit gate and a register
-gate. Insertion and skew across partitions, at most 100 ps, are measured by
-the project's script on the routed top (first clock tree: pending). The tree
-itself is described in Clocking, reset and scan, section Clock tree.
+The top's share is about 22 ps over its plan and the partition's about 61 ps
+under, so the total stays 61 ps under the cap. The partition figure comes
+from ``make bank-measure`` (``scripts/clock_insertion.tcl``) and the top
+figures from ``make top-clock-tree`` (``scripts/top_clock_tree.tcl``), flat
+over all eight partitions. The skew across partitions is 44.3 ps against a
+limit of 100 ps. The tree itself is described in Clocking, reset and scan,
+section Clock tree.
 
 Static IR drop
 --------------
@@ -280,18 +266,21 @@ drop is proportional to current, which makes the limit at full load 3% / 1.25
 = 2.4%. The drops of the two levels add along the path from bump to cell, and
 the limit is shared between them:
 
-=========  ========  ===============================================================
-level      limit     path
-=========  ========  ===============================================================
-top        1.6%      bumps, M9 and M8 straps, M7 straps down to the partitions' M6 pins
-partition  0.8%      M6 straps to the M1 and M2 rails
-total      2.4%
-=========  ========  ===============================================================
+=========  ========  ======================================================  =============================
+level      limit     path                                                    measured
+=========  ========  ======================================================  =============================
+top        1.6%      bumps, M9 and M8 straps, M7 straps down to the          not run
+                     partitions' M6 pins
+partition  0.8%      M6 straps to the M1 and M2 rails                        0.730% on VSS, 0.716% on VDD
+total      2.4%                                                              not formed
+=========  ========  ======================================================  =============================
 
 The top takes two thirds, because its straps carry the current of all eight
-partitions and the spine, while a partition's path from its M6 pins to its
-rails is short. Bumps are on a 50 um pitch for each rail, VSS offset by 25 um
-from VDD, and feed the M9 straps under each bump pad.
+partitions and the spine. Bumps are on a 50 um pitch for each rail, VSS offset
+by 25 um from VDD, and feed the M9 straps under each bump pad. The partition's
+drop comes from sign-off run ``build/so_bank_full``, with the workload's
+activity. ``make ir-sum`` adds the two levels and fails until the top's own
+drop is reported.
 
 Macro power
 -----------
@@ -305,38 +294,40 @@ macro                  per    in     each, at       per bank   in block
 total                  8      64                    5.4 mW     43.2 mW
 =====================  =====  =====  =============  =========  =========
 
-These figures are estimates, taken from the customer's requirements. The kit's
-macro Liberty is an abstract model with a typical view only (0.7 V, 25 C) and
-gives no better number. At full load a bank reads its data macros in about a
-quarter of the cycles and writes a fill in about one cycle in eight, which
-makes the full-rate figure an upper bound. The IR-drop check uses it all the
-same, as its limit prescribes. Standard-cell power at idle, partial and full
-load comes from the testbench's activity (first full pass: pending).
+These figures are estimates, taken from the customer's requirements, and the
+sign-off configuration uses them for the IR-drop check. The kit's macro
+Liberty is an abstract model with a typical view only (0.7 V, 25 C). At full
+load a bank reads its data macros in about a quarter of the cycles and writes
+a fill in about one cycle in eight, so the full-rate figure is an upper bound.
+Standard-cell power at idle, partial and full load is in the run record of the
+workload power, scan shift and IR-drop sum.
 
 Latency and wires
 -----------------
 
-The specification's pipeline (section Pipeline) gives the first window at edge
-14. This table places each register and gives the longest wire into it.
+The specification's pipeline (section Pipeline) gives the first window at
+edge 12. This table places each register of the path.
 
-=====  ==============================  ================================  =============================
-edge   register                        place                             longest wire in (estimate)
-=====  ==============================  ================================  =============================
-1      splitter input                  spine, west end                   40 um from the west pins
-2      splitter request register       spine, west end                   local
-3      bank column register            spine, each column                355 um, splitter to column 3
-4      request queue                   partition, port registers         80 um
-5      data macro read                 partition, outer corners          100 um, port registers to macro
-6      slot write                      partition, slot row               100 um, data macro to slot row
-7      ``slot_written`` at the top     spine, pointer                    355 um, column 3 to pointer
-8      pointer issue                   spine, west end                   local
-9      ``slot_read`` in the partition  partition, port registers         355 um, pointer to column 3
-10     slot macro read                 partition, slot row               local
-11     partition output register       partition, port registers         local
-12     east-end register               spine, east end                   420 um, bank 0 to the east end
-13     checks, swap, return buffer     spine, east end                   local
-14     ``dec_valid``                   east edge                         30 um
-=====  ==============================  ================================  =============================
+=====  ==============================  ===================================
+edge   register                        place
+=====  ==============================  ===================================
+0      splitter input                  spine, west end
+1      splitter register               spine, west end
+2      bank column register            spine, at each column
+3      request queue                   partition, port registers
+4      data macro read                 partition, south corners
+5      slot write                      partition, slot row
+6      ``slot_written`` at the top     spine, pointer
+7      pointer issue                   spine, west end
+8      ``slot_read`` in the partition  partition, port registers
+9      slot macro read                 partition, slot row
+10     partition output register       partition, port registers
+11     east-end register               spine, columns 2 and 3
+12     checks, swap, return buffer     spine, columns 2 and 3
+=====  ==============================  ===================================
 
-The longest wire, from bank 0's output register through the OR chain to the
-east-end register, takes about 0.45 ns (estimate) of the 1.111 ns cycle.
+The longest wires run from the splitter and the pointer at the west end to
+column 3, and from bank 0's output register along the OR chain to the east-end
+register. The worst setup slack at SS in the top's layout sign-off is
++12.6 ps, on a fetch port input into the splitter. Between registers, with the
+partitions flat, it is +103.2 ps (``make top-flat``).

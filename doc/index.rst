@@ -11,7 +11,8 @@ splitter, reassembly, fill receive and control, and places the bank partition
 Start with the specification for the units and the pipeline, and with the
 interface specification for everything seen at the ports and registers. The
 floorplan and clocking pages derive the sizes and budgets, and the integration
-notes tell you what the core and L2 must do at the ports.
+notes tell you what the core and L2 must do at the ports. The verification page
+gives the runs that check the design and their results.
 
 .. toctree::
    :maxdepth: 2
@@ -20,5 +21,7 @@ notes tell you what the core and L2 must do at the ports.
    interface
    floorplan
    clocking
+   budgets
    integration
+   verification
    design_review

@@ -13,10 +13,11 @@ Placement
 ---------
 
 The block is hardened as one layout with its eight bank partitions inside. Its
-outline is about 472 x 256 um (estimate), derived in Floorplan and budgets,
-section Top outline. Signals use M1 to M7, and M8 and M9 carry power from the
-50 um bump array over the whole block, so nothing of the core may route over
-it.
+outline is 409.968 x 245.16 um, derived in Floorplan and budgets, section Top
+outline. Signals use M1 to M7, and M8 and M9 carry power from the 50 um bump
+array over the whole block, so nothing of the core may route over it. The
+pins and their spans along each edge are listed in Floorplan and budgets,
+section Top pins.
 
 Clocks
 ------
@@ -41,34 +42,42 @@ Port budgets
 ------------
 
 Each budget is the part of the cycle used outside the block, counted from the
-mean clock arrival at the block's registers. An input may arrive as late as
-its budget after the clock edge, and an output leaves the pin at least its
-budget before the next edge. That mean arrival lies up to the specification's
-595 ps of insertion after the ``clk`` pin (first clock tree: pending). Clock
-the core's registers at these ports to the same arrival, or take the
-difference out of the budgets.
+mean clock arrival at the block's port registers. An input may arrive as late
+as its budget after the clock edge, and an output leaves the pin at least its
+budget before the next edge. In the routed block that mean arrival is 468 ps
+after the ``clk`` pin at SS, 358 ps at TT and 295 ps at FF (layout sign-off of
+the top, ``build/signoff_top_layout``). Clock the core's registers at these
+ports to the same arrival, or take the difference out of the budgets.
 
-=================================================  =========  ============  ==============
+=================================================  =========  ============  ===================
 ports                                              direction  budget        clock
-=================================================  =========  ============  ==============
+=================================================  =========  ============  ===================
 ``ftq_`` inputs                                    in         500 ps        ``core_clk``
 ``ftq_ready``                                      out        500 ps        ``core_clk``
 ``dec_`` outputs                                   out        450 ps        ``core_clk``
 ``dec_ready``                                      in         450 ps        ``core_clk``
 ``fill_`` inputs                                   in         550 ps        ``core_clk``
-``fill_credit``                                    out        550 ps        ``core_clk``
+``fill_credit``, ``fill_link_rst``                 out        550 ps        ``core_clk``
 ``axi_`` inputs and outputs                        both       800 ps        ``axi_clk``
-``clk_axi_en``                                     in         pending       ``core_clk``
-``fill_link_rst``                                  out        pending       ``core_clk``
+``clk_axi_en``                                     in         500 ps        ``core_clk``
+``tst_scan_in``                                    in         500 ps        ``core_clk``
+``tst_scan_out``                                   out        500 ps        ``core_clk``
+every port above, in scan shift                    both       2,000 ps      ``test_clk``
 ``rst_n``, ``tst_bist_start``                      in         asynchronous  synchronized
 ``tst_bist_done``, ``tst_bist_fail``               out        static        none
-``tst_mode``, ``tst_scan_en``, ``tst_scan_in``     in         pending       ``test_clk``
-``tst_scan_out``                                   out        pending       ``test_clk``
-=================================================  =========  ============  ==============
+``tst_mode``, ``tst_scan_en``                      in         static        none
+=================================================  =========  ============  ===================
 
-No budget is set yet for the rows marked pending. ``tst_bist_done`` and
-``tst_bist_fail`` change only when a test ends and may be sampled at any time
-after ``tst_bist_done`` rises.
+Every input is taken as driven by a ``BUFx2_ASAP7_75t_R`` and every output as
+loaded with 3 fF. The scan ports carry no data outside scan shift, but their
+paths are timed in every mode, with the budget of the fetch ports in ``func``
+and ``bist``. The wire from ``rst_n`` or ``tst_bist_start`` to its
+synchronizer's first stage is held to one core period (1,111 ps) and has no
+hold check. ``tst_bist_done`` and ``tst_bist_fail`` change only when a test
+ends and may be sampled at any time after ``tst_bist_done`` rises. Their wire
+from the register is held to one core period as well. ``tst_mode`` and
+``tst_scan_en`` select the mode and are held constant in each mode's
+constraints, so set them before the clocks of that mode run.
 
 Reset
 -----
@@ -138,9 +147,9 @@ Test access
 
 For scan, set ``tst_mode`` and ``tst_scan_en`` to 1 and clock ``tst_clk`` at
 up to 100 MHz. The 16 chains run from ``tst_scan_in[15:0]`` to
-``tst_scan_out[15:0]``, about 1,420 flops each (estimate, first stitched
-netlist: pending). Capture with ``tst_scan_en`` at 0 and ``tst_mode`` still at
-1. Capture cycles can enable the macros, so after any scan test set
+``tst_scan_out[15:0]``, with 1,201 to 1,203 flops each, so one load takes
+1,203 test clock cycles. Capture with ``tst_scan_en`` at 0 and ``tst_mode``
+still at 1. Capture cycles can enable the macros, so after any scan test set
 ``tst_mode`` to 0, apply a reset, and treat the cache as lost.
 
 To run a memory test from the tester:
@@ -158,21 +167,34 @@ A start that comes during a test is ignored.
 Hand-off views
 --------------
 
-The Makefile builds these views from the signed-off databases of both levels.
-None has been built yet.
+The make targets of each level build its views from its routed database. You
+run them from the project's root, and every target runs the stages in front
+of it as needed.
 
-===========  ====================  ===================================================
-view         levels                content
-===========  ====================  ===================================================
-GDS          top, with partitions  layout merged with the kit's cells
-LEF          top, partition        abstract with pins, obstructions and supply straps
-Liberty      top, partition        timing at SS (0.63 V, 100 C) and FF (0.77 V, 0 C),
-                                   one file for each corner
-netlist      top, partition        Verilog of the routed design, scan included
-SPEF         top, partition        extracted parasitics (the kit has one RC set)
-SDC          top, partition        constraints for the ``func``, ``bist`` and
-                                   ``shift`` modes
-===========  ====================  ===================================================
+=========  ======================  =====================================================
+level      target                  views
+=========  ======================  =====================================================
+partition  ``make bank-final``     GDS, DEF, Verilog netlist with scan, SPEF
+partition  ``make bank-views``     abstract LEF with pins, obstructions and supply
+                                   straps, and Liberty at the slow, typical and fast
+                                   corners
+top        ``make top-final``      GDS with the partitions merged, DEF, Verilog
+                                   netlist with scan, SPEF
+both       none                    SDC of the ``func``, ``bist`` and ``shift`` modes
+=========  ======================  =====================================================
+
+The final files of a level are ``6_final.*`` in
+``build/LEVEL/results/asap7/LEVEL/base``, where ``LEVEL`` is ``ifu_bank`` or
+``ifu_top``, and each DEF is also copied to ``build/LEVEL/LEVEL_final.def``.
+The partition's views are in ``build/ifu_bank/views``, and both make includes
+are in ``flow/``. The kit has one RC set, so one SPEF serves every corner. No
+target builds a LEF or Liberty view of the top yet.
+
+The constraints are in ``constraints/ifu_bank`` and ``constraints/ifu_top``.
+They take the mean clock arrival, from which every port budget counts, from
+the sign-off command's SDC procedure ``at_mean_arrival``. Supply that
+procedure with the constraints, or replace it with the arrival of your own
+tree.
 
 The SRAM macros are the kit's abstract models. The kit has no layout for them,
 and the GDS holds them as empty cells. Their Liberty has a typical view only,

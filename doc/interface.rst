@@ -81,10 +81,10 @@ Windows leave in the order in which their blocks were accepted. Once
 ``dec_valid`` is high, the window and ``dec_valid`` stay unchanged until
 ``dec_ready`` is high at an edge. ``dec_ready`` may be low for any number of
 cycles without loss. With ``dec_ready`` held high and no two chunks in flight
-for one bank, the block delivers one window per cycle. When a block finds no
-queued work in its banks, ``dec_valid`` shows its first window from the 12th
-edge after the edge that accepted the block (the latency table in the
-specification), and from the 16th at the latest.
+for one bank, the block delivers one window per cycle. When the banks of a
+block are idle, ``dec_valid`` shows its first window exactly 12 edges after
+the edge that accepted the block (the latency table in the specification).
+The latency target allows 16 at most.
 
 Fill link from L2 (``fill_``)
 -----------------------------
@@ -174,22 +174,22 @@ low are left unchanged.
 Registers
 ~~~~~~~~~
 
-=========  ================  ======  ==========================================================
-offset     name              access  fields
-=========  ================  ======  ==========================================================
-``0x000``  ``ID``            RO      ``0x4D570100``
-``0x004``  ``BIST_CTRL``     RW      ``[7:0]`` bank mask (reset ``0xFF``); bit ``[31]`` start, write 1, reads 0
-``0x008``  ``STATUS``        RO/W1C  ``[0]`` BIST busy (RO), ``[1]`` BIST done (RO), ``[2]`` cache contents lost (W1C),
-                                     ``[3]`` parity error seen (W1C, clears ``ERR_INFO`` too)
-``0x00C``  ``BIST_BANKFAIL`` RO      ``[7:0]`` fail of each bank in the last test (0 for banks outside its mask)
-``0x010``  ``BIST_FAIL_LO``  RO      fail bit of each macro, bank 0 in ``[7:0]`` to bank 3 in ``[31:24]``
-``0x014``  ``BIST_FAIL_HI``  RO      banks 4 to 7
-``0x018``  ``ERR_INFO``      RO      ``[31]`` valid, ``[10:8]`` bank, ``[4:0]`` slot of the first error
-``0x020``  ``WINDOWS``       RO      windows delivered to decode, 32 bits, wraps
-``0x024``  ``BLOCKS``        RO      fetch blocks accepted
-``0x028``  ``FILLS``         RO      fill beats written into the cache
-``0x02C``  ``ERRORS``        RO      windows with a check error
-=========  ================  ======  ==========================================================
+=========  =================  ======  ==========================================================
+offset     name               access  fields
+=========  =================  ======  ==========================================================
+``0x000``  ``ID``             RO      ``0x4D570100``
+``0x004``  ``BIST_CTRL``      RW      ``[7:0]`` bank mask (reset ``0xFF``); bit ``[31]`` start, write 1, reads 0
+``0x008``  ``STATUS``         RO/W1C  ``[0]`` BIST busy (RO), ``[1]`` BIST done (RO), ``[2]`` cache contents lost (W1C),
+                                      ``[3]`` parity error seen (W1C, clears ``ERR_INFO`` too)
+``0x00C``  ``BIST_BANKFAIL``  RO      ``[7:0]`` fail of each bank in the last test (0 for banks outside its mask)
+``0x010``  ``BIST_FAIL_LO``   RO      fail bit of each macro, bank 0 in ``[7:0]`` to bank 3 in ``[31:24]``
+``0x014``  ``BIST_FAIL_HI``   RO      banks 4 to 7
+``0x018``  ``ERR_INFO``       RO      ``[31]`` valid, ``[10:8]`` bank, ``[4:0]`` slot of the first error
+``0x020``  ``WINDOWS``        RO      windows delivered to decode, 32 bits, wraps
+``0x024``  ``BLOCKS``         RO      fetch blocks accepted
+``0x028``  ``FILLS``          RO      fill beats written into the cache
+``0x02C``  ``ERRORS``         RO      windows with a check error
+=========  =================  ======  ==========================================================
 
 Any other offset reads zero with SLVERR, and a write there has no effect and
 answers SLVERR. Counters count on the core clock, so every event is counted
@@ -293,8 +293,8 @@ port               dir    bits  meaning
 ``slot_rdata``     out    276   the slot read two cycles after ``slot_read``, zero otherwise
 ``bist_mode``      in     1     BIST select: the macros belong to the memory test
 ``bist_start``     in     1     pulse while ``bist_mode`` is high
-``bist_done``      out    1     high from the end of a test until the next start
-``bist_fail``      out    8     fail of each macro in the last test
+``bist_done``      out    1     high from the end of a test until the next start, 0 after reset
+``bist_fail``      out    8     fail of each macro in the last test, 0 after reset
 =================  =====  ====  ===================================================
 
 A request sampled at edge ``N`` is read at edge ``N+1`` at the earliest, and

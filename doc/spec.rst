@@ -160,7 +160,8 @@ Bank partition units
   276 bits, written and read in order, with both pointers kept here. The
   output register loads zero in a cycle without a read.
 - Memory test (``bank_mbist``): March C- on all eight macros at the core clock,
-  with a fail bit for each macro and a done bit.
+  with a fail bit for each macro and a done bit. Reset and each start clear
+  them to 0.
 
 No macro is enabled in a cycle without an access.
 
@@ -170,20 +171,20 @@ Top internal interfaces
 All signals below are on the core clock and registered at their source unless
 marked. ``[8]`` means one per bank.
 
-=====================  ==============  ===========================================================
-signal                 from, to        meaning
-=====================  ==============  ===========================================================
-``blk_accept``         split, fill     ftq handshake in this cycle (not registered)
-``blk_wait_mask[8]``   split, fill     banks of the block in the input register, while it waits
-``fill_ahead_mask[8]`` fill, split     banks with a buffered beat that arrived before that block
-``win_push[2]``        split, reasm    number of windows pushed (0 to 3)
-``win_entry[3]``       split, reasm    20 bits each: first bank 3, second present 1, first parcel 5,
-                                       last parcel 5, block ID 6
-``win_pop``            reasm, split    one window credit
-``slot_free[8]``       reasm, split    one slot credit of a bank
-``*_busy[8]``          units, clk_rst  work in flight for a partition
-``*_idle``             units, bist     the unit holds nothing
-``bist_hold``          bist, split     keep ``ftq_ready`` low
-``bist_fill_drop``     bist, fill      BIST select is high: drop beats, hold their credits
-``bist_credit_hold``   bist, fill      return no credit
-=====================  ==============  ===========================================================
+======================  ==============  ===========================================================
+signal                  from, to        meaning
+======================  ==============  ===========================================================
+``blk_accept``          split, fill     ftq handshake in this cycle (not registered)
+``blk_wait_mask[8]``    split, fill     banks of the block in the input register, while it waits
+``fill_ahead_mask[8]``  fill, split     banks with a buffered beat that arrived before that block
+``win_push[2]``         split, reasm    number of windows pushed (0 to 3)
+``win_entry[3]``        split, reasm    20 bits each: first bank 3, second present 1, first parcel 5,
+                                        last parcel 5, block ID 6
+``win_pop``             reasm, split    one window credit
+``slot_free[8]``        reasm, split    one slot credit of a bank
+``*_busy[8]``           units, clk_rst  work in flight for a partition
+``*_idle``              units, bist     the unit holds nothing
+``bist_hold``           bist, split     keep ``ftq_ready`` low
+``bist_fill_drop``      bist, fill      BIST select is high: drop beats, hold their credits
+``bist_credit_hold``    bist, fill      return no credit
+======================  ==============  ===========================================================
