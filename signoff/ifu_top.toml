@@ -202,3 +202,14 @@ sources.VSS = [
   ["M9", 337.5, 187], ["M9", 337.5, 192], ["M9", 337.5, 197], ["M9", 347.5, 187], ["M9", 347.5, 192], ["M9", 347.5, 197],
   ["M9", 387.5, 187], ["M9", 387.5, 192], ["M9", 387.5, 197], ["M9", 397.5, 187], ["M9", 397.5, 192], ["M9", 397.5, 197],
 ]
+
+# Port bits the function does not use (see the interface specification)
+[[allow]]
+what = "unread_input"
+names = ["ftq_start[14]", "ftq_start[15]", "ftq_start[16]", "ftq_start[17]", "ftq_start[18]", "ftq_start[19]", "ftq_start[20]", "ftq_start[21]", "ftq_start[22]", "ftq_start[23]", "ftq_start[24]", "ftq_start[25]", "ftq_start[26]", "ftq_start[27]", "ftq_start[28]", "ftq_start[29]", "ftq_start[30]", "ftq_start[31]", "ftq_start[32]", "ftq_start[33]", "ftq_start[34]", "ftq_start[35]", "ftq_start[36]", "ftq_start[37]", "ftq_start[38]", "ftq_start[39]", "ftq_start[40]", "ftq_start[41]", "ftq_start[42]", "ftq_start[43]", "ftq_start[44]", "ftq_start[45]", "ftq_start[46]", "ftq_start[47]", "axi_araddr[0]", "axi_araddr[1]", "axi_awaddr[0]", "axi_awaddr[1]", "axi_wdata[8]", "axi_wdata[9]", "axi_wdata[10]", "axi_wdata[11]", "axi_wdata[12]", "axi_wdata[13]", "axi_wdata[14]", "axi_wdata[15]", "axi_wdata[16]", "axi_wdata[17]", "axi_wdata[18]", "axi_wdata[19]", "axi_wdata[20]", "axi_wdata[21]", "axi_wdata[22]", "axi_wdata[23]", "axi_wdata[24]", "axi_wdata[25]", "axi_wdata[26]", "axi_wdata[27]", "axi_wdata[28]", "axi_wdata[29]", "axi_wdata[30]", "axi_wstrb[1]", "axi_wstrb[2]"]
+reason = "the tag bits of the fetch address are decided ahead of the block; AXI addresses are word aligned; the registers use only write data bits 7:0 and 31 and their byte strobes 0 and 3"
+
+[[allow]]
+what = "constant_output"
+names = ["axi_bresp[0]", "axi_rresp[0]"]
+reason = "the slave answers OKAY (00) or SLVERR (10) only, so bit 0 of each response is always 0"

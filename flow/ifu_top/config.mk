@@ -56,10 +56,14 @@ export CORE_AREA = 2.160 2.160 407.808 243.000
 export TOP_CHANNEL_WIDTH = 9.936
 export TOP_SPINE_HEIGHT  = 48.6
 
+# The rows within 3.24 um of the partitions' spine edges are left out,
+# where the wires of the partitions' pins turn into the spine. With 1.08 um,
+# global routing after the clock tree ran 302 gcell edges over the adjusted
+# capacity, with 3.24 um 95.
 export MACRO_PLACEMENT_TCL = $(TOP_ROOT)/flow/scripts/top_macro_place.tcl
 export MACRO_PLACE_HALO    = 1.08 1.08
 export MACRO_ROWS_HALO_X   = 2.16
-export MACRO_ROWS_HALO_Y   = 1.08
+export MACRO_ROWS_HALO_Y   = 3.24
 export TAPCELL_TCL         = $(TOP_ROOT)/flow/scripts/top_tapcell.tcl
 export PDN_TCL             = $(TOP_ROOT)/flow/scripts/top_pdn.tcl
 export POST_PDN_TCL        = $(TOP_ROOT)/flow/scripts/top_pdn_check.tcl
@@ -83,6 +87,32 @@ export IO_PLACER_H                   = M4 M6
 export IO_PLACER_V                   = M7
 export POST_DETAIL_PLACE_TCL         = $(TOP_ROOT)/flow/scripts/top_place_repair.tcl
 export TNS_END_PERCENT               = 100
+
+# Clock tree
+#
+# The pre-CTS script places the test clock mux in the southwest corner,
+# builds the trunk to the spine's centre and the balanced tree to the eight
+# partition gates, and hangs the top's own sinks on a register root in each
+# half. The tree builder then builds the register trees below these roots
+# and balances them against the partitions' insertion from their views.
+export PRE_CTS_TCL            = $(TOP_ROOT)/flow/scripts/top_cts_pre.tcl
+export POST_CTS_TCL           = $(TOP_ROOT)/flow/scripts/top_cts_post.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export CTS_BUF_LIST           = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
+export HOLD_SLACK_MARGIN      = 10
+
+# Routing
+#
+# Timing is repaired after the clock tree, on placement parasitics. The
+# repair after global routing is left out: on routes over the partitions
+# it buffered 15,600 nets for their edges' slew (18,000 buffers), which no
+# limit asks for, and overflowed the spine.
+export SKIP_INCREMENTAL_REPAIR = 1
+
+# Final layout: the partitions' GDS is merged, and the kit's macros inside
+# them have no layout of their own
+export ADDITIONAL_GDS  = $(TOP_ROOT)/build/ifu_bank/results/asap7/ifu_bank/base/6_final.gds
+export GDS_ALLOW_EMPTY = fake.*
 
 # Runs
 export OR_SEED             = 1

@@ -83,3 +83,72 @@ for {set column 0} {$column < 3} {incr column} {
   }
 }
 puts "partition: soft blockages at the mouths of 3 channels"
+
+# Keep the return buffer and the east-end registers in a band along the
+# middle of the spine, from column 2 to the east end. Left free, the
+# placer spread them over the edges of columns 2 and 3, where the slot
+# data and fill data of banks 4 to 7 leave and enter their pins, and
+# global routing overflowed there. The band leaves the edges to the
+# partitions' column logic. It serves the global placement alone and is
+# released before the clock tree.
+set east_members {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[string match u_reasm.u_retbuf.* $name]
+      || [regexp {^u_reasm\.u_east\.(east_meta|error_|event_error|u_bus_gate)} $name]} {
+    dict set east_members $name $inst
+  }
+}
+
+# The band's cells take the logic that serves them alone: a cell joins
+# when all of its loads are members
+proc serves_members {inst members} {
+  set loads 0
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+    set net [$iterm getNet]
+    if {[llength [$net getBTerms]]} { return 0 }
+    foreach load [$net getITerms] {
+      if {[$load getInst] eq $inst} continue
+      if {![dict exists $members [[$load getInst] getName]]} { return 0 }
+      incr loads
+    }
+  }
+  return [expr {$loads > 0}]
+}
+set named [dict size $east_members]
+for {set round 0} {$round < 16} {incr round} {
+  set joined 0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [dict exists $east_members [$inst getName]]} continue
+    if {[regexp {^(SDFH|DFF|DLL|DHL)} [$master getName]]} continue
+    if {[serves_members $inst $east_members]} {
+      dict set east_members [$inst getName] $inst
+      incr joined
+    }
+  }
+  if {!$joined} break
+}
+
+# The bus registers join last, so that the OR buses that feed them stay free
+foreach inst [$block getInsts] {
+  if {[regexp {^u_reasm\.u_east\.(even|odd)_slot} [$inst getName]]} {
+    dict set east_members [$inst getName] $inst
+  }
+}
+
+set band [expr {round(8.64 * $dbu)}]
+set core [$block getCoreArea]
+set east_region [odb::dbRegion_create $block east_end]
+odb::dbBox_create $east_region [expr {round(($left + 2 * $column_step) * $dbu)}] \
+  [expr {round(($bottom + $height) * $dbu) + $band}] [$core xMax] [expr {round($north_y * $dbu) - $band}]
+set east_group [odb::dbGroup_create $east_region east_end]
+set area 0
+dict for {name inst} $east_members {
+  $east_group addInst $inst
+  set master [$inst getMaster]
+  set area [expr {$area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+}
+puts [format "partition: %d cells of the return buffer and east end (%d named, %.0f um2) in the spine's east band" \
+  [dict size $east_members] $named $area]

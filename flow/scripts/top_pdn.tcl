@@ -40,6 +40,8 @@ add_pdn_connect -grid core -layers {M6 M7} -cut_pitch 0.078
 add_pdn_connect -grid core -layers {M7 M8}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
-# Partitions: join their M6 supply pins from the M7 straps above
-define_pdn_grid -name partitions -macro -cells {ifu_bank} -voltage_domains CORE
+# Partitions: join their M6 supply pins from the M7 straps above. The halo
+# ends the spine grid's straps short of the partitions: an M6 strap ending
+# at a partition's edge broke the M6 spacing to its blockage.
+define_pdn_grid -name partitions -macro -cells {ifu_bank} -voltage_domains CORE -halo 0.216
 add_pdn_connect -grid partitions -layers {M6 M7} -cut_pitch 0.078

@@ -1,4 +1,4 @@
-# Picture of the placed top level
+# Picture of the top level
 
 foreach lef $::env(TOP_LEFS) {
   read_lef $lef

@@ -42,12 +42,33 @@ set fill_half 24.0
 set_io_pin_constraint -region [format "top:%.3f-%.3f" [expr {$die_width / 2 - $fill_half}] \
   [expr {$die_width / 2 + $fill_half}]] -pin_names [ports {fill_*}]
 
-# The AXI and test ports reach the spine's southwest end through the
-# channel between columns 0 and 1 and over its sides: 151 pins need 19 um
-set south_half 12.0
-set_io_pin_constraint -region [format "bottom:%.3f-%.3f" [expr {$channel_middle - $south_half}] \
-  [expr {$channel_middle + $south_half}]] -pin_names [ports {axi_* tst_*}]
+# Each column's four scan chains enter and leave on the south edge under
+# the column, where the chains' top flops and partitions are. Scan outputs
+# are timed in every mode, and from the east columns to the southwest end
+# they missed their budget.
+set scan_ports {}
+for {set column 0} {$column < 4} {incr column} {
+  set box [[$block findInst "u_bank[expr {2 * $column + 1}]"] getBBox]
+  set centre [expr {double([$box xMin] + [$box xMax]) / 2 / $dbu}]
+  set names {}
+  for {set chain [expr {4 * $column}]} {$chain < 4 * $column + 4} {incr chain} {
+    lappend names "tst_scan_in\[$chain\]" "tst_scan_out\[$chain\]"
+  }
+  set_io_pin_constraint -region [format "bottom:%.3f-%.3f" [expr {$centre - 6}] [expr {$centre + 6}]] -pin_names $names
+  lappend scan_ports {*}$names
+}
 
-# The core clock, its AXI phase and the reset enter at the southwest corner
-set_io_pin_constraint -region "bottom:0.500-4.500" -pin_names {clk clk_axi_en rst_n}
+# The AXI and other test ports reach the spine's southwest end through the
+# channel between columns 0 and 1 and over its sides: 118 pins need 15 um
+set south_half 12.0
+set south_ports {}
+foreach name [ports {axi_* tst_*}] {
+  if {$name ne "tst_clk" && $name ni $scan_ports} { lappend south_ports $name }
+}
+set_io_pin_constraint -region [format "bottom:%.3f-%.3f" [expr {$channel_middle - $south_half}] \
+  [expr {$channel_middle + $south_half}]] -pin_names $south_ports
+
+# The core clock, its AXI phase and the reset enter at the southwest corner.
+# The test clock joins them there, beside the test clock mux.
+set_io_pin_constraint -region "bottom:0.500-4.500" -pin_names {clk clk_axi_en rst_n tst_clk}
 puts [format "pins: spine %s um, AXI and test pins around x = %.3f um" $spine_span $channel_middle]

@@ -1,0 +1,44 @@
+# Clock tree completion of the top level
+
+set block [ord::get_db_block]
+
+# Keep repair off the tree: it sizes clock cells down to mend hold, which
+# moves a branch against the others
+set clock_cells 0
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  set output [expr {[string match ICG* $master] ? "GCLK" : "Y"}]
+  set iterm [$inst findITerm $output]
+  if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} continue
+  if {[[$iterm getNet] getSigType] eq "CLOCK" || [string match ICG* $master]} {
+    set_dont_touch [get_cells [$inst getName]]
+    incr clock_cells
+  }
+}
+puts "clock tree: $clock_cells clock cells kept from repair"
+
+# Time the ports against the mean arrival of the built tree
+set ::clock_tree_built 1
+read_sdc $::env(TOP_SDC)
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# Report the arrival at the partitions' clock pins
+foreach inst [lsort [lmap cell [get_cells u_bank*] {get_full_name $cell}]] {
+  set pin [get_pins $inst/clk]
+  puts [format "clock tree: %s/clk at %.1f ps late, %.1f ps early" $inst \
+    [get_property $pin arrival_max_rise] [get_property $pin arrival_min_rise]]
+}
+
+# Buffer the nets that the tree's cells left too long, such as the enables
+# of the partition gates, which moved to the partitions' pins
+repair_design_helper
+detailed_placement
+estimate_parasitics -placement
+
+# Repair setup and hold at both corners with the tree in place
+repair_timing_helper
+detailed_placement
+estimate_parasitics -placement
+report_worst_slack -max
+report_worst_slack -min

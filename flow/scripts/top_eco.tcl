@@ -1,0 +1,183 @@
+# Hold ECO of the routed top level
+
+puts "eco: hold in modes $::env(ECO_MODES), [file tail $::env(ECO_IN)] to [file tail $::env(ECO_OUT)]"
+
+# Time every mode at both corners in one session, so that the hold buffers
+# of one mode keep setup in the others. A scan flop's data pin keeps its
+# hold check in shift, where ports' paths into it need delay that the same
+# paths cannot spare for setup in func.
+foreach corner {slow fast} {
+  foreach lib $::env([string toupper $corner]_LIB_FILES) {
+    read_liberty $lib
+  }
+}
+read_db $::env(ECO_IN)
+set ::clock_tree_built 1
+source $::env(PLATFORM_DIR)/setRC.tcl
+set ::scenes {}
+foreach mode $::env(ECO_MODES) {
+  set_mode $mode
+  foreach corner {slow fast} {
+    define_scene ${mode}_$corner -mode $mode -liberty $::env([string toupper $corner]_LIB_FILES)
+    lappend ::scenes ${mode}_$corner
+  }
+}
+foreach mode $::env(ECO_MODES) {
+  read_sdc -mode $mode $::env(ECO_SDC_DIR)/$mode.sdc
+  set_mode $mode
+  set_propagated_clock [all_clocks]
+}
+
+# Time the routed wires: extract, and read the parasitics back
+proc report_scenes {when} {
+  foreach scene $::scenes {
+    puts [format "eco: %s %s setup %.1f ps, hold %.1f ps" $when $scene \
+      [worst_slack -max -scene $scene] [worst_slack -min -scene $scene]]
+  }
+}
+set stem [file rootname $::env(ECO_OUT)]
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef ${stem}_before.spef
+read_spef ${stem}_before.spef
+report_scenes before
+
+# Keep repair off the clock tree and to the flow's cells
+set block [ord::get_db_block]
+set_dont_use $::env(DONT_USE_CELLS)
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  set iterm [$inst findITerm [expr {[string match ICG* $master] ? "GCLK" : "Y"}]]
+  if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} continue
+  if {[[$iterm getNet] getSigType] eq "CLOCK" || [string match ICG* $master]} {
+    set_dont_touch [get_cells [$inst getName]]
+  }
+}
+
+# Note the pins of each net and the place of each cell, to find what the repair touches
+remove_fillers
+proc net_pins {net} {
+  lsort [lmap iterm [$net getITerms] {list [[$iterm getInst] getName] [[$iterm getMTerm] getName]}]
+}
+set before_pins {}
+foreach net [$block getNets] {
+  dict set before_pins [$net getName] [net_pins $net]
+}
+set before_places {}
+foreach inst [$block getInsts] {
+  dict set before_places [$inst getName] [$inst getLocation]
+}
+
+# Mend the clock pins whose slew at SS is over ECO_CLOCK_SLEW_PS with a
+# stronger leaf buffer, which keeps them well inside the kit's 60 ps at TT.
+# A leaf that reaches gates far apart slows their edges most. The leaf's
+# wires stay for the router to finish at the new pins: routed anew, the
+# wire to the far gates came out longer and undid the gain.
+set db [ord::get_db]
+set leaf_sizes {BUFx4 BUFx8 BUFx12 BUFx16f BUFx24}
+set resized {}
+set clock_pins [concat [all_registers -clock_pins] \
+  [get_pins -quiet -of_objects [get_cells -quiet -filter "ref_name =~ ICG*"] -filter "lib_pin_name == CLK"]]
+for {set round 0} {$round < 3} {incr round} {
+  set leaves {}
+  foreach pin $clock_pins {
+    if {[get_property $pin slew_max] <= $::env(ECO_CLOCK_SLEW_PS)} continue
+    foreach driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"] {
+      set cell [get_property $driver instance]
+      if {[string match clkbuf_leaf* [get_full_name $cell]]} { dict set leaves [get_full_name $cell] 1 }
+    }
+  }
+  if {![dict size $leaves]} break
+  foreach name [dict keys $leaves] {
+    set inst [$block findInst $name]
+    if {![regexp {^(BUFx[0-9]+f?)(_ASAP7_75t_[A-Z]+)$} [[$inst getMaster] getName] -> size flavour]
+        || [lsearch $leaf_sizes $size] < 0} continue
+    set next [lindex $leaf_sizes [expr {[lsearch $leaf_sizes $size] + 1}]]
+    if {$next eq ""} continue
+    unset_dont_touch [get_cells $name]
+    $inst swapMaster [$db findMaster $next$flavour]
+    set_dont_touch [get_cells $name]
+    puts "eco: $name from $size to $next for the slew at its clock pins"
+  }
+}
+
+# Repair hold, with the flow's layers and capacity for the routes to come
+source $::env(FASTROUTE_TCL)
+global_route -start_incremental
+repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
+
+# Mend the few slew misses that routed wires left by a stronger driver of
+# the same function. Repair of the whole design on routed parasitics
+# buffered 6,000 nets over the partitions for their edges' slew.
+set sizes {x1 x2 x3 x4 x4f x5 x6f x8 x10 x12 x12f x16f}
+for {set round 0} {$round < 4} {incr round} {
+  with_output_to_variable text {report_check_types -max_slew -violators}
+  set drivers {}
+  foreach line [split $text "\n"] {
+    if {![string match *VIOLATED* $line]} continue
+    set pin [get_pins -quiet [lindex $line 0]]
+    if {$pin eq ""} continue
+    foreach driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"] {
+      dict set drivers [get_full_name [get_property $driver instance]] 1
+    }
+  }
+  if {![dict size $drivers]} break
+  foreach name [dict keys $drivers] {
+    set inst [[ord::get_db_block] findInst $name]
+    if {$inst eq "NULL" || [$inst isDoNotTouch]} continue
+    if {![regexp {^(.+)(x[0-9]+[a-z]*)(_ASAP7_75t_[A-Z]+)$} [[$inst getMaster] getName] -> family size flavour]} continue
+    set stronger ""
+    foreach bigger [lrange $sizes [expr {[lsearch $sizes $size] + 1}] end] {
+      set master [$db findMaster $family$bigger$flavour]
+      if {$master ne "NULL"} {
+        set stronger $master
+        break
+      }
+    }
+    if {$stronger eq ""} continue
+    puts "eco: $name from [[$inst getMaster] getName] to [$stronger getName] for slew"
+    $inst swapMaster $stronger
+    dict set resized $name 1
+  }
+}
+detailed_placement
+
+# Take the wires off every net whose pins changed or moved, and route them again
+set touched {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $before_places $name] || [dict get $before_places $name] ne [$inst getLocation]
+      || [dict exists $resized $name]} {
+    foreach iterm [$inst getITerms] {
+      if {[$iterm getNet] ne "NULL" && ![[$iterm getNet] isSpecial]} { dict set touched [[$iterm getNet] getName] 1 }
+    }
+  }
+}
+foreach net [$block getNets] {
+  if {[$net isSpecial]} continue
+  set name [$net getName]
+  if {![dict exists $before_pins $name] || [dict get $before_pins $name] ne [net_pins $net]} {
+    dict set touched $name 1
+  }
+}
+foreach name [dict keys $touched] {
+  set wire [[$block findNet $name] getWire]
+  if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+}
+puts "eco: [dict size $touched] nets routed again"
+global_route -end_incremental
+detailed_route -output_drc $::env(REPORTS_DIR)/eco_drc.rpt -or_seed $::env(OR_SEED) -verbose 1
+
+# Fill the rows again and join the supplies of the new cells
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement
+
+# Time the result and keep it
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef ${stem}.spef
+read_spef ${stem}.spef
+report_scenes after
+with_output_to_variable text {report_check_types -max_slew -max_capacitance -violators}
+puts "eco: [llength [lsearch -all [split $text \n] *VIOLATED*]] slew and load misses left"
+write_db $::env(ECO_OUT)
