@@ -1,0 +1,23 @@
+name,figure,value
+ifu_bank,bench_cycles,7292
+ifu_bank,bench_first_window_latency_cycles,12
+ifu_bank,bench_idle_end_ns,8338
+ifu_bank,bench_idle_start_ns,1666
+ifu_bank,bench_partial_end_ns,9788
+ifu_bank,bench_partial_start_ns,892
+ifu_bank,bench_partial_window_rate_per_kcycle,500
+ifu_bank,bench_window_rate_per_kcycle,1000
+ifu_bank,bench_workload_end_ns,7383
+ifu_bank,bench_workload_start_ns,2935
+ifu_bank,cell_area_um2,887.251
+ifu_bank,core_area_um2,7899.79
+ifu_bank,die_area_um2,8686.41
+ifu_bank,excepted_endpoints,0
+ifu_bank,exceptions,4
+ifu_bank,hold_slack_ns,0.00353
+ifu_bank,period_ns,1.111
+ifu_bank,power_mw,30.5556
+ifu_bank,setup_slack_ns,0.295285
+ifu_bank,synth_cells,3844
+ifu_bank,timed_endpoints,11187
+ifu_bank,wire_length_um,68997.9
