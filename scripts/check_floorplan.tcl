@@ -110,7 +110,16 @@ if {[dict exists $target halo_um]} {
   judge halo_setting [expr {abs($halo_x - $wanted) < 0.001 && abs($halo_y - $wanted) < 0.001}] \
     "rows halo $halo_x x $halo_y um, target $wanted um"
 }
+# The rows kept at the southwest corner for the clock entry are meant to
+# lie in the margin beside the first partition: leave their cells out
+set corner_rows {}
+foreach row [$block getRows] {
+  if {[string match *_corner [$row getName]]} {
+    lappend corner_rows [$row getBBox]
+  }
+}
 set intruders {}
+set in_corner 0
 foreach macro $macros {
   set box [$macro getBBox]
   set left [expr {[$box xMin] - round($halo_x * $dbu)}]
@@ -120,12 +129,22 @@ foreach macro $macros {
   foreach inst $cells {
     set cell [$inst getBBox]
     if {[$cell xMin] < $right && [$cell xMax] > $left && [$cell yMin] < $top && [$cell yMax] > $bottom} {
-      lappend intruders "[$inst getName] at [$macro getName]"
+      set kept 0
+      foreach row $corner_rows {
+        if {[$cell xMin] >= [$row xMin] && [$cell xMax] <= [$row xMax] && [$cell yMin] >= [$row yMin] && [$cell yMax] <= [$row yMax]} {
+          set kept 1
+        }
+      }
+      if {$kept} {
+        incr in_corner
+      } else {
+        lappend intruders "[$inst getName] at [$macro getName]"
+      }
     }
   }
 }
-judge keepouts [expr {[llength $intruders] == 0}] [format "cells within %.2f x %.2f um of %d macros: %d%s" \
-  $halo_x $halo_y [llength $macros] [llength $intruders] \
+judge keepouts [expr {[llength $intruders] == 0}] [format "cells within %.2f x %.2f um of %d macros: %d (and %d on the clock entry's corner rows)%s" \
+  $halo_x $halo_y [llength $macros] [llength $intruders] $in_corner \
   [expr {[llength $intruders] ? ": [lrange $intruders 0 4]" : ""}]]
 
 # Pins on their planned edges

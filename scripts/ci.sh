@@ -41,9 +41,9 @@ signoff_step() {
 }
 export -f signoff_step
 
-step "function checks of the top (lock, design, bench, mutants)" 60 \
+step "function checks of the top (lock, design, bench, coverage, mutants)" 60 \
   bash -c 'signoff_step "$@"' _ build/ci/top_function.log signoff/ifu_top.toml \
-  --only lock,design,bench,mutants --out build/ci/top_function
+  --only lock,design,bench,coverage,mutants --out build/ci/top_function
 step "function checks of the partition (lock, design)" 10 \
   bash -c 'signoff_step "$@"' _ build/ci/bank_function.log signoff/ifu_bank.toml \
   --only lock,design --out build/ci/bank_function

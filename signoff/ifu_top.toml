@@ -104,16 +104,10 @@ from = ["rst_n"]
 modes = ["func", "bist"]
 reason = "the asynchronous reset, which a two-flop synchronizer on the core clock turns into the synchronous internal reset"
 
-[[crossing]]
-scheme = "other"
-from = ["rst_n"]
-modes = ["shift"]
-reason = "in scan shift the tester holds the reset, and the synchronizer's flops shift through their scan inputs like any other"
-
 # Scan is added by the layout flow
 [[inserted]]
 hold = { tst_scan_en = 0 }
-ports = ["tst_scan_in*", "tst_scan_out*"]
+ports = ["tst_scan_in*", "tst_scan_out*", "u_bank*/tst_scan_in*"]
 stage = "layout"
 reason = "the flow swaps in scan flops after the floorplan and stitches the top's flops, with their lockup latches, at the head of each chain after the first placement"
 
