@@ -147,3 +147,27 @@ Open
   Until then the IR sum fails for want of the top's report.
 - The SRAMs' power is left out of these figures by the target's terms, and
   the kit's macro views are typical only.
+
+Rerun on the routed top
+-----------------------
+
+Both scripts were run again once the top was routed (commit 792505f, top
+layout from ``make top-final``), with ``make scan-shift`` and
+``make power-workloads`` (846 s).
+
+========  ==========  ======  =====  =======  =====  =======
+corner    level       full    idle   partial  idle   partial
+========  ==========  ======  =====  =======  =====  =======
+typical   partitions  14.690  0.111  4.025    0.8%   27.4%
+typical   top         25.673  0.593  11.071   2.3%   43.1%
+typical   block       40.363  0.704  15.096   1.7%   37.4%
+slow      partitions  11.841  0.249  3.368    2.1%   28.4%
+slow      top         20.671  0.643  9.026    3.1%   43.7%
+slow      block       32.511  0.892  12.393   2.7%   38.1%
+========  ==========  ======  =====  =======  =====  =======
+
+With its clock tree in, the top's own idle share rose from 1.0% to 2.3%
+and its partial share from 36.9% to 43.1% at typical; the block stays at
+1.7% and 37.4%, inside 15% and 45%. The top's partial-load figure alone
+leaves less than 2 points of margin. All 16 chains of the routed top flush
+their pattern.

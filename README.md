@@ -31,8 +31,8 @@ Figures name the run that made them (folders under `build/`, records in
 | clock-pin slew at TT | <= 60 ps | 54.0 ps worst | `make top-clock-tree` |
 | SLVT share of cells | <= 32% | 0% in the partition (RVT and LVT only) | `bank-measure` |
 | flops behind clock gates | >= 92% | partition 100%, top 98.5%, block 99.3% | `bank-measure`, `scripts/gated_flops.tcl` |
-| idle power, standard cells | <= 15% of full load | 0.9% (TT), 1.6% (SS) | `make power-workloads`, placed top (estimate) |
-| partial-load power | <= 45% of full load | 33.4% (TT), 33.3% (SS) | `make power-workloads`, placed top (estimate) |
+| idle power, standard cells | <= 15% of full load | 1.7% (TT), 2.7% (SS) | `make power-workloads`, routed top (runs/power_scan_ir.rst) |
+| partial-load power | <= 45% of full load | 37.4% (TT), 38.1% (SS) | `make power-workloads`, routed top (runs/power_scan_ir.rst) |
 | static IR drop, partition | <= 0.8% of its share | 0.730% | `signoff run ... --only power,ir` (h_power) |
 | static IR drop, top | <= 1.6% | not yet measured | open |
 | throughput | 1000 windows per 1000 cycles | 1000 | bench `+test=workload` |
@@ -68,6 +68,12 @@ a check, the project writes no check of its own for it.
 
 Build outputs go to `build/`, best made a link to a folder under `/var/cache`.
 
+## RTL freeze
+
+The RTL (`rtl/`) is frozen at commit 427f885. A later change is made as an
+ECO: a patch in `eco/` that make applies to a copy, a scripted stage on the
+routed database, and a sign-off configuration of its own with the same limits.
+
 ## What is open
 
 - Top-level function sign-off on the netlist (gate-level simulation,
@@ -77,5 +83,5 @@ Build outputs go to `build/`, best made a link to a folder under `/var/cache`.
   channels; top: 40 edges in the spine), which detailed routing closes.
 - Flat timing reads -2.6 ps on one port path, because the flat mean clock
   arrival includes the partitions' registers (see `runs/ifu_top_route.rst`).
-- Power figures of the top come from its placed layout and are estimates;
-  the macros have typical-only timing and power views.
+- The macros have typical-only timing and power views, so every figure that
+  involves them is an estimate.
