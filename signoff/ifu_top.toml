@@ -106,10 +106,10 @@ reason = "the asynchronous reset, which a two-flop synchronizer on the core cloc
 
 # Scan is added by the layout flow
 [[inserted]]
-hold = { tst_scan_en = 0 }
-ports = ["tst_scan_in*", "tst_scan_out*", "u_bank*/tst_scan_in*"]
+hold = { tst_scan_en = 0, tst_scan_in = 0, "u_bank*/tst_scan_in" = 0 }
+ports = ["tst_scan_in*", "tst_scan_out*"]
 stage = "layout"
-reason = "the flow swaps in scan flops after the floorplan and stitches the top's flops, with their lockup latches, at the head of each chain after the first placement"
+reason = "the flow swaps in scan flops after the floorplan and stitches the top's flops, with their lockup latches, at the head of each chain after the first placement; the partitions' scan inputs then come from the top's chain segments, so with scan held off they are compared at 0"
 
 [[allow]]
 what = "latch"
@@ -117,84 +117,95 @@ names = ["scan_lockup_*"]
 reason = "lockup latches where a scan chain passes from one clock branch to another, into a partition or out of one"
 
 # Power enters at the bumps: 50 um apart for each rail, VSS 25 um east and
-# north of VDD. Each pad feeds the two M9 straps of its rail beneath it,
-# 5 um either side of its centre, at three points each.
+# north of VDD. The array starts 10 um above the die's south edge, so that
+# both rails get five rows of pads within the die's 245 um (the first array,
+# from 17 um, left VSS four rows and 1.70% of drop at the top). Each pad
+# feeds the two M9 straps of its rail beneath it, 5 um either side of its
+# centre, at three points each.
 [power]
 sources.VDD = [
-  ["M9", 12.5, 12], ["M9", 12.5, 17], ["M9", 12.5, 22], ["M9", 22.5, 12], ["M9", 22.5, 17], ["M9", 22.5, 22],
-  ["M9", 62.5, 12], ["M9", 62.5, 17], ["M9", 62.5, 22], ["M9", 72.5, 12], ["M9", 72.5, 17], ["M9", 72.5, 22],
-  ["M9", 112.5, 12], ["M9", 112.5, 17], ["M9", 112.5, 22], ["M9", 122.5, 12], ["M9", 122.5, 17], ["M9", 122.5, 22],
-  ["M9", 162.5, 12], ["M9", 162.5, 17], ["M9", 162.5, 22], ["M9", 172.5, 12], ["M9", 172.5, 17], ["M9", 172.5, 22],
-  ["M9", 212.5, 12], ["M9", 212.5, 17], ["M9", 212.5, 22], ["M9", 222.5, 12], ["M9", 222.5, 17], ["M9", 222.5, 22],
-  ["M9", 262.5, 12], ["M9", 262.5, 17], ["M9", 262.5, 22], ["M9", 272.5, 12], ["M9", 272.5, 17], ["M9", 272.5, 22],
-  ["M9", 312.5, 12], ["M9", 312.5, 17], ["M9", 312.5, 22], ["M9", 322.5, 12], ["M9", 322.5, 17], ["M9", 322.5, 22],
-  ["M9", 362.5, 12], ["M9", 362.5, 17], ["M9", 362.5, 22], ["M9", 372.5, 12], ["M9", 372.5, 17], ["M9", 372.5, 22],
-  ["M9", 12.5, 62], ["M9", 12.5, 67], ["M9", 12.5, 72], ["M9", 22.5, 62], ["M9", 22.5, 67], ["M9", 22.5, 72],
-  ["M9", 62.5, 62], ["M9", 62.5, 67], ["M9", 62.5, 72], ["M9", 72.5, 62], ["M9", 72.5, 67], ["M9", 72.5, 72],
-  ["M9", 112.5, 62], ["M9", 112.5, 67], ["M9", 112.5, 72], ["M9", 122.5, 62], ["M9", 122.5, 67], ["M9", 122.5, 72],
-  ["M9", 162.5, 62], ["M9", 162.5, 67], ["M9", 162.5, 72], ["M9", 172.5, 62], ["M9", 172.5, 67], ["M9", 172.5, 72],
-  ["M9", 212.5, 62], ["M9", 212.5, 67], ["M9", 212.5, 72], ["M9", 222.5, 62], ["M9", 222.5, 67], ["M9", 222.5, 72],
-  ["M9", 262.5, 62], ["M9", 262.5, 67], ["M9", 262.5, 72], ["M9", 272.5, 62], ["M9", 272.5, 67], ["M9", 272.5, 72],
-  ["M9", 312.5, 62], ["M9", 312.5, 67], ["M9", 312.5, 72], ["M9", 322.5, 62], ["M9", 322.5, 67], ["M9", 322.5, 72],
-  ["M9", 362.5, 62], ["M9", 362.5, 67], ["M9", 362.5, 72], ["M9", 372.5, 62], ["M9", 372.5, 67], ["M9", 372.5, 72],
-  ["M9", 12.5, 112], ["M9", 12.5, 117], ["M9", 12.5, 122], ["M9", 22.5, 112], ["M9", 22.5, 117], ["M9", 22.5, 122],
-  ["M9", 62.5, 112], ["M9", 62.5, 117], ["M9", 62.5, 122], ["M9", 72.5, 112], ["M9", 72.5, 117], ["M9", 72.5, 122],
-  ["M9", 112.5, 112], ["M9", 112.5, 117], ["M9", 112.5, 122], ["M9", 122.5, 112], ["M9", 122.5, 117], ["M9", 122.5, 122],
-  ["M9", 162.5, 112], ["M9", 162.5, 117], ["M9", 162.5, 122], ["M9", 172.5, 112], ["M9", 172.5, 117], ["M9", 172.5, 122],
-  ["M9", 212.5, 112], ["M9", 212.5, 117], ["M9", 212.5, 122], ["M9", 222.5, 112], ["M9", 222.5, 117], ["M9", 222.5, 122],
-  ["M9", 262.5, 112], ["M9", 262.5, 117], ["M9", 262.5, 122], ["M9", 272.5, 112], ["M9", 272.5, 117], ["M9", 272.5, 122],
-  ["M9", 312.5, 112], ["M9", 312.5, 117], ["M9", 312.5, 122], ["M9", 322.5, 112], ["M9", 322.5, 117], ["M9", 322.5, 122],
-  ["M9", 362.5, 112], ["M9", 362.5, 117], ["M9", 362.5, 122], ["M9", 372.5, 112], ["M9", 372.5, 117], ["M9", 372.5, 122],
-  ["M9", 12.5, 162], ["M9", 12.5, 167], ["M9", 12.5, 172], ["M9", 22.5, 162], ["M9", 22.5, 167], ["M9", 22.5, 172],
-  ["M9", 62.5, 162], ["M9", 62.5, 167], ["M9", 62.5, 172], ["M9", 72.5, 162], ["M9", 72.5, 167], ["M9", 72.5, 172],
-  ["M9", 112.5, 162], ["M9", 112.5, 167], ["M9", 112.5, 172], ["M9", 122.5, 162], ["M9", 122.5, 167], ["M9", 122.5, 172],
-  ["M9", 162.5, 162], ["M9", 162.5, 167], ["M9", 162.5, 172], ["M9", 172.5, 162], ["M9", 172.5, 167], ["M9", 172.5, 172],
-  ["M9", 212.5, 162], ["M9", 212.5, 167], ["M9", 212.5, 172], ["M9", 222.5, 162], ["M9", 222.5, 167], ["M9", 222.5, 172],
-  ["M9", 262.5, 162], ["M9", 262.5, 167], ["M9", 262.5, 172], ["M9", 272.5, 162], ["M9", 272.5, 167], ["M9", 272.5, 172],
-  ["M9", 312.5, 162], ["M9", 312.5, 167], ["M9", 312.5, 172], ["M9", 322.5, 162], ["M9", 322.5, 167], ["M9", 322.5, 172],
-  ["M9", 362.5, 162], ["M9", 362.5, 167], ["M9", 362.5, 172], ["M9", 372.5, 162], ["M9", 372.5, 167], ["M9", 372.5, 172],
-  ["M9", 12.5, 212], ["M9", 12.5, 217], ["M9", 12.5, 222], ["M9", 22.5, 212], ["M9", 22.5, 217], ["M9", 22.5, 222],
-  ["M9", 62.5, 212], ["M9", 62.5, 217], ["M9", 62.5, 222], ["M9", 72.5, 212], ["M9", 72.5, 217], ["M9", 72.5, 222],
-  ["M9", 112.5, 212], ["M9", 112.5, 217], ["M9", 112.5, 222], ["M9", 122.5, 212], ["M9", 122.5, 217], ["M9", 122.5, 222],
-  ["M9", 162.5, 212], ["M9", 162.5, 217], ["M9", 162.5, 222], ["M9", 172.5, 212], ["M9", 172.5, 217], ["M9", 172.5, 222],
-  ["M9", 212.5, 212], ["M9", 212.5, 217], ["M9", 212.5, 222], ["M9", 222.5, 212], ["M9", 222.5, 217], ["M9", 222.5, 222],
-  ["M9", 262.5, 212], ["M9", 262.5, 217], ["M9", 262.5, 222], ["M9", 272.5, 212], ["M9", 272.5, 217], ["M9", 272.5, 222],
-  ["M9", 312.5, 212], ["M9", 312.5, 217], ["M9", 312.5, 222], ["M9", 322.5, 212], ["M9", 322.5, 217], ["M9", 322.5, 222],
-  ["M9", 362.5, 212], ["M9", 362.5, 217], ["M9", 362.5, 222], ["M9", 372.5, 212], ["M9", 372.5, 217], ["M9", 372.5, 222],
+  ["M9", 12.5, 5], ["M9", 12.5, 10], ["M9", 12.5, 15], ["M9", 22.5, 5], ["M9", 22.5, 10], ["M9", 22.5, 15],
+  ["M9", 62.5, 5], ["M9", 62.5, 10], ["M9", 62.5, 15], ["M9", 72.5, 5], ["M9", 72.5, 10], ["M9", 72.5, 15],
+  ["M9", 112.5, 5], ["M9", 112.5, 10], ["M9", 112.5, 15], ["M9", 122.5, 5], ["M9", 122.5, 10], ["M9", 122.5, 15],
+  ["M9", 162.5, 5], ["M9", 162.5, 10], ["M9", 162.5, 15], ["M9", 172.5, 5], ["M9", 172.5, 10], ["M9", 172.5, 15],
+  ["M9", 212.5, 5], ["M9", 212.5, 10], ["M9", 212.5, 15], ["M9", 222.5, 5], ["M9", 222.5, 10], ["M9", 222.5, 15],
+  ["M9", 262.5, 5], ["M9", 262.5, 10], ["M9", 262.5, 15], ["M9", 272.5, 5], ["M9", 272.5, 10], ["M9", 272.5, 15],
+  ["M9", 312.5, 5], ["M9", 312.5, 10], ["M9", 312.5, 15], ["M9", 322.5, 5], ["M9", 322.5, 10], ["M9", 322.5, 15],
+  ["M9", 362.5, 5], ["M9", 362.5, 10], ["M9", 362.5, 15], ["M9", 372.5, 5], ["M9", 372.5, 10], ["M9", 372.5, 15],
+  ["M9", 12.5, 55], ["M9", 12.5, 60], ["M9", 12.5, 65], ["M9", 22.5, 55], ["M9", 22.5, 60], ["M9", 22.5, 65],
+  ["M9", 62.5, 55], ["M9", 62.5, 60], ["M9", 62.5, 65], ["M9", 72.5, 55], ["M9", 72.5, 60], ["M9", 72.5, 65],
+  ["M9", 112.5, 55], ["M9", 112.5, 60], ["M9", 112.5, 65], ["M9", 122.5, 55], ["M9", 122.5, 60], ["M9", 122.5, 65],
+  ["M9", 162.5, 55], ["M9", 162.5, 60], ["M9", 162.5, 65], ["M9", 172.5, 55], ["M9", 172.5, 60], ["M9", 172.5, 65],
+  ["M9", 212.5, 55], ["M9", 212.5, 60], ["M9", 212.5, 65], ["M9", 222.5, 55], ["M9", 222.5, 60], ["M9", 222.5, 65],
+  ["M9", 262.5, 55], ["M9", 262.5, 60], ["M9", 262.5, 65], ["M9", 272.5, 55], ["M9", 272.5, 60], ["M9", 272.5, 65],
+  ["M9", 312.5, 55], ["M9", 312.5, 60], ["M9", 312.5, 65], ["M9", 322.5, 55], ["M9", 322.5, 60], ["M9", 322.5, 65],
+  ["M9", 362.5, 55], ["M9", 362.5, 60], ["M9", 362.5, 65], ["M9", 372.5, 55], ["M9", 372.5, 60], ["M9", 372.5, 65],
+  ["M9", 12.5, 105], ["M9", 12.5, 110], ["M9", 12.5, 115], ["M9", 22.5, 105], ["M9", 22.5, 110], ["M9", 22.5, 115],
+  ["M9", 62.5, 105], ["M9", 62.5, 110], ["M9", 62.5, 115], ["M9", 72.5, 105], ["M9", 72.5, 110], ["M9", 72.5, 115],
+  ["M9", 112.5, 105], ["M9", 112.5, 110], ["M9", 112.5, 115], ["M9", 122.5, 105], ["M9", 122.5, 110], ["M9", 122.5, 115],
+  ["M9", 162.5, 105], ["M9", 162.5, 110], ["M9", 162.5, 115], ["M9", 172.5, 105], ["M9", 172.5, 110], ["M9", 172.5, 115],
+  ["M9", 212.5, 105], ["M9", 212.5, 110], ["M9", 212.5, 115], ["M9", 222.5, 105], ["M9", 222.5, 110], ["M9", 222.5, 115],
+  ["M9", 262.5, 105], ["M9", 262.5, 110], ["M9", 262.5, 115], ["M9", 272.5, 105], ["M9", 272.5, 110], ["M9", 272.5, 115],
+  ["M9", 312.5, 105], ["M9", 312.5, 110], ["M9", 312.5, 115], ["M9", 322.5, 105], ["M9", 322.5, 110], ["M9", 322.5, 115],
+  ["M9", 362.5, 105], ["M9", 362.5, 110], ["M9", 362.5, 115], ["M9", 372.5, 105], ["M9", 372.5, 110], ["M9", 372.5, 115],
+  ["M9", 12.5, 155], ["M9", 12.5, 160], ["M9", 12.5, 165], ["M9", 22.5, 155], ["M9", 22.5, 160], ["M9", 22.5, 165],
+  ["M9", 62.5, 155], ["M9", 62.5, 160], ["M9", 62.5, 165], ["M9", 72.5, 155], ["M9", 72.5, 160], ["M9", 72.5, 165],
+  ["M9", 112.5, 155], ["M9", 112.5, 160], ["M9", 112.5, 165], ["M9", 122.5, 155], ["M9", 122.5, 160], ["M9", 122.5, 165],
+  ["M9", 162.5, 155], ["M9", 162.5, 160], ["M9", 162.5, 165], ["M9", 172.5, 155], ["M9", 172.5, 160], ["M9", 172.5, 165],
+  ["M9", 212.5, 155], ["M9", 212.5, 160], ["M9", 212.5, 165], ["M9", 222.5, 155], ["M9", 222.5, 160], ["M9", 222.5, 165],
+  ["M9", 262.5, 155], ["M9", 262.5, 160], ["M9", 262.5, 165], ["M9", 272.5, 155], ["M9", 272.5, 160], ["M9", 272.5, 165],
+  ["M9", 312.5, 155], ["M9", 312.5, 160], ["M9", 312.5, 165], ["M9", 322.5, 155], ["M9", 322.5, 160], ["M9", 322.5, 165],
+  ["M9", 362.5, 155], ["M9", 362.5, 160], ["M9", 362.5, 165], ["M9", 372.5, 155], ["M9", 372.5, 160], ["M9", 372.5, 165],
+  ["M9", 12.5, 205], ["M9", 12.5, 210], ["M9", 12.5, 215], ["M9", 22.5, 205], ["M9", 22.5, 210], ["M9", 22.5, 215],
+  ["M9", 62.5, 205], ["M9", 62.5, 210], ["M9", 62.5, 215], ["M9", 72.5, 205], ["M9", 72.5, 210], ["M9", 72.5, 215],
+  ["M9", 112.5, 205], ["M9", 112.5, 210], ["M9", 112.5, 215], ["M9", 122.5, 205], ["M9", 122.5, 210], ["M9", 122.5, 215],
+  ["M9", 162.5, 205], ["M9", 162.5, 210], ["M9", 162.5, 215], ["M9", 172.5, 205], ["M9", 172.5, 210], ["M9", 172.5, 215],
+  ["M9", 212.5, 205], ["M9", 212.5, 210], ["M9", 212.5, 215], ["M9", 222.5, 205], ["M9", 222.5, 210], ["M9", 222.5, 215],
+  ["M9", 262.5, 205], ["M9", 262.5, 210], ["M9", 262.5, 215], ["M9", 272.5, 205], ["M9", 272.5, 210], ["M9", 272.5, 215],
+  ["M9", 312.5, 205], ["M9", 312.5, 210], ["M9", 312.5, 215], ["M9", 322.5, 205], ["M9", 322.5, 210], ["M9", 322.5, 215],
+  ["M9", 362.5, 205], ["M9", 362.5, 210], ["M9", 362.5, 215], ["M9", 372.5, 205], ["M9", 372.5, 210], ["M9", 372.5, 215],
 ]
 sources.VSS = [
-  ["M9", 37.5, 37], ["M9", 37.5, 42], ["M9", 37.5, 47], ["M9", 47.5, 37], ["M9", 47.5, 42], ["M9", 47.5, 47],
-  ["M9", 87.5, 37], ["M9", 87.5, 42], ["M9", 87.5, 47], ["M9", 97.5, 37], ["M9", 97.5, 42], ["M9", 97.5, 47],
-  ["M9", 137.5, 37], ["M9", 137.5, 42], ["M9", 137.5, 47], ["M9", 147.5, 37], ["M9", 147.5, 42], ["M9", 147.5, 47],
-  ["M9", 187.5, 37], ["M9", 187.5, 42], ["M9", 187.5, 47], ["M9", 197.5, 37], ["M9", 197.5, 42], ["M9", 197.5, 47],
-  ["M9", 237.5, 37], ["M9", 237.5, 42], ["M9", 237.5, 47], ["M9", 247.5, 37], ["M9", 247.5, 42], ["M9", 247.5, 47],
-  ["M9", 287.5, 37], ["M9", 287.5, 42], ["M9", 287.5, 47], ["M9", 297.5, 37], ["M9", 297.5, 42], ["M9", 297.5, 47],
-  ["M9", 337.5, 37], ["M9", 337.5, 42], ["M9", 337.5, 47], ["M9", 347.5, 37], ["M9", 347.5, 42], ["M9", 347.5, 47],
-  ["M9", 387.5, 37], ["M9", 387.5, 42], ["M9", 387.5, 47], ["M9", 397.5, 37], ["M9", 397.5, 42], ["M9", 397.5, 47],
-  ["M9", 37.5, 87], ["M9", 37.5, 92], ["M9", 37.5, 97], ["M9", 47.5, 87], ["M9", 47.5, 92], ["M9", 47.5, 97],
-  ["M9", 87.5, 87], ["M9", 87.5, 92], ["M9", 87.5, 97], ["M9", 97.5, 87], ["M9", 97.5, 92], ["M9", 97.5, 97],
-  ["M9", 137.5, 87], ["M9", 137.5, 92], ["M9", 137.5, 97], ["M9", 147.5, 87], ["M9", 147.5, 92], ["M9", 147.5, 97],
-  ["M9", 187.5, 87], ["M9", 187.5, 92], ["M9", 187.5, 97], ["M9", 197.5, 87], ["M9", 197.5, 92], ["M9", 197.5, 97],
-  ["M9", 237.5, 87], ["M9", 237.5, 92], ["M9", 237.5, 97], ["M9", 247.5, 87], ["M9", 247.5, 92], ["M9", 247.5, 97],
-  ["M9", 287.5, 87], ["M9", 287.5, 92], ["M9", 287.5, 97], ["M9", 297.5, 87], ["M9", 297.5, 92], ["M9", 297.5, 97],
-  ["M9", 337.5, 87], ["M9", 337.5, 92], ["M9", 337.5, 97], ["M9", 347.5, 87], ["M9", 347.5, 92], ["M9", 347.5, 97],
-  ["M9", 387.5, 87], ["M9", 387.5, 92], ["M9", 387.5, 97], ["M9", 397.5, 87], ["M9", 397.5, 92], ["M9", 397.5, 97],
-  ["M9", 37.5, 137], ["M9", 37.5, 142], ["M9", 37.5, 147], ["M9", 47.5, 137], ["M9", 47.5, 142], ["M9", 47.5, 147],
-  ["M9", 87.5, 137], ["M9", 87.5, 142], ["M9", 87.5, 147], ["M9", 97.5, 137], ["M9", 97.5, 142], ["M9", 97.5, 147],
-  ["M9", 137.5, 137], ["M9", 137.5, 142], ["M9", 137.5, 147], ["M9", 147.5, 137], ["M9", 147.5, 142], ["M9", 147.5, 147],
-  ["M9", 187.5, 137], ["M9", 187.5, 142], ["M9", 187.5, 147], ["M9", 197.5, 137], ["M9", 197.5, 142], ["M9", 197.5, 147],
-  ["M9", 237.5, 137], ["M9", 237.5, 142], ["M9", 237.5, 147], ["M9", 247.5, 137], ["M9", 247.5, 142], ["M9", 247.5, 147],
-  ["M9", 287.5, 137], ["M9", 287.5, 142], ["M9", 287.5, 147], ["M9", 297.5, 137], ["M9", 297.5, 142], ["M9", 297.5, 147],
-  ["M9", 337.5, 137], ["M9", 337.5, 142], ["M9", 337.5, 147], ["M9", 347.5, 137], ["M9", 347.5, 142], ["M9", 347.5, 147],
-  ["M9", 387.5, 137], ["M9", 387.5, 142], ["M9", 387.5, 147], ["M9", 397.5, 137], ["M9", 397.5, 142], ["M9", 397.5, 147],
-  ["M9", 37.5, 187], ["M9", 37.5, 192], ["M9", 37.5, 197], ["M9", 47.5, 187], ["M9", 47.5, 192], ["M9", 47.5, 197],
-  ["M9", 87.5, 187], ["M9", 87.5, 192], ["M9", 87.5, 197], ["M9", 97.5, 187], ["M9", 97.5, 192], ["M9", 97.5, 197],
-  ["M9", 137.5, 187], ["M9", 137.5, 192], ["M9", 137.5, 197], ["M9", 147.5, 187], ["M9", 147.5, 192], ["M9", 147.5, 197],
-  ["M9", 187.5, 187], ["M9", 187.5, 192], ["M9", 187.5, 197], ["M9", 197.5, 187], ["M9", 197.5, 192], ["M9", 197.5, 197],
-  ["M9", 237.5, 187], ["M9", 237.5, 192], ["M9", 237.5, 197], ["M9", 247.5, 187], ["M9", 247.5, 192], ["M9", 247.5, 197],
-  ["M9", 287.5, 187], ["M9", 287.5, 192], ["M9", 287.5, 197], ["M9", 297.5, 187], ["M9", 297.5, 192], ["M9", 297.5, 197],
-  ["M9", 337.5, 187], ["M9", 337.5, 192], ["M9", 337.5, 197], ["M9", 347.5, 187], ["M9", 347.5, 192], ["M9", 347.5, 197],
-  ["M9", 387.5, 187], ["M9", 387.5, 192], ["M9", 387.5, 197], ["M9", 397.5, 187], ["M9", 397.5, 192], ["M9", 397.5, 197],
+  ["M9", 37.5, 30], ["M9", 37.5, 35], ["M9", 37.5, 40], ["M9", 47.5, 30], ["M9", 47.5, 35], ["M9", 47.5, 40],
+  ["M9", 87.5, 30], ["M9", 87.5, 35], ["M9", 87.5, 40], ["M9", 97.5, 30], ["M9", 97.5, 35], ["M9", 97.5, 40],
+  ["M9", 137.5, 30], ["M9", 137.5, 35], ["M9", 137.5, 40], ["M9", 147.5, 30], ["M9", 147.5, 35], ["M9", 147.5, 40],
+  ["M9", 187.5, 30], ["M9", 187.5, 35], ["M9", 187.5, 40], ["M9", 197.5, 30], ["M9", 197.5, 35], ["M9", 197.5, 40],
+  ["M9", 237.5, 30], ["M9", 237.5, 35], ["M9", 237.5, 40], ["M9", 247.5, 30], ["M9", 247.5, 35], ["M9", 247.5, 40],
+  ["M9", 287.5, 30], ["M9", 287.5, 35], ["M9", 287.5, 40], ["M9", 297.5, 30], ["M9", 297.5, 35], ["M9", 297.5, 40],
+  ["M9", 337.5, 30], ["M9", 337.5, 35], ["M9", 337.5, 40], ["M9", 347.5, 30], ["M9", 347.5, 35], ["M9", 347.5, 40],
+  ["M9", 387.5, 30], ["M9", 387.5, 35], ["M9", 387.5, 40], ["M9", 397.5, 30], ["M9", 397.5, 35], ["M9", 397.5, 40],
+  ["M9", 37.5, 80], ["M9", 37.5, 85], ["M9", 37.5, 90], ["M9", 47.5, 80], ["M9", 47.5, 85], ["M9", 47.5, 90],
+  ["M9", 87.5, 80], ["M9", 87.5, 85], ["M9", 87.5, 90], ["M9", 97.5, 80], ["M9", 97.5, 85], ["M9", 97.5, 90],
+  ["M9", 137.5, 80], ["M9", 137.5, 85], ["M9", 137.5, 90], ["M9", 147.5, 80], ["M9", 147.5, 85], ["M9", 147.5, 90],
+  ["M9", 187.5, 80], ["M9", 187.5, 85], ["M9", 187.5, 90], ["M9", 197.5, 80], ["M9", 197.5, 85], ["M9", 197.5, 90],
+  ["M9", 237.5, 80], ["M9", 237.5, 85], ["M9", 237.5, 90], ["M9", 247.5, 80], ["M9", 247.5, 85], ["M9", 247.5, 90],
+  ["M9", 287.5, 80], ["M9", 287.5, 85], ["M9", 287.5, 90], ["M9", 297.5, 80], ["M9", 297.5, 85], ["M9", 297.5, 90],
+  ["M9", 337.5, 80], ["M9", 337.5, 85], ["M9", 337.5, 90], ["M9", 347.5, 80], ["M9", 347.5, 85], ["M9", 347.5, 90],
+  ["M9", 387.5, 80], ["M9", 387.5, 85], ["M9", 387.5, 90], ["M9", 397.5, 80], ["M9", 397.5, 85], ["M9", 397.5, 90],
+  ["M9", 37.5, 130], ["M9", 37.5, 135], ["M9", 37.5, 140], ["M9", 47.5, 130], ["M9", 47.5, 135], ["M9", 47.5, 140],
+  ["M9", 87.5, 130], ["M9", 87.5, 135], ["M9", 87.5, 140], ["M9", 97.5, 130], ["M9", 97.5, 135], ["M9", 97.5, 140],
+  ["M9", 137.5, 130], ["M9", 137.5, 135], ["M9", 137.5, 140], ["M9", 147.5, 130], ["M9", 147.5, 135], ["M9", 147.5, 140],
+  ["M9", 187.5, 130], ["M9", 187.5, 135], ["M9", 187.5, 140], ["M9", 197.5, 130], ["M9", 197.5, 135], ["M9", 197.5, 140],
+  ["M9", 237.5, 130], ["M9", 237.5, 135], ["M9", 237.5, 140], ["M9", 247.5, 130], ["M9", 247.5, 135], ["M9", 247.5, 140],
+  ["M9", 287.5, 130], ["M9", 287.5, 135], ["M9", 287.5, 140], ["M9", 297.5, 130], ["M9", 297.5, 135], ["M9", 297.5, 140],
+  ["M9", 337.5, 130], ["M9", 337.5, 135], ["M9", 337.5, 140], ["M9", 347.5, 130], ["M9", 347.5, 135], ["M9", 347.5, 140],
+  ["M9", 387.5, 130], ["M9", 387.5, 135], ["M9", 387.5, 140], ["M9", 397.5, 130], ["M9", 397.5, 135], ["M9", 397.5, 140],
+  ["M9", 37.5, 180], ["M9", 37.5, 185], ["M9", 37.5, 190], ["M9", 47.5, 180], ["M9", 47.5, 185], ["M9", 47.5, 190],
+  ["M9", 87.5, 180], ["M9", 87.5, 185], ["M9", 87.5, 190], ["M9", 97.5, 180], ["M9", 97.5, 185], ["M9", 97.5, 190],
+  ["M9", 137.5, 180], ["M9", 137.5, 185], ["M9", 137.5, 190], ["M9", 147.5, 180], ["M9", 147.5, 185], ["M9", 147.5, 190],
+  ["M9", 187.5, 180], ["M9", 187.5, 185], ["M9", 187.5, 190], ["M9", 197.5, 180], ["M9", 197.5, 185], ["M9", 197.5, 190],
+  ["M9", 237.5, 180], ["M9", 237.5, 185], ["M9", 237.5, 190], ["M9", 247.5, 180], ["M9", 247.5, 185], ["M9", 247.5, 190],
+  ["M9", 287.5, 180], ["M9", 287.5, 185], ["M9", 287.5, 190], ["M9", 297.5, 180], ["M9", 297.5, 185], ["M9", 297.5, 190],
+  ["M9", 337.5, 180], ["M9", 337.5, 185], ["M9", 337.5, 190], ["M9", 347.5, 180], ["M9", 347.5, 185], ["M9", 347.5, 190],
+  ["M9", 387.5, 180], ["M9", 387.5, 185], ["M9", 387.5, 190], ["M9", 397.5, 180], ["M9", 397.5, 185], ["M9", 397.5, 190],
+  ["M9", 37.5, 230], ["M9", 37.5, 235], ["M9", 37.5, 240], ["M9", 47.5, 230], ["M9", 47.5, 235], ["M9", 47.5, 240],
+  ["M9", 87.5, 230], ["M9", 87.5, 235], ["M9", 87.5, 240], ["M9", 97.5, 230], ["M9", 97.5, 235], ["M9", 97.5, 240],
+  ["M9", 137.5, 230], ["M9", 137.5, 235], ["M9", 137.5, 240], ["M9", 147.5, 230], ["M9", 147.5, 235], ["M9", 147.5, 240],
+  ["M9", 187.5, 230], ["M9", 187.5, 235], ["M9", 187.5, 240], ["M9", 197.5, 230], ["M9", 197.5, 235], ["M9", 197.5, 240],
+  ["M9", 237.5, 230], ["M9", 237.5, 235], ["M9", 237.5, 240], ["M9", 247.5, 230], ["M9", 247.5, 235], ["M9", 247.5, 240],
+  ["M9", 287.5, 230], ["M9", 287.5, 235], ["M9", 287.5, 240], ["M9", 297.5, 230], ["M9", 297.5, 235], ["M9", 297.5, 240],
+  ["M9", 337.5, 230], ["M9", 337.5, 235], ["M9", 337.5, 240], ["M9", 347.5, 230], ["M9", 347.5, 235], ["M9", 347.5, 240],
+  ["M9", 387.5, 230], ["M9", 387.5, 235], ["M9", 387.5, 240], ["M9", 397.5, 230], ["M9", 397.5, 235], ["M9", 397.5, 240],
 ]
 
 # Port bits the function does not use (see the interface specification)
