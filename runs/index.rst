@@ -16,13 +16,17 @@ partition, whole sign-off      86f0bec sign-off         +295 ps    0     +3.5 ps
 top, first placement           fe7b354 placement        +82.4 ps   0     +43.5 ideal 75 tracks (trial)      -    4,642 um2   (in the commit message)
 top, back end                  792505f detailed route   +12.6 ps   0     +16.4 ps    40 edges, one track    0    6,522 um2   ifu_top_route.rst
 top, layout and decks          792505f sign-off groups  +12.6 ps   0     +16.4 ps    -                      0    6,522 um2   ifu_top_signoff.txt
+top, whole sign-off           dc3d056 sign-off         +12.6 ps   0     +16.4 ps    -                      0    6,522 um2   ifu_top_signoff.txt
 landing checks, clean clone    952ffca CI               -          -     -           -                      -    -           ci_checks.rst
 own target scripts             4a22daf placed top       -          -     -           -                      -    -           power_scan_ir.rst
 =============================  ======  ===============  =========  ====  ==========  =====================  ===  ==========  ========================
 
-The partition's whole sign-off run gave SIGNOFF PASS, and its figures are
-recorded in ``signoff.csv``. The top's whole run is recorded in
-``ifu_top_signoff.txt`` with its verdict.
+Both whole sign-off runs gave SIGNOFF PASS, and their figures are recorded
+in ``signoff.csv``. The top's first whole run failed equivalence and the RTL
+match on the partitions' rewired scan inputs, every gate-level run on a
+macro model that did not recognise the netlist's ``u_u_bank`` names, and IR
+drop on VSS (1.70% against 1.6%) with four rows of VSS pads; the second run,
+with those three fixed, passed (IR drop 1.309%).
 
 Pictures: ``ifu_bank_place.png`` and ``ifu_bank_final.png`` (partition,
 placed and routed), ``ifu_top_place.png`` and ``ifu_top_final.png`` (top,

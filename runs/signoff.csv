@@ -21,3 +21,26 @@ ifu_bank,setup_slack_ns,0.295285
 ifu_bank,synth_cells,3844
 ifu_bank,timed_endpoints,11187
 ifu_bank,wire_length_um,68997.9
+ifu_top,bench_cycles,7292
+ifu_top,bench_first_window_latency_cycles,12
+ifu_top,bench_idle_end_ns,8338
+ifu_top,bench_idle_start_ns,1666
+ifu_top,bench_partial_end_ns,9788
+ifu_top,bench_partial_start_ns,892
+ifu_top,bench_partial_window_rate_per_kcycle,500
+ifu_top,bench_window_rate_per_kcycle,1000
+ifu_top,bench_workload_end_ns,7383
+ifu_top,bench_workload_start_ns,2935
+ifu_top,cell_area_um2,6521.97
+ifu_top,core_area_um2,57391.1
+ifu_top,die_area_um2,100508
+ifu_top,excepted_endpoints,66
+ifu_top,exceptions,12
+ifu_top,hold_slack_ns,0.016402
+ifu_top,max_delays_ns,1.111
+ifu_top,period_ns,1.111
+ifu_top,power_mw,265.253
+ifu_top,setup_slack_ns,0.012608
+ifu_top,synth_cells,24826
+ifu_top,timed_endpoints,74916
+ifu_top,wire_length_um,765627

@@ -11,8 +11,12 @@ clocks. The bank partition `ifu_bank` is hardened once and placed eight times
 
 <img src="runs/ifu_top_final.png" width="480" alt="Routed top level: eight partitions in two rows around the spine">
 
-The design is **not signed off yet**: the open items are listed in
-`signoff/pending` and below. The specification is in [doc/](doc/index.rst),
+Both levels give **SIGNOFF PASS** in whole sign-off runs on the current
+layouts (`build/signoff/ifu_bank`, `build/signoff/ifu_top`, excerpts in
+`runs/ifu_bank_signoff.txt` and `runs/ifu_top_signoff.txt`), and the
+project's own target scripts pass. These runs were made stage by stage, not
+yet by one `make signoff` from a clean checkout; the project's own open rows
+are in `signoff/pending` and below. The specification is in [doc/](doc/index.rst),
 the ports and registers in [doc/interface.rst](doc/interface.rst).
 
 ## Targets and results
@@ -34,7 +38,7 @@ Figures name the run that made them (folders under `build/`, records in
 | idle power, standard cells | <= 15% of full load | 1.7% (TT), 2.7% (SS) | `make power-workloads`, routed top (runs/power_scan_ir.rst) |
 | partial-load power | <= 45% of full load | 37.4% (TT), 38.1% (SS) | `make power-workloads`, routed top (runs/power_scan_ir.rst) |
 | static IR drop, partition | <= 0.8% of its share | 0.730% | `signoff run ... --only power,ir` (h_power) |
-| static IR drop, top | <= 1.6% | not yet measured | open |
+| static IR drop, top | <= 1.6% | 1.309%; sum of both levels 2.039% against 2.4% | `build/signoff/ifu_top`, `make ir-sum` |
 | throughput | 1000 windows per 1000 cycles | 1000 | bench `+test=workload` |
 | first-window latency | <= 16 cycles | 12 | bench `+test=latency` |
 | partition utilization | 54% | 54.84% | `signoff_bank_layout` |
@@ -76,9 +80,8 @@ routed database, and a sign-off configuration of its own with the same limits.
 
 ## What is open
 
-- Top-level function sign-off on the netlist (gate-level simulation,
-  equivalence), power and IR drop at the top, and the levels check have not
-  yet passed a whole run; see `signoff/pending`.
+- `make signoff` has not yet been run in one go from a clean checkout; each
+  of its steps has been run on the current layouts.
 - Global route leaves one-track overflows (partition: the register-file
   channels; top: 40 edges in the spine), which detailed routing closes.
 - Flat timing reads -2.6 ps on one port path, because the flat mean clock
