@@ -269,18 +269,20 @@ the limit is shared between them:
 =========  ========  ======================================================  =============================
 level      limit     path                                                    measured
 =========  ========  ======================================================  =============================
-top        1.6%      bumps, M9 and M8 straps, M7 straps down to the          not run
+top        1.6%      bumps, M9 and M8 straps, M7 straps down to the          1.309%
                      partitions' M6 pins
 partition  0.8%      M6 straps to the M1 and M2 rails                        0.730% on VSS, 0.716% on VDD
-total      2.4%                                                              not formed
+total      2.4%                                                              2.039%
 =========  ========  ======================================================  =============================
 
 The top takes two thirds, because its straps carry the current of all eight
 partitions and the spine. Bumps are on a 50 um pitch for each rail, VSS offset
-by 25 um from VDD, and feed the M9 straps under each bump pad. The partition's
-drop comes from sign-off run ``build/so_bank_full``, with the workload's
-activity. ``make ir-sum`` adds the two levels and fails until the top's own
-drop is reported.
+by 25 um east and north of VDD, and feed the M9 straps under each bump pad.
+The array starts 10 um above the die's south edge, so that both rails get
+five rows of pads; with four rows of VSS pads the top read 1.70%. The drops
+come from the whole sign-off runs ``build/signoff/ifu_bank`` and
+``build/signoff/ifu_top``, with the workload's activity, and ``make ir-sum``
+adds them.
 
 Macro power
 -----------

@@ -196,19 +196,12 @@ scan shift and IR-sum checks failing once on a damaged input.
 Not run or weak
 ---------------
 
-- The top has no equivalence proof, no gate-level sign-off group, no DRC or
-  LVS run and no power or IR-drop run of its own, so ``make ir-sum`` fails.
-- Workload power and scan shift ran on the placed top, without its clock tree,
-  and must be run again on the routed one.
-- The top's layout sign-off (``build/signoff_top_layout``) fails its
-  structure group on 2 constant outputs (``axi_bresp[0]``, ``axi_rresp[0]``)
-  and 63 unread inputs, among them the AXI address bits ``[1:0]``, which are
-  not yet listed as allowed.
-- The partition's full sign-off run predates the change that arms the
-  assertions after four reset cycles, so its gate-level group fails, and it
-  has no row in the sign-off record. The later gate-level runs pass.
-- The landing run ended with 24 of 30 mutants caught in the top (80%), before
-  the macro access counts were added. The figures above come from later runs.
+- Both levels pass whole sign-off runs (``build/signoff/ifu_bank``,
+  ``build/signoff/ifu_top``), but not yet one ``make signoff`` from a clean
+  checkout.
+- The top's first whole run failed equivalence on the partitions' rewired
+  scan inputs, gate-level runs on the netlist's prefixed partition names and
+  IR drop on VSS; the run record gives the fixes.
 - The partition's global route overflows at the mouths of the register file
   gaps, which detailed routing clears. It stays a listed miss.
 - Timing and power through the SRAMs rest on their typical-only views, and
@@ -222,5 +215,5 @@ Not run or weak
   mean clock arrival takes in the partitions' registers, 22 ps later than the
   top's own. Sign-off times the port budgets at the top level only, where
   they pass.
-- The four-state check and the gate-level runs are not landing steps.
+- The gate-level runs are not a landing step.
 - DRC of the partition ran on 36 of its 100 windows.
