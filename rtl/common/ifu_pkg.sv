@@ -3,7 +3,7 @@
 package ifu_pkg;
 
   // Request queue depth of each bank; the splitter's request credits follow it
-  localparam int REQ_QUEUE_DEPTH = 16;
+  localparam int REQ_QUEUE_DEPTH = 24;
 
   localparam int NUM_BANKS     = 8;
   localparam int ROW_BITS      = 8;
