@@ -66,6 +66,9 @@ module ifu_split
   logic                        low_over;
   logic [2:0]                  length_chunks;
   logic [4:0]                  covered;
+  logic [4:0]                  covered_short;
+  logic [2:0]                  over_bank;
+  logic [NUM_BANKS-1:0]        over_onehot;
   logic [NUM_BANKS-1:0]        first_onehot;
   logic [3:0]                  end_parcel;
   logic [2:0]                  arriving_first_bank;
@@ -141,6 +144,17 @@ module ifu_split
                  | ((length_chunks == 3'(i - 1)) & low_over);
   end
 
+  // Form the mask without the carry of the low sum, and add the chunk that the carry brings at
+  // the end, so that the low adder runs beside the bank decode rather than ahead of it.
+  always_comb begin
+    for (int i = 0; i < 5; i++)
+      covered_short[i] = (length_chunks > 3'(i))
+                       | ((length_chunks == 3'(i)) & low_nonzero);
+  end
+
+  assign over_bank    = arriving_first_bank + length_chunks + 3'd1;
+  assign over_onehot  = (length_chunks == 3'd4) ? '0 : NUM_BANKS'(1) << over_bank;
+
   assign arriving_last_chunk = covered[4] ? 3'd4
                              : covered[3] ? 3'd3
                              : covered[2] ? 3'd2
@@ -172,9 +186,10 @@ module ifu_split
           3:       line_way = ftq_start[5] ? ftq_hit_way[5:4] : ftq_hit_way[3:2];
           default: line_way = ftq_hit_way[5:4];
         endcase
-        arriving_mask[b] = arriving_mask[b] | (at_bank & covered[i]);
+        arriving_mask[b] = arriving_mask[b] | (at_bank & covered_short[i]);
         way              = way | ({2{at_bank}} & line_way);
       end
+      arriving_mask[b] = arriving_mask[b] | (low_over & over_onehot[b]);
       set             = (3'(b) < arriving_first_bank) ? arriving_set_next : arriving_set;
       arriving_row[b] = {way, set};
     end
