@@ -35,16 +35,20 @@ export ADDITIONAL_LIBS = $(LIB_DIR)/fakeram_256x128.lib \
 #
 # The core width holds the two data RAMs (16.72 um each) and, between them,
 # the six slot register files (6.08 um each, in pairs 12.18 um wide) with
-# four gaps of at least two macro halos (4.32 um): 87.3 um at the least,
-# 88.128 um as drawn. The height then sets the utilization: the macros'
-# outlines (3,422 um2) and about 870 um2 of placed cells and taps in a core
-# of 88.128 x 89.64 um give 54%. The core lies 2.16 um inside the die, a
-# multiple of the row height and the M4 pitch, so macros flush with its edge
-# have their pins on track. The die is 92.448 um wide, a multiple of the
-# site width and the M5 pitch, and 93.96 um high, an odd multiple of 1.08 um,
-# so that a copy mirrored about the x axis keeps its rows and M4 tracks.
-export DIE_AREA  = 0 0 92.448 93.960
-export CORE_AREA = 2.160 2.160 90.288 91.800
+# four channels. Each inner channel takes the pins of two register files
+# (about 210 wires), which need 5.6 um of M3 and M5 after the router's
+# reserve, so the channels are 5.62 um wide and the core 92.448 um. The
+# height stays at 89.64 um, set by the data RAMs (84 um) and the register
+# file row, so the growth at a request queue depth of 24 goes into the
+# width. The macros' outlines (3,422 um2) and about 1,000 um2 of placed
+# cells and taps then fill 53.4% of the core. The core lies 2.16 um inside
+# the die, a multiple of the row height and the M4 pitch, so macros flush
+# with its edge have their pins on track. The die is 96.768 um wide, a
+# multiple of the site width and the M5 pitch, and 93.96 um high, an odd
+# multiple of 1.08 um, so that a copy mirrored about the x axis keeps its
+# rows and M4 tracks.
+export DIE_AREA  = 0 0 96.768 93.960
+export CORE_AREA = 2.160 2.160 94.608 91.800
 
 export MACRO_PLACEMENT_TCL = $(BANK_ROOT)/flow/scripts/macro_place.tcl
 export MACRO_ROWS_HALO_X   = 2.16

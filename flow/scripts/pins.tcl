@@ -33,7 +33,9 @@ proc bus_bits {name first last} {
   for {set bit $first} {$bit <= $last} {incr bit} { lappend bits "$name\[$bit\]" }
   return $bits
 }
-set control_width 10.0
+# Spread the control pins over 20 um: their wires cross the register file
+# row on M5 alone, and over 10 um they overflowed the middle pair's edge.
+set control_width 20.0
 set control_left [expr {$middle - $control_width / 2}]
 set control_right [expr {$middle + $control_width / 2}]
 set groups [list \
