@@ -32,10 +32,10 @@ export ADDITIONAL_LEFS = $(TOP_BANK_VIEWS)/ifu_bank.lef
 
 # Floorplan
 #
-# The partition is 92.448 x 93.96 um with its pins on the north edge.
-# Four columns of two partitions with 9.936 um channels take 4 x 92.448
-# + 3 x 9.936 = 399.6 um, and a 5.184 um margin on each side makes the
-# die 409.968 um wide. The spine between the rows carries every
+# The partition is 96.768 x 93.96 um with its pins on the north edge.
+# Four columns of two partitions with 9.936 um channels take 4 x 96.768
+# + 3 x 9.936 = 416.88 um, and a 5.184 um margin on each side makes the
+# die 427.248 um wide. The spine between the rows carries every
 # east-west net of the top. The first placement (with a 37.8 um spine)
 # crossed the cuts between columns 0 and 1, 1 and 2, and 2 and 3 with
 # 1,438, 1,316 and 1,555 nets, against an estimate of 1,136 at most
@@ -47,11 +47,11 @@ export ADDITIONAL_LEFS = $(TOP_BANK_VIEWS)/ifu_bank.lef
 # 44.0) = 47.1 um. The partitions sit on a 2.16 um grid in y (rows and
 # M4 tracks, also when mirrored), so the spine is an odd multiple of
 # 1.08 um: 48.6 um. With 4.32 um margins the die is 2 x 93.96 + 48.6 +
-# 8.64 = 245.16 um high, 1.67 to 1. The core lies 2.16 um inside the
+# 8.64 = 245.16 um high, 1.74 to 1. The core lies 2.16 um inside the
 # die, which keeps the partitions' x on a multiple of the M5 pitch and
 # the site width (0.432 um).
-export DIE_AREA  = 0 0 409.968 245.160
-export CORE_AREA = 2.160 2.160 407.808 243.000
+export DIE_AREA  = 0 0 427.248 245.160
+export CORE_AREA = 2.160 2.160 425.088 243.000
 
 export TOP_CHANNEL_WIDTH = 9.936
 export TOP_SPINE_HEIGHT  = 48.6

@@ -210,6 +210,44 @@ foreach half [lsort -integer [dict keys $half_sinks]] {
   lappend register_nets $net
   puts "clock tree: [$net getName] takes [llength [dict get $half_sinks $half]] sinks"
 }
+
+# Hold the clock's entry cells in the corner rows. Repair buffers of the
+# south edge's ports fill these rows, and the legalizer once moved the port
+# buffer and the first trunk buffer 99 um north into the spine, which put
+# 70 ps of wire on the clock's first net. Each cell keeps its point, moved
+# east past any entry cell it would overlap, and the rest make room.
+set entry_cells [concat $mux_cells [list [$block findInst clkbuf_trunk_corner]]]
+set held {}
+foreach inst $entry_cells {
+  set box [$inst getBBox]
+  set x [$box xMin]
+  set y [$box yMin]
+  set width [[$inst getMaster] getWidth]
+  set row_found ""
+  foreach row $corner_rows {
+    set row_box [$row getBBox]
+    if {[$row_box yMin] <= $y && ($row_found eq "" || [$row_box yMin] > [[$row_found getBBox] yMin])} {
+      set row_found $row
+    }
+  }
+  set y [[$row_found getBBox] yMin]
+  set moved 1
+  while {$moved} {
+    set moved 0
+    foreach other $held {
+      set other_box [$other getBBox]
+      if {$y == [$other_box yMin] && $x < [$other_box xMax] && $x + $width > [$other_box xMin]} {
+        set x [$other_box xMax]
+        set moved 1
+      }
+    }
+  }
+  $inst setOrient [$row_found getOrient]
+  $inst setLocation $x $y
+  $inst setPlacementStatus FIRM
+  lappend held $inst
+  puts [format "clock tree: %s held at %.3f %.3f um" [$inst getName] [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+}
 detailed_placement
 
 # Keep the hand-built tree and the partition gates through the tree builder and repair
