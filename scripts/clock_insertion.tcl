@@ -19,10 +19,14 @@ set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
 set registers {}
 set macros {}
+set unclocked {}
 foreach pin [all_registers -clock_pins] {
   set early [get_property $pin arrival_min_rise]
   set late [get_property $pin arrival_max_rise]
-  if {$late eq "" || $late >= 1e20} continue
+  if {$late eq "" || $late >= 1e20} {
+    lappend unclocked [get_full_name $pin]
+    continue
+  }
   set entry [list [get_full_name $pin] $early $late]
   if {[[[$block findInst [get_full_name [get_property $pin instance]]] getMaster] isBlock]} {
     lappend macros $entry
@@ -32,6 +36,10 @@ foreach pin [all_registers -clock_pins] {
 }
 if {![llength $registers]} {
   puts "clock insertion: FAIL, no register clock pin has an arrival"
+  exit 1
+}
+if {[llength $unclocked]} {
+  puts "clock insertion: FAIL, [llength $unclocked] clock pins have no arrival: [lrange $unclocked 0 4]"
   exit 1
 }
 

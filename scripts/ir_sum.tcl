@@ -20,8 +20,13 @@ foreach path $reports {
     continue
   }
   set handle [open $path]
-  set report [json::json2dict [read $handle]]
+  set text [read $handle]
   close $handle
+  if {[catch {json::json2dict $text} report] || ![dict exists $report name]} {
+    puts "ir sum: FAIL, $path cannot be read"
+    incr errors
+    continue
+  }
   set name [dict get $report name]
 
   # The drop must come from an ir check that ran to a verdict

@@ -24,24 +24,26 @@ fail() {
 }
 
 # Final layouts of both levels, copied so that a flow running beside this
-# script cannot change them between simulation and analysis
+# script cannot change them between simulation and analysis. LAYOUT_BUILD
+# takes them from another build folder, such as a kept snapshot.
 inputs=$out/inputs
 mkdir -p "$inputs"
-bank_results=build/ifu_bank/results/asap7/ifu_bank/base
-top_results=build/ifu_top/results/asap7/ifu_top/base
+layouts=${LAYOUT_BUILD:-build}
+bank_results=$layouts/ifu_bank/results/asap7/ifu_bank/base
+top_results=$layouts/ifu_top/results/asap7/ifu_top/base
 case $top_stage in
 final)
   top_files="$top_results/6_final.v $top_results/6_final.def $top_results/6_final.spef"
   ;;
 placed)
-  top_files=build/ifu_top/ifu_top_placed.def
+  top_files=$layouts/ifu_top/ifu_top_placed.def
   ;;
 *)
   fail "TOP_STAGE is final or placed, not $top_stage"
   ;;
 esac
-for file in $bank_results/6_final.v $bank_results/6_final.def $bank_results/6_final.spef build/ifu_bank/views/ifu_bank.lef \
-    build/ifu_bank/views/ifu_bank_typical.lib build/ifu_bank/views/ifu_bank_slow.lib $top_files; do
+for file in $bank_results/6_final.v $bank_results/6_final.def $bank_results/6_final.spef $layouts/ifu_bank/views/ifu_bank.lef \
+    $layouts/ifu_bank/views/ifu_bank_typical.lib $layouts/ifu_bank/views/ifu_bank_slow.lib $top_files; do
   [ -s "$file" ] || fail "$file is missing"
   level=$([[ $file == *ifu_top* ]] && echo top || echo bank)
   cp "$file" "$inputs/${level}_$(basename "$file")"

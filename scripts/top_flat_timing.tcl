@@ -5,6 +5,10 @@ set report_dir $::env(FLAT_REPORT_DIR)
 file mkdir $report_dir
 source [file join [file dirname [info script]] top_flat_load.tcl]
 puts "flat timing: mode $mode, $corner corner"
+if {![llength [all_clocks]]} {
+  puts "flat timing: FAIL, $::env(FLAT_SDC) defines no clock"
+  exit 1
+}
 
 # Worst slack and the count of failing ends over the paths between two points
 proc slack_of {delay from to} {
@@ -41,7 +45,12 @@ puts [format "flat timing: %s %s between registers: setup WNS %.1f ps (%d ends f
 puts [format "flat timing: %s %s all paths, ports included: setup WNS %.1f ps, hold WNS %.1f ps" \
   $mode $corner $port_setup $port_hold]
 
-# Judge setup and hold between registers
+# Judge setup and hold between registers. A mode without a timed path
+# between registers has nothing to pass.
+if {$setup >= 1e30 || $hold >= 1e30} {
+  puts "flat timing: FAIL, $mode $corner times no path between registers"
+  exit 1
+}
 if {$setup < 0 || $hold < 0} {
   puts "flat timing: FAIL, $mode $corner misses, paths in ${stem}_setup.txt and ${stem}_hold.txt"
   exit 1

@@ -218,3 +218,12 @@ reason = "the tag bits of the fetch address are decided ahead of the block; AXI 
 what = "constant_output"
 names = ["axi_bresp[0]", "axi_rresp[0]"]
 reason = "the slave answers OKAY (00) or SLVERR (10) only, so bit 0 of each response is always 0"
+
+# The project's own checks, each on a damaged build: a partition database
+# with 40% of its cells swapped to SLVT
+[[fault]]
+name = "slvt_partition"
+build = "make -f tests/faults/slvt_swap.mk"
+command = "make vt-share"
+says = "SLVT over 32%"
+needs = ["build/ifu_bank/results/asap7/ifu_bank/base/6_final.odb", "build/ifu_top/results/asap7/ifu_top/base/6_final.odb"]
