@@ -4,7 +4,7 @@
 # make bench       the testbench on the RTL
 # make model       the ordering models (needs rumur; outside CI)
 # make signoff     every level from RTL to GDS, then the sign-off runs
-# make power-workloads, scan-shift, ir-sum
+# make power-workloads, scan-shift, ir-sum, vt-share
 #                  the project's own checks of the final layouts
 
 SHELL := /bin/bash
@@ -12,9 +12,10 @@ SHELL := /bin/bash
 include tools/tools.mk
 include flow/ifu_bank/Makefile.inc
 -include flow/ifu_top/Makefile.inc
+include flow/handoff.mk
 
 .PHONY: ci bench model signoff check-floorplan
-.PHONY: power-workloads scan-shift ir-sum
+.PHONY: power-workloads scan-shift ir-sum vt-share
 
 ci:
 	bash scripts/ci.sh
@@ -51,3 +52,20 @@ scan-shift:
 IR_REPORTS ?= build/signoff/ifu_bank/report.json build/signoff/ifu_top/report.json
 ir-sum:
 	tclsh scripts/ir_sum.tcl 2.4 $(IR_REPORTS)
+
+# SLVT share of the partition, of the top's own cells and of the block as
+# placed (the top's own cells and its eight partitions), each within 32%.
+# The databases are read as they are, so a finished flow is not remade.
+VT_SHARE_BANK_DB ?= build/ifu_bank/results/asap7/ifu_bank/base/6_final.odb
+VT_SHARE_TOP_DB  ?= build/ifu_top/results/asap7/ifu_top/base/6_final.odb
+VT_SHARE_DIR     ?= build/checks/vt_share
+SLVT_LIMIT_PCT   ?= 32
+vt-share:
+	@mkdir -p $(VT_SHARE_DIR)
+	@rm -f $(VT_SHARE_DIR)/ifu_bank.counts
+	@set -o pipefail; status=0; \
+	CHECK_DB=$(VT_SHARE_BANK_DB) SLVT_LIMIT_PCT=$(SLVT_LIMIT_PCT) VT_COUNTS=$(VT_SHARE_DIR)/ifu_bank.counts \
+	  $(OPENROAD_EXE) -no_splash -exit -threads 1 scripts/vt_share.tcl 2>&1 | tee $(VT_SHARE_DIR)/ifu_bank.log || status=1; \
+	CHECK_DB=$(VT_SHARE_TOP_DB) SLVT_LIMIT_PCT=$(SLVT_LIMIT_PCT) VT_PARTITIONS="ifu_bank $(VT_SHARE_DIR)/ifu_bank.counts" \
+	  $(OPENROAD_EXE) -no_splash -exit -threads 1 scripts/vt_share.tcl 2>&1 | tee $(VT_SHARE_DIR)/ifu_top.log || status=1; \
+	exit $$status
