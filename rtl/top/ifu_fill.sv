@@ -149,8 +149,11 @@ module ifu_fill
     end
   end
 
+  // Load the beat on the port's valid alone, so that the enable of the 267 flops is the port
+  // itself. A beat that the link reset or the memory test drops is never used, because
+  // port_valid or port_drop marks it.
   always_ff @(posedge unit_clk) begin
-    if (accept & ~bist_fill_drop) begin
+    if (fill_valid) begin
       port_bank <= fill_bank;
       port_row  <= {fill_way, fill_set};
       port_data <= fill_data;

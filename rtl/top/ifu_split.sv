@@ -68,6 +68,7 @@ module ifu_split
   logic [4:0]                  covered;
   logic [4:0]                  covered_short;
   logic [2:0]                  over_bank;
+  logic [2:0]                  short_last_chunk;
   logic [NUM_BANKS-1:0]        over_onehot;
   logic [NUM_BANKS-1:0]        first_onehot;
   logic [3:0]                  end_parcel;
@@ -155,11 +156,9 @@ module ifu_split
   assign over_bank    = arriving_first_bank + length_chunks + 3'd1;
   assign over_onehot  = (length_chunks == 3'd4) ? '0 : NUM_BANKS'(1) << over_bank;
 
-  assign arriving_last_chunk = covered[4] ? 3'd4
-                             : covered[3] ? 3'd3
-                             : covered[2] ? 3'd2
-                             : covered[1] ? 3'd1
-                             : 3'd0;
+  // The last chunk is the length's chunk count, less one without low bytes, plus the carry
+  assign short_last_chunk    = low_nonzero ? length_chunks : length_chunks - 3'd1;
+  assign arriving_last_chunk = low_over ? short_last_chunk + 3'd1 : short_last_chunk;
   assign end_parcel          = 4'((low_sum[4:0] - 5'd1) >> 1);
   assign arriving_first_bank = ftq_start[7:5];
   assign first_onehot        = NUM_BANKS'(1) << arriving_first_bank;
