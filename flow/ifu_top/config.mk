@@ -101,6 +101,11 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export CTS_BUF_LIST           = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
 export HOLD_SLACK_MARGIN      = 10
 
+# Repair setup to 30 ps above the limit: flat timing reads port paths about
+# 20 ps worse than the top alone, since the partitions' registers move the
+# mean clock arrival that the port budgets count from.
+export SETUP_SLACK_MARGIN     = 30
+
 # Routing
 #
 # Timing is repaired after the clock tree, on placement parasitics. The
