@@ -15,7 +15,7 @@ include flow/ifu_bank/Makefile.inc
 include flow/handoff.mk
 
 .PHONY: ci bench model signoff check-floorplan
-.PHONY: power-workloads scan-shift ir-sum vt-share
+.PHONY: power-workloads scan-shift ir-sum vt-share bump-array
 
 ci:
 	bash scripts/ci.sh
@@ -69,3 +69,10 @@ vt-share:
 	CHECK_DB=$(VT_SHARE_TOP_DB) SLVT_LIMIT_PCT=$(SLVT_LIMIT_PCT) VT_PARTITIONS="ifu_bank $(VT_SHARE_DIR)/ifu_bank.counts" \
 	  $(OPENROAD_EXE) -no_splash -exit -threads 1 scripts/vt_share.tcl 2>&1 | tee $(VT_SHARE_DIR)/ifu_top.log || status=1; \
 	exit $$status
+
+# Bump feed points of the top's sign-off, for the array's place over the
+# block (VDD pad centres from the die's lower left corner)
+BUMP_X0 ?= 17.5
+BUMP_Y0 ?= 10
+bump-array:
+	tclsh scripts/bump_array.tcl $(BUMP_X0) $(BUMP_Y0) signoff/ifu_top_bumps.toml

@@ -1,5 +1,5 @@
 # Top level: sign-off configuration
-include = "signoff/ifu_top.limits.toml"
+include = ["signoff/ifu_top.limits.toml", "signoff/ifu_top_bumps.toml"]
 design = "designs/ifu_top.json"
 
 # Views of the bank partition. Until its routed views exist in
@@ -116,97 +116,10 @@ what = "latch"
 names = ["scan_lockup_*"]
 reason = "lockup latches where a scan chain passes from one clock branch to another, into a partition or out of one"
 
-# Power enters at the bumps: 50 um apart for each rail, VSS 25 um east and
-# north of VDD. The array starts 10 um above the die's south edge, so that
-# both rails get five rows of pads within the die's 245 um (the first array,
-# from 17 um, left VSS four rows and 1.70% of drop at the top). Each pad
-# feeds the two M9 straps of its rail beneath it, 5 um either side of its
-# centre, at three points each.
-[power]
-sources.VDD = [
-  ["M9", 12.5, 5], ["M9", 12.5, 10], ["M9", 12.5, 15], ["M9", 22.5, 5], ["M9", 22.5, 10], ["M9", 22.5, 15],
-  ["M9", 62.5, 5], ["M9", 62.5, 10], ["M9", 62.5, 15], ["M9", 72.5, 5], ["M9", 72.5, 10], ["M9", 72.5, 15],
-  ["M9", 112.5, 5], ["M9", 112.5, 10], ["M9", 112.5, 15], ["M9", 122.5, 5], ["M9", 122.5, 10], ["M9", 122.5, 15],
-  ["M9", 162.5, 5], ["M9", 162.5, 10], ["M9", 162.5, 15], ["M9", 172.5, 5], ["M9", 172.5, 10], ["M9", 172.5, 15],
-  ["M9", 212.5, 5], ["M9", 212.5, 10], ["M9", 212.5, 15], ["M9", 222.5, 5], ["M9", 222.5, 10], ["M9", 222.5, 15],
-  ["M9", 262.5, 5], ["M9", 262.5, 10], ["M9", 262.5, 15], ["M9", 272.5, 5], ["M9", 272.5, 10], ["M9", 272.5, 15],
-  ["M9", 312.5, 5], ["M9", 312.5, 10], ["M9", 312.5, 15], ["M9", 322.5, 5], ["M9", 322.5, 10], ["M9", 322.5, 15],
-  ["M9", 362.5, 5], ["M9", 362.5, 10], ["M9", 362.5, 15], ["M9", 372.5, 5], ["M9", 372.5, 10], ["M9", 372.5, 15],
-  ["M9", 12.5, 55], ["M9", 12.5, 60], ["M9", 12.5, 65], ["M9", 22.5, 55], ["M9", 22.5, 60], ["M9", 22.5, 65],
-  ["M9", 62.5, 55], ["M9", 62.5, 60], ["M9", 62.5, 65], ["M9", 72.5, 55], ["M9", 72.5, 60], ["M9", 72.5, 65],
-  ["M9", 112.5, 55], ["M9", 112.5, 60], ["M9", 112.5, 65], ["M9", 122.5, 55], ["M9", 122.5, 60], ["M9", 122.5, 65],
-  ["M9", 162.5, 55], ["M9", 162.5, 60], ["M9", 162.5, 65], ["M9", 172.5, 55], ["M9", 172.5, 60], ["M9", 172.5, 65],
-  ["M9", 212.5, 55], ["M9", 212.5, 60], ["M9", 212.5, 65], ["M9", 222.5, 55], ["M9", 222.5, 60], ["M9", 222.5, 65],
-  ["M9", 262.5, 55], ["M9", 262.5, 60], ["M9", 262.5, 65], ["M9", 272.5, 55], ["M9", 272.5, 60], ["M9", 272.5, 65],
-  ["M9", 312.5, 55], ["M9", 312.5, 60], ["M9", 312.5, 65], ["M9", 322.5, 55], ["M9", 322.5, 60], ["M9", 322.5, 65],
-  ["M9", 362.5, 55], ["M9", 362.5, 60], ["M9", 362.5, 65], ["M9", 372.5, 55], ["M9", 372.5, 60], ["M9", 372.5, 65],
-  ["M9", 12.5, 105], ["M9", 12.5, 110], ["M9", 12.5, 115], ["M9", 22.5, 105], ["M9", 22.5, 110], ["M9", 22.5, 115],
-  ["M9", 62.5, 105], ["M9", 62.5, 110], ["M9", 62.5, 115], ["M9", 72.5, 105], ["M9", 72.5, 110], ["M9", 72.5, 115],
-  ["M9", 112.5, 105], ["M9", 112.5, 110], ["M9", 112.5, 115], ["M9", 122.5, 105], ["M9", 122.5, 110], ["M9", 122.5, 115],
-  ["M9", 162.5, 105], ["M9", 162.5, 110], ["M9", 162.5, 115], ["M9", 172.5, 105], ["M9", 172.5, 110], ["M9", 172.5, 115],
-  ["M9", 212.5, 105], ["M9", 212.5, 110], ["M9", 212.5, 115], ["M9", 222.5, 105], ["M9", 222.5, 110], ["M9", 222.5, 115],
-  ["M9", 262.5, 105], ["M9", 262.5, 110], ["M9", 262.5, 115], ["M9", 272.5, 105], ["M9", 272.5, 110], ["M9", 272.5, 115],
-  ["M9", 312.5, 105], ["M9", 312.5, 110], ["M9", 312.5, 115], ["M9", 322.5, 105], ["M9", 322.5, 110], ["M9", 322.5, 115],
-  ["M9", 362.5, 105], ["M9", 362.5, 110], ["M9", 362.5, 115], ["M9", 372.5, 105], ["M9", 372.5, 110], ["M9", 372.5, 115],
-  ["M9", 12.5, 155], ["M9", 12.5, 160], ["M9", 12.5, 165], ["M9", 22.5, 155], ["M9", 22.5, 160], ["M9", 22.5, 165],
-  ["M9", 62.5, 155], ["M9", 62.5, 160], ["M9", 62.5, 165], ["M9", 72.5, 155], ["M9", 72.5, 160], ["M9", 72.5, 165],
-  ["M9", 112.5, 155], ["M9", 112.5, 160], ["M9", 112.5, 165], ["M9", 122.5, 155], ["M9", 122.5, 160], ["M9", 122.5, 165],
-  ["M9", 162.5, 155], ["M9", 162.5, 160], ["M9", 162.5, 165], ["M9", 172.5, 155], ["M9", 172.5, 160], ["M9", 172.5, 165],
-  ["M9", 212.5, 155], ["M9", 212.5, 160], ["M9", 212.5, 165], ["M9", 222.5, 155], ["M9", 222.5, 160], ["M9", 222.5, 165],
-  ["M9", 262.5, 155], ["M9", 262.5, 160], ["M9", 262.5, 165], ["M9", 272.5, 155], ["M9", 272.5, 160], ["M9", 272.5, 165],
-  ["M9", 312.5, 155], ["M9", 312.5, 160], ["M9", 312.5, 165], ["M9", 322.5, 155], ["M9", 322.5, 160], ["M9", 322.5, 165],
-  ["M9", 362.5, 155], ["M9", 362.5, 160], ["M9", 362.5, 165], ["M9", 372.5, 155], ["M9", 372.5, 160], ["M9", 372.5, 165],
-  ["M9", 12.5, 205], ["M9", 12.5, 210], ["M9", 12.5, 215], ["M9", 22.5, 205], ["M9", 22.5, 210], ["M9", 22.5, 215],
-  ["M9", 62.5, 205], ["M9", 62.5, 210], ["M9", 62.5, 215], ["M9", 72.5, 205], ["M9", 72.5, 210], ["M9", 72.5, 215],
-  ["M9", 112.5, 205], ["M9", 112.5, 210], ["M9", 112.5, 215], ["M9", 122.5, 205], ["M9", 122.5, 210], ["M9", 122.5, 215],
-  ["M9", 162.5, 205], ["M9", 162.5, 210], ["M9", 162.5, 215], ["M9", 172.5, 205], ["M9", 172.5, 210], ["M9", 172.5, 215],
-  ["M9", 212.5, 205], ["M9", 212.5, 210], ["M9", 212.5, 215], ["M9", 222.5, 205], ["M9", 222.5, 210], ["M9", 222.5, 215],
-  ["M9", 262.5, 205], ["M9", 262.5, 210], ["M9", 262.5, 215], ["M9", 272.5, 205], ["M9", 272.5, 210], ["M9", 272.5, 215],
-  ["M9", 312.5, 205], ["M9", 312.5, 210], ["M9", 312.5, 215], ["M9", 322.5, 205], ["M9", 322.5, 210], ["M9", 322.5, 215],
-  ["M9", 362.5, 205], ["M9", 362.5, 210], ["M9", 362.5, 215], ["M9", 372.5, 205], ["M9", 372.5, 210], ["M9", 372.5, 215],
-]
-sources.VSS = [
-  ["M9", 37.5, 30], ["M9", 37.5, 35], ["M9", 37.5, 40], ["M9", 47.5, 30], ["M9", 47.5, 35], ["M9", 47.5, 40],
-  ["M9", 87.5, 30], ["M9", 87.5, 35], ["M9", 87.5, 40], ["M9", 97.5, 30], ["M9", 97.5, 35], ["M9", 97.5, 40],
-  ["M9", 137.5, 30], ["M9", 137.5, 35], ["M9", 137.5, 40], ["M9", 147.5, 30], ["M9", 147.5, 35], ["M9", 147.5, 40],
-  ["M9", 187.5, 30], ["M9", 187.5, 35], ["M9", 187.5, 40], ["M9", 197.5, 30], ["M9", 197.5, 35], ["M9", 197.5, 40],
-  ["M9", 237.5, 30], ["M9", 237.5, 35], ["M9", 237.5, 40], ["M9", 247.5, 30], ["M9", 247.5, 35], ["M9", 247.5, 40],
-  ["M9", 287.5, 30], ["M9", 287.5, 35], ["M9", 287.5, 40], ["M9", 297.5, 30], ["M9", 297.5, 35], ["M9", 297.5, 40],
-  ["M9", 337.5, 30], ["M9", 337.5, 35], ["M9", 337.5, 40], ["M9", 347.5, 30], ["M9", 347.5, 35], ["M9", 347.5, 40],
-  ["M9", 387.5, 30], ["M9", 387.5, 35], ["M9", 387.5, 40], ["M9", 397.5, 30], ["M9", 397.5, 35], ["M9", 397.5, 40],
-  ["M9", 37.5, 80], ["M9", 37.5, 85], ["M9", 37.5, 90], ["M9", 47.5, 80], ["M9", 47.5, 85], ["M9", 47.5, 90],
-  ["M9", 87.5, 80], ["M9", 87.5, 85], ["M9", 87.5, 90], ["M9", 97.5, 80], ["M9", 97.5, 85], ["M9", 97.5, 90],
-  ["M9", 137.5, 80], ["M9", 137.5, 85], ["M9", 137.5, 90], ["M9", 147.5, 80], ["M9", 147.5, 85], ["M9", 147.5, 90],
-  ["M9", 187.5, 80], ["M9", 187.5, 85], ["M9", 187.5, 90], ["M9", 197.5, 80], ["M9", 197.5, 85], ["M9", 197.5, 90],
-  ["M9", 237.5, 80], ["M9", 237.5, 85], ["M9", 237.5, 90], ["M9", 247.5, 80], ["M9", 247.5, 85], ["M9", 247.5, 90],
-  ["M9", 287.5, 80], ["M9", 287.5, 85], ["M9", 287.5, 90], ["M9", 297.5, 80], ["M9", 297.5, 85], ["M9", 297.5, 90],
-  ["M9", 337.5, 80], ["M9", 337.5, 85], ["M9", 337.5, 90], ["M9", 347.5, 80], ["M9", 347.5, 85], ["M9", 347.5, 90],
-  ["M9", 387.5, 80], ["M9", 387.5, 85], ["M9", 387.5, 90], ["M9", 397.5, 80], ["M9", 397.5, 85], ["M9", 397.5, 90],
-  ["M9", 37.5, 130], ["M9", 37.5, 135], ["M9", 37.5, 140], ["M9", 47.5, 130], ["M9", 47.5, 135], ["M9", 47.5, 140],
-  ["M9", 87.5, 130], ["M9", 87.5, 135], ["M9", 87.5, 140], ["M9", 97.5, 130], ["M9", 97.5, 135], ["M9", 97.5, 140],
-  ["M9", 137.5, 130], ["M9", 137.5, 135], ["M9", 137.5, 140], ["M9", 147.5, 130], ["M9", 147.5, 135], ["M9", 147.5, 140],
-  ["M9", 187.5, 130], ["M9", 187.5, 135], ["M9", 187.5, 140], ["M9", 197.5, 130], ["M9", 197.5, 135], ["M9", 197.5, 140],
-  ["M9", 237.5, 130], ["M9", 237.5, 135], ["M9", 237.5, 140], ["M9", 247.5, 130], ["M9", 247.5, 135], ["M9", 247.5, 140],
-  ["M9", 287.5, 130], ["M9", 287.5, 135], ["M9", 287.5, 140], ["M9", 297.5, 130], ["M9", 297.5, 135], ["M9", 297.5, 140],
-  ["M9", 337.5, 130], ["M9", 337.5, 135], ["M9", 337.5, 140], ["M9", 347.5, 130], ["M9", 347.5, 135], ["M9", 347.5, 140],
-  ["M9", 387.5, 130], ["M9", 387.5, 135], ["M9", 387.5, 140], ["M9", 397.5, 130], ["M9", 397.5, 135], ["M9", 397.5, 140],
-  ["M9", 37.5, 180], ["M9", 37.5, 185], ["M9", 37.5, 190], ["M9", 47.5, 180], ["M9", 47.5, 185], ["M9", 47.5, 190],
-  ["M9", 87.5, 180], ["M9", 87.5, 185], ["M9", 87.5, 190], ["M9", 97.5, 180], ["M9", 97.5, 185], ["M9", 97.5, 190],
-  ["M9", 137.5, 180], ["M9", 137.5, 185], ["M9", 137.5, 190], ["M9", 147.5, 180], ["M9", 147.5, 185], ["M9", 147.5, 190],
-  ["M9", 187.5, 180], ["M9", 187.5, 185], ["M9", 187.5, 190], ["M9", 197.5, 180], ["M9", 197.5, 185], ["M9", 197.5, 190],
-  ["M9", 237.5, 180], ["M9", 237.5, 185], ["M9", 237.5, 190], ["M9", 247.5, 180], ["M9", 247.5, 185], ["M9", 247.5, 190],
-  ["M9", 287.5, 180], ["M9", 287.5, 185], ["M9", 287.5, 190], ["M9", 297.5, 180], ["M9", 297.5, 185], ["M9", 297.5, 190],
-  ["M9", 337.5, 180], ["M9", 337.5, 185], ["M9", 337.5, 190], ["M9", 347.5, 180], ["M9", 347.5, 185], ["M9", 347.5, 190],
-  ["M9", 387.5, 180], ["M9", 387.5, 185], ["M9", 387.5, 190], ["M9", 397.5, 180], ["M9", 397.5, 185], ["M9", 397.5, 190],
-  ["M9", 37.5, 230], ["M9", 37.5, 235], ["M9", 37.5, 240], ["M9", 47.5, 230], ["M9", 47.5, 235], ["M9", 47.5, 240],
-  ["M9", 87.5, 230], ["M9", 87.5, 235], ["M9", 87.5, 240], ["M9", 97.5, 230], ["M9", 97.5, 235], ["M9", 97.5, 240],
-  ["M9", 137.5, 230], ["M9", 137.5, 235], ["M9", 137.5, 240], ["M9", 147.5, 230], ["M9", 147.5, 235], ["M9", 147.5, 240],
-  ["M9", 187.5, 230], ["M9", 187.5, 235], ["M9", 187.5, 240], ["M9", 197.5, 230], ["M9", 197.5, 235], ["M9", 197.5, 240],
-  ["M9", 237.5, 230], ["M9", 237.5, 235], ["M9", 237.5, 240], ["M9", 247.5, 230], ["M9", 247.5, 235], ["M9", 247.5, 240],
-  ["M9", 287.5, 230], ["M9", 287.5, 235], ["M9", 287.5, 240], ["M9", 297.5, 230], ["M9", 297.5, 235], ["M9", 297.5, 240],
-  ["M9", 337.5, 230], ["M9", 337.5, 235], ["M9", 337.5, 240], ["M9", 347.5, 230], ["M9", 347.5, 235], ["M9", 347.5, 240],
-  ["M9", 387.5, 230], ["M9", 387.5, 235], ["M9", 387.5, 240], ["M9", 397.5, 230], ["M9", 397.5, 235], ["M9", 397.5, 240],
-]
+# Power enters at the chip's bumps, 50 um apart for each rail with VSS
+# 25 um east and north of VDD, over M9 straps of both rails every 6.25 um.
+# The feed points are generated (make bump-array) for the array's place
+# over the block that the integration notes give.
 
 # Port bits the function does not use (see the interface specification)
 [[allow]]

@@ -21,14 +21,13 @@ add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offs
 # pass over the partitions.
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 4.856 -pitch 10.8 -offset 2.7
 
-# M8 and M9 carry the current from the bumps, 50 um apart for each rail
-# with VSS 25 um east and north of VDD (VDD at x = 17.5 + 50i, y = 17 + 50j
-# on the die). Two M9 straps of each rail lie under every 16 um bump pad,
-# 5 um either side of its centre, where the feed points are. A strap's
-# offset is that of its centre from the core's west edge (2.16 um).
+# M8 and M9 carry the current from the chip's bumps, 50 um apart for each
+# rail, which the chip places over the block at an offset of its own. The
+# M9 straps of the two rails alternate every 6.25 um, so that each 16 um
+# pad covers one or two straps of its rail wherever the array falls. A
+# strap's offset is that of its centre from the core's west edge (2.16 um).
 add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 4.65 -pitch 12.5 -offset 3.0
-add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 23.4 -pitch 50 -offset [expr {12.5 - 2.16}] -starts_with POWER
-add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 23.4 -pitch 50 -offset [expr {22.5 - 2.16}] -starts_with POWER
+add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 4.65 -pitch 12.5 -offset 3.0 -starts_with POWER
 
 # Vias between the layers. Those from M6 to M7 and from M8 to M9 take the
 # cut pitches that the kit's rules need (V6 spacing, and the wide-via rules
