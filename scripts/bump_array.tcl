@@ -15,10 +15,17 @@ if {$out eq ""} {
   exit 2
 }
 
-# Die and grid of the top level (flow/ifu_top/config.mk, flow/scripts/top_pdn.tcl)
-set die_width 427.248
-set die_height 245.160
-set core_left 2.160
+# Read the die and core from the top's flow settings
+set config [open [file join [file dirname [info script]] .. flow ifu_top config.mk]]
+set text [read $config]
+close $config
+if {![regexp -line {^export DIE_AREA *= *0 0 (\S+) (\S+)} $text -> die_width die_height] ||
+    ![regexp -line {^export CORE_AREA *= *(\S+)} $text -> core_left]} {
+  puts stderr "bump array: no DIE_AREA or CORE_AREA in flow/ifu_top/config.mk"
+  exit 1
+}
+
+# Bump array and M9 straps (flow/scripts/top_pdn.tcl)
 set pitch 50.0
 set pad 16.0
 set strap_width 1.6
