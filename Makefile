@@ -15,7 +15,7 @@ include flow/ifu_bank/Makefile.inc
 include flow/handoff.mk
 
 .PHONY: ci bench model signoff check-floorplan
-.PHONY: power-workloads scan-shift ir-sum vt-share bump-array
+.PHONY: power-workloads scan-shift ir-sum vt-share bump-array gated-flops congestion-maps
 
 ci:
 	bash scripts/ci.sh
@@ -76,3 +76,31 @@ BUMP_X0 ?= 17.5
 BUMP_Y0 ?= 10
 bump-array:
 	tclsh scripts/bump_array.tcl $(BUMP_X0) $(BUMP_Y0) signoff/ifu_top_bumps.toml
+
+# Flops behind clock gates in the partition, the top's own and the block as
+# placed, each at least 92%
+GATED_DIR ?= build/checks/gated_flops
+gated-flops:
+	@mkdir -p $(GATED_DIR)
+	@set -o pipefail; status=0; \
+	CHECK_DB=$(VT_SHARE_BANK_DB) GATED_LIMIT_PCT=92 GATED_COUNTS=$(GATED_DIR)/ifu_bank.counts \
+	  $(OPENROAD_EXE) -no_splash -exit -threads 1 scripts/gated_flops.tcl 2>&1 | tee $(GATED_DIR)/ifu_bank.log || status=1; \
+	CHECK_DB=$(VT_SHARE_TOP_DB) GATED_LIMIT_PCT=92 \
+	  $(OPENROAD_EXE) -no_splash -exit -threads 1 scripts/gated_flops.tcl 2>&1 | tee $(GATED_DIR)/ifu_top.log || status=1; \
+	CHECK_DB=$(VT_SHARE_TOP_DB) GATED_LIMIT_PCT=92 GATED_PARTITIONS="ifu_bank $(GATED_DIR)/ifu_bank.counts" \
+	  $(OPENROAD_EXE) -no_splash -exit -threads 1 scripts/gated_flops.tcl 2>&1 | tee $(GATED_DIR)/block.log || status=1; \
+	exit $$status
+
+# Maps of the gcell edges that global routing leaves over capacity, for
+# both levels. The router writes its report only when some edge is over,
+# so a report older than the clock tree stage is none.
+PYTHON_EXE ?= python3
+CONGESTION_LEF := $(FLOW_HOME)/platforms/asap7/lef
+congestion-maps:
+	@for level in ifu_bank ifu_top; do \
+	  base=build/$$level/results/asap7/$$level/base; \
+	  report=build/$$level/reports/asap7/$$level/base/congestion.rpt; \
+	  [ -f $$report ] && [ $$report -nt $$base/4_cts.odb ] || report=none; \
+	  $(PYTHON_EXE) scripts/congestion_map.py build/$$level/$${level}_final.def $$report runs/$${level}_congestion.png \
+	    $(CONGESTION_LEF)/fakeram_256x128.lef $(CONGESTION_LEF)/fakeregfile_32x46.lef build/ifu_bank/views/ifu_bank.lef || exit 1; \
+	done

@@ -25,9 +25,9 @@ step "partition to GDS and views" make --no-print-directory bank-final bank-view
 step "top to GDS" make --no-print-directory top-final
 
 # The sign-off command on each level, the partition first since the top's levels check reads it
-step "sign-off of the partition" signoff run signoff/ifu_bank.toml --out build/signoff/ifu_bank
+step "sign-off of the partition" signoff run signoff/ifu_bank.toml --record --out build/signoff/ifu_bank
 step "sign-off of the top" \
-  signoff run signoff/ifu_top.toml -D bank_views=build/ifu_bank/views --out build/signoff/ifu_top
+  signoff run signoff/ifu_top.toml -D bank_views=build/ifu_bank/views --record --out build/signoff/ifu_top
 
 # The project's own checks of targets that sign-off does not measure
 step "partition clock, slew, utilization, Vt and gating" make --no-print-directory bank-measure
@@ -37,6 +37,9 @@ step "four-state check" bash tools/xcheck.sh
 step "scan shift through every chain" make --no-print-directory scan-shift
 step "workload power" make --no-print-directory power-workloads
 step "IR-drop sum of both levels" make --no-print-directory ir-sum
+step "SLVT share of every level" make --no-print-directory vt-share
+step "flops behind clock gates at every level" make --no-print-directory gated-flops
+step "floorplan and scan targets" make --no-print-directory check-floorplan
 
 echo
 for name in "${failed[@]}"; do
