@@ -27,13 +27,17 @@ run                    what it covers
 ``+test=random``       bank collisions, fills to the rows being read, decode stalls of 1, 2
                        and 10 cycles followed by 500 windows in 500 cycles
 ``+test=offsets``      every chunk offset with lengths 1 to 128, every byte offset
-``+test=fill_order``   reads one edge before, at and after a fill, blocks held behind beats
-``+test=reset``        resets from power-up, idle, in mid-traffic and with queued requests
+``+test=fill_order``   reads one edge before, at and after a fill, blocks held behind beats,
+                       fills at all 24 positions of a bank's request queue over 40 wraps
+``+test=reset``        resets from power-up, idle, in mid-traffic and with queued requests,
+                       and the edges at which the macro clocks stop after a quiet reset
 ``+test=axi``          every register, SLVERR, strobes, held responses, exact counters
-``+test=bist``         memory tests from both sources in mid-traffic, beats during a test
+``+test=bist``         memory tests from both sources in mid-traffic, beats during a test, a
+                       reset in mid-test, exact macro accesses and clock edges of a test
 ``+test=bist_fault``   stuck-at faults in four macro kinds, fail bits of exactly that macro
 ``+test=parity``       data and tag parity errors, ``ERRORS`` and ``ERR_INFO``
-``+test=idle``         6,000 cycles with no macro enabled
+``+test=idle``         6,000 cycles with no macro enabled or clocked, exact clock edges of a
+                       lone beat and a lone chunk at every bank
 ``+test=partial``      one block every two cycles on banks 2 and 3, at 500 windows per
                        1,000 cycles
 =====================  =====================================================================
@@ -41,17 +45,24 @@ run                    what it covers
 Every run also checks the reset values, the link reset and its 8 initial
 credits, the decode and AXI handshakes, the quiet ports during a memory test,
 and, at every quiet point, that each macro was enabled exactly as often as the
-traffic needs.
+traffic needs. The chunks accepted for one bank and not yet read must never
+number more than the bank's 24 request credits and the block in the input
+register. No run comes near that bound, because a bank reads in every cycle
+without a fill and each fill to a bank also holds back one of its requests,
+so the request queue is never full and the credits never run out
+(``tb/README.rst`` lists this under its limits).
 
 =================================  ===========  ==========================================
 figure                             result       run
 =================================  ===========  ==========================================
 twelve runs on the RTL             all pass     function sign-off of the top, ``--only
-                                                lock,design,bench,coverage``, in
-                                                ``build/h_mut/cov``
+                                                lock,design,bench,coverage,mutants``, in
+                                                ``build/h_tb24/top``
+time of the twelve runs            6.9 s        same (limit 40 s)
 window rate, ``workload``          1,000        same
 first window latency               12 cycles    same (target at most 16)
 window rate, ``partial``           500          same
+most chunks outstanding in a bank  5            same, in several runs (bound 25)
 =================================  ===========  ==========================================
 
 Ordering models
@@ -109,6 +120,7 @@ run                            result               note
 ``build/so_bank_full``         0 of 24              every run stopped at ``owed_range``, armed too early
 ``build/so_bank_gs``           24 of 24             with the assertions armed after four reset cycles
 ``build/h_mut/bgs``            24 of 24             with the bench of the macro access counts
+``build/h_tb24/bank_gates``    24 of 24             depth 24, with the bench of the macro clock counts
 =============================  ===================  ===================================================
 
 The top's own netlist runs only in the scan shift and power harnesses, on its
@@ -130,27 +142,45 @@ Coverage and mutants
 ================================  =====================  =====================  =====================
 figure                            top                    partition              bar
 ================================  =====================  =====================  =====================
-lines                             948 of 950, 99.8%      181 of 181, 100%       90%
-branches                          435 of 437, 99.5%      80 of 81, 98.8%        90%
-mutants caught, all               28 of 30, 93.3%        29 of 30, 96.7%        85%
-mutants caught, control           19 of 20, 95.0%        16 of 20, 80.0%        70%
+lines                             951 of 953, 99.8%      226 of 226, 100%       90%
+branches                          433 of 435, 99.5%      105 of 106, 99.1%      90%
+mutants caught, all               29 of 30, 96.7%        29 of 30, 96.7%        85%
+mutants caught, control           19 of 20, 95.0%        19 of 20, 95.0%        70%
 ================================  =====================  =====================  =====================
 
-Coverage of the top comes from ``build/h_mut/cov`` and of the partition from
-``build/so_bank_full``. Mutants of the top come from ``build/h_mut/m2``
-(``--only mutants``) and of the partition from ``build/h_mut/bgs``. What is
-not covered is the default branch of the memory test sequencer's state
-decode, which no state reaches, and the test clock select of the clock mux,
-because the bench holds ``tst_mode`` at 0.
+All figures come from the function sign-off at request queue depth 24,
+``--only lock,design,bench,coverage,mutants``, in ``build/h_tb24/top`` and
+``build/h_tb24/bank``. The draws are the same as at depth 16. What is not
+covered is the default branch of the memory test sequencer's state decode,
+which no state reaches, and the test clock select of the clock mux, because
+the bench holds ``tst_mode`` at 0.
 
-The top's three survivors change nothing at the ports or in the macro
-accesses, as ``tb/README.rst`` explains: the partition gate's enable in the
-two cycles after reset, the memory test unit's clock enable during reset, and
-the return buffer credit at a count of eight. The partition's five survivors
-are the fill queue's reset as the condition of ``fill_free``, the constant
-that clears the slice's BIST select, the slice's clock enable stuck at 1
-(twice), and the memory test's register file write stuck at 1. They are
-listed as weaknesses of the bench.
+The clock edge counts of the macro models caught four survivors of the depth
+16 runs. The partition gate's enable inverted in the two cycles after reset
+delays the edge at which the unit reset registers clear, which
+``+test=reset`` now sees as macro clocks that stop two edges late. The slice's
+clock enable stuck at 1 (two mutants) clocks the register files in idle
+cycles and during a memory test, and the memory test's register file write
+stuck at 1 writes them 1,280 times in a test instead of 160, which
+``+test=idle``, ``+test=bist`` and ``+test=bist_fault`` see.
+
+================  =========================================================  =====================================
+level, number     mutant                                                     why no run can catch it
+================  =========================================================  =====================================
+top, 27           the memory test unit's clock enable with the reset term    an idle unit keeps its done flag and
+                  inverted (bank 7)                                          fail bits, which the top ignores
+                                                                             until the next start clears them
+top, 97           the return buffer credit at a count of eight, stuck at 1   no reachable count gives another
+                                                                             credit
+partition, 0      the fill queue's reset as the condition of ``fill_free``   differs only in the partition's
+                                                                             first reset cycle, inside the top's
+                                                                             own reset
+partition, 91     the reset value of the slice's BIST select                 differs only while neither the test
+                                                                             nor the slots use the register files
+================  =========================================================  =====================================
+
+``tb/README.rst`` gives each reason in full. They are listed as weaknesses of
+the bench.
 
 Project scripts
 ---------------
@@ -209,6 +239,9 @@ Not run or weak
 - Faults are injected on macro read data only, the counters' wrap is not
   reached, and a start from both memory test sources at once cannot be told
   from a start on the test port alone.
+- No run fills a bank's request queue or uses up its 24 request credits, so
+  a full queue, a 25th request that waits and a reset with a full queue stay
+  unchecked. The port traffic cannot reach them.
 - The ordering models leave out the row address, sequence tags, the memory
   test, reset and fairness.
 - Port paths in the flat top read -2.6 ps of setup at SS, because the flat
