@@ -15,7 +15,7 @@ include flow/ifu_bank/Makefile.inc
 include flow/handoff.mk
 
 .PHONY: ci bench model signoff check-floorplan
-.PHONY: power-workloads scan-shift ir-sum vt-share bump-array gated-flops congestion-maps
+.PHONY: power-workloads scan-shift ir-sum vt-share bump-array gated-flops congestion-maps ir-offsets
 
 ci:
 	bash scripts/ci.sh
@@ -72,8 +72,8 @@ vt-share:
 
 # Bump feed points of the top's sign-off, for the array's place over the
 # block (VDD pad centres from the die's lower left corner)
-BUMP_X0 ?= 17.5
-BUMP_Y0 ?= 10
+BUMP_X0 ?= 10.5
+BUMP_Y0 ?= 11
 bump-array:
 	tclsh scripts/bump_array.tcl $(BUMP_X0) $(BUMP_Y0) signoff/ifu_top_bumps.toml
 
@@ -104,3 +104,10 @@ congestion-maps:
 	  $(PYTHON_EXE) scripts/congestion_map.py build/$$level/$${level}_final.def $$report runs/$${level}_congestion.png \
 	    $(CONGESTION_LEF)/fakeram_256x128.lef $(CONGESTION_LEF)/fakeregfile_32x46.lef build/ifu_bank/views/ifu_bank.lef || exit 1; \
 	done
+
+# Top's IR drop with the chip's bump array at the nominal place and at the
+# offsets where one rail keeps only four pad rows (VSS from y = 14.3 to
+# 33 um, VDD from 39.3 to 58 um) or VDD eight pad columns
+IR_OFFSETS ?= 10.5:11 17.5:15 30:30 17.5:40 0:0
+ir-offsets:
+	bash scripts/ir_offsets.sh build/checks/ir_offsets 1.6 $(IR_OFFSETS)

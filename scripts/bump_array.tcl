@@ -29,7 +29,7 @@ if {![regexp -line {^export DIE_AREA *= *0 0 (\S+) (\S+)} $text -> die_width die
 set pitch 50.0
 set pad 16.0
 set strap_width 1.6
-set strap_pitch 12.5
+set strap_pitch 6.25
 set strap_offset(VDD) [expr {$core_left + 3.0}]
 set strap_offset(VSS) [expr {$core_left + 3.0 + $strap_pitch / 2}]
 

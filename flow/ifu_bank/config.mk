@@ -35,20 +35,21 @@ export ADDITIONAL_LIBS = $(LIB_DIR)/fakeram_256x128.lib \
 #
 # The core width holds the two data RAMs (16.72 um each) and, between them,
 # the six slot register files (6.08 um each, in pairs 12.18 um wide) with
-# four channels. Each inner channel takes the pins of two register files
-# (about 210 wires), which need 5.6 um of M3 and M5 after the router's
-# reserve, so the channels are 5.62 um wide and the core 92.448 um. The
-# height stays at 89.64 um, set by the data RAMs (84 um) and the register
-# file row, so the growth at a request queue depth of 24 goes into the
-# width. The macros' outlines (3,422 um2) and about 1,000 um2 of placed
-# cells and taps then fill 53.4% of the core. The core lies 2.16 um inside
-# the die, a multiple of the row height and the M4 pitch, so macros flush
-# with its edge have their pins on track. The die is 96.768 um wide, a
-# multiple of the site width and the M5 pitch, and 93.96 um high, an odd
-# multiple of 1.08 um, so that a copy mirrored about the x axis keeps its
-# rows and M4 tracks.
-export DIE_AREA  = 0 0 96.768 93.960
-export CORE_AREA = 2.160 2.160 94.608 91.800
+# four channels. The height stays at 89.64 um, set by the data RAMs (84 um)
+# and the register file row, so the growth at a request queue depth of 24
+# goes into the width. The macros' outlines (3,422 um2) and about 950 um2
+# of placed cells and taps fill 53.0% of a 92.016 um wide core at
+# placement, and 53.6% once routed, against 54% +-1. One more site step
+# (92.448 um) leaves 52.8% at placement. The channels then share 22.0 um:
+# each inner one takes the pins of two register files (about 210 wires)
+# and gets 5.95 um, and each end channel 5.06 um (flow/scripts/macro_place.tcl).
+# The core lies 2.16 um inside the die, a multiple of the row height and
+# the M4 pitch, so macros flush with its edge have their pins on track.
+# The die is 96.336 um wide, a multiple of the site width and the M5 pitch,
+# and 93.96 um high, an odd multiple of 1.08 um, so that a copy mirrored
+# about the x axis keeps its rows and M4 tracks.
+export DIE_AREA  = 0 0 96.336 93.960
+export CORE_AREA = 2.160 2.160 94.176 91.800
 
 export MACRO_PLACEMENT_TCL = $(BANK_ROOT)/flow/scripts/macro_place.tcl
 export MACRO_ROWS_HALO_X   = 2.16

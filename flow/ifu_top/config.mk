@@ -32,10 +32,10 @@ export ADDITIONAL_LEFS = $(TOP_BANK_VIEWS)/ifu_bank.lef
 
 # Floorplan
 #
-# The partition is 96.768 x 93.96 um with its pins on the north edge.
-# Four columns of two partitions with 9.936 um channels take 4 x 96.768
-# + 3 x 9.936 = 416.88 um, and a 3.024 um margin on each side makes the
-# die 422.928 um wide. The spine between the rows carries every
+# The partition is 96.336 x 93.96 um with its pins on the north edge.
+# Four columns of two partitions with 9.936 um channels take 4 x 96.336
+# + 3 x 9.936 = 415.152 um, and a 3.024 um margin on each side makes the
+# die 421.2 um wide. The spine between the rows carries every
 # east-west net of the top. The first placement (with a 37.8 um spine)
 # crossed the cuts between columns 0 and 1, 1 and 2, and 2 and 3 with
 # 1,438, 1,316 and 1,555 nets, against an estimate of 1,136 at most
@@ -49,11 +49,11 @@ export ADDITIONAL_LEFS = $(TOP_BANK_VIEWS)/ifu_bank.lef
 # 1.08 um. A 48.6 um spine left 94 gcell edges one track over at the
 # wider partition, and 50.76 um, the most that the die area goal of
 # 105,000 um2 allows, 77. With 4.32 um margins the die is 2 x 93.96 +
-# 50.76 + 8.64 = 247.32 um high (104,598 um2), 1.71 to 1. The core lies
+# 50.76 + 8.64 = 247.32 um high (104,171 um2), 1.70 to 1. The core lies
 # 2.16 um inside the die, which keeps the partitions' x on a multiple of
 # the M5 pitch and the site width (0.432 um).
-export DIE_AREA  = 0 0 422.928 247.320
-export CORE_AREA = 2.160 2.160 420.768 245.160
+export DIE_AREA  = 0 0 421.200 247.320
+export CORE_AREA = 2.160 2.160 419.040 245.160
 
 export TOP_CHANNEL_WIDTH = 9.936
 export TOP_SPINE_HEIGHT  = 50.76

@@ -54,20 +54,25 @@ place_one [dict get $rams 1] [expr {$core_urx - $ram_width}] $core_lly R0
 # Slot register files in one row between the data RAMs, below the
 # spine-facing (north) edge, in slot bit order from west to east and in
 # pairs back to back, so that each one's pins face a channel of its own
-# side. The four gaps of the row, at both ends and between the pairs,
-# are equal; tapcell drops the short rows left in them.
+# side. Each inner channel takes the pins of two register files, and each
+# end channel those of one and the few data RAM pins beside the row, so
+# the free width is shared 2 to 1.7 between them. Tapcell drops the short
+# rows left in the channels.
 lassign [macro_size [dict get $regfiles 0]] rf_width rf_height
 set pair_step [expr {ceil($rf_width / $site_width - 1e-6) * $site_width}]
 set pair_width [expr {$pair_step + $rf_width}]
 set row_left [expr {$core_llx + $ram_width}]
 set row_right [expr {$core_urx - $ram_width}]
-set gap [expr {($row_right - $row_left - 3 * $pair_width) / 4}]
-if {$gap < 2 * $halo} {
+set free [expr {$row_right - $row_left - 3 * $pair_width}]
+set end_gap [expr {$free * 1.7 / 7.4}]
+set inner_gap [expr {$free * 2.0 / 7.4}]
+if {$end_gap < 2 * $halo} {
   error "macro placement: the core is too narrow for the register file row between the data RAMs"
 }
+puts [format "macro: channels %.3f um at the ends and %.3f um between the pairs" $end_gap $inner_gap]
 set row_y [snap [expr {$core_ury - $halo - $rf_height}] $macro_pitch_y 0]
 for {set pair 0} {$pair < 3} {incr pair} {
-  set x [snap [expr {$row_left + $gap + $pair * ($pair_width + $gap)}] $site_width $core_llx]
+  set x [snap [expr {$row_left + $end_gap + $pair * ($pair_width + $inner_gap)}] $site_width $core_llx]
   place_one [dict get $regfiles [expr {2 * $pair}]] $x $row_y R0
   place_one [dict get $regfiles [expr {2 * $pair + 1}]] [expr {$x + $pair_step}] $row_y MY
 }

@@ -23,11 +23,14 @@ add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 4.856 -pitch 10.8 -off
 
 # M8 and M9 carry the current from the chip's bumps, 50 um apart for each
 # rail, which the chip places over the block at an offset of its own. The
-# M9 straps of the two rails alternate every 6.25 um, so that each 16 um
-# pad covers one or two straps of its rail wherever the array falls. A
-# strap's offset is that of its centre from the core's west edge (2.16 um).
-add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 4.65 -pitch 12.5 -offset 3.0
-add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 4.65 -pitch 12.5 -offset 3.0 -starts_with POWER
+# straps of the two rails alternate every 3.125 um on both layers, so that
+# each 16 um pad covers two or three straps of its rail wherever the array
+# falls, and the current spreads from a pad row across the partitions
+# below it. With M8 straps of a rail every 12.5 um, the drop reached 1.96%
+# where a rail had four pad rows, and 1.38% with them every 6.25 um. A
+# strap's offset is that of its centre from the core's edge (2.16 um).
+add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.525 -pitch 6.25 -offset 3.0
+add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.525 -pitch 6.25 -offset 3.0 -starts_with POWER
 
 # Vias between the layers. Those from M6 to M7 and from M8 to M9 take the
 # cut pitches that the kit's rules need (V6 spacing, and the wide-via rules
