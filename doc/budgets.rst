@@ -66,22 +66,30 @@ Where the figures stand
 
 The constraints of each mode (``func``, ``bist`` and ``shift``) give these
 budgets, and the sign-off configuration of the partition holds them to the
-same values. The routed partition meets them with margin in its full sign-off
-run (``build/so_bank_full``):
+same values. The routed partition meets them in the sign-off run of
+``make signoff`` (``build/signoff/ifu_bank``), with the same worst ends in
+``func`` and ``bist``:
 
-==========================================  ===========  ==================================
-path, ``func`` and ``bist``                 slack        worst end
-==========================================  ===========  ==================================
-output, setup at SS                         +295.3 ps    ``slot_rdata[91]``
-input, setup at SS                          +309.1 ps    ``fill_valid`` to the fill unit's
-                                                         clock gate
-input, hold at FF                           +3.5 ps      ``fill_data[49]`` into the fill
-                                                         queue
-output, hold at FF                          +51.7 ps     ``slot_rdata[83]``
-==========================================  ===========  ==================================
+==============================  ===================================  ================================
+path                            slack                                worst end
+==============================  ===================================  ================================
+output, setup at SS             +270.0 ps  ``slot_rdata[265]``
+between registers, setup at SS  +292.5 ps    data RAM read to the slot
+                                                                     register file's write data
+input, hold at FF               +4.7 ps     ``fill_data[199]`` into the fill
+                                                                     queue
+output, hold at FF              +47.6 ps   ``slot_rdata[173]``
+==============================  ===================================  ================================
 
-The port registers sit within 13.1 ps of their mean clock arrival at SS,
-against a limit of 55.6 ps. The top side of each budget is checked flat, with
-the partitions' netlists and parasitics under the top's
-(``make top-flat``). There the worst setup slack between registers is
-+103.2 ps at SS and the worst hold slack +17.0 ps at FF, in every mode.
+The port registers sit within 8.7 ps of their mean
+clock arrival at SS, against a limit of 55.6 ps. The top side of each budget
+is checked flat, with the partitions' netlists and parasitics under the
+top's (``scripts/top_flat_timing.tcl``, run by ``make signoff``). There the
+worst setup slack between registers is +104.4
+ps at SS and the worst hold slack +18.4 ps at FF, in
+every mode. With the ports included, the worst setup slack at SS is
++17.9 ps. Port paths read worse flat than in
+the top's own sign-off, because the partitions' registers, whose clock
+arrives later than the top's own, move the mean clock arrival that the port
+budgets count from. The top's repair after the clock tree therefore aims
+30 ps above the setup limit.

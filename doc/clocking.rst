@@ -91,8 +91,9 @@ both directions, with no clock groups and no false paths. A core flop read by
 the AXI side, such as a counter, thus has one core period. The ``axi_`` port
 budgets count against ``axi_clk``. In ``shift`` mode the gate is open and
 passes ``test_clk``. In the routed top the AXI port registers see a mean
-arrival of 463.7 ps at SS, against 468.3 ps for the core clock's port
-registers (layout sign-off of the top, ``build/signoff_top_layout``).
+arrival of 465.3 ps at SS, against
+455.2 ps for the core clock's port registers
+(sign-off run of ``make signoff``, ``build/signoff/ifu_top``).
 
 Clock gating
 ------------
@@ -113,8 +114,7 @@ unit        top: splitter, window queue, east-end   top: on its tree branch.    
             sequencer. Partition: request queue,
             data, fill, slot slice, memory test
 register    inferred by synthesis on registers      leaf driver of the register          the register loads
-            with a load enable, 209 in a
-            partition
+            with a load enable
 ==========  ======================================  ===================================  ================================
 
 The partition gate is open during reset and for a few cycles after, because
@@ -123,17 +123,16 @@ The clocks and reset unit, the reassembly pointer's slot counts and flags,
 the memory test control's state, select and start registers and a few strobes
 of control and status are left ungated, because they watch events in every
 cycle. At least 92% of all flops must be behind a gate, which
-``scripts/gated_flops.tcl`` counts on the routed databases:
+``make gated-flops`` counts on the routed databases in ``make signoff``:
 
-=========  ================  ============  =====================================
-level      flops behind a    share         run
-           gate
-=========  ================  ============  =====================================
-partition  1,193 of 1,193    100.0%        ``make bank-measure``
-top        9,553 of 9,695    98.5%         the script on ``6_final.odb`` of
-                                           ``make top-final``
-block      19,097 of 19,239  99.3%         the two above, with eight partitions
-=========  ================  ============  =====================================
+=========  ============================================================  ==============================
+level      flops behind a gate                                           share
+=========  ============================================================  ==============================
+partition  1,349 of 1,349   100.0%
+top        9,557 of 9,703     98.5%
+block      20,349 of                            99.3%
+           20,495, with eight partitions
+=========  ============================================================  ==============================
 
 Clock tree
 ----------
@@ -154,38 +153,60 @@ At the top the core clock enters at the southwest corner, where the test
 clock mux (LVT) sits beside the clock pins, and each clock port gets a buffer
 of its own. A trunk of ``BUFx16f`` LVT buffers runs from the mux up the west
 margin to the spine's west end and east along the middle of the spine to a
-``BUFx24`` at its centre (x = 205 um), four buffers in all. From the centre,
-one buffer in the middle of each half drives the partition gates (``ICGx2``,
-LVT) of its two columns, which stand on the spine's edges beside the
-partitions' clock pins. The top's own sinks hang on two register roots, one
-in each half, which the centre drives. The tree builder builds the register
-trees below these roots and balances them against the partitions' insertion,
-taken from the partition's timing views, because each partition port is a
-flop-to-flop path across the boundary. The trunk, the spine tree and the
-partition gates are kept from the tree builder and from repair. Clock wires
-are estimated on M6 at the top and on M5 in the partition.
+``BUFx24`` at its centre (x = 210.6 um, midway between the outer columns'
+clock pins), four buffers in all. From the centre, one buffer in the middle
+of each half drives the partition gates (``ICGx2``, LVT) of its two columns,
+which stand on the spine's edges beside the partitions' clock pins. The top's
+own sinks hang on two register roots, one in each half, which the centre
+drives. The tree builder builds the register trees below these roots and
+balances them against the partitions' insertion, taken from the partition's
+timing views, because each partition port is a flop-to-flop path across the
+boundary. The trunk, the spine tree and the partition gates are kept from
+the tree builder and from repair. Clock wires are estimated on M6 at the top
+and on M5 in the partition.
 
-============================================  ======================  ============================
-figure at SS, late, with derate               measured                run
-============================================  ======================  ============================
-partition, clock pin to latest register       201.5 ps                ``make bank-measure``
-partition, register skew                      41.2 ps                 ``make bank-measure``
-top, ``clk`` to the partition clock pins      334.1 to 337.0 ps       ``make top-clock-tree``
-top, ``clk`` to the top's registers           469.8 to 533.3 ps       ``make top-clock-tree``
-block, ``clk`` to the latest register         534.3 ps (limit 595)    ``make top-clock-tree``
-skew across the partitions' registers         44.3 ps (limit 100)     ``make top-clock-tree``
-============================================  ======================  ============================
+The clock's entry cells are held (``FIRM``) in the corner rows: both cells of
+the test clock mux, the port buffers of ``clk`` and ``tst_clk`` and the first
+trunk buffer, each in a row of the matching orientation. The other cells make
+room around them. When they were left to the legalizer, repair buffers of
+the south edge's ports filled the corner rows, and the port buffer and the
+first trunk buffer were moved 99 um north into the spine. That put 70 ps of
+wire on the clock's first net and cost the fetch port paths their setup
+margin. The run record Closure at a request queue depth of 24, section Fetch
+and fill port paths, gives the path.
 
-The top's share is 22 ps over its plan of 300 ps (315 ps with derate), and the
-partition's is 61 ps under its 262.5 ps, so the sum keeps 61 ps to the cap.
-The top's registers arrive at 495.6 ps on average and the partitions' at
-517.5 ps. The
-budgets and the wire behind them are derived in Floorplan and budgets, section
-Clock insertion. Clock slew stays within the Liberty and SDC limits at every
+The partition's figures come from ``make bank-measure`` and the top's from
+``make top-clock-tree``, flat over all eight partitions, both in the run of
+``make signoff``:
+
+============================================  ==============================================  ===============
+figure at SS, late, with derate               measured                                        limit
+============================================  ==============================================  ===============
+partition, clock pin to latest register       198.5 ps          262.5 ps (plan)
+partition, register skew                      20.4 ps
+top, ``clk`` to the partition clock pins      336.1 to    315 ps (plan)
+                                              338.3 ps
+top, ``clk`` to the top's registers           466.8 to
+                                              528.6 ps
+block, ``clk`` to the latest register         532.8 ps           595 ps
+skew across the partitions' registers         22.8 ps                  100 ps
+============================================  ==============================================  ===============
+
+The plan gave the top 300 ps (315 ps with derate) and the partition 250 ps
+(262.5 ps). The top's share comes out 23.3 ps
+over its plan, because the trunk must cross from the southwest corner to the
+middle of the spine, and the partition's share
+64.0 ps under. The block therefore keeps
+62.2 ps to the specification's 595 ps. The
+top's registers arrive at 489.6 ps on average
+and the partitions' at 523.0 ps. The budgets
+and the wire behind them are derived in Floorplan and budgets, section Clock
+insertion. Clock slew stays within the Liberty and SDC limits at every
 corner and mode, and within the kit's 60 ps at clock pins at the typical
-corner (worst 50.0 ps in the partition and 54.0 ps in the flat top). The flat
-runs of the top read no parasitics for 1,147 nets (the scripts allow 2,000),
-which are then timed from their pin loads alone.
+corner (worst 48.0 ps in the partition and
+48.3 ps in the flat top). The flat runs of the
+top read no parasitics for 1,174 drivers (the
+scripts allow 2,000), which are then timed from their pin loads alone.
 
 Reset
 -----
@@ -238,21 +259,24 @@ floorplan, and the chains are stitched by location after the first global
 placement. The macros are not on the chains. They are covered by the memory
 test.
 
-==========  ======  ===================================  ==================================================
+==========  ======  ===================================  ======================================================================
 level       chains  ports                                length and lockup latches
-==========  ======  ===================================  ==================================================
-partition   4       ``tst_scan_in[3:0]``,                298, 298, 298 and 299 flops, 49 to 59 latches each
-                    ``tst_scan_out[3:0]``
-top         16      ``tst_scan_in[15:0]``,               1,201 to 1,203 flops: 605 or 606 of the top's
-                    ``tst_scan_out[15:0]``               flops, then two chains of one partition
-==========  ======  ===================================  ==================================================
+==========  ======  ===================================  ======================================================================
+partition   4       ``tst_scan_in[3:0]``,                337 to 338 flops,
+                    ``tst_scan_out[3:0]``                245 latches in all
+top         16      ``tst_scan_in[15:0]``,               1,280 to 1,282
+                    ``tst_scan_out[15:0]``               flops: 606 or 607
+                                                         of the top's flops, then two chains of one partition
+==========  ======  ===================================  ======================================================================
 
 Top chain 2b+c runs through a sixteenth of the top's flops, cut west to east,
 and then through chains 2c and 2c+1 of partition b. One load at 100 MHz takes
-1,203 cycles, about 12 us. The routed top holds 1,331 lockup latches and each
-partition 213. The shift simulation through every chain passes at both levels
-(``make scan-shift``), the top's on its placed netlist. The run record of the
-workload power, scan shift and IR-drop sum gives the details.
+1,282 cycles, about 12.8 us. The
+top holds 1,329 lockup latches of its own. The
+lengths come from the scan stitch of the layout flow in ``make signoff``,
+and the shift simulation through every chain passes at both levels on the
+routed netlists (``make scan-shift``). The run record of the workload power,
+scan shift and IR-drop sum describes the check.
 
 In ``shift`` mode ``tst_mode`` selects ``tst_clk`` at the mux and
 ``tst_scan_en`` opens all clock gates, and all flops shift on ``test_clk``

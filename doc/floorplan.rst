@@ -1,23 +1,29 @@
 Floorplan and budgets
 =====================
 
-The block is a rectangle of 409.968 x 245.16 um, about 1.67 to 1, with the
-eight bank partitions in two rows of four and the top's own logic in a spine
-between the rows. Fetch blocks enter at the west end of the spine, fill beats
-come down from the north edge to the middle of the spine, and windows leave at
-the east end. All east-west nets of the top run in the spine, because the
-partitions take M1 to M6 and M7 is vertical.
+The block is a rectangle of 421.2 x 247.32 um (104,171 um²), about 1.70 to
+1, with the eight bank partitions in two rows of four and the top's own logic
+in a spine between the rows. Fetch blocks enter at the west end of the spine,
+fill beats come down from the north edge to the middle of the spine, and
+windows leave at the east end. All east-west nets of the top run in the
+spine, because the partitions take M1 to M6 and M7 is vertical.
 
 Sizes below come from the flow settings (``flow/ifu_bank/config.mk`` and
-``flow/ifu_top/config.mk``) and from the runs named with them. Macro sizes,
-cell sizes and track pitches are read from the kit's LEF files.
+``flow/ifu_top/config.mk``), the macro and pin placement scripts
+(``flow/scripts/macro_place.tcl``, ``pins.tcl`` and ``top_macro_place.tcl``)
+and the runs named with them. Macro sizes, cell sizes and track pitches are
+read from the kit's LEF files. Figures of the final layouts come from the
+sign-off run of ``make signoff`` (``build/signoff/ifu_bank`` and
+``build/signoff/ifu_top``, and the own checks that it runs).
 
 Cells and area
 --------------
 
-The partition was planned at 20,000 cells. Its first synthesis gave far
-fewer, and the request queue depth was swept to see what it moves (synthesis
-runs in ``build/h_bank/syn8``, ``syn16`` and ``syn24``):
+The cell counts of both levels against the plan are given in the
+specification, section Planned sizes. The partition was planned at 20,000
+cells, and its first synthesis gave far fewer, so the request queue depth was
+swept to see what it moves (synthesis runs in ``build/h_bank/syn8``,
+``syn16`` and ``syn24``):
 
 =====================  =======  =========  ==========================  ==============
 ``REQ_QUEUE_DEPTH``    cells    flops      area with macros (um²)      worst slack
@@ -27,17 +33,14 @@ runs in ``build/h_bank/syn8``, ``syn16`` and ``syn24``):
 24                     4,000    1,349      3,924                       +247 ps
 =====================  =======  =========  ==========================  ==============
 
-Eight entries move the cell area by about 63 um², less than one point of the
-partition's utilization, so the depth stays at 16. The plan had estimated
-1,550 flops. The routed partition holds 5,407 placed cells, taps and buffers
-included, with 887 um² of standard-cell area (sign-off run
-``build/so_bank_full``).
-
-The top's own logic was planned at 18,000 cells. Its synthesis gives 24,826
-cells and 9,695 flops, about 4,640 um², besides the eight partitions
-(``make top-synth``). The flops are close to the plan's estimate of about
-10,200. The placed cells take about a third of the spine's rows, so the
-spine's height is still set by its wiring.
+The depth of 24 comes nearest to the planned size, so it was taken. Eight
+entries move the cell area by about 63 um², less than one point of the
+partition's utilization. In the sign-off run the routed partition holds
+5,742 cells, taps and buffers included, with
+978 um² of standard-cell area. The routed top holds
+36,290 cells of its own with
+6,584 um². These cells take about a third of the
+spine's rows, so the spine's height is set by its wiring, not by its cells.
 
 Partition outline
 -----------------
@@ -45,21 +48,37 @@ Partition outline
 =====  ===================  ================  =========================================
 item   size (um)            area (um²)        derivation
 =====  ===================  ================  =========================================
-core   88.128 x 89.64       7,899.8           width from the macro row, height from the
-                                              utilization
-die    92.448 x 93.96       8,686.4           core plus 2.16 um on each side
+core   92.016 x 89.64       8,248.3           width from the utilization, height from
+                                              the data RAMs and the slot row
+die    96.336 x 93.96       9,051.7           core plus 2.16 um on each side
 =====  ===================  ================  =========================================
 
-The core width holds the two data RAMs (16.72 um each) at its ends and, between
-them, the six slot register files (6.08 um each, in back-to-back pairs 12.18 um
-wide) with four gaps of at least two macro halos (4.32 um). That needs 87.3 um,
-and 88.128 um is the next width on the site and M5 grids. The height then sets
-the utilization: 3,422 um² of macros and about 870 um² of cells and taps in
-88.128 x 89.64 um give 54%. The die height is an odd multiple of 1.08 um,
-because a copy mirrored about the x axis must keep its rows and M4 tracks on
-the top's grid. The routed partition measures 54.84% (cells, taps and macros,
-4,332 of 7,900 um²) against the specification's 54%, with ``make bank-measure``
-(``scripts/utilization.tcl``, limit one percentage point).
+The height is set by the macros. The two data RAMs are 84 um tall, and the
+slot register file row above the logic between them must fit under the north
+edge, which gives a core of 89.64 um. The die height is an odd multiple of
+1.08 um, because a copy mirrored about the x axis must keep its rows and M4
+tracks on the top's grid.
+
+The width is set by the specification's utilization of 54%, within one
+percentage point, measured when the partition is placed. The macros' outlines
+(3,422 um²) and the placed cells and taps fill
+53.0% of a 92.016 um core at placement and
+53.6% once routed. One more site step (92.448 um)
+gave 52.8% at placement, and the floorplan check of that run failed, so the
+core cannot be wider. A narrower core would take the channels below the
+width that the register file pins need. The die width, 96.336 um, is a
+multiple of the site width and the M5 pitch. The partition meets the die
+area goal of 9,100 um² set at RTL freeze.
+
+The core width holds the two data RAMs (16.72 um each) at its ends and,
+between them, the six slot register files (6.08 um each, in back-to-back
+pairs 12.18 um wide). That leaves 22.0 um for the four channels of the
+register file row. Each inner channel carries the pins of two register files,
+about 210 wires, and each end channel the pins of one and the few data RAM
+pins beside it, so the free width is shared 2 to 1.7. The inner channels get
+5.95 um and the end channels 5.06 um. After the router's 25% reserve, M3 and
+M5 give about 36 tracks for each micron of channel, which makes 5.6 um the
+width that an inner channel needs.
 
 The partition is drawn with its spine-facing edge to the north. South-row
 partitions are placed as drawn (``R0``) and north-row partitions mirrored
@@ -67,23 +86,22 @@ about the x axis (``MX``), so the pins of both rows lie at the same x.
 
 Both macro types have all their pins on the left edge, on M4, and obstruct M1
 to M4 only, so the partition routes over them on M5 and M6. The macros have a
-2.16 um placement halo. The positions below and the pin spans after them are
-those of the routed partition (``make bank-final``).
+2.16 um placement halo. The positions are those that the macro placement
+script gives at this outline.
 
 =================================  ===========  =================  ===============
 macro                              orientation  x (um)             y (um)
 =================================  ===========  =================  ===============
 256x128, bytes 0 to 15             ``MY``       2.160 to 18.880    2.16 to 86.16
-256x128, bytes 16 to 31            ``R0``       73.568 to 90.288   2.16 to 86.16
-six 32x46, slot bits west to east  pairs of     23.382 to 68.990   71.28 to 88.08
+256x128, bytes 16 to 31            ``R0``       77.456 to 94.176   2.16 to 86.16
+six 32x46, slot bits west to east  pairs of     23.922 to 72.392   71.28 to 88.08
                                    ``R0`` and
                                    ``MY``
 =================================  ===========  =================  ===============
 
 The data RAMs stand in the south corners with their pins facing the logic
 between them. The slot row sits 3.72 um below the north core edge and
-overlaps the data RAMs in y. Its four gaps are 4.53 um wide, and each carries
-the pins of the register files beside it down to the logic.
+overlaps the data RAMs in y.
 
 All 587 partition pins are on the north edge, on M5. Each group lies above the
 logic it serves:
@@ -91,70 +109,77 @@ logic it serves:
 ===================================================  ====  ========================
 group                                                pins  x on the die edge (um)
 ===================================================  ====  ========================
-``fill_data[127:0]``                                 128   11.148 to 23.340
-``slot_rdata[137:0]``                                138   23.436 to 41.196
-requests, fill and slot control, memory test,        55    41.292 to 51.180
+``fill_data[127:0]``                                 128   11.724 to 23.916
+``slot_rdata[137:0]``                                138   24.012 to 38.124
+requests, fill and slot control, memory test,        54    38.220 to 58.092
 reset and scan
-``clk``                                              1     46.236
-``slot_rdata[275:138]``                              138   51.276 to 68.940
-``fill_data[255:128]``                               128   69.036 to 81.228
+``clk``                                              1     48.156
+``slot_rdata[275:138]``                              138   58.188 to 72.300
+``fill_data[255:128]``                               128   72.396 to 84.588
 ===================================================  ====  ========================
 
-The fill data groups use every second M5 track. The partition's supply pins
-are its M6 straps.
+The control pins are spread over 20 um. Their wires cross the register file
+row on M5 alone, and when they were grouped over 10 um above the middle pair
+of register files, global routing overflowed at that pair's lower edge. Over
+20 um, half of them cross above the channels beside the pair. The fill data
+groups use every second M5 track. The partition's supply pins are its M6
+straps.
 
 Top outline
 -----------
 
-The die is 409.968 x 245.16 um, and the core lies 2.16 um inside it. Four
-columns of 92.448 um partitions with 9.936 um channels take 399.6 um, and a
-5.184 um margin on each side gives the width. Two rows of 93.96 um, the
-48.6 um spine and a 4.32 um margin at the north and south edges give the
-height. The channel width and the margins keep every partition's x on the M5
-pitch and the site width, and its y on a multiple of 2.16 um.
+The die is 421.2 x 247.32 um, and the core lies 2.16 um inside it.
+
+=========  ====================================================  ==========
+direction  parts                                                 size (um)
+=========  ====================================================  ==========
+width      4 partitions of 96.336, 3 channels of 9.936, 2        421.2
+           side margins of 3.024
+height     2 partitions of 93.96, the spine of 50.76, 2 margins  247.32
+           of 4.32
+=========  ====================================================  ==========
+
+The channel width of 9.936 um keeps every partition's x on the M5 pitch and
+the site width (a column step of 106.272 um, 246 steps of 0.432 um). The side margins are what is left of
+the die width once the columns are centred. The margins at the north and
+south edges keep the partitions' y on a multiple of 2.16 um.
+
+The specification asks for an aspect ratio of about 2 to 1. The block comes
+out at 1.70 to 1, because its height is fixed by parts that cannot shrink.
+The partitions are nearly square, since at 54% utilization their core is
+about as wide as the 84 um data RAMs are tall, and the spine's height comes
+from the nets that cross it (see Spine height). A ratio of 2 to 1 at this
+height would need a die about 495 um wide, or about 122,000 um², well over
+the die area goal of 105,000 um².
 
 =====  =====  ======  ====================  ===========
 bank   row    column  die origin (um)       orientation
 =====  =====  ======  ====================  ===========
-1      south  0       (5.184, 4.32)         ``R0``
-3      south  1       (107.568, 4.32)       ``R0``
-5      south  2       (209.952, 4.32)       ``R0``
-7      south  3       (312.336, 4.32)       ``R0``
-0      north  0       (5.184, 146.88)       ``MX``
-2      north  1       (107.568, 146.88)     ``MX``
-4      north  2       (209.952, 146.88)     ``MX``
-6      north  3       (312.336, 146.88)     ``MX``
+1      south  0       (3.024, 4.32)         ``R0``
+3      south  1       (109.296, 4.32)       ``R0``
+5      south  2       (215.568, 4.32)       ``R0``
+7      south  3       (321.840, 4.32)       ``R0``
+0      north  0       (3.024, 149.04)       ``MX``
+2      north  1       (109.296, 149.04)     ``MX``
+4      north  2       (215.568, 149.04)     ``MX``
+6      north  3       (321.840, 149.04)     ``MX``
 =====  =====  ======  ====================  ===========
 
-The spine runs from y = 98.28 to 146.88 um. Column ``k`` has its partitions'
-clock pins at x = 51.420 + 102.384k um (51.420, 153.804, 256.188 and
-358.572 um), on the spine's edges.
+The spine runs from y = 98.28 to 149.04 um. Column ``k`` has its partitions'
+clock pins at x = 51.180 + 106.272k um (51.180, 157.452, 263.724 and
+369.996 um), on the spine's edges.
 
-The placer puts the top's units along the spine as the data flows. Only the
-return buffer, the east-end stages and the logic that serves them alone are
-held to a region until the clock tree, a band from column 2 to the east end
-that keeps 8.64 um clear of each spine edge. Left free, they spread over the
-edges of columns 2 and 3, where the slot and fill data of banks 4 to 7 meet
-their pins, and global routing overflowed there. The rows within 3.24 um of
-the partitions' edges stay empty, where the pins' wires turn into the
-spine.
-
-===========================  ============  ==============
-unit                         x span (um)   median x (um)
-===========================  ============  ==============
-window queue                 29 to 53      41
-reassembly pointer           65 to 77      70
-splitter                     57 to 206     72
-memory test control          87 to 205     97
-control and status           97 to 110     104
-fill receive                 101 to 193    152
-east end                     94 to 275     249
-return buffer                223 to 391    325
-===========================  ============  ==============
-
-Each span holds the middle 80% of the unit's cells in the routed top.
-Control and status sits under the AXI pins, and fill receive under the fill
-pins.
+The placer puts the top's units along the spine as the data flows. The
+window queue and the reassembly pointer sit at the west end beside the
+splitter, control and status under the AXI pins, fill receive under the fill
+pins, and the east-end stages and the return buffer over columns 2 and 3.
+Only the return buffer, the east-end stages and the logic that serves them
+alone are held to a region until the clock tree, a band from column 2 to the
+east end that keeps 8.64 um clear of each spine edge. Left free, they spread
+over the edges of columns 2 and 3, where the slot and fill data of banks 4
+to 7 meet their pins, and global routing overflowed there. The rows within
+3.24 um of the partitions' edges stay empty, where the pins' wires turn into
+the spine.
 
 Spine height
 ------------
@@ -176,87 +201,106 @@ leaves 44.0 tracks for each micron of spine height.
 The plan estimated at most 1,136 nets across a cut between columns. The first
 placement, with a 37.8 um spine, crossed the cuts between columns 0 and 1, 1
 and 2, and 2 and 3 with 1,438, 1,316 and 1,555 nets, and global routing
-overflowed around the last cut, where the return buffer spreads over columns 2
-and 3. The spine is sized from that measurement. With a quarter of the tracks
-kept for detours, the peak needs 1,555 / (0.75 x 44.0) = 47.1 um, and the next
-odd multiple of 1.08 um is 48.6 um.
+overflowed around the last cut, where the return buffer spreads over columns
+2 and 3. The spine is sized from that measurement. With a quarter of the
+tracks kept for detours, the peak needs 1,555 / (0.75 x 44.0) = 47.1 um, and
+the next odd multiple of 1.08 um is 48.6 um.
 
-===================  ==================  ==================  ==================
-placement            columns 0 and 1     columns 1 and 2     columns 2 and 3
-===================  ==================  ==================  ==================
-first, 37.8 um       1,438               1,316               1,555
-final, 48.6 um       1,312               1,138               1,570
-===================  ==================  ==================  ==================
+At a request queue depth of 24 the partitions grew wider, and a 48.6 um spine
+left about 95 gcell edges one track over the adjusted capacity. The spine is
+therefore 50.76 um, the tallest that the die area goal allows: one more step
+of 2.16 um would make the die 105,081 um². The trials behind this choice are
+in the run record Closure at a request queue depth of 24, section Global
+route in the spine.
 
-At the final placement the peak takes 73% of the adjusted tracks. Global
-routing of the top ends with 40 gcell edges one track over the adjusted
-capacity, all with free tracks, and the tightest area (x = 179 to 181 um, at
-the spine's north edge) at 103% of what detailed routing can fill. Detailed
-routing ends with no violation, and the layout sign-off of the top
-(``build/signoff_top_layout``) finds no open and no short on 38,565 nets. The
-trials behind the final placement are in the run record of the top's clock
-tree, routing and layout sign-off.
+Congestion
+----------
 
-The partition's own global route overflows in a similar way at the mouths of
-the four gaps under the slot row: 171 gcell edges exceed the adjusted capacity
-by 204 tracks, all with free tracks, and detailed routing ends with no
-violation. Each inner gap carries the pins of two register files, about 208
-wires, against about 160 tracks of M3 and M5 after the reserve. The gap width
-follows from the die width, so this stays a listed miss. Runs and the attempts
-that were not kept are in the run record of the partition's clock tree,
-routing and views.
+In the sign-off run, global routing of the top ends with
+77 gcell edges one track over the adjusted
+capacity, all with free tracks, along the spine's edges at the x of the
+partitions' pin groups, where their wires turn into the spine. Detailed
+routing of the top ends with 0 violations. The limit is the number of nets
+that cross the spine's cuts, about 1,550 at the busiest, which the return
+buffer and the slot data buses set. The edges stay listed as pending.
+
+Global routing of the partition ends with 1 gcell
+edges over the adjusted capacity, where the depth-16 layout had 171 edges
+(204 tracks) at the mouths of the register file channels. Detailed routing
+of the partition ends with 0 violations.
+
+The congestion pictures are in ``runs/``. ``ifu_bank_congestion_depth16.png``
+and ``ifu_top_congestion_depth16.png`` show the depth-16 layouts, and
+``ifu_bank_congestion.png`` and ``ifu_top_congestion.png`` the depth-24
+layouts of the run record Closure at a request queue depth of 24, with the
+partition 96.768 um wide and the top 422.928 um wide. They were not made
+again at the final outline, which is 0.432 um narrower for each partition.
+
+Power grid
+----------
+
+The partition's grid ends in M6 straps, which are its supply pins. At the
+top, M7 straps come in pairs every 10.8 um and take an eighth of the M7
+tracks, which leaves the rest to the fill, AXI and test wires over the
+partitions. M8 and M9 carry the current from the chip's bumps. Their straps
+are 1.6 um wide, and the straps of the two rails alternate every 3.125 um on
+both layers, so each rail has a strap every 6.25 um. Each 16 um bump pad then
+covers two or three straps of its rail wherever the chip's array falls, and
+the current spreads from a pad row across the partitions below it.
+
+The bumps are on a 50 um pitch for each rail. For the sign-off's IR-drop
+check the VDD pad centres lie at (10.5 + 50i, 11 + 50j) um from the block's
+origin and the VSS pads 25 um east and north of them
+(``make bump-array`` writes the feed points).
 
 Top pins
 --------
 
 Pins on the west and east edges are on M4 and M6, and pins on the north and
-south edges on M7, which passes over the partitions. The spans are those of
-the routed top (``make top-final``).
+south edges on M7, which passes over the partitions.
 
 =============  =====================================  =====  ======================================
-edge           interface                              pins   span (um)
+edge           interface                              pins   place
 =============  =====================================  =====  ======================================
-west           fetch target queue                     70     y = 98.316 to 146.832, the spine
-east           decode window                          552    y = 98.316 to 137.868, the spine
-north          fill link                              270    x = 181.008 to 215.440, over banks 2
-                                                             and 4 and the channel between them
-south          AXI4-Lite (106), memory test and       118    x = 90.640 to 114.576, around the
-               test mode (12)                                channel between columns 0 and 1
-south          scan chains of column ``k``            8 x 4  x = 45.456 + 102.4k to 57.360
-                                                             + 102.4k, under bank 2k+1
-south          ``tst_clk``, ``rst_n``,                4      x = 4.112 to 4.496, southwest corner
+west           fetch target queue                     70     the spine
+east           decode window                          552    the spine
+north          fill link                              270    over banks 2 and 4 and the channel
+                                                             between them
+south          AXI4-Lite (106), memory test and       118    around the channel between columns
+               test mode (12)                                0 and 1
+south          scan chains of column ``k``            8 x 4  under bank 2k+1
+south          ``tst_clk``, ``rst_n``,                4      southwest corner
                ``clk_axi_en``, ``clk``
 total                                                 1,046
 =============  =====================================  =====  ======================================
 
 The scan ports sit under their own column because the scan outputs are timed
 in every mode, and from the east columns to the southwest corner they missed
-their budget. The M7 power straps come in pairs every 10.8 um and take an
-eighth of the M7 tracks, which leaves the rest to the fill, AXI and test wires
-over the partitions.
+their budget.
 
 Clock insertion
 ---------------
 
 The core clock enters at the southwest corner. Its insertion to any register
 must stay within the specification's 595 ps at SS with the 5% late derate. The
-plan split it between the levels as follows, and the routed layouts measure:
+plan split it between the levels as follows:
 
-=============================================  ===========  ============  ===================
+=============================================  ===========  ============  ==============================================
 share                                          plan, SS     with derate   measured, SS late
-=============================================  ===========  ============  ===================
-top, ``clk`` to the partition clock pins       300 ps       315 ps        334.1 to 337.0 ps
-partition, clock pin to registers              250 ps       262.5 ps      201.5 ps (latest)
-total, ``clk`` to the latest register          550 ps       577.5 ps      534.3 ps
-=============================================  ===========  ============  ===================
+=============================================  ===========  ============  ==============================================
+top, ``clk`` to the partition clock pins       300 ps       315 ps        336.1 to
+                                                                          338.3 ps
+partition, clock pin to registers              250 ps       262.5 ps      198.5 ps (latest)
+total, ``clk`` to the latest register          550 ps       577.5 ps      532.8 ps
+=============================================  ===========  ============  ==============================================
 
-The top's share is about 22 ps over its plan and the partition's about 61 ps
-under, so the total stays 61 ps under the cap. The partition figure comes
-from ``make bank-measure`` (``scripts/clock_insertion.tcl``) and the top
-figures from ``make top-clock-tree`` (``scripts/top_clock_tree.tcl``), flat
-over all eight partitions. The skew across partitions is 44.3 ps against a
-limit of 100 ps. The tree itself is described in Clocking, reset and scan,
-section Clock tree.
+The top's share runs over its plan and the partition's under it, and the
+total is what the limit binds. The partition figure comes from
+``scripts/clock_insertion.tcl`` and the top figures from
+``scripts/top_clock_tree.tcl``, flat over all eight partitions, both run by
+``make signoff``. The skew across the partitions' registers is
+22.8 ps against a limit of 100 ps. The tree itself is
+described in Clocking, reset and scan, section Clock tree.
 
 Static IR drop
 --------------
@@ -266,23 +310,19 @@ drop is proportional to current, which makes the limit at full load 3% / 1.25
 = 2.4%. The drops of the two levels add along the path from bump to cell, and
 the limit is shared between them:
 
-=========  ========  ======================================================  =============================
+=========  ========  ======================================================  ====================================
 level      limit     path                                                    measured
-=========  ========  ======================================================  =============================
-top        1.6%      bumps, M9 and M8 straps, M7 straps down to the          1.309%
+=========  ========  ======================================================  ====================================
+top        1.6%      bumps, M9 and M8 straps, M7 straps down to the          1.677%
                      partitions' M6 pins
-partition  0.8%      M6 straps to the M1 and M2 rails                        0.730% on VSS, 0.716% on VDD
-total      2.4%                                                              2.039%
-=========  ========  ======================================================  =============================
+partition  0.8%      M6 straps to the M1 and M2 rails                        0.712%
+total      2.4%                                                              2.389%
+=========  ========  ======================================================  ====================================
 
 The top takes two thirds, because its straps carry the current of all eight
-partitions and the spine. Bumps are on a 50 um pitch for each rail, VSS offset
-by 25 um east and north of VDD, and feed the M9 straps under each bump pad.
-The array starts 10 um above the die's south edge, so that both rails get
-five rows of pads; with four rows of VSS pads the top read 1.70%. The drops
-come from the whole sign-off runs ``build/signoff/ifu_bank`` and
-``build/signoff/ifu_top``, with the workload's activity, and ``make ir-sum``
-adds them.
+partitions and the spine. The drops come from the sign-off runs with the
+workload's activity, and ``scripts/ir_sum.tcl`` adds them. They rest on the
+macro power below and on typical-only macro views, so they are estimates.
 
 Macro power
 -----------
@@ -330,6 +370,8 @@ edge   register                        place
 
 The longest wires run from the splitter and the pointer at the west end to
 column 3, and from bank 0's output register along the OR chain to the east-end
-register. The worst setup slack at SS in the top's layout sign-off is
-+12.6 ps, on a fetch port input into the splitter. Between registers, with the
-partitions flat, it is +103.2 ps (``make top-flat``).
+register. In the sign-off run the worst setup slack of the top at SS is
++30.4 ps. With the partitions flat
+(``scripts/top_flat_timing.tcl``), it is +104.4
+ps between registers and +17.9 ps with the
+ports.

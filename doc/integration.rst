@@ -1,33 +1,145 @@
 Integration notes
 =================
 
-Moneywort-IFU is placed once in each core, between the fetch target queue on
-its west edge and decode on its east edge. Fill beats from L2 arrive on the
-north edge, and the AXI4-Lite slave and the test ports are on the south edge.
-The core clock and the reset enter at the southwest corner, next to the core's
-clock spine. The rules at the ports are in the interface specification. This
-page lists what the core, L2 and the test logic must do to meet them, the
-views you receive, and how you test the block.
+Moneywort-IFU is placed 96 times on the chip, once in each core, between the
+fetch target queue on its west edge and decode on its east edge. Fill beats
+from L2 arrive on the north edge, and the AXI4-Lite slave and the test ports
+are on the south edge. The core clock, its AXI phase and the reset enter at
+the southwest corner. The rules at the ports are in the interface
+specification. This page gives what the chip, the core, L2 and the tester
+must do to meet them, and the views you receive.
 
 Placement
 ---------
 
-The block is hardened as one layout with its eight bank partitions inside. Its
-outline is 409.968 x 245.16 um, derived in Floorplan and budgets, section Top
-outline. Signals use M1 to M7, and M8 and M9 carry power from the 50 um bump
-array over the whole block, so nothing of the core may route over it. The
-pins and their spans along each edge are listed in Floorplan and budgets,
-section Top pins.
+The block is hardened as one layout, ``ifu_top``, with its eight bank
+partitions inside. Its outline is 421.2 x 247.32 um (104,171 um², about 1.70
+to 1), derived in Floorplan and budgets, section Top outline. Place every
+copy as drawn (``R0``), with its origin on the chip's tracks of M4, M6 and
+M7, so that the pins fall on tracks. The sign-off covers this orientation
+only. A mirrored copy would move the clock entry away from the corner and the
+bump array relative to the straps, and has not been checked.
+
+Signals of the block use M2 to M7. M8 and M9 carry its power straps over the
+whole outline and take the chip's bumps directly, so the chip must not route
+over the block on any layer.
+
+Inside the outline the partitions stand in two rows of four, 96.336 x
+93.96 um each, with 9.936 um channels between the columns, 3.024 um margins
+at the sides and the 50.76 um spine between the rows. You need their places
+to locate a failing bank (see Memory test):
+
+=====  =====  ======  ======================  ===========
+bank   row    column  origin (um)             orientation
+=====  =====  ======  ======================  ===========
+1      south  0       (3.024, 4.32)           ``R0``
+3      south  1       (109.296, 4.32)         ``R0``
+5      south  2       (215.568, 4.32)         ``R0``
+7      south  3       (321.840, 4.32)         ``R0``
+0      north  0       (3.024, 149.04)         ``MX``
+2      north  1       (109.296, 149.04)       ``MX``
+4      north  2       (215.568, 149.04)       ``MX``
+6      north  3       (321.840, 149.04)       ``MX``
+=====  =====  ======  ======================  ===========
+
+Pins on the west and east edges are on M4 and M6, and pins on the north and
+south edges on M7. The pin placer holds each group to the span below, so
+the routed pins lie inside it.
+
+=====  ===================================  =====  ==========================================
+edge   interface                            pins   span (um)
+=====  ===================================  =====  ==========================================
+west   fetch target queue (``ftq_``)        70     y = 98.28 to 149.04, the spine
+east   decode window (``dec_``)             552    y = 98.28 to 149.04, the spine
+north  fill link (``fill_``)                270    x = 186.6 to 234.6, over banks 2 and 4
+south  AXI4-Lite (106), memory test and     118    x = 92.328 to 116.328, around the channel
+       test mode (12)                              between columns 0 and 1
+south  scan chains of column ``k``          8      x = 45.192 + 106.272k to 57.192 + 106.272k,
+                                                   under bank 2k+1
+south  ``clk``, ``clk_axi_en``, ``rst_n``,  4      x = 0.5 to 4.5, the southwest corner
+       ``tst_clk``
+total                                       1,046
+=====  ===================================  =====  ==========================================
+
+Power and bumps
+---------------
+
+The block takes its supply from the chip's 50 um bump array. VDD pads must
+sit at (x0 + 50i, y0 + 50j) um from the block's origin, with x0 =
+10.5 and y0 = 11, and VSS pads
+25 um east and north of them. At that place each rail has five rows of pads
+over the block, 45 for VDD and 40 for VSS. The M8 and M9 straps of the two
+rails alternate every 3.125 um, so each rail has a strap every 6.25 um and
+every 16 um pad lands on two or three straps of its rail wherever the array
+falls. The pads therefore always connect, but the drop depends on where they
+fall.
+
+The specification allows 3% per rail at 1.25 times full-load power. Static
+drop is proportional to current, so the limit at full load is 2.4%, and the
+block takes all of it. The drops of the two levels add along the path from
+bump to cell:
+
+===================  ========  ================================================  ==================================
+level                limit     path                                              measured
+===================  ========  ================================================  ==================================
+partition            0.8%      M6 straps to the M1 and M2 rails                  0.712%
+top, nominal place   1.6%      bumps, M9 and M8 straps, M7 straps down to the    1.677%
+                               partitions' M6 pins
+top, worst offset    1.6%      as above                                          1.377%
+sum, nominal place   2.4%                                                        2.389%
+sum, worst offset    2.4%                                                        2.089%
+===================  ========  ================================================  ==================================
+
+The partition's drop and the top's drop at the nominal place come from the
+sign-off run of ``make signoff`` (``build/signoff/ifu_bank`` and
+``build/signoff/ifu_top``), and ``make ir-sum`` adds them. The worst offset
+comes from the ir offsets runs (``scripts/ir_offsets.sh``), which move the
+array over the block and repeat the top's power and IR checks at each place.
+Their worst case has the VDD pads at x0 = 17.5 and
+y0 = 15 um. All drops are static, with ideal supplies
+at the pads, so the drop in the package and the bumps comes on top. They are
+estimates, because they rest on the estimated power of the macros (see
+Estimates).
+
+If the chip's array cannot sit at the nominal place, generate the feed
+points for the place it takes (``make bump-array BUMP_X0=x0 BUMP_Y0=y0``) and
+repeat the top's power and IR checks before you accept it.
 
 Clocks
 ------
 
-``clk`` is the core clock at 0.9 GHz.
+``clk`` is the core clock at 0.9 GHz. It enters at the southwest corner,
+where the port buffer, the test clock mux and the first trunk buffer are
+held in the corner rows, and a trunk carries it to the middle of the spine.
+The tree is described in Clocking, reset and scan, section Clock tree. The
+top clock tree check of ``make signoff`` (``make top-clock-tree``) measures,
+at SS with the 5% late derate:
+
+=======================================  ==============================================  ========
+path from ``clk``                        measured                                        limit
+=======================================  ==============================================  ========
+to the partitions' clock pins            336.1 to
+                                         338.3 ps
+to the top's own registers               466.8 to
+                                         528.6 ps
+to the latest register of the block      532.8 ps           595 ps
+skew across the partitions' registers    22.8 ps                  100 ps
+=======================================  ==============================================  ========
+
+The chip's clock spine must deliver ``clk`` to the pin at 0.9 GHz with a slew
+no worse than a ``BUFx2_ASAP7_75t_R`` gives at the pin, which is the driver
+the block was timed with. The port budgets below count from the mean clock
+arrival at the block's port registers, so the chip must clock the
+neighbouring registers of the fetch target queue, decode and L2 at that same
+arrival, or take the difference out of the budgets. The clock's jitter and
+the remaining skew between this pin's tap and the neighbours' registers must
+fit in the 33 ps of setup and 8 ps of hold uncertainty that the constraints
+give every clock.
 
 ``clk_axi_en`` must be driven by a flop on ``clk`` in the core's clock unit
 and must alternate in every cycle, from before the reset is released and for
 as long as ``clk`` runs. Run the AXI4-Lite master on ``clk`` with
-``clk_axi_en`` as its clock enable: it acts at each edge at which
+``clk_axi_en`` as its clock enable. It acts at each edge at which
 ``clk_axi_en`` was high in the preceding cycle, and the block's ``axi_clk``
 rises at the same edges. Note that the block builds its AXI gate enable from
 the inverse of the last value of ``clk_axi_en``. If ``clk_axi_en`` stays low
@@ -36,7 +148,7 @@ logic is not timed, and if it stays high, ``axi_clk`` stops. Either leaves the
 slave in an undefined state until the next reset.
 
 ``tst_clk`` is the 100 MHz test clock. It is asynchronous to ``clk`` and is
-used only while ``tst_mode`` is 1.
+used only while ``tst_mode`` is 1. Hold it low otherwise.
 
 Port budgets
 ------------
@@ -44,10 +156,15 @@ Port budgets
 Each budget is the part of the cycle used outside the block, counted from the
 mean clock arrival at the block's port registers. An input may arrive as late
 as its budget after the clock edge, and an output leaves the pin at least its
-budget before the next edge. In the routed block that mean arrival is 468 ps
-after the ``clk`` pin at SS, 358 ps at TT and 295 ps at FF (layout sign-off of
-the top, ``build/signoff_top_layout``). Clock the core's registers at these
-ports to the same arrival, or take the difference out of the budgets.
+budget before the next edge. The minimum delay is 0 at every port, so the
+block's hold repair covers a neighbour's register right at the pin. In the
+sign-off run of ``make signoff`` (``build/signoff/ifu_top``), the mean arrival
+at the core clock's port registers is 455.2 ps
+after the ``clk`` pin at SS, 347.6 ps at TT
+and 285.9 ps at FF. The AXI port registers see
+465.3 ps, 356.9 ps
+and 294.3 ps, and the port registers sit within
+21.0 ps of their mean at SS.
 
 =================================================  =========  ============  ===================
 ports                                              direction  budget        clock
@@ -68,24 +185,32 @@ every port above, in scan shift                    both       2,000 ps      ``te
 ``tst_mode``, ``tst_scan_en``                      in         static        none
 =================================================  =========  ============  ===================
 
-Every input is taken as driven by a ``BUFx2_ASAP7_75t_R`` and every output as
-loaded with 3 fF. The scan ports carry no data outside scan shift, but their
-paths are timed in every mode, with the budget of the fetch ports in ``func``
-and ``bist``. The wire from ``rst_n`` or ``tst_bist_start`` to its
-synchronizer's first stage is held to one core period (1,111 ps) and has no
-hold check. ``tst_bist_done`` and ``tst_bist_fail`` change only when a test
-ends and may be sampled at any time after ``tst_bist_done`` rises. Their wire
-from the register is held to one core period as well. ``tst_mode`` and
+The reverse handshakes (``ftq_ready`` and ``dec_ready``), the fill link's
+credit and reset outputs and the AXI phase input ``clk_axi_en`` have budgets
+of their own in the sign-off configuration, equal to those of their
+interface above. Every input is taken as driven by a ``BUFx2_ASAP7_75t_R``
+and every output as loaded with 3 fF, in every mode.
+
+The scan ports carry no data outside scan shift, but their paths are timed
+in every mode, with the budget of the fetch ports in ``func`` and ``bist``.
+The wire from ``rst_n`` or ``tst_bist_start`` to its synchronizer's first
+stage is held to one core period (1,111 ps) and has no hold check.
+``tst_bist_done`` and ``tst_bist_fail`` change only when a test ends and may
+be sampled at any time after ``tst_bist_done`` rises. Their wire from the
+register is held to one core period as well. ``tst_mode`` and
 ``tst_scan_en`` select the mode and are held constant in each mode's
 constraints, so set them before the clocks of that mode run.
 
 Reset
 -----
 
-Hold ``rst_n`` low for at least the minimum given in the interface
-specification, section Clocks and reset, with ``clk`` running and
-``clk_axi_en`` alternating. The core and AXI domains of the block are reset
-together and cannot be reset apart.
+Hold ``rst_n`` low for at least 16 cycles of ``clk``, with ``clk`` running
+and ``clk_axi_en`` alternating. The block leaves reset 2 or 3 cycles after
+``rst_n`` rises, because a two-flop synchronizer turns it into the internal
+reset. The core and AXI domains of the block are reset together and cannot
+be reset apart. Each partition enters and leaves reset two edges after the
+top and needs at least 4 cycles of it, which the 16-cycle minimum covers with
+margin. The derivation is in Clocking, reset and scan, section Reset.
 
 Reset the AXI4-Lite master, or its port to the block, with the block. A
 transfer that is open when the reset starts gets no response.
@@ -102,17 +227,19 @@ Fill link
 ---------
 
 L2 keeps a credit count for the link and sends a beat only while it holds a
-credit, one credit for each beat. The duties of L2 are:
+credit, one credit for each beat. ``fill_link_rst`` is high from the first
+edge of the internal reset until 4 cycles after it ends. In the 8 cycles after
+it falls, the block returns its 8 initial credits on ``fill_credit``, one
+pulse a cycle, one for each entry of its fill buffer. L2 must:
 
-- While ``fill_link_rst`` is high, clear the credit count and send nothing.
-  Beats sent then are dropped and earn no credit.
-- After ``fill_link_rst`` falls, count the initial credits as they arrive on
-  ``fill_credit``, one pulse a cycle. Never start from a fixed number, because
-  a reset of the block alone would then leave L2 with credits that the block
-  no longer knows of.
-- Add one credit for each pulse on ``fill_credit`` and take one for each beat.
-  There is no ready, so a beat sent without a credit is lost.
-- During a memory test, expect no credits. The credits of beats that arrive
+- clear its credit count and send nothing while ``fill_link_rst`` is high,
+  because beats sent then are dropped and earn no credit,
+- count the initial credits as they arrive after ``fill_link_rst`` falls, and
+  never start from a fixed number, because a reset of the block alone would
+  then leave L2 with credits that the block no longer knows of,
+- add one credit for each pulse on ``fill_credit`` and take one for each beat,
+  since the link has no ready and a beat sent without a credit is lost,
+- expect no credits during a memory test. The credits of beats that arrive
   during a test are returned after it ends.
 
 Fills and fetches of one row are ordered by the edge at which each was
@@ -120,82 +247,258 @@ accepted at its port, as the interface specification gives in section Order of
 fills and reads. The core can thus rely on a fetch accepted after a beat to
 see that beat.
 
-Memory test and cache invalidation
-----------------------------------
+Memory test
+-----------
 
-Software starts a memory test by writing the start bit of ``BIST_CTRL``, and a
-tester starts one with a rising edge on ``tst_bist_start``. Once a start is
-taken, ``ftq_ready`` stays low and no fill credit is returned until the test
-ends. The block first drains, so decode must go on taking windows. When the
-test ends, ``STATUS[1]`` and ``tst_bist_done`` rise and ``STATUS[2]`` reports
-that the cache contents are lost. The core must then:
+Each bank tests its eight macros with March C- at the core clock. You start a
+test in one of two ways:
+
+- software writes ``BIST_CTRL`` with the bank mask in bits ``[7:0]`` and 1 in
+  bit 31, which starts a test of the banks in that mask,
+- a tester raises ``tst_bist_start``, which starts a test of all eight banks.
+
+A start is taken only when no test is pending or running, so one that comes
+during a test is ignored. When both sources start in the same cycle, the
+test covers the union of their banks. Once a start is taken, ``ftq_ready`` stays low and no fill credit is returned
+until the test ends. The block first drains every queue, buffer and slot, so
+decode must go on taking windows. The BIST select then rises, the banks start
+8 cycles later so that the select has settled at every macro, and the select
+falls 8 cycles after the last bank is done. The results are then posted
+together: ``STATUS[1]`` and ``tst_bist_done`` rise, the fail bits are
+valid, and ``STATUS[2]`` reports that the cache contents are lost. The core
+must then:
 
 - invalidate every line of the cache,
 - refill any line with a beat sent before ``tst_bist_done`` rose, because
   beats that arrive while the test holds the macros are dropped,
 - clear ``STATUS[2]`` by writing 1 to it.
 
-Each bank reports its own result, so a failing bank and macro can be located:
-``tst_bist_fail`` and ``BIST_BANKFAIL`` give one bit for each bank, and
-``BIST_FAIL_LO`` and ``BIST_FAIL_HI`` one bit for each macro. This follows the
-Self-Contained Test designers guide, Section I (An Introduction to SCT), in
-which every module carries its own test and a fail response isolates the fault
-to that module.
+The results locate a failing bank and macro. ``tst_bist_fail[b]`` and bit
+``b`` of ``BIST_BANKFAIL`` are set when bank ``b`` failed. Byte lane
+``b mod 4`` of ``BIST_FAIL_LO`` (banks 0 to 3) or ``BIST_FAIL_HI`` (banks 4
+to 7) then names the macro:
 
-Test access
------------
+=======  ==================================  ============================================
+bit      macro in the partition              place in a partition drawn as ``R0``
+=======  ==================================  ============================================
+0        ``u_data.u_ram0.u_macro``           256x128, bytes 0 to 15, west end
+1        ``u_data.u_ram1.u_macro``           256x128, bytes 16 to 31, east end
+2 to 7   ``u_slice.u_rf0.u_macro`` to        32x46, slot bits 46k to 46k + 45 for bit
+         ``u_slice.u_rf5.u_macro``           2 + k, one row under the spine-facing edge,
+                                             west to east
+=======  ==================================  ============================================
 
-For scan, set ``tst_mode`` and ``tst_scan_en`` to 1 and clock ``tst_clk`` at
-up to 100 MHz. The 16 chains run from ``tst_scan_in[15:0]`` to
-``tst_scan_out[15:0]``, with 1,201 to 1,203 flops each, so one load takes
-1,203 test clock cycles. Capture with ``tst_scan_en`` at 0 and ``tst_mode``
-still at 1. Capture cycles can enable the macros, so after any scan test set
-``tst_mode`` to 0, apply a reset, and treat the cache as lost.
+The partition's instance is ``u_bank<b>``, placed as the table in Placement
+gives. The north-row partitions are mirrored about the x axis, so their slot
+row also lies next to the spine. This follows the Self-Contained Test
+designers guide, Section I (An Introduction to SCT), in which every module
+carries its own test and a fail response isolates the fault to that module.
 
 To run a memory test from the tester:
 
 #. Hold ``tst_bist_start`` low through reset, with ``tst_mode`` at 0 and
-   ``clk`` running.
+   ``clk`` running. A level held high through reset starts nothing.
 #. Raise ``tst_bist_start`` once the block is out of reset, and hold it high
-   for at least one ``tst_clk`` period. A test covers all eight banks.
+   for at least one ``tst_clk`` period (10 ns).
 #. Bring it low again for at least one ``tst_clk`` period before the next
    start.
 #. Wait for ``tst_bist_done`` and read ``tst_bist_fail[7:0]``.
 
-A start that comes during a test is ignored.
+Scan and mode pins
+------------------
+
+Two static pins select the mode:
+
+===================  ============  ===============  ================================
+mode                 ``tst_mode``  ``tst_scan_en``  clock
+===================  ============  ===============  ================================
+functional, memory   0             0                ``clk``, with ``clk_axi_en``
+test                                                alternating
+scan shift           1             1                ``tst_clk``, up to 100 MHz
+scan capture         1             0                ``tst_clk``
+===================  ============  ===============  ================================
+
+Outside test, hold ``tst_mode``, ``tst_scan_en``, ``tst_clk`` and
+``tst_bist_start`` low, and drive ``tst_scan_in`` low, as the equivalence
+checks of sign-off assume.
+
+In scan shift, ``tst_mode`` selects ``tst_clk`` at the mux and
+``tst_scan_en`` opens every clock gate, so every flop shifts on the test
+clock. The 16 chains run from ``tst_scan_in[k]`` to ``tst_scan_out[k]``.
+Chain ``2b + c`` passes through a sixteenth of the top's flops, cut west to
+east, and then through chains ``2c`` and ``2c + 1`` of partition ``b``. The
+macros are not on the chains. The memory test covers them.
+
+=====================  ==================================================================
+item                   value
+=====================  ==================================================================
+chains                 16 (``tst_scan_in[15:0]`` to ``tst_scan_out[15:0]``)
+flops in each chain    1,280 to 1,282
+top's own flops        606 or 607 in each
+                       chain
+partition chains       337 to 338
+                       flops, two in each top chain
+lockup latches         1,329 in the top,
+                       245 in each partition
+one load               1,282 ``tst_clk`` cycles,
+                       12.8 us at 100 MHz
+=====================  ==================================================================
+
+The lengths come from the scan stitch of the layout flow in ``make
+signoff``, and ``make scan-shift`` shifts a pattern through every chain of
+the routed netlists. A chain can invert its data, depending on the scan
+flops' ``QN`` taps and the inverters that repair left on it. ``make
+scan-shift`` writes the length and polarity of each chain to
+``build/checks/scan_top/chains.args``, and your patterns must use them.
+Capture cycles can enable the macros, so after any scan test set
+``tst_mode`` to 0, apply a reset, and treat the cache as lost.
+
+Power
+-----
+
+The power of the standard cells at full load, at idle and under partial load
+(two banks busy) comes from ``make power-workloads`` in ``make signoff``. It
+runs the testbench's workloads on the routed netlists and takes their
+activity with the layouts' parasitics. The target fails when idle power
+exceeds 15% or partial load 45% of full load. These figures leave the
+macros out.
+
+=======  =================================  ======================================  ======================================
+corner   full load (mW)                     idle (mW, share)                        partial load (mW, share)
+=======  =================================  ======================================  ======================================
+typical  41.470      0.716,           15.525,
+                                            1.7%         37.4%
+slow     33.439      0.934,           12.775,
+                                            2.8%            38.2%
+=======  =================================  ======================================  ======================================
+
+The power check of the sign-off run adds the macros from the estimates in
+Floorplan and budgets, section Macro power, and puts the block at
+266.0 mW at full load, with
+30.61 mW in each partition. These totals are estimates,
+and the IR-drop figures rest on them.
 
 Hand-off views
 --------------
 
-The make targets of each level build its views from its routed database. You
-run them from the project's root, and every target runs the stages in front
-of it as needed.
+Chip integration places the top level (``ifu_top``) from its LEF and Liberty
+views, and the partition's views (``ifu_bank``) come along for anyone who
+times the top flat. You build both sets from the final databases with::
 
-=========  ======================  =====================================================
-level      target                  views
-=========  ======================  =====================================================
-partition  ``make bank-final``     GDS, DEF, Verilog netlist with scan, SPEF
-partition  ``make bank-views``     abstract LEF with pins, obstructions and supply
-                                   straps, and Liberty at the slow, typical and fast
-                                   corners
-top        ``make top-final``      GDS with the partitions merged, DEF, Verilog
-                                   netlist with scan, SPEF
-both       none                    SDC of the ``func``, ``bist`` and ``shift`` modes
-=========  ======================  =====================================================
+   make handoff
 
-The final files of a level are ``6_final.*`` in
-``build/LEVEL/results/asap7/LEVEL/base``, where ``LEVEL`` is ``ifu_bank`` or
-``ifu_top``, and each DEF is also copied to ``build/LEVEL/LEVEL_final.def``.
-The partition's views are in ``build/ifu_bank/views``, and both make includes
-are in ``flow/``. The kit has one RC set, so one SPEF serves every corner. No
-target builds a LEF or Liberty view of the top yet.
+The target writes ``build/handoff/ifu_bank/`` and ``build/handoff/ifu_top/``,
+which contain the same files for each level, and then compares the top's
+Liberty view with its full database (see below). The partition's LEF and
+Liberty files are those that ``bank-views`` writes, copied unchanged. To build
+from other databases, set ``HANDOFF_TOP_RESULTS``, ``HANDOFF_BANK_RESULTS``
+and ``HANDOFF_BANK_VIEWS``, and set ``HANDOFF_PREREQS`` empty so that the flow
+is not rerun.
 
-The constraints are in ``constraints/ifu_bank`` and ``constraints/ifu_top``.
-They take the mean clock arrival, from which every port budget counts, from
-the sign-off command's SDC procedure ``at_mean_arrival``. Supply that
-procedure with the constraints, or replace it with the arrival of your own
-tree.
+=============================== =================================================
+File (``LEVEL`` is ``ifu_bank`` Purpose
+or ``ifu_top``)
+=============================== =================================================
+``LEVEL.gds``                   Layout. The top's GDS has the eight partitions
+                                merged in.
+``LEVEL.lef``                   Abstract for placement and routing above the
+                                level: outline, pins and blocked layers.
+``LEVEL_slow.lib``              Timing view at SS (0.63 V, 100 C), for setup.
+``LEVEL_typical.lib``           Timing view at TT.
+``LEVEL_fast.lib``              Timing view at FF, for hold.
+``LEVEL.v``                     Routed netlist with the scan chains stitched,
+                                for gate-level simulation and flat timing.
+``LEVEL_max.spef``              Parasitics at the maximum RC corner.
+``LEVEL_min.spef``              Parasitics at the minimum RC corner.
+``LEVEL_func.sdc``              Functional mode constraints.
+``LEVEL_bist.sdc``              Memory test mode constraints.
+``LEVEL_shift.sdc``             Scan shift mode constraints.
+=============================== =================================================
 
-The SRAM macros are the kit's abstract models. The kit has no layout for them,
-and the GDS holds them as empty cells. Their Liberty has a typical view only,
-so timing and power through them are estimates.
+Each Liberty view is written in a session that loads only its own corner.
+With several corners loaded, the fast view would get the slow corner's clock
+to output. The views are written from the core clock constraints with the
+``set_driving_cell`` lines removed, because the timing model counts the clock
+port's driving cell into every arc. The top's views time the partitions with
+the partition's view of the same corner.
+
+The ASAP7 kit has one set of extraction rules, so the maximum and minimum
+SPEF files are the same. Both files are still written, for tools that expect
+one of each. A spread between the RC corners has to come from the derates
+in the constraints.
+
+The SDC files are written by the timer after it reads each mode on the final
+database with the clock tree built. Every ``source`` line is resolved, and
+each port budget names the register whose clock arrival is nearest the mean
+(``-reference_pin``). You can read these files without the project's
+constraint procedures.
+
+Using the top's Liberty view
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The view's arcs are given relative to the ``clk`` pin and include the clock
+insertion inside the top. Note the following when you time the view at
+chip level:
+
+* The AXI ports' arcs refer to ``clk``. Inside the top, the AXI clock is
+  generated from every second core clock edge (edges 1, 2 and 5), so you must
+  generate it at the view's ``clk`` pin and time the AXI ports against it.
+* The budgets in the block's SDC count from the mean clock arrival at its
+  registers. The view has no registers, so budgets that you apply to it count
+  from the clock edge at ``clk``.
+* The bounds on ``rst_n``, ``tst_bist_start``, ``tst_bist_done`` and
+  ``tst_bist_fail`` use ``-ignore_clock_latency`` in the block. The view's
+  arcs carry the insertion, which no exception can remove. On the view the
+  inputs' bounds therefore come out optimistic and the outputs' pessimistic
+  by the insertion (about 410 ps and
+  500 ps at SS).
+* The view covers the core clock only. The scan shift mode (``tst_clk``) has
+  no arcs in it.
+
+Comparison of the view with the full database
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make handoff`` times every port of the top twice at each corner in
+functional mode: once on the Liberty view, wrapped in a module with the same
+ports, and once on the final database with its SPEF and the partition's
+views. Both sessions read the same constraints with ideal clocks, generate
+the AXI clock at ``clk``, and count clock latency in the static ports' bounds,
+as described above. The check fails when any port's worst setup or hold slack
+differs by more than 10 ps, or when a port is timed on one side only.
+``make handoff-compare`` reruns the comparison on the files already written.
+
+The tolerance of 10 ps is about 1% of the 1,111 ps clock period and under a
+third of the 33 ps setup uncertainty, so a view inside it cannot hide a miss
+that the uncertainty would not cover. It lies above the largest difference
+found on a correct view, which comes from the view's table interpolation.
+A view from the wrong corner is off by tens to hundreds of picoseconds.
+``make handoff`` on the final databases gives:
+
+============ ========================================== =========================================
+Corner       Largest difference                         Port
+============ ========================================== =========================================
+SS           5.4 ps (setup)    ``axi_awaddr``
+TT           5.6 ps (setup)    ``axi_awaddr``
+FF           5.4 ps (setup)    ``axi_awaddr``
+============ ========================================== =========================================
+
+The check was seen to fail on the databases of the earlier depth-16 layout
+(``build/d16``). Given the FF view as the SS one, it failed at SS with
+42 of 46 ports apart by up to
+433 ps (``dec_data`` setup).
+
+Estimates
+---------
+
+The kit's SRAM macros are abstract models. The kit has no layout for them, so
+the GDS holds them as empty cells, and layout checks take them as their LEF
+pins. Their Liberty has a typical view only (0.7 V, 25 C), which the
+partition's flow also uses at SS and FF with a 10% derate. The following
+figures rest on those views and are estimates:
+
+- every setup and hold slack on a path into or out of a macro, in the
+  partition and in the partition's timing views at each corner,
+- the clock arrival at the macros' clock pins, which sets their hold margin,
+- the macro power and every total that includes it (Power),
+- the static IR drop of both levels and their sum (Power and bumps), which
+  is driven by that power.

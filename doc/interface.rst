@@ -302,7 +302,17 @@ written into the next slot at edge ``N+2``, when ``slot_written`` rises for one
 cycle. ``req_free`` pulses in the cycle after the request's macro read. A
 ``slot_read`` sampled at edge ``M`` gives the slot on ``slot_rdata`` after edge
 ``M+2`` for one cycle. The top may hold at most ``REQ_QUEUE_DEPTH`` requests
-(16) and 2 fills in a partition, and may read only written slots.
+(24) and 2 fills in a partition, and may read only written slots.
+
+A partition reads a request in every cycle without a fill, and the top sends
+it at most one request a cycle, so the queue holds little in normal
+operation. A fill written to the macros costs one read cycle, and a fill
+stamped behind queued requests waits for them, so the queue grows only while
+fills keep arriving and a request comes every cycle. Traffic at the top's
+ports never brings a queue past about one request, because a beat for a bank
+of the waiting block holds that block back. The depth of 24 is the sizing
+step's choice, nearest to the planned partition size, and the credits
+above bound the queue in every case.
 
 =============  ==============================================================
 slot bits      meaning

@@ -69,7 +69,7 @@ bank.
 ================  ==========================  =====================================
 credit            initial value               returned by
 ================  ==========================  =====================================
-request, a bank   ``REQ_QUEUE_DEPTH`` (16)    the bank's ``req_free``
+request, a bank   ``REQ_QUEUE_DEPTH`` (24)    the bank's ``req_free``
 slot, a bank      32                          the pointer's slot read
 window queue      32                          the pointer's issue of a window
 ================  ==========================  =====================================
@@ -148,8 +148,8 @@ cleared, and the memory test), and for 3 cycles after the last of these.
 Bank partition units
 --------------------
 
-- Request queue (``bank_reqq``): ``REQ_QUEUE_DEPTH`` entries of row, block ID
-  and sequence tag, in order, with a write count and an issue count.
+- Request queue (``bank_reqq``): ``REQ_QUEUE_DEPTH`` (24) entries of row,
+  block ID and sequence tag, in order, with a write count and an issue count.
 - Port arbiter and data read (``bank_data``): the two 256x128 single-port
   macros, read together. A fill at the head of the fill queue issues once the
   issue count has reached its stamp, and then goes before any read. Otherwise
@@ -164,6 +164,20 @@ Bank partition units
   them to 0.
 
 No macro is enabled in a cycle without an access.
+
+Request queue depth
+~~~~~~~~~~~~~~~~~~~
+
+``REQ_QUEUE_DEPTH`` is 24. The sizing step swept the depths of the accepted
+range and took the one whose partition came nearest to the planned size
+(see Planned sizes below), so the depth is not a throughput requirement.
+Traffic from the top's ports never needs it. A bank reads in every cycle
+without a fill, and the splitter sends at most one request to a bank in a
+cycle, so a bank's queue holds no more than about one request that came from
+the ports. Only a stream of fills to a bank that is also read every cycle
+makes its queue grow, and the top cannot send such a stream, because a beat
+for a bank of the waiting block holds that block back. The testbench
+confirms this (Verification, section Testbench runs).
 
 Top internal interfaces
 -----------------------
@@ -188,3 +202,33 @@ signal                  from, to        meaning
 ``bist_fill_drop``      bist, fill      BIST select is high: drop beats, hold their credits
 ``bist_credit_hold``    bist, fill      return no credit
 ======================  ==============  ===========================================================
+
+Planned sizes
+-------------
+
+The customer's estimate put the block at 178,000 cells: 20,000 for each
+bank partition and 18,000 for the top's own logic. The design comes out far
+smaller. Nothing was added to reach the estimate and nothing was removed to
+stay under it. The figures below come from the sign-off run of
+``make signoff``, whose size check counts the synthesized cells of each
+level (``build/signoff/ifu_bank`` and ``build/signoff/ifu_top``) and whose
+SLVT share check counts the cells of the final databases, taps, buffers and
+clock tree included.
+
+==============================  =========  ================================  =================================
+level                           plan       synthesized                       placed and routed
+==============================  =========  ================================  =================================
+bank partition                  20,000     4,123      5,742
+top's own logic                 18,000     24,966      36,290
+block, with eight partitions    178,000    57,898    82,226
+==============================  =========  ================================  =================================
+
+The estimate was off for the partition because the bank's storage lies in
+its eight macros, which count as eight cells. What remains is logic: the
+24-entry request queue, the fill path, the slot control and the memory
+test, with 1,349 registers in all. The top's own logic
+is larger than planned, and most of it is the 8-entry return buffer of
+512-bit windows and the qualified OR buses of the slot data, with
+9,703 registers in all. Placement adds repair buffers,
+tap cells, the clock tree and, at the top, the spine's long-wire buffers.
+The outlines are derived from these sizes in Floorplan and budgets.

@@ -52,18 +52,37 @@ without a fill and each fill to a bank also holds back one of its requests,
 so the request queue is never full and the credits never run out
 (``tb/README.rst`` lists this under its limits).
 
-=================================  ===========  ==========================================
-figure                             result       run
-=================================  ===========  ==========================================
-twelve runs on the RTL             all pass     function sign-off of the top, ``--only
-                                                lock,design,bench,coverage,mutants``, in
-                                                ``build/h_tb24/top``
-time of the twelve runs            6.9 s        same (limit 40 s)
-window rate, ``workload``          1,000        same
-first window latency               12 cycles    same (target at most 16)
+=================================  ========================================  ======================================
+figure                             result                                    run
+=================================  ========================================  ======================================
+twelve runs on the RTL             all pass                                  sign-off run of ``make signoff``,
+                                                                             group bench, ``build/signoff/ifu_top``
+window rate, ``workload``          1,000         same (at least 1,000)
+first window latency               12 cycles  same (target at most 16)
 window rate, ``partial``           500          same
-most chunks outstanding in a bank  5            same, in several runs (bound 25)
-=================================  ===========  ==========================================
+most chunks outstanding in a bank  5         ``build/h_tb24/top``, in several runs
+                                                                             (bound 25)
+=================================  ========================================  ======================================
+
+A bank's request queue itself never holds more than about one request in
+these runs. A bank reads in every cycle without a fill, and the splitter
+sends it at most one request a cycle, so the outstanding chunks above sit
+mostly in the splitter, the column registers and the read pipeline. The
+depth of 24 is the sizing step's choice (specification, section Request
+queue depth), not a throughput need.
+
+Bank partition bench
+--------------------
+
+``bank_tb`` (``tests/bank/``) checks one ``ifu_bank`` at its own ports, with
+the top's credits and a reference image of the 256 rows, and is described in
+``tb/README.rst``. At these ports requests pile up behind fills, so the bench
+fills the request queue, holds it full, wraps it at every write position and
+resets it full, which no ``ifu_tb`` run can reach. The function sign-off of
+the partition runs it with seeds 1 and 2 as an extra bench. It leaves out
+the memory test and scan, which the ``ifu_tb`` runs cover, and what the
+partition does with a 25th request, which the interface specification does
+not bound.
 
 Ordering models
 ---------------
@@ -129,31 +148,37 @@ placed netlist.
 Equivalence
 -----------
 
-The partition's full sign-off run (``build/so_bank_full``) proves the routed
-netlist equal to the synthesized one and the synthesized netlist equal to the
-RTL, for every output, register, clock, reset and macro input, with
-``tst_scan_en`` at 0 and the scan outputs left out. The landing checks prove
-the placed partition in the same two steps, in about a second each. The top
-has not been checked for equivalence.
+The sign-off runs prove, at each level, the routed netlist equal to the
+synthesized one and the synthesized netlist equal to the RTL, for every
+output, register, clock, reset and macro input, with ``tst_scan_en`` at 0
+and the scan outputs left out. At the top the scan inputs, the partitions'
+included, are held at 0 too, because the scan stitching rewires them. The top
+is compared with the partitions as black boxes, so inside a partition only
+its own proof holds. The landing checks prove the placed partition in the
+same two steps, in about a second each.
 
 Coverage and mutants
 --------------------
 
-================================  =====================  =====================  =====================
-figure                            top                    partition              bar
-================================  =====================  =====================  =====================
-lines                             951 of 953, 99.8%      226 of 226, 100%       90%
-branches                          433 of 435, 99.5%      105 of 106, 99.1%      90%
-mutants caught, all               29 of 30, 96.7%        29 of 30, 96.7%        85%
-mutants caught, control           19 of 20, 95.0%        19 of 20, 95.0%        70%
-================================  =====================  =====================  =====================
+=======================  ===================================  ====================================  ===
+figure                   top                                  partition                             bar
+=======================  ===================================  ====================================  ===
+lines                    99.8%            100.0%           90%
+branches                 99.5%         99.1%         90%
+mutants caught, all      96.7%          96.7%          85%
+mutants caught, control  95.0%  95.0%  70%
+=======================  ===================================  ====================================  ===
 
 All figures come from the function sign-off at request queue depth 24,
 ``--only lock,design,bench,coverage,mutants``, in ``build/h_tb24/top`` and
-``build/h_tb24/bank``. The draws are the same as at depth 16. What is not
-covered is the default branch of the memory test sequencer's state decode,
-which no state reaches, and the test clock select of the clock mux, because
-the bench holds ``tst_mode`` at 0.
+``build/h_tb24/bank``, with 30 mutants drawn at each level, 20 of them in
+control logic. The draws are the same as at depth 16. The partition's
+figures count the ``ifu_tb`` runs alone, which is what binds at a release.
+With the partition bench as an extra bench, the partition's own run catches
+all 30 (``build/h_bankbench/so4``), and control stays at 19 of 20. What is
+not covered is the default branch of the memory test sequencer's state
+decode, which no state reaches, and the test clock select of the clock mux,
+because the bench holds ``tst_mode`` at 0.
 
 The clock edge counts of the macro models caught four survivors of the depth
 16 runs. The partition gate's enable inverted in the two cycles after reset
@@ -165,7 +190,7 @@ stuck at 1 writes them 1,280 times in a test instead of 160, which
 ``+test=idle``, ``+test=bist`` and ``+test=bist_fault`` see.
 
 ================  =========================================================  =====================================
-level, number     mutant                                                     why no run can catch it
+level, number     mutant                                                     why no ``ifu_tb`` run can catch it
 ================  =========================================================  =====================================
 top, 27           the memory test unit's clock enable with the reset term    an idle unit keeps its done flag and
                   inverted (bank 7)                                          fail bits, which the top ignores
@@ -186,67 +211,207 @@ Project scripts
 ---------------
 
 These scripts in ``scripts/`` measure targets that sign-off does not judge.
+``make signoff`` runs all of them on the final layouts, and the figures are
+those of its sign-off run.
 
-================================  ===============================  ==================  ==========================  ==============================
-script                            measures                         limit               last figure                 run
-================================  ===============================  ==================  ==========================  ==============================
-``clock_insertion.tcl``           latest clock arrival at a        250 ps              201.5 ps, skew 41.2 ps      ``make bank-measure``
-                                  register at SS, with derate
-``clock_slew.tcl``                clock slew at every tree pin,    Liberty, SDC, and   69.1 ps SS, 50.0 ps TT,     ``make bank-measure``
-                                  every corner and mode            60 ps at TT pins    42.0 ps FF
-``utilization.tcl``               cells, taps and macros over      54%, within 1       54.84%                      ``make bank-measure``
-                                  the core                         point
-``vt_share.tcl``                  share of SLVT cells              32%                 0.0% of 5,407 cells         ``make bank-measure``
-``gated_flops.tcl``               flops behind a clock gate        at least 92%        100.0% partition, 98.5%     ``make bank-measure``, and
-                                                                                       top                         the top's final database
-``check_floorplan.tcl``           die, utilization, keepouts,      each level's        15 of 15 partition items,   ``make check-floorplan``
-                                  pin edges, macro orientation,    targets             19 of 19 top items
-                                  scan chains of a placed level
-``top_clock_tree.tcl``            flat insertion to every          595 ps, 100 ps      534.3 ps, 44.3 ps           ``make top-clock-tree``
-                                  register, skew across
-                                  partitions
-``top_clock_slew.tcl``            flat clock slew, every corner    Liberty, SDC, and   54.0 ps at TT pins,         ``make top-clock-tree``
-                                  and mode                         60 ps at TT pins    6 of 6 pass
-``top_flat_timing.tcl``           flat setup and hold between      0 ps                +103.2 ps SS, +17.0 ps FF,  ``make top-flat``
-                                  registers                                            6 of 6 pass
-``power_workloads.sh``            idle and partial power as        15% and 45%         0.9% and 33.4% at TT,       ``make power-workloads``
-                                  shares of full load                                  placed top
-``scan_shift.sh``                 chain trace and shift through    every bit           1,193 and 19,239 bits       ``make scan-shift``
-                                  every chain                                          pass, placed top
-``ir_sum.tcl``                    static IR drop of both levels    2.4%                fails, no top report        ``make ir-sum``
-``ci.sh``                         the landing checks               every step          6 of 7 steps, mutants at    ``make ci``
-                                                                                       80%
-================================  ===============================  ==================  ==========================  ==============================
+=======================  ===============================  =================  ==================================================
+script                   measures                         limit              last figure
+=======================  ===============================  =================  ==================================================
+``clock_insertion.tcl``  latest clock arrival at a        250 ps             198.5 ps, skew
+                         register at SS, with derate                         20.4 ps
+``clock_slew.tcl``       clock slew at every tree pin,    Liberty, SDC, and  66.3 ps SS,
+                         every corner and mode            60 ps at TT pins   48.0 ps TT,
+                                                                             41.6 ps FF
+``utilization.tcl``      cells, taps and macros over      54%, within 1      53.6%
+                         the core                         point
+``vt_share.tcl``         share of SLVT cells: partition,  32%                0.0%, 0.0%,
+                         top's own, block as placed                          0.0%
+``gated_flops.tcl``      flops behind a clock gate        at least 92%       100.0% partition,
+                                                                             98.5% top,
+                                                                             99.3% block
+``check_floorplan.tcl``  die, utilization, keepouts,      each level's       15 of 15 partition
+                         pin edges, macro orientation,    targets            items, 19 of 19 top
+                         scan chains of a placed level                       items
+``top_clock_tree.tcl``   flat insertion to every          595 ps, 100 ps     532.8 ps,
+                         register, skew across                               22.8 ps
+                         partitions
+``top_clock_slew.tcl``   flat clock slew, every corner    Liberty, SDC, and  48.3 ps at TT pins
+                         and mode                         60 ps at TT pins
+``top_flat_timing.tcl``  flat setup and hold between      0 ps               +104.4 ps SS,
+                         registers                                           +18.4 ps FF
+``power_workloads.sh``   idle and partial power as        15% and 45%        1.7% and
+                         shares of full load                                 37.4% at TT
+``scan_shift.sh``        chain trace and shift through    every bit          20,495 flops on 16
+                         every chain                                         chains, all pass
+``ir_sum.tcl``           static IR drop of both levels    2.4%               2.389%
+=======================  ===============================  =================  ==================================================
 
 The ``.tcl`` and ``.sv`` files beside ``power_workloads.sh`` and
 ``scan_shift.sh``, and the flat loader ``top_flat_load.tcl``, serve the
-scripts above. The run records show the floorplan, four-state, equivalence, power,
-scan shift and IR-sum checks failing once on a damaged input.
+scripts above. The landing checks (``ci.sh``, ``make ci``) last passed 6 of
+their 7 steps, with mutants at 80% on a quick draw, in the run record of the
+landing checks.
+
+Project scripts seen to fail
+----------------------------
+
+Each script was run once on a bad input and stopped with a ``FAIL`` line and
+a non-zero exit. The runs read the depth-16 layouts kept in ``build/d16``,
+with the inputs of the usual make target changed as the table gives. The
+scripts exit with 1, and make then reports 2. The floorplan check also
+failed two items on the unchanged depth-16 DEF, because the partition's
+settings then gave the depth-24 outline. The pin item failed only on the
+edited copy.
+
+=======================  ============================================  ====
+script                   bad input                                     exit
+=======================  ============================================  ====
+``clock_insertion.tcl``  partition at SS, limit 150 ps                 1
+``clock_slew.tcl``       partition at TT, limit 40 ps                  1
+``clock_slew.tcl``       partition at SS, ``func`` with                1
+                         ``set_max_transition 30`` on the core clock
+``utilization.tcl``      the top's database given as the partition's   1
+``vt_share.tcl``         partition database with 40% of its cells      2
+                         swapped to SLVT, ``make vt-share``
+``gated_flops.tcl``      top, limit 99%                                1
+``check_floorplan.tcl``  partition's placed DEF with ``req_valid``     1
+                         moved to the south edge
+``top_clock_tree.tcl``   SS, skew limit 30 ps                          1
+``top_clock_slew.tcl``   TT, limit 40 ps                               1
+``top_flat_timing.tcl``  ``func`` with a 700 ps period, not 1,111 ps   1
+``top_flat_load.tcl``    partition SPEF cut after its first 623 of     1
+                         6,234 nets
+``top_flat_timing.tcl``  ``func`` without its clocks                   1
+``scan_shift.sh``        partition netlist with the scan input of one  1
+                         flop tied to 0
+``power_workloads.sh``   ``LAYOUT_BUILD`` naming a folder without      1
+                         layouts
+``power_workloads.sh``   idle limit 1%                                 1
+``ir_sum.tcl``           both levels' sign-off reports after the       1
+                         partition was rebuilt
+``ir_sum.tcl``           the top's drop raised from 1.309% to 1.8%     1
+``ir_sum.tcl``           the top's report cut short                    1
+=======================  ============================================  ====
+
+The lines printed, in the same order:
+
+.. code-block:: text
+
+   clock insertion: FAIL, 201.5 ps over the limit of 150 ps
+   clock slew: FAIL, 0 pins over the Liberty or SDC limit, 147 over the kit's clock pin limit
+   clock slew: FAIL, 310 pins over the Liberty or SDC limit, 0 over the kit's clock pin limit
+   utilization: FAIL, 77.85% is more than 1 percentage points from 54%
+   vt share: FAIL, SLVT over 32% in partition 40.0%
+   gated flops: FAIL, 98.5% under 99%
+   floorplan: ifu_bank pins *: FAIL, 586 of 587 on the north edge; off it: {req_valid at (47.628, 0.042)}
+   clock tree: FAIL, skew across the partitions' registers 44.3 ps over 30 ps
+   clock slew: FAIL, 0 pins over the Liberty or SDC limit, 1045 over 40 ps
+   flat timing: FAIL, func_700 slow misses, paths in .../func_700_slow_setup.txt and .../func_700_slow_hold.txt
+   flat: FAIL, 41339 drivers without parasitics, more than 2000
+   flat timing: FAIL, .../func_noclock.sdc defines no clock
+   scan trace: FAIL, 299 scan flops are on no chain
+   scan shift: FAIL, chain trace (see .../scan_bank_cut/trace.log)
+   power workloads: FAIL, .../ifu_bank/results/asap7/ifu_bank/base/6_final.v is missing
+   power workloads: FAIL, idle above 1% or partial load above 45% of full load
+   ir sum: FAIL, ifu_bank: build/d16/signoff/ifu_bank/report.json judged another version of build/ifu_bank/ifu_bank_final.def
+   ir sum: FAIL, 2.530% over 2.4% at full load
+   ir sum: FAIL, .../report.json cannot be read
+
+The raised and the cut reports of the IR sum are copies of the depth-16
+sign-off reports, whose DEF entries were pointed at ``build/d16``. The
+unchanged copies pass at 2.039%. The tight power run gave the same figures
+as the last power run on the routed top (block idle 1.7% at TT and 2.7% at
+SS), so only the limit made it fail. The cut-period run found setup at
+-301.0 ps over 4,123 ends.
+
+Two scripts passed or stopped without a verdict on a bad input, and were
+mended. The flat timing passed a mode whose constraints defined no clock,
+with an infinite slack on no path at all. It now fails where the mode has no
+clock or times no path between registers. The IR sum stopped with a Tcl
+error and no ``FAIL`` line on a report that was cut short, and now fails
+that level by name.
+
+The SLVT fault is also a sign-off fault of the top (``slvt_partition``). Its
+build swaps 40% of the partition's cells to SLVT with
+``tests/cases/slvt_swap.tcl``, and ``make vt-share`` must then fail. The
+four-state check failed from cycle 25 on a copy of the sources without the
+reset of the fill unit's credit count (see Four-state and gate-level runs).
+
+Three branches have not been seen to fail. ``clock_insertion.tcl`` fails on
+a register with no clock arrival, as the flat clock tree check does, but a
+``set_case_analysis`` or ``set_disable_timing`` at one clock gate's output
+did not stop the clock at its registers in the timer, so no bad input was
+found. The utilization check has no sign-off fault, because it runs only
+inside ``make bank-measure``, which remakes the partition's final stage
+first. The IR sum has no sign-off fault either.
+
+Comparison of the top's Liberty view
+------------------------------------
+
+``make handoff`` times every port of the top at each corner in functional
+mode twice, once on the top's Liberty view and once on its final database
+with the partitions' views, and fails when a port's worst setup or hold
+slack differs by more than 10 ps or a port is timed on one side only. The
+largest difference on the correct views is 5.6 ps
+(setup on ``axi_awaddr``), from the table interpolation of the view. Given
+the FF view as the SS one, the check failed at SS with 42 of 46 ports apart
+by up to 433 ps (``dec_data`` setup). The integration notes describe the
+views and the comparison.
+
+The final run
+-------------
+
+``make signoff`` builds both levels from a clean checkout and runs, in
+order:
+
+- the whole sign-off run of the partition and then of the top
+  (``build/signoff/ifu_bank`` and ``build/signoff/ifu_top``): lock, design,
+  bench, coverage, mutants, gate-level runs, size, equivalence and RTL
+  match, structure, crossings, placement, macros, grid, routing, power, IR
+  drop, DRC, LVS, corners, parasitics, slack, clocks, electrical, SDC,
+  constraints, exceptions, levels, goals and the top's fault,
+- the partition's clock insertion, clock slew, utilization, SLVT share and
+  gated flops,
+- the top's flat clock insertion, skew and clock slew,
+- flat timing across the hierarchy in every mode and corner,
+- the four-state check,
+- the scan shift through every chain of both levels,
+- the workload power at idle, partial and full load,
+- the IR-drop sum of both levels,
+- the SLVT share and the gated flops of every level,
+- the floorplan and scan targets of both levels.
+
+The antenna check and the frozen and rebuilt checks do not apply to these
+configurations, and the run record is written but not compared. An earlier
+``make signoff`` run at the 96.768 um partition and the 422.928 um top
+failed two steps. The top's IR drop on VDD was 1.677% against its 1.6%, and
+the partition's utilization at placement was 52.81% against 54% +-1. The
+M8 and M9 straps of both rails now alternate every 3.125 um, the bump array
+moved to its nominal place, and the partition's core is one site step
+narrower.
 
 Not run or weak
 ---------------
 
-- Both levels pass whole sign-off runs (``build/signoff/ifu_bank``,
-  ``build/signoff/ifu_top``), but not yet one ``make signoff`` from a clean
-  checkout.
-- The top's first whole run failed equivalence on the partitions' rewired
-  scan inputs, gate-level runs on the netlist's prefixed partition names and
-  IR drop on VSS; the run record gives the fixes.
-- The partition's global route overflows at the mouths of the register file
-  gaps, which detailed routing clears. It stays a listed miss.
-- Timing and power through the SRAMs rest on their typical-only views, and
-  activity comes from runs without cell delays, so glitch power is missing.
+- Timing, power and IR drop through the SRAMs rest on their typical-only
+  views, and the macro power on the customer's estimates, so these figures
+  are estimates.
+- Activity comes from runs without cell delays, so glitch power is missing.
+- Four mutants survive the ``ifu_tb`` runs (top 27 and 97, partition 0 and
+  91), for the reasons in the table under Coverage and mutants. The
+  partition bench catches partition 0.
+- No ``ifu_tb`` run fills a bank's request queue or uses up its 24 request
+  credits, because traffic at the top's ports never brings a queue past
+  about one request. The partition bench fills it at the partition's ports,
+  but a full queue inside the whole block stays unchecked.
+- The ordering models leave out the row address, sequence tags, the memory
+  test, reset and fairness, and use two banks of one row.
 - Faults are injected on macro read data only, the counters' wrap is not
   reached, and a start from both memory test sources at once cannot be told
   from a start on the test port alone.
-- No run fills a bank's request queue or uses up its 24 request credits, so
-  a full queue, a 25th request that waits and a reset with a full queue stay
-  unchecked. The port traffic cannot reach them.
-- The ordering models leave out the row address, sequence tags, the memory
-  test, reset and fairness.
-- Port paths in the flat top read -2.6 ps of setup at SS, because the flat
-  mean clock arrival takes in the partitions' registers, 22 ps later than the
-  top's own. Sign-off times the port budgets at the top level only, where
-  they pass.
+- The top's global route ends with gcell edges one track over the adjusted
+  capacity, which detailed routing clears. They stay a listed miss.
 - The gate-level runs are not a landing step.
-- DRC of the partition ran on 36 of its 100 windows.
+- DRC ran on a sample of windows at each level (36 of 100 in the partition,
+  215 of 1,075 in the top).
+- The congestion pictures were not made again at the final outline.
