@@ -3,8 +3,10 @@
 #
 # Usage: scripts/ir_offsets.sh OUT_DIR LIMIT_PCT X0:Y0 [X0:Y0 ...]
 # Each offset gets its own feed points and sign-off configuration, and a
-# run of the power and IR checks on the routed top. The script prints each
-# rail's drop and fails if any offset misses the limit or cannot be read.
+# run of the power and IR checks on the routed top, two at a time. The
+# script prints each rail's drop and fails if any offset misses the limit
+# or its report cannot be read. The partition's own sign-off report must be
+# in build/signoff/ifu_bank, or the partitions count without their power.
 
 set -u
 out=$1
@@ -13,25 +15,38 @@ shift 2
 mkdir -p "$out"
 status=0
 
-for offset in "$@"; do
-  x0=${offset%%:*}
-  y0=${offset##*:}
-  dir=$out/${x0}_${y0}
+# Run one offset: feed points, a configuration that includes them, and the
+# power and IR checks on the routed top
+run_offset() {
+  local x0=$1 y0=$2 dir=$out/${1}_${2}
   mkdir -p "$dir"
   echo "ir offsets: VDD pads at ($x0 + 50i, $y0 + 50j) um"
-
-  # Write the feed points and a configuration that includes them
-  tclsh scripts/bump_array.tcl "$x0" "$y0" "$dir/bumps.toml" || { status=1; continue; }
+  tclsh scripts/bump_array.tcl "$x0" "$y0" "$dir/bumps.toml" > "$dir/bumps.log" || return 1
   sed "s|\"signoff/ifu_top_bumps.toml\"|\"$dir/bumps.toml\"|" signoff/ifu_top.toml > "$dir/ifu_top.toml"
   if ! grep -q "$dir/bumps.toml" "$dir/ifu_top.toml"; then
     echo "ir offsets: FAIL, signoff/ifu_top.toml does not include signoff/ifu_top_bumps.toml"
-    exit 1
+    return 1
   fi
-
-  # Run the power and IR checks on the routed top
   signoff run "$dir/ifu_top.toml" -D bank_views=build/ifu_bank/views --only power,ir -j 4 \
     --out "$dir/run" > "$dir/run.log" 2>&1
-  tclsh scripts/ir_offsets_read.tcl "$limit" "$x0" "$y0" "$dir/run/report.json" || status=1
+  return 0
+}
+
+# Run two offsets at a time, then read every report
+jobs=0
+for offset in "$@"; do
+  run_offset "${offset%%:*}" "${offset##*:}" &
+  jobs=$((jobs + 1))
+  if [ $jobs -eq 2 ]; then
+    wait
+    jobs=0
+  fi
+done
+wait
+for offset in "$@"; do
+  x0=${offset%%:*}
+  y0=${offset##*:}
+  tclsh scripts/ir_offsets_read.tcl "$limit" "$x0" "$y0" "$out/${x0}_${y0}/run/report.json" || status=1
 done
 
 if [ $status -ne 0 ]; then

@@ -37,6 +37,7 @@ step "four-state check" bash tools/xcheck.sh
 step "scan shift through every chain" make --no-print-directory scan-shift
 step "workload power" make --no-print-directory power-workloads
 step "IR-drop sum of both levels" make --no-print-directory ir-sum
+step "top IR drop at bump array offsets" make --no-print-directory ir-offsets
 step "SLVT share of every level" make --no-print-directory vt-share
 step "flops behind clock gates at every level" make --no-print-directory gated-flops
 step "floorplan and scan targets" make --no-print-directory check-floorplan
