@@ -41,6 +41,7 @@ step "top IR drop at bump array offsets" make --no-print-directory ir-offsets
 step "SLVT share of every level" make --no-print-directory vt-share
 step "flops behind clock gates at every level" make --no-print-directory gated-flops
 step "floorplan and scan targets" make --no-print-directory check-floorplan
+step "layout pictures and congestion maps" make --no-print-directory bank-final-picture top-final-picture congestion-maps
 
 echo
 for name in "${failed[@]}"; do
