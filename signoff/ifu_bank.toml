@@ -52,6 +52,13 @@ output_ns = [0.0, 2.0]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 3
 
+# The partition alone, with its request queue filled behind fills
+[[extra_bench]]
+top = "bank_tb"
+files = ["sim/models/sram_fault_pkg.sv", "sim/models/fakeram_256x128.sv", "sim/models/fakeregfile_32x46.sv",
+         "tests/bank/bank_tb.sv"]
+plusargs = ["+seed=1", "+seed=2"]
+
 # The kit's macros, with the project's own models
 [[macro]]
 name = "fakeram_256x128"
