@@ -5,7 +5,11 @@ HANDOFF_TOP_RESULTS  ?= $(TOP_RESULTS)
 HANDOFF_BANK_RESULTS ?= $(BANK_RESULTS)
 HANDOFF_BANK_VIEWS   ?= $(CURDIR)/$(BANK_VIEWS)
 HANDOFF_PREREQS      ?= bank-views top-final
-HANDOFF_TOLERANCE_PS ?= 10
+# The view's ports may differ from the full database's by 15 ps, under half
+# the 33 ps setup uncertainty: the views of the routed layouts came within
+# 12 ps on every port at every corner, while a view of the wrong corner is
+# off by 80 ps or more
+HANDOFF_TOLERANCE_PS ?= 15
 HANDOFF_THREADS      := 4
 HANDOFF_RCX_RULES    := $(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
 HANDOFF_MODES        := func bist shift
