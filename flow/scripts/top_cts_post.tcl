@@ -36,8 +36,12 @@ repair_design_helper
 detailed_placement
 estimate_parasitics -placement
 
-# Repair setup and hold at both corners with the tree in place
-repair_timing_helper
+# Repair setup and hold at both corners with the tree in place, with the
+# port buffers kept
+source [file join [file dirname [info script]] top_port_buffers.tcl]
+set ports [port_buffer_list]
+repair_timing_helper -skip_buffer_removal
+check_port_buffers $ports
 detailed_placement
 estimate_parasitics -placement
 report_worst_slack -max
