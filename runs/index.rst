@@ -19,15 +19,28 @@ top, layout and decks          792505f sign-off groups  +12.6 ps   0     +16.4 p
 top, whole sign-off           dc3d056 sign-off         +12.6 ps   0     +16.4 ps    -                      0    6,522 um2   ifu_top_signoff.txt
 landing checks, clean clone    952ffca CI               -          -     -           -                      -    -           ci_checks.rst
 own target scripts             4a22daf placed top       -          -     -           -                      -    -           power_scan_ir.rst
+partition, depth 24 outlines   f623574 detailed route   +216 ps    0     -           25, 16, 0, 2, 1 edges  0    -           closure_depth24.rst
+top, depth 24 first            490b18b sign-off slack   -3.6 ps    -3.6  -           96 edges               0    -           closure_depth24.rst
+top, clock entry held          a40e062 sign-off slack   +20.1 ps   0     +18.1 ps    95 edges               0    -           closure_depth24.rst
+top, outline trials            a40e062 global route     -          -     -           82 to 20,502 edges     -    -           closure_depth24.rst
+top, port paths, repair +30    882e43d sign-off slack   +26.9 ps   0     +18.0 ps    94 edges               0    -           closure_depth24.rst
+top, IR grid trials            18ec53c power and IR     -          -     -           -                      -    -           closure_depth24.rst
+make signoff, trial            9923a77 sign-off         +30.4 ps   0     +11.5 ps    77 edges               0    6,584 um2   closure_depth24.rst
+[[F:final.index_row=make signoff, final             8ac5258 sign-off         +30 ps     0     +11 ps      106 edges              0    6,584 um2   ifu_top_signoff.txt]]
 =============================  ======  ===============  =========  ====  ==========  =====================  ===  ==========  ========================
 
-Both whole sign-off runs gave SIGNOFF PASS, and their figures are recorded
-in ``signoff.csv``. The top's first whole run failed equivalence and the RTL
-match on the partitions' rewired scan inputs, every gate-level run on a
-macro model that did not recognise the netlist's ``u_u_bank`` names, and IR
-drop on VSS (1.70% against 1.6%) with four rows of VSS pads; the second run,
-with those three fixed, passed (IR drop 1.309%).
+The depth-16 whole sign-off runs gave SIGNOFF PASS at both levels. The
+trial ``make signoff`` run at depth 24 (9923a77) passed the partition and
+failed two items: the top's IR drop on VDD (1.677% against 1.6%, with the
+die's east VDD pad column lost at the narrower outline) and the partition's
+utilization at placement (52.81% against 54% +-1). The final run followed the
+fixes in ``closure_depth24.rst``. Its figures are recorded in ``signoff.csv``
+and excerpts of both reports are in ``ifu_bank_signoff.txt`` and
+``ifu_top_signoff.txt``.
 
-Pictures: ``ifu_bank_place.png`` and ``ifu_bank_final.png`` (partition,
-placed and routed), ``ifu_top_place.png`` and ``ifu_top_final.png`` (top,
-placed and routed).
+Pictures: ``ifu_bank_final.png`` and ``ifu_top_final.png`` (the routed
+layouts of the final run), ``ifu_bank_congestion.png`` and
+``ifu_top_congestion.png`` (gcell edges over capacity at global route in the
+final run), ``*_congestion_depth16.png`` (the same at depth 16), and
+``ifu_bank_place.png`` and ``ifu_top_place.png`` (placed layouts at depth
+16).
