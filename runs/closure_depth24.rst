@@ -37,19 +37,36 @@ The control pins (requests, fill control, memory test, reset and scan) were
 grouped over 10 um in the middle of the north edge, right above the middle
 pair, and their wires can cross the register file row only on M5. Spread
 over 20 um, half of them cross over the channels beside the pair, and global
-routing ends with no edge over capacity (``ifu_bank_congestion.png``).
+routing ends with no edge over capacity.
 
-=================================  ============  ===============  ===========  ============
-partition trial (commit)           channel       edges / tracks   tightest     setup (flow)
-=================================  ============  ===============  ===========  ============
-depth 16 (86f0bec)                 4.53 um       171 / 204        113%         +253 ps
-depth 24, core 90.72 um            5.18 um       25 / 25          111%         +223 ps
-depth 24, core 92.448 um           5.62 um       16 / 17          105%         +247 ps
-and control pins over 20 um        5.62 um       0                105%         +216 ps
-=================================  ============  ===============  ===========  ============
+=================================  ===============  ===============  ===========  ============
+partition trial                    channels         edges / tracks   tightest     setup (flow)
+=================================  ===============  ===============  ===========  ============
+depth 16 (86f0bec)                 4.53 um          171 / 204        113%         +253 ps
+depth 24, core 90.72 um            5.18 um          25 / 25          111%         +223 ps
+depth 24, core 92.448 um           5.62 um          16 / 17          105%         +247 ps
+and control pins over 20 um        5.62 um          0                105%         +216 ps
+core 92.016 um                     5.51 um          2 / 2            104%         +224 ps
+and control pins over 22 or 24 um  -                pins do not fit  -            -
+ends 4.72 um, pairs 6.29 um        by pin count     1 / 1            103%         -
+ends 5.06 um, pairs 5.95 um        by pin count     1 / 1            104%         +237 ps
+=================================  ===============  ===============  ===========  ============
 
-The die is 96.768 x 93.96 um (9,092 um2, against the goal of 9,100 um2), and
-cells, taps and macros fill 53.4% of the core.
+The 92.448 um core routed clean, but the trial ``make signoff`` run then
+failed the floorplan target at placement: cells, taps and macros filled
+52.81% of it before the clock tree and repair, against 54% +-1. The core
+is therefore 92.016 um wide, the widest on the site and M5 grid that
+keeps 53.0% at placement (53.6% routed), and the die 96.336 x 93.96 um
+(9,052 um2, against the goal of 9,100 um2). At that width the north edge
+is full: its 587 pins need 0.14 um each, and control pins spread over 22
+or 24 um left too few slots for the slot data on either side. The free
+width of the register file row is shared by the pins that each channel
+takes, two register files' in an inner channel and one register file's and
+a few of the data RAM's in an end channel. That leaves one edge one track
+over the reserve, at the mouth of an inner channel, with free tracks, and
+detailed routing closes it. It stays listed with its cause: the
+partition's width is bound by the utilization target on one side and by
+the channels' wires and the north edge's pins on the other.
 
 Fetch and fill port paths
 -------------------------
@@ -87,7 +104,8 @@ depth 16 (dc3d056)                             +12.6 ps     -2.6 ps      +103.2 
 depth 24, first                                -3.6 ps      -            -
 clock entry held                               +20.1 ps     +11.2 ps     +31.4 ps
 carry last, fill load on valid, repair +30 ps  +26.9 ps     -            -
-spine 50.76 um (final flow)                    see index    +17.9 ps     +104.4 ps
+spine 50.76 um, 422.928 um outline             -            +17.9 ps     +104.4 ps
+repair keeps the port buffers (final flow)     +14.3 ps     see index    see index
 =============================================  ===========  ===========  ===========
 
 Sign-off slack is setup at SS in ``func`` and ``bist``, by the partition's
@@ -95,6 +113,13 @@ views. The flat columns are ``make top-flat``. The repair after the clock tree
 now aims 30 ps above the limit (``SETUP_SLACK_MARGIN``), since flat timing
 reads port paths about 10 to 20 ps worse than the top alone: the partitions'
 registers move the mean clock arrival that the port budgets count from.
+
+The trial ``make signoff`` run failed ``electrical`` on the top: the
+repair after placement, aiming 30 ps above the limit, had removed the input
+buffer of ``ftq_hit_way[1]``, and sign-off asks for a buffer at each port
+that switches. Repair now removes no buffer (``-skip_buffer_removal``), and
+a check after each repair fails the flow if a port that had a buffer lost
+it. With the buffers kept, the fetch and fill port paths read +14.3 ps.
 
 Global route in the spine
 -------------------------
@@ -121,14 +146,75 @@ narrow one moved too few cells to matter, and both wide ones packed the
 spine's middle until it overflowed. The taller spine adds 4.4% of the
 horizontal tracks where the nets cross, and 50.76 um is the most that the
 die area goal of 105,000 um2 allows (104,598 um2 at 422.928 x 247.32 um).
-The 77 edges stay listed in ``signoff/pending``: every one is one track over
-the reserve with free tracks left, and detailed routing closes them with no
-marker. What limits it is the number of nets that cross the spine's cuts
+With the final partition (96.336 um) and the final repair, the same spine
+gives 128 edges (129 tracks). The count moved between 77 and 134 with
+changes that do not touch the spine (the partition's pin spacing, and
+repair that keeps the port buffers), so it follows the repair buffers
+around the spine's edges more than the spine itself. The edges stay listed
+in ``signoff/pending``: every one is one track over the reserve with free
+tracks left, and detailed routing closes them with no marker. What limits it is the number of nets that cross the spine's cuts
 (about 1,550 at the busiest), which the return buffer and the slot data
 buses set.
+
+IR drop and the place of the bump array
+---------------------------------------
+
+The chip places the block under its own 50 um bump array, so the top's
+grid must serve any offset of the array, or the integration notes must
+give the offset that the chip has to keep. The depth-16 grid had two M9
+straps of each rail under each pad, 5 um either side of its centre, so it
+served one offset alone. The first grid at depth 24 put straps of the two
+rails every 6.25 um on M9 and kept M8 at 12.5 um. It was measured with
+the array at several offsets on the depth-24 top of 427.248 um (runs in a
+work tree of their own, ``signoff run ... --only power,ir`` after the
+partition's own power run, since the top counts each partition at the
+power of the partition's own report on its current GDS):
+
+======================  ===================  ==========  ==========  ======
+grid                    VDD pads at (x, y)   VDD         VSS         1.6%
+======================  ===================  ==========  ==========  ======
+M9 6.25, M8 12.5 um     (17.5, 5)            1.598%      1.318%      pass
+M9 6.25, M8 12.5 um     (17.5, 10)           1.454%      1.254%      pass
+M9 6.25, M8 12.5 um     (17.5, 15)           1.353%      1.817%      fail
+M9 6.25, M8 12.5 um     (17.5, 20)           1.472%      1.663%      fail
+M9 6.25, M8 12.5 um     (17.5, 30)           1.268%      1.714%      fail
+M9 6.25, M8 12.5 um     (17.5, 35)           1.617%      1.256%      fail
+M9 6.25, M8 12.5 um     (17.5, 40)           1.744%      1.466%      fail
+M9 6.25, M8 12.5 um     (26.875, 15)         1.807%      2.487%      fail
+======================  ===================  ==========  ==========  ======
+
+Every peak lay at a partition's supply pins. Where a rail keeps only four
+pad rows on the 247 um die, one row of partitions has a single pad row of
+that rail above it, and where a pad meets one strap alone, its current
+enters the grid over 1.6 um. The trial ``make signoff`` run (at the
+final outline, with VDD pads from (17.5, 10)) failed on VDD at 1.677%,
+because the die's east pad column no longer fitted.
+
+Straps every 3.125 um on M9 alone (each rail every 6.25 um) read 1.956%
+on VSS at (17.5, 15), no better, so M9 was not the bottleneck. With M8
+at the same pitch, the current spreads from a pad row across the
+partitions below it, and each pad covers two or three straps of its rail.
+These runs were on the 422.928 um top:
+
+======================  ===================  ==========  ==========  ======
+grid                    VDD pads at (x, y)   VDD         VSS         1.6%
+======================  ===================  ==========  ==========  ======
+M9 3.125 um             (17.5, 15)           -           1.956%      fail
+M8 and M9 3.125 um      (17.5, 15)           0.885%      1.377%      pass
+M8 and M9 3.125 um      (8, 8)               0.786%      1.062%      pass
+M8 and M9 3.125 um      (30, 30)             0.962%      1.400%      pass
+M8 and M9 3.125 um      (17.5, 40)           1.130%      1.100%      pass
+======================  ===================  ==========  ==========  ======
+
+The final layout is measured by ``make ir-offsets`` in ``make signoff``,
+at the nominal place (10.5, 11), where both rails keep five pad rows and
+VDD nine columns, and at the offsets that leave one rail four rows or VDD
+eight columns (see ``runs/index.rst``).
 
 What was not checked
 --------------------
 
-The trials were judged at global route only. The two wide bands were not
-taken further, and no trial changed the return buffer's placement fence.
+The outline trials were judged at global route only. The two wide bands
+were not taken further, and no trial changed the return buffer's placement
+fence. The IR trials ran on earlier outlines of the top (427.248 and
+422.928 um), not on the final 421.2 um.
