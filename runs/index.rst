@@ -26,6 +26,7 @@ top, outline trials            a40e062 global route     -          -     -      
 top, port paths, repair +30    882e43d sign-off slack   +26.9 ps   0     +18.0 ps    94 edges               0    -           closure_depth24.rst
 top, IR grid trials            18ec53c power and IR     -          -     -           -                      -    -           closure_depth24.rst
 make signoff, trial            9923a77 sign-off         +30.4 ps   0     +11.5 ps    77 edges               0    6,584 um2   closure_depth24.rst
+make signoff, second           8ac5258 sign-off         +35.1 ps   0     +5.5 ps     106 edges              0    -           closure_depth24.rst
 [[F:final.index_row=make signoff, final             8ac5258 sign-off         +30 ps     0     +11 ps      106 edges              0    6,584 um2   ifu_top_signoff.txt]]
 =============================  ======  ===============  =========  ====  ==========  =====================  ===  ==========  ========================
 
@@ -33,8 +34,10 @@ The depth-16 whole sign-off runs gave SIGNOFF PASS at both levels. The
 trial ``make signoff`` run at depth 24 (9923a77) passed the partition and
 failed two items: the top's IR drop on VDD (1.677% against 1.6%, with the
 die's east VDD pad column lost at the narrower outline) and the partition's
-utilization at placement (52.81% against 54% +-1). The final run followed the
-fixes in ``closure_depth24.rst``. Its figures are recorded in ``signoff.csv``
+utilization at placement (52.81% against 54% +-1). The second run (8ac5258)
+passed the partition and failed the top's ``electrical`` check on a port
+whose buffer repair had removed, and was stopped there. The final run
+followed the fixes in ``closure_depth24.rst``. Its figures are recorded in ``signoff.csv``
 and excerpts of both reports are in ``ifu_bank_signoff.txt`` and
 ``ifu_top_signoff.txt``.
 
