@@ -9,18 +9,18 @@ ifu_bank,bench_partial_window_rate_per_kcycle,500
 ifu_bank,bench_window_rate_per_kcycle,1000
 ifu_bank,bench_workload_end_ns,7383
 ifu_bank,bench_workload_start_ns,2935
-ifu_bank,cell_area_um2,887.251
-ifu_bank,core_area_um2,7899.79
-ifu_bank,die_area_um2,8686.41
+ifu_bank,cell_area_um2,980.257
+ifu_bank,core_area_um2,8248.31
+ifu_bank,die_area_um2,9051.73
 ifu_bank,excepted_endpoints,0
 ifu_bank,exceptions,4
-ifu_bank,hold_slack_ns,0.00353
+ifu_bank,hold_slack_ns,0.005492
 ifu_bank,period_ns,1.111
-ifu_bank,power_mw,30.5556
-ifu_bank,setup_slack_ns,0.295285
-ifu_bank,synth_cells,3844
-ifu_bank,timed_endpoints,11187
-ifu_bank,wire_length_um,68997.9
+ifu_bank,power_mw,30.6025
+ifu_bank,setup_slack_ns,0.285675
+ifu_bank,synth_cells,4123
+ifu_bank,timed_endpoints,12315
+ifu_bank,wire_length_um,69965
 ifu_top,bench_cycles,7292
 ifu_top,bench_first_window_latency_cycles,12
 ifu_top,bench_idle_end_ns,8338
@@ -31,16 +31,16 @@ ifu_top,bench_partial_window_rate_per_kcycle,500
 ifu_top,bench_window_rate_per_kcycle,1000
 ifu_top,bench_workload_end_ns,7383
 ifu_top,bench_workload_start_ns,2935
-ifu_top,cell_area_um2,6521.97
-ifu_top,core_area_um2,57391.1
-ifu_top,die_area_um2,100508
+ifu_top,cell_area_um2,6727.85
+ifu_top,core_area_um2,59880.6
+ifu_top,die_area_um2,104171
 ifu_top,excepted_endpoints,66
 ifu_top,exceptions,12
-ifu_top,hold_slack_ns,0.016402
+ifu_top,hold_slack_ns,0.018388
 ifu_top,max_delays_ns,1.111
 ifu_top,period_ns,1.111
-ifu_top,power_mw,265.253
-ifu_top,setup_slack_ns,0.012608
-ifu_top,synth_cells,24826
-ifu_top,timed_endpoints,74916
-ifu_top,wire_length_um,765627
+ifu_top,power_mw,266.323
+ifu_top,setup_slack_ns,0.014286
+ifu_top,synth_cells,24969
+ifu_top,timed_endpoints,74949
+ifu_top,wire_length_um,803095
