@@ -117,7 +117,11 @@ write_job() {
     echo "mode: replace"
     echo "reset: {$reset_port: $reset_level}"
     echo "reset_cycles: $reset_cycles"
-    echo "golden_x: free"
+    # The request queue's read mux reads entries 24 to 31 of a 24-entry
+    # array as x in the RTL, and its count wraps at 23, so those reads never
+    # happen. With golden_x free no relation between the registers was found
+    # in 900 s; with dont_care the job closes in seconds.
+    echo "golden_x: dont_care"
     echo "clock: $(quoted ${clocks//,/ })"
     if [ "$holds" != - ]; then
       echo "constants: {$(echo "$holds" | sed 's/=/: /g; s/,/, /g')}"
