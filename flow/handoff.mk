@@ -4,7 +4,8 @@ HANDOFF_DIR          ?= build/handoff
 HANDOFF_TOP_RESULTS  ?= $(TOP_RESULTS)
 HANDOFF_BANK_RESULTS ?= $(BANK_RESULTS)
 HANDOFF_BANK_VIEWS   ?= $(CURDIR)/$(BANK_VIEWS)
-HANDOFF_PREREQS      ?= bank-views top-final
+# make handoff follows make signoff and reads its databases as they are
+HANDOFF_PREREQS      ?= $(BANK_RESULTS)/6_final.odb $(TOP_RESULTS)/6_final.odb
 # The view's ports may differ from the full database's by 15 ps, under half
 # the 33 ps setup uncertainty: the views of the routed layouts came within
 # 12 ps on every port at every corner, while a view of the wrong corner is
