@@ -5,8 +5,10 @@
 # Each offset gets its own feed points and sign-off configuration, and a
 # run of the power and IR checks on the routed top, two at a time. The
 # script prints each rail's drop and fails if any offset misses the limit
-# or its report cannot be read. The partition's own sign-off report must be
-# in build/signoff/ifu_bank, or the partitions count without their power.
+# or its report cannot be read. Sign-off takes each partition's power from
+# the partition's report beside the run's own folder, so the runs write to
+# build/signoff, next to the partition's report of make signoff. Without
+# it, the partitions count at 0 mW.
 
 set -u
 out=$1
@@ -28,7 +30,7 @@ run_offset() {
     return 1
   fi
   signoff run "$dir/ifu_top.toml" -D bank_views=build/ifu_bank/views --only power,ir -j 4 \
-    --out "$dir/run" > "$dir/run.log" 2>&1
+    --out "build/signoff/ir_${x0}_${y0}" > "$dir/run.log" 2>&1
   return 0
 }
 
@@ -46,7 +48,7 @@ wait
 for offset in "$@"; do
   x0=${offset%%:*}
   y0=${offset##*:}
-  tclsh scripts/ir_offsets_read.tcl "$limit" "$x0" "$y0" "$out/${x0}_${y0}/run/report.json" || status=1
+  tclsh scripts/ir_offsets_read.tcl "$limit" "$x0" "$y0" "build/signoff/ir_${x0}_${y0}/report.json" || status=1
 done
 
 if [ $status -ne 0 ]; then

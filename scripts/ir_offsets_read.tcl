@@ -11,6 +11,16 @@ if {[catch {open $report} file]} {
 set data [json::json2dict [read $file]]
 close $file
 
+# Refuse a run that counted a partition without its own power
+if {![catch {dict get $data checks power notes} notes]} {
+  foreach note $notes {
+    if {[string match "*is only what Liberty*" $note]} {
+      puts "ir offsets: FAIL at ($x0, $y0), a partition counts without its power: $note"
+      exit 1
+    }
+  }
+}
+
 # Read the drop of each rail from the IR check's items
 set worst 0
 set rails 0
