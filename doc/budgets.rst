@@ -73,23 +73,26 @@ same values. The routed partition meets them in the sign-off run of
 ==============================  ===================================  ================================
 path                            slack                                worst end
 ==============================  ===================================  ================================
-output, setup at SS             +270.0 ps  ``slot_rdata[265]``
-between registers, setup at SS  +292.5 ps    data RAM read to the slot
+output, setup at SS             +296.4 ps                             ``slot_rdata[91]``
+between registers, setup at SS  +285.7 ps                            data RAM read to the slot
                                                                      register file's write data
-input, hold at FF               +4.7 ps     ``fill_data[199]`` into the fill
+input, hold at FF               +5.5 ps                              ``fill_data[34]`` into the fill
                                                                      queue
-output, hold at FF              +47.6 ps   ``slot_rdata[173]``
+output, hold at FF              +53.0 ps                             ``tst_scan_out[3]``
 ==============================  ===================================  ================================
 
-The port registers sit within 8.7 ps of their mean
+The port registers sit within 14.5 ps of their mean
 clock arrival at SS, against a limit of 55.6 ps. The top side of each budget
 is checked flat, with the partitions' netlists and parasitics under the
 top's (``scripts/top_flat_timing.tcl``, run by ``make signoff``). There the
-worst setup slack between registers is +104.4
-ps at SS and the worst hold slack +18.4 ps at FF, in
+worst setup slack between registers is +51.5
+ps at SS and the worst hold slack +19.3 ps at FF, in
 every mode. With the ports included, the worst setup slack at SS is
-+17.9 ps. Port paths read worse flat than in
+-0.5 ps. Port paths read worse flat than in
 the top's own sign-off, because the partitions' registers, whose clock
 arrives later than the top's own, move the mean clock arrival that the port
 budgets count from. The top's repair after the clock tree therefore aims
-30 ps above the setup limit.
+30 ps above the setup limit. Since repair keeps the port buffers that
+sign-off asks for, it no longer reaches that margin on the fetch and fill
+port paths, and the flat figure with the ports is a miss, listed in
+``signoff/pending``. The flat check judges the paths between registers.

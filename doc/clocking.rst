@@ -91,8 +91,8 @@ both directions, with no clock groups and no false paths. A core flop read by
 the AXI side, such as a counter, thus has one core period. The ``axi_`` port
 budgets count against ``axi_clk``. In ``shift`` mode the gate is open and
 passes ``test_clk``. In the routed top the AXI port registers see a mean
-arrival of 465.3 ps at SS, against
-455.2 ps for the core clock's port registers
+arrival of 467.4 ps at SS, against
+454.3 ps for the core clock's port registers
 (sign-off run of ``make signoff``, ``build/signoff/ifu_top``).
 
 Clock gating
@@ -128,9 +128,9 @@ cycle. At least 92% of all flops must be behind a gate, which
 =========  ============================================================  ==============================
 level      flops behind a gate                                           share
 =========  ============================================================  ==============================
-partition  1,349 of 1,349   100.0%
-top        9,557 of 9,703     98.5%
-block      20,349 of                            99.3%
+partition  1,349 of 1,349                                                100.0%
+top        9,557 of 9,703                                                98.5%
+block      20,349 of                                                     99.3%
            20,495, with eight partitions
 =========  ============================================================  ==============================
 
@@ -182,30 +182,30 @@ The partition's figures come from ``make bank-measure`` and the top's from
 ============================================  ==============================================  ===============
 figure at SS, late, with derate               measured                                        limit
 ============================================  ==============================================  ===============
-partition, clock pin to latest register       198.5 ps          262.5 ps (plan)
-partition, register skew                      20.4 ps
-top, ``clk`` to the partition clock pins      336.1 to    315 ps (plan)
-                                              338.3 ps
-top, ``clk`` to the top's registers           466.8 to
-                                              528.6 ps
-block, ``clk`` to the latest register         532.8 ps           595 ps
-skew across the partitions' registers         22.8 ps                  100 ps
+partition, clock pin to latest register       203.3 ps                                        262.5 ps (plan)
+partition, register skew                      37.5 ps
+top, ``clk`` to the partition clock pins      339.8 to                                        315 ps (plan)
+                                              341.9 ps
+top, ``clk`` to the top's registers           465.5 to
+                                              529.5 ps
+block, ``clk`` to the latest register         541.1 ps                                        595 ps
+skew across the partitions' registers         39.6 ps                                         100 ps
 ============================================  ==============================================  ===============
 
 The plan gave the top 300 ps (315 ps with derate) and the partition 250 ps
-(262.5 ps). The top's share comes out 23.3 ps
+(262.5 ps). The top's share comes out 26.9 ps
 over its plan, because the trunk must cross from the southwest corner to the
 middle of the spine, and the partition's share
-64.0 ps under. The block therefore keeps
-62.2 ps to the specification's 595 ps. The
-top's registers arrive at 489.6 ps on average
-and the partitions' at 523.0 ps. The budgets
+59.2 ps under. The block therefore keeps
+53.9 ps to the specification's 595 ps. The
+top's registers arrive at 488.0 ps on average
+and the partitions' at 523.1 ps. The budgets
 and the wire behind them are derived in Floorplan and budgets, section Clock
 insertion. Clock slew stays within the Liberty and SDC limits at every
 corner and mode, and within the kit's 60 ps at clock pins at the typical
-corner (worst 48.0 ps in the partition and
-48.3 ps in the flat top). The flat runs of the
-top read no parasitics for 1,174 drivers (the
+corner (worst 45.7 ps in the partition and
+51.1 ps in the flat top). The flat runs of the
+top read no parasitics for 1,170 drivers (the
 scripts allow 2,000), which are then timed from their pin loads alone.
 
 Reset
@@ -272,7 +272,7 @@ top         16      ``tst_scan_in[15:0]``,               1,280 to 1,282
 Top chain 2b+c runs through a sixteenth of the top's flops, cut west to east,
 and then through chains 2c and 2c+1 of partition b. One load at 100 MHz takes
 1,282 cycles, about 12.8 us. The
-top holds 1,329 lockup latches of its own. The
+top holds 1,327 lockup latches of its own. The
 lengths come from the scan stitch of the layout flow in ``make signoff``,
 and the shift simulation through every chain passes at both levels on the
 routed netlists (``make scan-shift``). The run record of the workload power,

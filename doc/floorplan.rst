@@ -36,10 +36,10 @@ swept to see what it moves (synthesis runs in ``build/h_bank/syn8``,
 The depth of 24 comes nearest to the planned size, so it was taken. Eight
 entries move the cell area by about 63 um², less than one point of the
 partition's utilization. In the sign-off run the routed partition holds
-5,742 cells, taps and buffers included, with
-978 um² of standard-cell area. The routed top holds
-36,290 cells of its own with
-6,584 um². These cells take about a third of the
+5,783 cells, taps and buffers included, with
+980 um² of standard-cell area. The routed top holds
+38,064 cells of its own with
+6,728 um². These cells take about a third of the
 spine's rows, so the spine's height is set by its wiring, not by its cells.
 
 Partition outline
@@ -62,8 +62,8 @@ tracks on the top's grid.
 The width is set by the specification's utilization of 54%, within one
 percentage point, measured when the partition is placed. The macros' outlines
 (3,422 um²) and the placed cells and taps fill
-53.0% of a 92.016 um core at placement and
-53.6% once routed. One more site step (92.448 um)
+53.1% of a 92.016 um core at placement and
+53.7% once routed. One more site step (92.448 um)
 gave 52.8% at placement, and the floorplan check of that run failed, so the
 core cannot be wider. A narrower core would take the channels below the
 width that the register file pins need. The die width, 96.336 um, is a
@@ -217,8 +217,8 @@ Congestion
 ----------
 
 In the sign-off run, global routing of the top ends with
-77 gcell edges one track over the adjusted
-capacity, all with free tracks, along the spine's edges at the x of the
+128 gcell edges over the adjusted capacity,
+all but one by one track and all with free tracks, along the spine's edges at the x of the
 partitions' pin groups, where their wires turn into the spine. Detailed
 routing of the top ends with 0 violations. The limit is the number of nets
 that cross the spine's cuts, about 1,550 at the busiest, which the return
@@ -288,10 +288,10 @@ plan split it between the levels as follows:
 =============================================  ===========  ============  ==============================================
 share                                          plan, SS     with derate   measured, SS late
 =============================================  ===========  ============  ==============================================
-top, ``clk`` to the partition clock pins       300 ps       315 ps        336.1 to
-                                                                          338.3 ps
-partition, clock pin to registers              250 ps       262.5 ps      198.5 ps (latest)
-total, ``clk`` to the latest register          550 ps       577.5 ps      532.8 ps
+top, ``clk`` to the partition clock pins       300 ps       315 ps        339.8 to
+                                                                          341.9 ps
+partition, clock pin to registers              250 ps       262.5 ps      203.3 ps (latest)
+total, ``clk`` to the latest register          550 ps       577.5 ps      541.1 ps
 =============================================  ===========  ============  ==============================================
 
 The top's share runs over its plan and the partition's under it, and the
@@ -299,7 +299,7 @@ total is what the limit binds. The partition figure comes from
 ``scripts/clock_insertion.tcl`` and the top figures from
 ``scripts/top_clock_tree.tcl``, flat over all eight partitions, both run by
 ``make signoff``. The skew across the partitions' registers is
-22.8 ps against a limit of 100 ps. The tree itself is
+39.6 ps against a limit of 100 ps. The tree itself is
 described in Clocking, reset and scan, section Clock tree.
 
 Static IR drop
@@ -313,10 +313,10 @@ the limit is shared between them:
 =========  ========  ======================================================  ====================================
 level      limit     path                                                    measured
 =========  ========  ======================================================  ====================================
-top        1.6%      bumps, M9 and M8 straps, M7 straps down to the          1.677%
+top        1.6%      bumps, M9 and M8 straps, M7 straps down to the          1.058%
                      partitions' M6 pins
 partition  0.8%      M6 straps to the M1 and M2 rails                        0.712%
-total      2.4%                                                              2.389%
+total      2.4%                                                              1.770%
 =========  ========  ======================================================  ====================================
 
 The top takes two thirds, because its straps carry the current of all eight
@@ -371,7 +371,7 @@ edge   register                        place
 The longest wires run from the splitter and the pointer at the west end to
 column 3, and from bank 0's output register along the OR chain to the east-end
 register. In the sign-off run the worst setup slack of the top at SS is
-+30.4 ps. With the partitions flat
-(``scripts/top_flat_timing.tcl``), it is +104.4
-ps between registers and +17.9 ps with the
-ports.
++14.3 ps. With the partitions flat
+(``scripts/top_flat_timing.tcl``), it is +51.5
+ps between registers and -0.5 ps with the
+ports, a miss listed in ``signoff/pending``.

@@ -114,7 +114,7 @@ now aims 30 ps above the limit (``SETUP_SLACK_MARGIN``), since flat timing
 reads port paths about 10 to 20 ps worse than the top alone: the partitions'
 registers move the mean clock arrival that the port budgets count from.
 
-The trial ``make signoff`` run failed ``electrical`` on the top: the
+The second ``make signoff`` run (8ac5258) failed ``electrical`` on the top: the
 repair after placement, aiming 30 ps above the limit, had removed the input
 buffer of ``ftq_hit_way[1]``, and sign-off asks for a buffer at each port
 that switches. Repair now removes no buffer (``-skip_buffer_removal``), and
@@ -209,7 +209,23 @@ M8 and M9 3.125 um      (17.5, 40)           1.130%      1.100%      pass
 The final layout is measured by ``make ir-offsets`` in ``make signoff``,
 at the nominal place (10.5, 11), where both rails keep five pad rows and
 VDD nine columns, and at the offsets that leave one rail four rows or VDD
-eight columns (see ``runs/index.rst``).
+eight columns. On the final layout (``make ir-offsets`` runs beside the
+partition's release report, build ``build/release/ir_*``):
+
+======================  ===================  ==========  ==========  ======
+grid                    VDD pads at (x, y)   VDD         VSS         1.6%
+======================  ===================  ==========  ==========  ======
+final, nominal          (10.5, 11)           0.803%      1.058%      pass
+final                   (17.5, 15)           0.877%      1.336%      pass
+final                   (30, 30)             0.995%      1.368%      pass
+final                   (17.5, 40)           1.121%      1.068%      pass
+final                   (0, 0)               1.083%      1.060%      pass
+======================  ===================  ==========  ==========  ======
+
+The first set of these runs wrote its reports apart from the partition's
+and counted the partitions at 0 mW (0.42% to 0.45%). The script now writes
+beside the partition's report and fails a run that counts a partition
+without its power.
 
 What was not checked
 --------------------

@@ -27,7 +27,11 @@ top, port paths, repair +30    882e43d sign-off slack   +26.9 ps   0     +18.0 p
 top, IR grid trials            18ec53c power and IR     -          -     -           -                      -    -           closure_depth24.rst
 make signoff, trial            9923a77 sign-off         +30.4 ps   0     +11.5 ps    77 edges               0    6,584 um2   closure_depth24.rst
 make signoff, second           8ac5258 sign-off         +35.1 ps   0     +5.5 ps     106 edges              0    -           closure_depth24.rst
-[[F:final.index_row=make signoff, final             8ac5258 sign-off         +30 ps     0     +11 ps      106 edges              0    6,584 um2   ifu_top_signoff.txt]]
+make signoff, final            25b9cb4 sign-off         +14.3 ps   0     +18.4 ps    128 edges (1 in bank)  0    6,728 um2   ifu_top_signoff.txt
+partition release              f37d49d sign-off         +285.7 ps  0     +5.5 ps     -                      0    980 um2     ifu_bank_signoff.txt
+IR offsets, five places        f37d49d power and IR     -          -     -           -                      -    -           closure_depth24.rst
+top release                    f37d49d sign-off         +14.3 ps   0     +18.4 ps    -                      0    6,728 um2   ifu_top_signoff.txt
+landing checks, clean clone    9199ec1 CI               -          -     -           -                      -    -           (8 passed, 0 failed)
 =============================  ======  ===============  =========  ====  ==========  =====================  ===  ==========  ========================
 
 The depth-16 whole sign-off runs gave SIGNOFF PASS at both levels. The
@@ -36,10 +40,23 @@ failed two items: the top's IR drop on VDD (1.677% against 1.6%, with the
 die's east VDD pad column lost at the narrower outline) and the partition's
 utilization at placement (52.81% against 54% +-1). The second run (8ac5258)
 passed the partition and failed the top's ``electrical`` check on a port
-whose buffer repair had removed, and was stopped there. The final run
-followed the fixes in ``closure_depth24.rst``. Its figures are recorded in ``signoff.csv``
-and excerpts of both reports are in ``ifu_bank_signoff.txt`` and
-``ifu_top_signoff.txt``.
+whose buffer repair had removed, and was stopped there.
+
+The final run (a clean clone of 25b9cb4 beside the specification's limits,
+with an empty build folder) gave SIGNOFF PASS at both levels, recorded in
+``signoff.csv`` with excerpts in ``ifu_bank_signoff.txt`` and
+``ifu_top_signoff.txt``, and its own checks passed up to the IR offsets:
+clock insertion and skew, clock slew, utilization, flat timing between
+registers (the ports read -0.5 ps, listed), the four-state check, scan
+shift, workload power and the IR sum. Those checks had called the flow
+again, and its finish step merged both GDS files anew, so the IR offsets
+ran with no partition report on the merged GDS and counted the partitions
+at 0 mW. The run was stopped there. On the same build, the partition's
+release run judged the merged GDS (SIGNOFF PASS), and the IR offsets, the
+SLVT share, the gated flops, the floorplan check, the pictures and the
+top's release run followed at f37d49d, whose make targets no longer call
+the flow from a check. The landing checks passed on a clean clone of
+9199ec1 (8 passed, 0 failed, 9 minutes on a loaded machine).
 
 Pictures: ``ifu_bank_final.png`` and ``ifu_top_final.png`` (the routed
 layouts of the final run), ``ifu_bank_congestion.png`` and

@@ -11,46 +11,48 @@ clocks. The bank partition `ifu_bank` is hardened once and placed eight times
 
 <img src="runs/ifu_top_final.png" width="480" alt="Routed top level: eight partitions in two rows around the spine">
 
-[[F:status.summary=Both levels give SIGNOFF PASS]] in one `make signoff` run
-from a clean checkout of commit [[F:final.commit=8ac5258]], and every one of
-the project's own checks passes ([[F:final.run=runs/index.rst, row "make signoff"]]).
-The specification is in [doc/](doc/index.rst), the ports and registers in
+Both levels give **SIGNOFF PASS** in one `make signoff` run from a clean
+checkout of commit 25b9cb4, and again in the release runs (`--release`) on
+the same layouts. The project's own checks all pass, with two misses listed
+below: flat timing with the ports included, and one-track global-route
+overflow. The run record is [runs/index.rst](runs/index.rst). The
+specification is in [doc/](doc/index.rst), the ports and registers in
 [doc/interface.rst](doc/interface.rst), and the notes for chip integration
 in [doc/integration.rst](doc/integration.rst).
 
 ## Targets and results
 
-Every figure below comes from that `make signoff` run at commit
-[[F:final.commit=8ac5258]] (sign-off reports in `build/signoff/ifu_bank` and
-`build/signoff/ifu_top`, own checks as named), unless the row names another
-run. SS is 0.63 V, 100 C with 5% OCV; hold is also checked at FF.
+Every figure below comes from that `make signoff` run (sign-off reports in
+`build/signoff/ifu_bank` and `build/signoff/ifu_top`, own checks as named),
+unless the row names another run. SS is 0.63 V, 100 C with 5% OCV; hold is
+also checked at FF.
 
 | target | limit | measured | check |
 |---|---|---|---|
-| core clock, setup, every mode, SS | 1.111 ns, slack >= 0 | partition [[F:bank.setup_slack_ps=+270.0]] ps; top [[F:top.setup_slack_ps=+30.4]] ps by the partition's views; flat [[F:top.flat_setup_regs_ps=+104.4]] ps between registers, [[F:top.flat_setup_ports_ps=+17.9]] ps with the ports | sign-off `slack`; `make top-flat` |
-| hold, every mode, FF | slack >= 0 | partition [[F:bank.hold_slack_ps=+4.7]] ps; top [[F:top.hold_slack_ps=+11.5]] ps; flat [[F:top.flat_hold_ps=+18.4]] ps | sign-off `slack`; `make top-flat` |
+| core clock, setup, every mode, SS | 1.111 ns, slack >= 0 | partition +285.7 ps; top +14.3 ps by the partition's views; flat +51.5 ps between registers, -0.5 ps with the ports | sign-off `slack`; `make top-flat` |
+| hold, every mode, FF | slack >= 0 | partition +5.5 ps; top +18.4 ps; flat +19.3 ps | sign-off `slack`; `make top-flat` |
 | AXI clock 450 MHz | closed | closed in `func` and `bist` | sign-off `slack` |
-| port budgets (ftq 500, fill 550, dec 450, AXI 800 ps) | met | met by the partition's views and flat | sign-off `slack`; `make top-flat` |
-| core clock insertion | <= 595 ps | [[F:top.clock_insertion_ps=532.8]] ps | `make top-clock-tree` |
-| skew across partitions | <= 100 ps | [[F:top.bank_skew_ps=22.8]] ps | `make top-clock-tree` |
-| clock-pin slew at TT | <= 60 ps | partition [[F:bank.clock_slew_tt_ps=48.0]] ps, top [[F:top.clock_slew_tt_ps=48.3]] ps | `make bank-measure top-clock-tree` |
-| SLVT share of cells | <= 32% | partition [[F:bank.slvt_pct=0.0]]%, top's own [[F:top.slvt_pct=0.0]]%, block as placed [[F:block.slvt_pct=0.0]]% | `make vt-share` |
-| flops behind clock gates | >= 92% | partition [[F:bank.gated_pct=100.0]]%, top's own [[F:top.gated_pct=98.5]]%, block [[F:block.gated_pct=99.3]]% | `make gated-flops` |
+| port budgets (ftq 500, fill 550, dec 450, AXI 800 ps) | met | met by the partition's views; flat timing with the ports reads -0.5 ps at SS (open) | sign-off `slack`; `make top-flat` |
+| core clock insertion | <= 595 ps | 541.1 ps | `make top-clock-tree` |
+| skew across partitions | <= 100 ps | 39.6 ps | `make top-clock-tree` |
+| clock-pin slew at TT | <= 60 ps | partition 45.7 ps, top 51.1 ps | `make bank-measure top-clock-tree` |
+| SLVT share of cells | <= 32% | partition 0.0%, top's own 0.0%, block as placed 0.0% | `make vt-share` |
+| flops behind clock gates | >= 92% | partition 100.0%, top's own 98.5%, block 99.3% | `make gated-flops` |
 | no SRAM enabled without a request | none | no macro clock edge in 6,000 idle cycles; exact macro clock and access counts in reset, idle and memory test | bench `+test=idle`, `reset`, `bist` |
-| idle power, standard cells | <= 15% of full load | [[F:block.idle_power_pct=1.7]]% (TT), [[F:power.idle_ss_pct=2.8]]% (SS) | `make power-workloads` |
-| partial-load power, standard cells | <= 45% of full load | [[F:block.partial_power_pct=37.4]]% (TT), [[F:power.partial_ss_pct=38.2]]% (SS) | `make power-workloads` |
-| static IR drop, partition | <= 0.8% | [[F:bank.ir_drop_pct=0.712]]% | sign-off `ir` |
-| static IR drop, top | <= 1.6% | [[F:top.ir_drop_pct=1.377]]% at the nominal bump place, [[F:top.ir_worst_pct=1.400]]% at the worst offset measured | sign-off `ir`; `make ir-offsets` |
-| static IR drop, both levels | <= 2.4% at full load (3% at 1.25 times) | [[F:block.ir_sum_pct=2.089]]% | `make ir-sum` |
-| throughput | 1 window per cycle | [[F:top.bench_window_rate=1,000]] windows per 1,000 cycles | bench `+test=workload` |
-| first-window latency | <= 16 cycles | [[F:top.bench_latency_cycles=12]] cycles | bench `+test=latency` |
+| idle power, standard cells | <= 15% of full load | 1.7% (TT), 2.8% (SS) | `make power-workloads` |
+| partial-load power, standard cells | <= 45% of full load | 37.7% (TT), 38.5% (SS) | `make power-workloads` |
+| static IR drop, partition | <= 0.8% | 0.712% | sign-off `ir` |
+| static IR drop, top | <= 1.6% | 1.058% with VDD pads at (10.5, 11) um, 1.368% at the worst of five offsets, (30, 30) um | sign-off `ir`; `make ir-offsets` |
+| static IR drop, both levels | <= 2.4% at full load (3% at 1.25 times) | 1.770% at the nominal place, 2.080% at the worst offset | `make ir-sum`, `make ir-offsets` |
+| throughput | 1 window per cycle | 1,000 windows per 1,000 cycles | bench `+test=workload` |
+| first-window latency | <= 16 cycles | 12 cycles | bench `+test=latency` |
 | top outline | about 2:1 | 421.2 x 247.32 um, 1.70:1 (see below) | `flow/ifu_top/config.mk` |
 | channels between partitions | <= 10 um | 9.936 um | `make check-floorplan` |
 | partition outline | near square | 96.336 x 93.96 um, 1.03:1 | `make check-floorplan` |
-| partition utilization | 54% | [[F:bank.util_place_pct=53.0]]% placed, [[F:bank.util_routed_pct=53.4]]% routed | `make check-floorplan`, `bank-measure` |
+| partition utilization | 54% | 53.1% placed, 53.7% routed | `make check-floorplan`, `bank-measure` |
 | die area goals | partition <= 9,100 um2, top <= 105,000 um2 | 9,051.7 um2 and 104,171 um2 | sign-off `goals` |
 | routing | no violation | 0 router markers, DRC and LVS pass at both levels | sign-off `routing`, `drc`, `lvs` |
-| global route | no edge over capacity | partition [[F:bank.grt_edges_over=1]] edge, top [[F:top.grt_edges_over=106]] edges, each one track over (open) | flow logs, `make congestion-maps` |
+| global route | no edge over capacity | partition 1 edge, top 128 edges, over by one track (one of them by two) with free tracks left (open) | flow logs, `make congestion-maps` |
 
 The top is 1.70:1 against the specification's "about 2:1". Its height is two
 partitions and the spine. The partitions are near square at 54% around the
@@ -59,10 +61,10 @@ columns carries about 1,550 nets, which the die area goal of 105,000 um2 lets
 grow no further. A shorter spine overflowed global routing more.
 
 Cell counts against the plan, from the same run: the partition has
-[[F:bank.synth_cells=4,123]] synthesized cells ([[F:bank.placed_cells=5,742]]
+4,123 synthesized cells (5,783
 placed) against a planned 4,000 at a request queue depth of 24, the top's own
-logic [[F:top.synth_cells=24,966]] ([[F:top.placed_cells=36,290]] placed)
-against 18,000, and the block as placed [[F:block.placed_cells=82,226]] cells
+logic 24,969 (38,064 placed)
+against 18,000, and the block as placed 84,328 cells
 against the customer's estimate of about 178,000. The estimate is off because
 a bank's storage is in its eight macros, and its logic (a 24-entry request
 queue, the fill path, the slot control and the memory test) synthesizes to
@@ -97,10 +99,24 @@ and a sign-off configuration of its own with the same limits.
 
 ## What is open
 
-- Global routing leaves [[F:bank.grt_edges_over=1]] edge in the partition and
-  [[F:top.grt_edges_over=106]] in the top's spine one track over the router's
-  25% reserve, with free tracks left; detailed routing closes them with no
+- Flat timing across the hierarchy with the ports included reads
+  -0.5 ps of setup at SS in `func` and `bist`
+  (`make top-flat`), while sign-off's port check on the top passes by
+  +14.3 ps. The flat mean clock arrival counts the
+  partitions' registers, which are later than the top's own, and repair
+  keeps the port buffers that sign-off asks for. Between registers, flat
+  timing passes by +51.5 ps.
+- Global routing leaves 1 edge in the partition and
+  128 in the top's spine over the router's 25%
+  reserve, with free tracks left; detailed routing closes them with no
   marker (`signoff/pending`, `runs/closure_depth24.rst`).
+- In the final run the own checks after the sign-off runs called the flow
+  again, whose finish step merged both GDS files anew. The sign-off reports
+  then no longer matched the GDS, so the IR offsets ran with the partitions
+  at 0 mW. The partition's release run on the merged GDS restored its
+  power, and the IR offsets and the top's release run were made after it on
+  the same build. The own checks now read the finished databases and no
+  longer call the flow.
 - A bank's request queue never holds more than about one request when it is
   driven from the top's ports, so the full queue and the reset with 24
   requests queued are shown by the partition bench (`tests/bank/`) alone.
@@ -109,4 +125,17 @@ and a sign-off configuration of its own with the same limits.
 
 ## Release 1.0
 
-[[F:release.text=Release 1.0 is commit (to be named).]]
+Release 1.0 is the design of commit 25b9cb4: its RTL, constraints, flow
+and sign-off settings build both levels, and `make signoff` from a clean
+checkout of it gave SIGNOFF PASS at both. The release runs
+(`signoff run ... --release`, which admit nothing open) passed at both levels
+on the same layouts, from commit f37d49d, whose changes since 25b9cb4 are
+only make prerequisites and records: the partition with 29 checks and the
+top with 31. Both partition and top databases, GDS, netlists and the views
+of `make handoff` are the hand-off.
+
+Open and listed in `signoff/pending`: flat timing with the ports at
+-0.5 ps, and global-route overflow of one
+track (one edge in the partition, 128 in the top),
+each with its cause above. Figures that rest on the macros' typical-only
+views are estimates.
