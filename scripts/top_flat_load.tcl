@@ -40,15 +40,50 @@ foreach partition $partitions {
   read_spef -path $partition $::env(FLAT_BANK_SPEF)
 }
 
-# Stop where drivers are left without parasitics, as with a wrong or missing file
-with_output_to_variable annotation {report_parasitic_annotation}
-if {![regexp {(?i)found\s+(\d+)\s+unannotated} $annotation -> unannotated]} {
-  if {![regexp {(?i)unannotated[^0-9]*(\d+)} $annotation -> unannotated]} {
-    puts "flat: FAIL, the parasitic annotation report cannot be read:\n$annotation"
+# Stop where drivers are left without parasitics, as with a wrong or
+# missing file. Only drivers that reach no load may go without: the full
+# adders' inverted carry outputs (CON), which synthesis leaves unused, 242
+# in the top and 116 in each partition. A driver with a load and no
+# parasitics would be timed with no wire.
+with_output_to_variable annotation {report_parasitic_annotation -report_unannotated}
+set lines [split [string trim $annotation] "\n"]
+if {![regexp {(?i)^found\s+(\d+)\s+unannotated drivers} [lindex $lines 0] -> unannotated]} {
+  puts "flat: FAIL, the parasitic annotation report cannot be read:\n[join [lrange $lines 0 4] \n]"
+  exit 1
+}
+set kinds {}
+set loaded {}
+set section full
+foreach line [lrange $lines 1 end] {
+  set name [string trim $line]
+  if {$name eq ""} continue
+  if {[regexp {(?i)^found\s+(\d+)\s+partially unannotated} $name -> partial]} {
+    set section partial
+    continue
+  }
+  set pin [get_pins -quiet $name]
+  if {$pin eq ""} {
+    puts "flat: FAIL, unannotated driver $name is no pin of the design"
     exit 1
   }
+  set net [get_nets -quiet -of_objects $pin]
+  set loads [expr {$net eq "" ? 0 : [llength [get_pins -quiet -of_objects $net -filter "direction == input"]]
+    + [llength [get_ports -quiet -of_objects $net -filter "direction == output"]]}]
+  if {$loads || $section eq "partial"} {
+    lappend loaded $name
+    continue
+  }
+  dict incr kinds "[get_property [get_property $pin instance] ref_name]/[get_property $pin lib_pin_name]"
 }
-puts "flat: $unannotated drivers without parasitics"
+if {![info exists partial]} {
+  puts "flat: FAIL, the parasitic annotation report gives no count of partly annotated drivers"
+  exit 1
+}
+puts "flat: $unannotated drivers without parasitics, none with a load: [join [lmap {kind count} $kinds {list $count $kind}] {, }]"
+if {[llength $loaded]} {
+  puts "flat: FAIL, [llength $loaded] drivers with loads have no or partial parasitics: [lrange $loaded 0 9]"
+  exit 1
+}
 if {$unannotated > $::env(FLAT_UNANNOTATED_LIMIT)} {
   puts "flat: FAIL, $unannotated drivers without parasitics, more than $::env(FLAT_UNANNOTATED_LIMIT)"
   exit 1
