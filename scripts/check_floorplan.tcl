@@ -402,9 +402,10 @@ judge "scan chains" [expr {[llength $broken] == 0 && $extra == 0}] \
 judge "scan flops on a chain" [expr {[llength $off_chain] == 0 && $scan_flops > 0}] \
   "[expr {$scan_flops - [llength $off_chain]}] of $scan_flops[expr {[llength $off_chain] ? ", off: [lrange $off_chain 0 4]" : ""}]"
 
-# Routing layers: the settings and the pins within the signal layers, no
-# signal wire above them, and the supply grid up to its top layer and no higher.
-# Wires may use M1, where the router reaches the cells' pins.
+# Routing layers: the settings and the pins within the signal layers, and
+# the supply grid up to its top layer and no higher. A placed database has
+# no signal wires, so the wires' layers are judged by sign-off's routing
+# check on the routed layout (top_layer in the limits).
 lassign [dict get $target signal_layers] lowest highest
 set lowest_level [[$tech findLayer $lowest] getRoutingLevel]
 set highest_level [[$tech findLayer $highest] getRoutingLevel]
@@ -428,25 +429,6 @@ foreach bterm [$block getBTerms] {
 }
 judge "pin layers" [expr {[llength $outside] == 0 && [dict size $pin_layers] > 0}] \
   "[lsort -stride 2 -index 0 $pin_layers][expr {[llength $outside] ? "; outside $lowest to $highest: [lrange $outside 0 4]" : ""}]"
-
-set wired 0
-set outside {}
-set decoder [odb::dbWireDecoder]
-foreach net [$block getNets] {
-  if {[$net getSigType] in {POWER GROUND} || [$net getWire] eq "NULL"} continue
-  incr wired
-  $decoder begin [$net getWire]
-  while {[set step [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
-    set layer [$decoder getLayer]
-    if {$layer eq "NULL" || [$layer getRoutingLevel] == 0} continue
-    if {[$layer getRoutingLevel] > $highest_level} {
-      lappend outside "[$net getName] on [$layer getName]"
-      break
-    }
-  }
-}
-judge "signal wire layers" [expr {[llength $outside] == 0}] \
-  "$wired nets with wires[expr {[llength $outside] ? ", [llength $outside] above $highest: [lrange $outside 0 4]" : ", none above $highest"}]"
 
 set supply_target [dict get $target supply_layer]
 set supply_levels {}
