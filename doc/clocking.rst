@@ -283,8 +283,86 @@ In ``shift`` mode ``tst_mode`` selects ``tst_clk`` at the mux and
 through their gate branches. Where a chain passes from one gate's branch to
 another, a lockup latch (``DLLx1``, transparent while its clock is low) is
 placed after the last flop of the branch it leaves and clocked by that branch.
-The next flop then holds for half a cycle against the skew between the
-branches. At the top, a latch on the top's branch stands where a chain enters
-a partition, and a latch on the partition gate's output stands between the
-partition's two chains. ``tst_scan_en`` reaches all flops and gates and is
-buffered as a tree.
+The next flop then captures the data half a cycle later, which covers the
+skew between the branches. At the top, a latch on the top's branch stands
+where a chain enters a partition, and a latch on the partition gate's output
+stands between the partition's two chains. ``tst_scan_en`` reaches all flops
+and gates and is buffered as a tree.
+
+Lockup latches in the partition
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The number of lockup latches follows from the number of clock branches, not
+from the order of the chains. Synthesis puts a register gate on each group of
+flops that load together, 241 gates for 1,316 flops, and the other 33 flops
+hang directly on the five unit gates. At the stitch the 1,349 scan flops are
+therefore spread over 246 gated-clock nets, with 2 to 16 flops on a net and 6
+on most of them. The stitch keeps the flops of each net together and orders
+the nets by the serpentine position of their centres, so that every net is
+entered once. Each chain of about 337 flops thus crosses 56 to 67 branch
+boundaries. The three cuts between chains fall inside branches, so the
+chains hold 245 boundaries, and each of them has its latch. The table gives
+the counts on the release 1.0 layout of the partition. A boundary counts as a
+unit gate change when the two branches hang on different unit gates.
+
+=====  ==========  ==============  =======================  =================
+chain  scan flops  lockup latches  between register gates   between unit
+                                   of one unit gate         gates
+=====  ==========  ==============  =======================  =================
+0      337         64              61                       3
+1      337         67              61                       6
+2      337         58              35                       23
+3      338         56              51                       5
+all    1,349       245             208                      37
+=====  ==========  ==============  =======================  =================
+
+The clock tree balances all 246 branches against each other, so the two
+branches at a latch differ little. The next table gives the skew at the
+latches and the hold slack of the shift paths, measured by static timing
+analysis of the same layout in ``shift`` mode with its extracted parasitics.
+The skew is the clock arrival at the first flop of the branch entered less
+the arrival at the last flop of the branch left, each the mean of the early
+and late arrival of the rising edge at the slow corner. A positive skew takes
+from hold. The hold slack without the latch is an estimate and not a timed
+path. It takes the data that the flop launches at the latch input, adds the
+wire from the latch to the next flop, and sets it against the next flop's hold
+requirement as timed through the latch. That requirement contains the late
+clock arrival, the 8 ps hold uncertainty, the credit for the shared clock path
+and the flop's scan input hold time.
+
+=====================  =======  ========================  ==============  ====================  ====================
+branch change          latches  skew, min / median / max  hold slack      hold slack without    hold slack without
+                                (slow corner)             through the     the latch, worst /    the latch, worst /
+                                                          latch, worst    median (slow)         median (fast)
+                                                          (slow)
+=====================  =======  ========================  ==============  ====================  ====================
+register gates of one  208      -9.1 / -0.1 / +13.6 ps    5,018.0 ps      20.6 / 56.6 ps        1.4 / 11.2 ps
+unit gate
+unit gates             37       -27.5 / -1.2 / +20.7 ps   5,005.6 ps      23.2 / 47.8 ps        1.0 / 8.7 ps
+all                    245      -27.5 / -0.1 / +20.7 ps   5,005.6 ps      20.6 / 56.1 ps        1.0 / 11.1 ps
+=====================  =======  ========================  ==============  ====================  ====================
+
+Half of the latches see less than 1.4 ps of skew either way, and the largest
+skew is 27.5 ps, between two unit gates. By the estimate, every shift path
+would meet hold without its latch at both corners. At the fast corner the
+margin is thin, with 85 of the 245 paths below the 10 ps hold margin that the
+layout flow's repair keeps.
+
+Ordering the chains by clock gate branch would not remove most of the latches,
+because the stitch already does so. With a latch at every branch change, four
+chains need at least 242 latches. The present stitch has three more, because
+its chain cuts fall inside branches. The count falls only if latches are
+placed where the unit gate changes and not between register gates under one
+unit gate. The present order, which follows position, changes unit gate 37
+times and would keep 37 latches. If the stitch also kept the branches of each
+unit gate together, four chains would need at most four. In both cases the
+shift paths between register gates of one unit gate must meet hold without a
+latch. For the present pairs the estimate above gives at least 20.6 ps at the
+slow corner but only 1.4 ps at the fast corner, so the hold repair would be
+expected to add buffers on these paths. A new order also pairs other branches,
+whose skew and scan wire length have not been measured.
+
+The chains are left unchanged because timing in shift does not ask for it.
+In the release 1.0 layout of the partition, ``shift`` mode has a worst setup
+slack of 4,797.8 ps and a worst hold slack of 25.3 ps at the slow corner, and
+4,884.8 ps and 6.2 ps at the fast corner, with no failing path.
