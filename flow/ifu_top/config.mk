@@ -22,8 +22,11 @@ export TOP_SDC             = $(SDC_FILE)
 # placed database (TOP_BANK_VIEWS, set by the make include).
 export TOP_BANK_VIEWS ?= $(TOP_ROOT)/build/ifu_top/bank_abstract
 
-# Libraries: RVT for the flops, taps and ties, LVT for late paths and the clock tree
-export ASAP7_USE_VT   = RVT LVT
+# Libraries: RVT for the flops, taps and ties, LVT for late paths and the
+# clock tree, and SLVT for the cells of the input ports' paths that stay
+# under PORT_SLVT_SLACK after setup repair with the tree. Synthesis maps to
+# RVT and LVT alone (TOP_SYNTH_VT in the make include).
+export ASAP7_USE_VT   = RVT LVT SLVT
 export CORNER         = WC
 export CORNERS        = slow fast
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(TOP_BANK_VIEWS)/ifu_bank_slow.lib
@@ -103,9 +106,21 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export CTS_BUF_LIST           = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
 export HOLD_SLACK_MARGIN      = 10
 
-# Repair setup to 30 ps above the limit: flat timing reads port paths about
-# 20 ps worse than the top alone, since the partitions' registers move the
-# mean clock arrival that the port budgets count from.
+# Port paths under 60 ps of setup slack with the tree, placement
+# parasitics, go to SLVT, and those still under the setup margin once
+# routed, in the hold ECO
+export PORT_SLVT_SLACK      = 60
+
+# Hold at the input ports: pads of one hold buffer (about 12 ps at FF and
+# 30 ps at SS) behind a port's buffer, while 60 ps of setup is left, and no
+# hold repair on nets into data pins under 150 ps of setup slack
+export HOLD_PAD_PS          = 12
+export HOLD_PAD_SETUP_PS    = 30
+export HOLD_PAD_SETUP_KEEP  = 60
+export HOLD_KEEP_SETUP      = 150
+
+# Repair setup to 30 ps above the limit, the margin that flat timing
+# across the partitions is to keep at the ports.
 export SETUP_SLACK_MARGIN     = 30
 
 # Routing

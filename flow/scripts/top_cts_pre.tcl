@@ -190,9 +190,10 @@ dict for {index gate} $bank_gates {
 }
 
 # Register roots: one in each half of the spine, beside the half's buffer
-# but driven from the centre, for the top's own sinks in that half. Most of
-# the top's registers sit behind a unit gate and a register gate, and the
-# earlier tap gives their trees the time that the two gates take.
+# and driven by it, for the top's own sinks in that half. Tapped from the
+# centre, one stage earlier, the top's registers came 31 ps ahead of the
+# partitions' at SS, and the port budgets, which count from the mean
+# arrival over both, lost that much at the fetch and fill ports.
 set half_sinks {}
 foreach iterm $register_sinks {
   lassign [$iterm getAvgXY] found x y
@@ -201,7 +202,7 @@ foreach iterm $register_sinks {
 set register_nets {}
 foreach half [lsort -integer [dict keys $half_sinks]] {
   set name [lindex {west east} $half]
-  set net [tree_buffer registers_$name $trunk_master $centre_net [lindex $half_x $half] \
+  set net [tree_buffer registers_$name $trunk_master [dict get $column_nets [expr {2 * $half}]] [lindex $half_x $half] \
     [expr {$spine_middle + 2 * $row_height}]]
   foreach iterm [dict get $half_sinks $half] {
     $iterm disconnect

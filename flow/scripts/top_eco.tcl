@@ -104,7 +104,17 @@ for {set round 0} {$round < 3} {incr round} {
 # Repair hold, with the flow's layers and capacity for the routes to come
 source $::env(FASTROUTE_TCL)
 global_route -start_incremental
+
+# Port paths still under the setup margin at SLVT, then the ports' short
+# branches padded for hold, then hold repair of the rest
+source [file join [file dirname [info script]] top_port_vt.tcl]
+port_paths_to_slvt $::env(SETUP_SLACK_MARGIN)
+source [file join [file dirname [info script]] top_hold_pads.tcl]
+pad_port_hold eco $::env(HOLD_BUF_CELL) [expr {$::env(ECO_HOLD_MARGIN) + $::env(HOLD_PAD_PS) / 2.0}] \
+  $::env(HOLD_PAD_PS) $::env(HOLD_PAD_SETUP_PS) $::env(HOLD_PAD_SETUP_KEEP)
+set kept_nets [keep_tight_data_nets $::env(HOLD_KEEP_SETUP)]
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
+release_data_nets $kept_nets
 
 # Mend the few slew misses that routed wires left by a stronger driver of
 # the same function. Repair of the whole design on routed parasitics
