@@ -8,9 +8,9 @@ set platform $::env(FLOW_HOME)/platforms/asap7
 set lib_dir $platform/lib/NLDM
 puts "power: $level at the $corner corner"
 
-# Libraries of the corner in both Vt flavours, then the macros
+# Libraries of the corner in every Vt flavour, then the macros
 set tag [dict get {typical TT slow SS} $corner]
-foreach flavour {RVT LVT} {
+foreach flavour {RVT LVT SLVT} {
   foreach group {AO OA SIMPLE} {
     read_liberty $lib_dir/asap7sc7p5t_${group}_${flavour}_${tag}_nldm_211120.lib.gz
   }
@@ -23,7 +23,7 @@ foreach lib $::env(POWER_MACRO_LIBS) {
 
 # Layout, constraints and parasitics
 read_lef $platform/lef/asap7_tech_1x_201209.lef
-foreach flavour {R L} {
+foreach flavour {R L SL} {
   read_lef $platform/lef/asap7sc7p5t_28_${flavour}_1x_220121a.lef
 }
 foreach lef $::env(POWER_MACRO_LEFS) {

@@ -44,6 +44,7 @@ top)
 read_lef $platform/lef/asap7_tech_1x_201209.lef
 read_lef $platform/lef/asap7sc7p5t_28_R_1x_220121a.lef
 read_lef $platform/lef/asap7sc7p5t_28_L_1x_220121a.lef
+read_lef $platform/lef/asap7sc7p5t_28_SL_1x_220121a.lef
 read_lef $bank_lef
 read_def build/ifu_top/ifu_top_placed.def
 write_verilog -remove_cells {TAPCELL*} $netlist

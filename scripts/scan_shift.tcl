@@ -6,7 +6,7 @@ set platform $::env(FLOW_HOME)/platforms/asap7
 
 # Read the kit and the netlists, flattened
 read_lef $platform/lef/asap7_tech_1x_201209.lef
-foreach flavour {R L} {
+foreach flavour {R L SL} {
   read_lef $platform/lef/asap7sc7p5t_28_${flavour}_1x_220121a.lef
 }
 foreach macro {fakeram_256x128 fakeregfile_32x46} {

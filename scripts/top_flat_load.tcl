@@ -41,10 +41,10 @@ foreach partition $partitions {
 }
 
 # Stop where drivers are left without parasitics, as with a wrong or
-# missing file. Only drivers that reach no load may go without: the full
-# adders' inverted carry outputs (CON), which synthesis leaves unused, 242
-# in the top and 116 in each partition. A driver with a load and no
-# parasitics would be timed with no wire.
+# missing file. Only drivers that reach no load may go without, such as
+# the full adders' inverted carry outputs (CON) that synthesis leaves
+# unused. A driver with a load and no parasitics would be timed with no
+# wire.
 with_output_to_variable annotation {report_parasitic_annotation -report_unannotated}
 set lines [split [string trim $annotation] "\n"]
 if {![regexp {(?i)^found\s+(\d+)\s+unannotated drivers} [lindex $lines 0] -> unannotated]} {
