@@ -2,7 +2,7 @@
 # Gate-level simulation with poppy
 #
 #   tools/gate_sim.sh cells DIR
-#       writes DIR/cells.f, the kit's cell models in RVT and LVT for poppy
+#       writes DIR/cells.f, the kit's cell models in RVT, LVT and SLVT for poppy
 #   tools/gate_sim.sh run FILELIST TOP LOG [--activity SAIF SCOPE FROM_PS] [ARGS...]
 #       runs TOP in four states without cell delays; ARGS are plusargs and
 #       +define+ options. With --activity, poppy writes the toggle counts of
@@ -15,15 +15,17 @@ cells)
   kit=$FLOW_HOME/platforms/asap7/verilog/stdcell
   mkdir -p "$dir"
 
-  # Take the kit's RVT models as they are, and make the LVT ones from them
-  # by name: the kit ships RVT models only, and the flavours share their
-  # function
+  # Take the kit's RVT models as they are, and make the LVT and SLVT ones
+  # from them by name: the kit ships RVT models only, and the flavours share
+  # their function
   : > "$dir/cells.f"
   for model in "$kit"/asap7sc7p5t_{AO,INVBUF,OA,SEQ,SIMPLE}_RVT_TT_*.v; do
     name=$(basename "$model" .v)
-    sed 's/_ASAP7_75t_R\b/_ASAP7_75t_L/g' "$model" > "$dir/${name/_RVT_/_LVT_}.v"
     echo "$model" >> "$dir/cells.f"
-    echo "$dir/${name/_RVT_/_LVT_}.v" >> "$dir/cells.f"
+    for flavour in L:LVT SL:SLVT; do
+      sed "s/_ASAP7_75t_R\b/_ASAP7_75t_${flavour%%:*}/g" "$model" > "$dir/${name/_RVT_/_${flavour#*:}_}.v"
+      echo "$dir/${name/_RVT_/_${flavour#*:}_}.v" >> "$dir/cells.f"
+    done
   done
   echo "gate sim: $(xargs cat < "$dir/cells.f" | grep -c '^module') cell models listed in $dir/cells.f"
   ;;
