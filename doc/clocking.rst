@@ -157,11 +157,14 @@ margin to the spine's west end and east along the middle of the spine to a
 clock pins), four buffers in all. From the centre, one buffer in the middle
 of each half drives the partition gates (``ICGx2``, LVT) of its two columns,
 which stand on the spine's edges beside the partitions' clock pins. The top's
-own sinks hang on two register roots, one in each half, which the centre
-drives. The tree builder builds the register trees below these roots and
-balances them against the partitions' insertion, taken from the partition's
-timing views, because each partition port is a flop-to-flop path across the
-boundary. The trunk, the spine tree and the partition gates are kept from
+own sinks hang on two register roots, one in each half, driven by the same
+half buffer as the partition gates. The tree builder builds the register
+trees below these roots and balances them against the partitions' insertion,
+taken from the partition's timing views, because each partition port is a
+flop-to-flop path across the boundary. Release 1.0 drove the register roots
+from the centre, one stage earlier, and the top's registers then arrived
+31 ps ahead of the partitions'. Flat, the port budgets count from the mean
+over both, so the fetch and fill ports' capture registers lost that time. The trunk, the spine tree and the partition gates are kept from
 the tree builder and from repair. Clock wires are estimated on M6 at the top
 and on M5 in the partition.
 

@@ -4,9 +4,10 @@ Design review
 The plan was reviewed twice by working concrete cases through it, and every
 fault found was shown with its failing case. Rows R1 to R10 come from the
 review of the architecture, and rows C1 to C5 from the review of the plan that
-followed. Every fault was fixed in the plan, and the last column names the
-testbench run (``+test=NAME``), assertion, model or script that covers the fix
-and its result.
+followed. Rows H1 to H5 come from a reading of release 1.0 and of its clean
+``make signoff`` run, and were fixed in release 1.1. Every fault was fixed,
+and the last column names the testbench run (``+test=NAME``), assertion,
+model, script or run that covers the fix and its result.
 
 All twelve testbench runs pass in the function sign-off of the top
 (``signoff run signoff/ifu_top.toml --only lock,design,bench,coverage``, run
@@ -198,6 +199,60 @@ a test mode or simulation.
      - The assertion ``start_after_settle`` in the BIST sequencer, and the
        select's paths timed in ``func`` mode in the layout sign-off of both
        levels. Passed.
+   * - H1
+     - Flat timing with the port budgets read -0.5 ps of setup at SS in
+       ``func`` and ``bist`` (``fill_valid`` into the fill data registers),
+       while the top's own sign-off passed. Hold repair had put up to three
+       buffers (91 ps) behind the fill port's load mux, and five behind the
+       fetch port's, so the long enable paid for the short data input's
+       hold. Flat, the top's registers arrived 31 ps ahead of the
+       partitions', and the mean that the budgets count from moved away from
+       the top's capture registers.
+     - high
+     - Hold delay goes behind the port buffers, and hold repair leaves data
+       nets with under 150 ps of setup slack alone. The register roots are
+       driven from the half buffers, one stage later. Repair may use SLVT,
+       and the ports' paths under 60 ps go to SLVT after the clock tree.
+     - ``make top-flat`` in the release 1.1 ``make signoff`` run: ports
+       +59.4 ps setup at SS, +23.1 ps hold at FF, registers +90.6 ps and
+       +11.3 ps. The trials are in the run record Release 1.1, flat port
+       timing. Passed.
+   * - H2
+     - The flat runs accepted up to 2,000 drivers without parasitics, and
+       read 1,170, without knowing which. A net with a load and no
+       parasitics is timed with no wire.
+     - medium
+     - The 1,170 are the unused inverted carry outputs of full adders, none
+       with a load. The flat loader fails on any driver with a load and no
+       or partial parasitics, and on more than 1,170 in all.
+     - The flat loader in the same run (1,170, none with a load), and the
+       same session with one partition's parasitics left out, which fails
+       with 6,023 loaded drivers unannotated. Passed.
+   * - H3
+     - ``make top-flat`` printed PASS while its port paths read -0.5 ps, and
+       no report held the failing port paths.
+     - medium
+     - The flat check judges the port paths in every mode and corner and
+       writes the worst 20 of each kind with the launch and capture clock
+       arrivals and the mean that the budgets count from.
+     - The release 1.0 layout fails it at -0.5 ps, and the release 1.1
+       ``make signoff`` run passes it. Passed.
+   * - H4
+     - The floorplan check passed its signal wire layer item with no wire
+       to read, since it runs on the placed database.
+     - medium
+     - The item is removed. The routed wires' layers are held by sign-off's
+       routing check (``top_layer`` in each level's limits).
+     - ``routing`` in the sign-off runs of both levels. Passed.
+   * - H5
+     - The partition's four scan chains carry 245 lockup latches for 1,349
+       flops, with no cause given.
+     - medium
+     - One latch stands at each change of gated-clock branch, and the 1,349
+       flops sit on 246 branches, each entered once. Ordering by branch is
+       already done. The chains are unchanged, because shift timing passes.
+     - Clocking and scan, section Lockup latches in the partition, measured
+       on the release 1.0 layout of the partition, which release 1.1 keeps.
 
 The architecture review also recomputed the following and found them sound:
 the cache mapping, the 276-bit slot of six 46-bit words, the latency (14

@@ -279,6 +279,10 @@ script                   bad input                                     exit
 ``top_flat_load.tcl``    partition SPEF cut after its first 623 of     1
                          6,234 nets
 ``top_flat_timing.tcl``  ``func`` without its clocks                   1
+``top_flat_timing.tcl``  the release 1.0 layout, whose port paths      1
+                         read -0.5 ps at SS
+``top_flat_load.tcl``    the release 1.0 layout with the parasitics    1
+                         of ``u_bank0`` left out
 ``scan_shift.sh``        partition netlist with the scan input of one  1
                          flop tied to 0
 ``power_workloads.sh``   ``LAYOUT_BUILD`` naming a folder without      1
@@ -308,6 +312,8 @@ The lines printed, in the same order:
    flat timing: FAIL, func_700 slow misses, paths in .../func_700_slow_setup.txt and .../func_700_slow_hold.txt
    flat: FAIL, 41339 drivers without parasitics, more than 2000
    flat timing: FAIL, .../func_noclock.sdc defines no clock
+   flat timing: FAIL, func slow misses at the ports, paths in .../func_slow_ports_setup.txt and .../func_slow_ports_hold.txt
+   flat: FAIL, 6023 drivers with loads have no or partial parasitics: u_bank0/_04480_/Y u_bank0/_04481_/Y ...
    scan trace: FAIL, 299 scan flops are on no chain
    scan shift: FAIL, chain trace (see .../scan_bank_cut/trace.log)
    power workloads: FAIL, .../ifu_bank/results/asap7/ifu_bank/base/6_final.v is missing
@@ -316,6 +322,11 @@ The lines printed, in the same order:
    ir sum: FAIL, 2.530% over 2.4% at full load
    ir sum: FAIL, .../report.json cannot be read
    ir offsets: FAIL at (10.5, 11), a partition counts without its power: the power of ifu_bank is only what Liberty and power.macro_mw state, if anything, so power and IR drop are estimates
+
+The last two runs read the release 1.0 layouts, the first with the port
+paths judged and the second from a copy of the loader that skips the first
+partition's parasitics (7,193 drivers without parasitics, 6,023 of them
+with a load).
 
 The raised and the cut reports of the IR sum are copies of the depth-16
 sign-off reports, whose DEF entries were pointed at ``build/d16``. The
