@@ -85,14 +85,13 @@ The port registers sit within 14.5 ps of their mean
 clock arrival at SS, against a limit of 55.6 ps. The top side of each budget
 is checked flat, with the partitions' netlists and parasitics under the
 top's (``scripts/top_flat_timing.tcl``, run by ``make signoff``). There the
-worst setup slack between registers is +51.5
-ps at SS and the worst hold slack +19.3 ps at FF, in
-every mode. With the ports included, the worst setup slack at SS is
--0.5 ps. Port paths read worse flat than in
-the top's own sign-off, because the partitions' registers, whose clock
-arrives later than the top's own, move the mean clock arrival that the port
-budgets count from. The top's repair after the clock tree therefore aims
-30 ps above the setup limit. Since repair keeps the port buffers that
-sign-off asks for, it no longer reaches that margin on the fetch and fill
-port paths, and the flat figure with the ports is a miss, listed in
-``signoff/pending``. The flat check judges the paths between registers.
+worst setup slack between registers is +78.7 ps at SS and the worst hold
+slack +19.1 ps at FF, and at the ports +50.2 ps and +4.9 ps, in every mode.
+Flat, the budgets count from the mean clock arrival over the top's and the
+partitions' registers together, while the top's own sign-off counts it over
+the top's registers alone. The top's register tree therefore hangs one stage
+below the partition gates' branch point, so that both means lie within
+20 ps, and the top's repair after the clock tree aims 30 ps above the setup
+limit. Hold delay for the ports goes behind their buffers, where only the
+short data inputs pass, never behind a capture register's mux, which the
+long enables share.

@@ -187,29 +187,27 @@ figure at SS, late, with derate               measured                          
 ============================================  ==============================================  ===============
 partition, clock pin to latest register       203.3 ps                                        262.5 ps (plan)
 partition, register skew                      37.5 ps
-top, ``clk`` to the partition clock pins      339.8 to                                        315 ps (plan)
-                                              341.9 ps
-top, ``clk`` to the top's registers           465.5 to
-                                              529.5 ps
-block, ``clk`` to the latest register         541.1 ps                                        595 ps
-skew across the partitions' registers         39.6 ps                                         100 ps
+top, ``clk`` to the partition clock pins      334.2 to                                        315 ps (plan)
+                                              338.0 ps
+top, ``clk`` to the top's registers           497.8 to
+                                              573.8 ps
+block, ``clk`` to the latest register         573.8 ps                                        595 ps
+skew across the partitions' registers         41.7 ps                                         100 ps
 ============================================  ==============================================  ===============
 
 The plan gave the top 300 ps (315 ps with derate) and the partition 250 ps
-(262.5 ps). The top's share comes out 26.9 ps
-over its plan, because the trunk must cross from the southwest corner to the
-middle of the spine, and the partition's share
-59.2 ps under. The block therefore keeps
-53.9 ps to the specification's 595 ps. The
-top's registers arrive at 488.0 ps on average
-and the partitions' at 523.1 ps. The budgets
-and the wire behind them are derived in Floorplan and budgets, section Clock
-insertion. Clock slew stays within the Liberty and SDC limits at every
-corner and mode, and within the kit's 60 ps at clock pins at the typical
-corner (worst 45.7 ps in the partition and
-51.1 ps in the flat top). The flat runs of the
-top read no parasitics for 1,170 drivers (the
-scripts allow 2,000), which are then timed from their pin loads alone.
+(262.5 ps). The top's share to the partition pins comes out 23 ps over its
+plan, because the trunk must cross from the southwest corner to the middle
+of the spine, and the partition's share 59.2 ps under. The top's own
+registers hang one stage below the partition gates' branch point, so they
+arrive at 538.3 ps on average against the partitions' 518.5 ps, and the
+latest of them, at 573.8 ps, keeps 21.2 ps to the specification's 595 ps.
+The budgets and the wire behind them are derived in Floorplan and budgets,
+section Clock insertion. Clock slew stays within the Liberty and SDC limits
+at every corner and mode, and within the kit's 60 ps at clock pins at the
+typical corner (worst 45.7 ps in the partition and 51.4 ps in the flat top).
+The flat runs of the top read no parasitics for 1,171 drivers, the unused
+inverted carry outputs of full adders, none of which drives a load.
 
 Reset
 -----

@@ -38,8 +38,8 @@ entries move the cell area by about 63 um², less than one point of the
 partition's utilization. In the sign-off run the routed partition holds
 5,783 cells, taps and buffers included, with
 980 um² of standard-cell area. The routed top holds
-38,064 cells of its own with
-6,728 um². These cells take about a third of the
+38,315 cells of its own with
+6,735 um². These cells take about a third of the
 spine's rows, so the spine's height is set by its wiring, not by its cells.
 
 Partition outline
@@ -288,18 +288,21 @@ plan split it between the levels as follows:
 =============================================  ===========  ============  ==============================================
 share                                          plan, SS     with derate   measured, SS late
 =============================================  ===========  ============  ==============================================
-top, ``clk`` to the partition clock pins       300 ps       315 ps        339.8 to
-                                                                          341.9 ps
+top, ``clk`` to the partition clock pins       300 ps       315 ps        334.2 to
+                                                                          338.0 ps
 partition, clock pin to registers              250 ps       262.5 ps      203.3 ps (latest)
-total, ``clk`` to the latest register          550 ps       577.5 ps      541.1 ps
+total, ``clk`` to the latest register          550 ps       577.5 ps      537.4 ps (partitions),
+                                                                          573.8 ps (top)
 =============================================  ===========  ============  ==============================================
 
 The top's share runs over its plan and the partition's under it, and the
 total is what the limit binds. The partition figure comes from
 ``scripts/clock_insertion.tcl`` and the top figures from
 ``scripts/top_clock_tree.tcl``, flat over all eight partitions, both run by
-``make signoff``. The skew across the partitions' registers is
-39.6 ps against a limit of 100 ps. The tree itself is
+``make signoff``. The top's own registers arrive one stage after the
+partition gates' branch point, so their latest (573.8 ps) is the block's
+latest. The skew across the partitions' registers is
+41.7 ps against a limit of 100 ps. The tree itself is
 described in Clocking, reset and scan, section Clock tree.
 
 Static IR drop
@@ -313,7 +316,7 @@ the limit is shared between them:
 =========  ========  ======================================================  ====================================
 level      limit     path                                                    measured
 =========  ========  ======================================================  ====================================
-top        1.6%      bumps, M9 and M8 straps, M7 straps down to the          1.058%
+top        1.6%      bumps, M9 and M8 straps, M7 straps down to the          1.057%
                      partitions' M6 pins
 partition  0.8%      M6 straps to the M1 and M2 rails                        0.712%
 total      2.4%                                                              1.770%
@@ -371,7 +374,6 @@ edge   register                        place
 The longest wires run from the splitter and the pointer at the west end to
 column 3, and from bank 0's output register along the OR chain to the east-end
 register. In the sign-off run the worst setup slack of the top at SS is
-+14.3 ps. With the partitions flat
-(``scripts/top_flat_timing.tcl``), it is +51.5
-ps between registers and -0.5 ps with the
-ports, a miss listed in ``signoff/pending``.
++50.3 ps. With the partitions flat
+(``scripts/top_flat_timing.tcl``), it is +78.7 ps between registers and
++50.2 ps at the ports.

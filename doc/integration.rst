@@ -83,7 +83,7 @@ bump to cell:
 level                limit     path                                              measured
 ===================  ========  ================================================  ==================================
 partition            0.8%      M6 straps to the M1 and M2 rails                  0.712%
-top, nominal place   1.6%      bumps, M9 and M8 straps, M7 straps down to the    1.058%
+top, nominal place   1.6%      bumps, M9 and M8 straps, M7 straps down to the    1.057%
                                partitions' M6 pins
 top, worst offset    1.6%      as above                                          1.368%
 sum, nominal place   2.4%                                                        1.770%
@@ -118,12 +118,12 @@ at SS with the 5% late derate:
 =======================================  ==============================================  ========
 path from ``clk``                        measured                                        limit
 =======================================  ==============================================  ========
-to the partitions' clock pins            339.8 to
-                                         341.9 ps
-to the top's own registers               465.5 to
-                                         529.5 ps
-to the latest register of the block      541.1 ps                                        595 ps
-skew across the partitions' registers    39.6 ps                                         100 ps
+to the partitions' clock pins            334.2 to
+                                         338.0 ps
+to the top's own registers               497.8 to
+                                         573.8 ps
+to the latest register of the block      573.8 ps                                        595 ps
+skew across the partitions' registers    41.7 ps                                         100 ps
 =======================================  ==============================================  ========
 
 The chip's clock spine must deliver ``clk`` to the pin at 0.9 GHz with a slew
@@ -361,15 +361,17 @@ The power of the standard cells at full load, at idle and under partial load
 runs the testbench's workloads on the routed netlists and takes their
 activity with the layouts' parasitics. The target fails when idle power
 exceeds 15% or partial load 45% of full load. These figures leave the
-macros out.
+macros out. The top holds 1,001 SLVT cells (2.6% of its own cells,
+1.2% of the block), all of them logic and buffers on its late paths, and
+their leakage is in these figures.
 
 =======  =================================  ======================================  ======================================
 corner   full load (mW)                     idle (mW, share)                        partial load (mW, share)
 =======  =================================  ======================================  ======================================
-typical  41.677                             0.702,                                  15.703,
-                                            1.7%                                    37.7%
-slow     33.606                             0.931,                                  12.924,
-                                            2.8%                                    38.5%
+typical  41.744                             0.756,                                  15.589,
+                                            1.8%                                    37.3%
+slow     33.749                             1.046,                                  12.913,
+                                            3.1%                                    38.3%
 =======  =================================  ======================================  ======================================
 
 The power check of the sign-off run adds the macros from the estimates in

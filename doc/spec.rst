@@ -219,8 +219,8 @@ clock tree included.
 level                           plan       synthesized                       placed and routed
 ==============================  =========  ================================  =================================
 bank partition                  20,000     4,123                             5,783
-top's own logic                 18,000     24,969                            38,064
-block, with eight partitions    178,000    57,901                            84,328
+top's own logic                 18,000     24,969                            38,315
+block, with eight partitions    178,000    57,901                            84,579
 ==============================  =========  ================================  =================================
 
 The estimate was off for the partition because the bank's storage lies in

@@ -221,23 +221,24 @@ script                   measures                         limit              las
                                                                              36.3 ps FF
 ``utilization.tcl``      cells, taps and macros over      54%, within 1      53.7%
                          the core                         point
-``vt_share.tcl``         share of SLVT cells: partition,  32%                0.0%, 0.0%,
-                         top's own, block as placed                          0.0%
+``vt_share.tcl``         share of SLVT cells: partition,  32%                0.0%, 2.6%,
+                         top's own, block as placed                          1.2%
 ``gated_flops.tcl``      flops behind a clock gate        at least 92%       100.0% partition,
                                                                              98.5% top,
                                                                              99.3% block
-``check_floorplan.tcl``  die, utilization, keepouts,      each level's       15 of 15 partition
-                         pin edges, macro orientation,    targets            items, 19 of 19 top
+``check_floorplan.tcl``  die, utilization, keepouts,      each level's       14 of 14 partition
+                         pin edges, macro orientation,    targets            items, 18 of 18 top
                          scan chains of a placed level                       items
-``top_clock_tree.tcl``   flat insertion to every          595 ps, 100 ps     541.1 ps,
-                         register, skew across                               39.6 ps
+``top_clock_tree.tcl``   flat insertion to every          595 ps, 100 ps     573.8 ps,
+                         register, skew across                               41.7 ps
                          partitions
-``top_clock_slew.tcl``   flat clock slew, every corner    Liberty, SDC, and  51.1 ps at TT pins
+``top_clock_slew.tcl``   flat clock slew, every corner    Liberty, SDC, and  51.4 ps at TT pins
                          and mode                         60 ps at TT pins
-``top_flat_timing.tcl``  flat setup and hold between      0 ps               +51.5 ps SS,
-                         registers                                           +19.3 ps FF
-``power_workloads.sh``   idle and partial power as        15% and 45%        1.7% and
-                         shares of full load                                 37.7% at TT
+``top_flat_timing.tcl``  flat setup and hold between      0 ps               +78.7 ps SS, +19.1 ps FF
+                         registers and at the ports                          registers; +50.2 ps SS,
+                                                                             +4.9 ps FF ports
+``power_workloads.sh``   idle and partial power as        15% and 45%        1.8% and
+                         shares of full load                                 37.3% at TT
 ``scan_shift.sh``        chain trace and shift through    every bit          20,495 flops on 16
                          every chain                                         chains, all pass
 ``ir_sum.tcl``           static IR drop of both levels    2.4%               1.770%

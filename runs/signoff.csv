@@ -31,16 +31,16 @@ ifu_top,bench_partial_window_rate_per_kcycle,500
 ifu_top,bench_window_rate_per_kcycle,1000
 ifu_top,bench_workload_end_ns,7383
 ifu_top,bench_workload_start_ns,2935
-ifu_top,cell_area_um2,6727.85
+ifu_top,cell_area_um2,6735.26
 ifu_top,core_area_um2,59880.6
 ifu_top,die_area_um2,104171
 ifu_top,excepted_endpoints,66
 ifu_top,exceptions,12
-ifu_top,hold_slack_ns,0.018388
+ifu_top,hold_slack_ns,0.014224
 ifu_top,max_delays_ns,1.111
 ifu_top,period_ns,1.111
-ifu_top,power_mw,266.323
-ifu_top,setup_slack_ns,0.014286
+ifu_top,power_mw,266.445
+ifu_top,setup_slack_ns,0.050327
 ifu_top,synth_cells,24969
-ifu_top,timed_endpoints,74949
-ifu_top,wire_length_um,803095
+ifu_top,timed_endpoints,74952
+ifu_top,wire_length_um,804590
