@@ -473,14 +473,14 @@ The tolerance of 15 ps is under half the 33 ps setup uncertainty, so a view
 inside it cannot hide a miss that the uncertainty would not cover. It lies
 above the largest difference found on a correct view, which comes from the
 view's table interpolation, and a view from the wrong corner is off by 80 ps
-or more. ``make handoff`` on the final databases gives:
+or more. ``make handoff`` on the databases of the release 1.1 run gives:
 
 ============ ========================================== =========================================
 Corner       Largest difference                         Port
 ============ ========================================== =========================================
-SS           9.4 ps                                       ``axi_wdata``
-TT           10.1 ps (hold)                               ``axi_wdata``
-FF           10.1 ps (setup)                              ``axi_wdata``
+SS           8.8 ps (hold)                                ``fill_data``
+TT           7.5 ps (hold)                                ``fill_data``
+FF           6.1 ps (hold)                                ``fill_data``
 ============ ========================================== =========================================
 
 The check was seen to fail on the databases of the earlier depth-16 layout

@@ -6,33 +6,43 @@ worst corner for hold; "ideal" means before the clock tree. Area is the
 standard-cell area without fill. The records beside this page give the
 paths, causes and fixes.
 
-=============================  ======  ===============  =========  ====  ==========  =====================  ===  ==========  ========================
-run                            commit  stage reached    WNS        TNS   hold        overflow               DRC  cell area   record
-=============================  ======  ===============  =========  ====  ==========  =====================  ===  ==========  ========================
-partition, first placement     06da90b placement        +299 ps    0     +43 ideal   -                      -    54.3% util  (in the commit message)
-partition, clock tree trial    06da90b clock tree       +184 ps    0     +10 ps      -                      -    -           ifu_bank_route.rst
-partition, back end            11b60f3 detailed route   +295 ps    0     +3.5 ps     204 tracks, 171 edges  0    887 um2     ifu_bank_route.rst
-partition, whole sign-off      86f0bec sign-off         +295 ps    0     +3.5 ps     -                      0    887 um2     ifu_bank_signoff.txt
-top, first placement           fe7b354 placement        +82.4 ps   0     +43.5 ideal 75 tracks (trial)      -    4,642 um2   (in the commit message)
-top, back end                  792505f detailed route   +12.6 ps   0     +16.4 ps    40 edges, one track    0    6,522 um2   ifu_top_route.rst
-top, layout and decks          792505f sign-off groups  +12.6 ps   0     +16.4 ps    -                      0    6,522 um2   ifu_top_signoff.txt
-top, whole sign-off           dc3d056 sign-off         +12.6 ps   0     +16.4 ps    -                      0    6,522 um2   ifu_top_signoff.txt
-landing checks, clean clone    952ffca CI               -          -     -           -                      -    -           ci_checks.rst
-own target scripts             4a22daf placed top       -          -     -           -                      -    -           power_scan_ir.rst
-partition, depth 24 outlines   f623574 detailed route   +216 ps    0     -           25, 16, 0, 2, 1 edges  0    -           closure_depth24.rst
-top, depth 24 first            490b18b sign-off slack   -3.6 ps    -3.6  -           96 edges               0    -           closure_depth24.rst
-top, clock entry held          a40e062 sign-off slack   +20.1 ps   0     +18.1 ps    95 edges               0    -           closure_depth24.rst
-top, outline trials            a40e062 global route     -          -     -           82 to 20,502 edges     -    -           closure_depth24.rst
-top, port paths, repair +30    882e43d sign-off slack   +26.9 ps   0     +18.0 ps    94 edges               0    -           closure_depth24.rst
-top, IR grid trials            18ec53c power and IR     -          -     -           -                      -    -           closure_depth24.rst
-make signoff, trial            9923a77 sign-off         +30.4 ps   0     +11.5 ps    77 edges               0    6,584 um2   closure_depth24.rst
-make signoff, second           8ac5258 sign-off         +35.1 ps   0     +5.5 ps     106 edges              0    -           closure_depth24.rst
-make signoff, final            25b9cb4 sign-off         +14.3 ps   0     +18.4 ps    128 edges (1 in bank)  0    6,728 um2   ifu_top_signoff.txt
-partition release              f37d49d sign-off         +285.7 ps  0     +5.5 ps     -                      0    980 um2     ifu_bank_signoff.txt
-IR offsets, five places        f37d49d power and IR     -          -     -           -                      -    -           closure_depth24.rst
-top release                    f37d49d sign-off         +14.3 ps   0     +18.4 ps    -                      0    6,728 um2   ifu_top_signoff.txt
-landing checks, clean clone    9199ec1 CI               -          -     -           -                      -    -           (8 passed, 0 failed)
-=============================  ======  ===============  =========  ====  ==========  =====================  ===  ==========  ========================
+=============================  =======  ===============  =========  ====  ===========  =====================  ===  ==========  ========================
+run                            commit   stage reached    WNS        TNS   hold         overflow               DRC  cell area   record
+=============================  =======  ===============  =========  ====  ===========  =====================  ===  ==========  ========================
+partition, first placement     06da90b  placement        +299 ps    0     +43 ideal    -                      -    54.3% util  (in the commit message)
+partition, clock tree trial    06da90b  clock tree       +184 ps    0     +10 ps       -                      -    -           ifu_bank_route.rst
+partition, back end            11b60f3  detailed route   +295 ps    0     +3.5 ps      204 tracks, 171 edges  0    887 um2     ifu_bank_route.rst
+partition, whole sign-off      86f0bec  sign-off         +295 ps    0     +3.5 ps      -                      0    887 um2     ifu_bank_signoff.txt
+top, first placement           fe7b354  placement        +82.4 ps   0     +43.5 ideal  75 tracks (trial)      -    4,642 um2   (in the commit message)
+top, back end                  792505f  detailed route   +12.6 ps   0     +16.4 ps     40 edges, one track    0    6,522 um2   ifu_top_route.rst
+top, layout and decks          792505f  sign-off groups  +12.6 ps   0     +16.4 ps     -                      0    6,522 um2   ifu_top_signoff.txt
+top, whole sign-off            dc3d056  sign-off         +12.6 ps   0     +16.4 ps     -                      0    6,522 um2   ifu_top_signoff.txt
+landing checks, clean clone    952ffca  CI               -          -     -            -                      -    -           ci_checks.rst
+own target scripts             4a22daf  placed top       -          -     -            -                      -    -           power_scan_ir.rst
+partition, depth 24 outlines   f623574  detailed route   +216 ps    0     -            25, 16, 0, 2, 1 edges  0    -           closure_depth24.rst
+top, depth 24 first            490b18b  sign-off slack   -3.6 ps    -3.6  -            96 edges               0    -           closure_depth24.rst
+top, clock entry held          a40e062  sign-off slack   +20.1 ps   0     +18.1 ps     95 edges               0    -           closure_depth24.rst
+top, outline trials            a40e062  global route     -          -     -            82 to 20,502 edges     -    -           closure_depth24.rst
+top, port paths, repair +30    882e43d  sign-off slack   +26.9 ps   0     +18.0 ps     94 edges               0    -           closure_depth24.rst
+top, IR grid trials            18ec53c  power and IR     -          -     -            -                      -    -           closure_depth24.rst
+make signoff, trial            9923a77  sign-off         +30.4 ps   0     +11.5 ps     77 edges               0    6,584 um2   closure_depth24.rst
+make signoff, second           8ac5258  sign-off         +35.1 ps   0     +5.5 ps      106 edges              0    -           closure_depth24.rst
+make signoff, final            25b9cb4  sign-off         +14.3 ps   0     +18.4 ps     128 edges (1 in bank)  0    6,728 um2   ifu_top_signoff.txt
+partition release              f37d49d  sign-off         +285.7 ps  0     +5.5 ps      -                      0    980 um2     ifu_bank_signoff.txt
+IR offsets, five places        f37d49d  power and IR     -          -     -            -                      -    -           closure_depth24.rst
+top release                    f37d49d  sign-off         +14.3 ps   0     +18.4 ps     -                      0    6,728 um2   ifu_top_signoff.txt
+landing checks, clean clone    9199ec1  CI               -          -     -            -                      -    -           (8 passed, 0 failed)
+top, release 1.0 read flat     bc85a9e  flat timing      -0.5 ps    -0.5  +19.3 ps     -                      -    -           closure_release11.rst
+top, hold pads trial           -        detailed route   +0.8 ps    0     +19.3 ps     -                      -    -           closure_release11.rst
+top, roots one stage later     -        detailed route   +17.2 ps   0     +18.1 ps     -                      -    -           closure_release11.rst
+top, SLVT for repair           5b80fca  detailed route   +59.4 ps   0     +11.3 ps     -                      -    -           closure_release11.rst
+make signoff, 1.1 trial        5b80fca  sign-off         +58.7 ps   0     +11.2 ps     -                      0    -           closure_release11.rst
+top, SLVT logic only           0fc30da  detailed route   +50.2 ps   0     +4.9 ps      106 edges              -    -           closure_release11.rst
+make signoff, release 1.1      adc41e3  sign-off         +50.3 ps   0     +14.2 ps     106 edges (1 in bank)  0    6,735 um2   ifu_top_signoff.txt
+partition release 1.1          6d751dc  sign-off         +285.7 ps  0     +5.5 ps      -                      0    980 um2     ifu_bank_signoff.txt
+top release 1.1                6d751dc  sign-off         +50.3 ps   0     +14.2 ps     -                      0    6,735 um2   ifu_top_signoff.txt
+landing checks, clean clone    adc41e3  CI               -          -     -            -                      -    -           (8 passed, 0 failed)
+=============================  =======  ===============  =========  ====  ===========  =====================  ===  ==========  ========================
 
 The depth-16 whole sign-off runs gave SIGNOFF PASS at both levels. The
 trial ``make signoff`` run at depth 24 (9923a77) passed the partition and
@@ -58,8 +68,19 @@ top's release run followed at f37d49d, whose make targets no longer call
 the flow from a check. The landing checks passed on a clean clone of
 9199ec1 (8 passed, 0 failed, 9 minutes on a loaded machine).
 
+Release 1.1 changed only the top's layout flow. Its trials read the flat
+port paths at SS (the WNS and hold columns of the trial rows are flat
+figures, ports included). The two trials without a commit ran from the
+work tree between 59a7f3e and 5b80fca, whose flow holds both changes. The release 1.1 ``make signoff`` run gave
+SIGNOFF PASS at both levels with 0 steps failed, recorded in
+``signoff.csv``. The 1.1 trial run of 5b80fca passed sign-off but failed
+four own checks, which met SLVT registers and clock gates and one more
+unloaded adder output than the flat loader allowed; it was stopped in the IR
+offsets. The record Release 1.1, flat port timing, gives the paths, causes
+and figures.
+
 Pictures: ``ifu_bank_final.png`` and ``ifu_top_final.png`` (the routed
-layouts of the final run), ``ifu_bank_congestion.png`` and
+layouts of the last run), ``ifu_bank_congestion.png`` and
 ``ifu_top_congestion.png`` (gcell edges over capacity at global route in the
 final run), ``*_congestion_depth16.png`` (the same at depth 16), and
 ``ifu_bank_place.png`` and ``ifu_top_place.png`` (placed layouts at depth

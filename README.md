@@ -12,47 +12,47 @@ clocks. The bank partition `ifu_bank` is hardened once and placed eight times
 <img src="runs/ifu_top_final.png" width="480" alt="Routed top level: eight partitions in two rows around the spine">
 
 Both levels give **SIGNOFF PASS** in one `make signoff` run from a clean
-checkout of commit 25b9cb4, and again in the release runs (`--release`) on
-the same layouts. The project's own checks all pass, with two misses listed
-below: flat timing with the ports included, and one-track global-route
-overflow. The run record is [runs/index.rst](runs/index.rst). The
+checkout of commit adc41e3 (release 1.1), with 0 steps failed, and again in
+the release runs (`--release`) on the same layouts. Every own check passes,
+flat timing with the ports included. One miss stays listed: global-route
+overflow of one track. The run record is [runs/index.rst](runs/index.rst). The
 specification is in [doc/](doc/index.rst), the ports and registers in
 [doc/interface.rst](doc/interface.rst), and the notes for chip integration
 in [doc/integration.rst](doc/integration.rst).
 
 ## Targets and results
 
-Every figure below comes from that `make signoff` run (sign-off reports in
-`build/signoff/ifu_bank` and `build/signoff/ifu_top`, own checks as named),
-unless the row names another run. SS is 0.63 V, 100 C with 5% OCV; hold is
+Every figure below comes from that `make signoff` run of release 1.1
+(sign-off reports in `build/signoff/ifu_bank` and `build/signoff/ifu_top`,
+own checks as named), unless the row names another run. SS is 0.63 V, 100 C with 5% OCV; hold is
 also checked at FF.
 
 | target | limit | measured | check |
 |---|---|---|---|
-| core clock, setup, every mode, SS | 1.111 ns, slack >= 0 | partition +285.7 ps; top +14.3 ps by the partition's views; flat +51.5 ps between registers, -0.5 ps with the ports | sign-off `slack`; `make top-flat` |
-| hold, every mode, FF | slack >= 0 | partition +5.5 ps; top +18.4 ps; flat +19.3 ps | sign-off `slack`; `make top-flat` |
+| core clock, setup, every mode, SS | 1.111 ns, slack >= 0 | partition +285.7 ps; top +50.3 ps by the partition's views; flat +78.7 ps between registers, +50.2 ps at the ports | sign-off `slack`; `make top-flat` |
+| hold, every mode, FF | slack >= 0 | partition +5.5 ps; top +14.2 ps; flat +19.1 ps between registers, +4.9 ps at the ports | sign-off `slack`; `make top-flat` |
 | AXI clock 450 MHz | closed | closed in `func` and `bist` | sign-off `slack` |
-| port budgets (ftq 500, fill 550, dec 450, AXI 800 ps) | met | met by the partition's views; flat timing with the ports reads -0.5 ps at SS (open) | sign-off `slack`; `make top-flat` |
-| core clock insertion | <= 595 ps | 541.1 ps | `make top-clock-tree` |
-| skew across partitions | <= 100 ps | 39.6 ps | `make top-clock-tree` |
-| clock-pin slew at TT | <= 60 ps | partition 45.7 ps, top 51.1 ps | `make bank-measure top-clock-tree` |
-| SLVT share of cells | <= 32% | partition 0.0%, top's own 0.0%, block as placed 0.0% | `make vt-share` |
+| port budgets (ftq 500, fill 550, dec 450, AXI 800 ps) | met | met by the partition's views and flat, +50.2 ps setup at SS (`dec_data`), +4.9 ps hold at FF (`axi_arvalid` in `shift`) | sign-off `slack`; `make top-flat` |
+| core clock insertion | <= 595 ps | 573.8 ps at the top's latest register, 537.4 ps at the partitions' | `make top-clock-tree` |
+| skew across partitions | <= 100 ps | 41.7 ps | `make top-clock-tree` |
+| clock-pin slew at TT | <= 60 ps | partition 45.7 ps, top 51.4 ps | `make bank-measure top-clock-tree` |
+| SLVT share of cells | <= 32% | partition 0.0%, top's own 2.6%, block as placed 1.2% | `make vt-share` |
 | flops behind clock gates | >= 92% | partition 100.0%, top's own 98.5%, block 99.3% | `make gated-flops` |
 | no SRAM enabled without a request | none | no macro clock edge in 6,000 idle cycles; exact macro clock and access counts in reset, idle and memory test | bench `+test=idle`, `reset`, `bist` |
-| idle power, standard cells | <= 15% of full load | 1.7% (TT), 2.8% (SS) | `make power-workloads` |
-| partial-load power, standard cells | <= 45% of full load | 37.7% (TT), 38.5% (SS) | `make power-workloads` |
+| idle power, standard cells | <= 15% of full load | 1.8% (TT), 3.1% (SS) | `make power-workloads` |
+| partial-load power, standard cells | <= 45% of full load | 37.3% (TT), 38.3% (SS) | `make power-workloads` |
 | static IR drop, partition | <= 0.8% | 0.712% | sign-off `ir` |
-| static IR drop, top | <= 1.6% | 1.058% with VDD pads at (10.5, 11) um, 1.368% at the worst of five offsets, (30, 30) um | sign-off `ir`; `make ir-offsets` |
+| static IR drop, top | <= 1.6% | 1.057% with VDD pads at (10.5, 11) um, 1.368% at the worst of five offsets, (30, 30) um | sign-off `ir`; `make ir-offsets` |
 | static IR drop, both levels | <= 2.4% at full load (3% at 1.25 times) | 1.770% at the nominal place, 2.080% at the worst offset | `make ir-sum`, `make ir-offsets` |
 | throughput | 1 window per cycle | 1,000 windows per 1,000 cycles | bench `+test=workload` |
 | first-window latency | <= 16 cycles | 12 cycles | bench `+test=latency` |
 | top outline | about 2:1 | 421.2 x 247.32 um, 1.70:1 (see below) | `flow/ifu_top/config.mk` |
 | channels between partitions | <= 10 um | 9.936 um | `make check-floorplan` |
 | partition outline | near square | 96.336 x 93.96 um, 1.03:1 | `make check-floorplan` |
-| partition utilization | 54% | 53.1% placed, 53.7% routed | `make check-floorplan`, `bank-measure` |
+| partition utilization | 54% | 53.1% placed, 53.65% routed | `make check-floorplan`, `bank-measure` |
 | die area goals | partition <= 9,100 um2, top <= 105,000 um2 | 9,051.7 um2 and 104,171 um2 | sign-off `goals` |
 | routing | no violation | 0 router markers, DRC and LVS pass at both levels | sign-off `routing`, `drc`, `lvs` |
-| global route | no edge over capacity | partition 1 edge, top 128 edges, over by one track (one of them by two) with free tracks left (open) | flow logs, `make congestion-maps` |
+| global route | no edge over capacity | partition 1 edge, top 106 edges, over by one track (two of them by two) with free tracks left (open) | flow logs, `make congestion-maps` |
 
 The top is 1.70:1 against the specification's "about 2:1". Its height is two
 partitions and the spine. The partitions are near square at 54% around the
@@ -63,8 +63,8 @@ grow no further. A shorter spine overflowed global routing more.
 Cell counts against the plan, from the same run: the partition has
 4,123 synthesized cells (5,783
 placed) against a planned 4,000 at a request queue depth of 24, the top's own
-logic 24,969 (38,064 placed)
-against 18,000, and the block as placed 84,328 cells
+logic 24,969 (38,315 placed)
+against 18,000, and the block as placed 84,579 cells
 against the customer's estimate of about 178,000. The estimate is off because
 a bank's storage is in its eight macros, and its logic (a 24-entry request
 queue, the fill path, the slot control and the memory test) synthesizes to
@@ -99,24 +99,13 @@ and a sign-off configuration of its own with the same limits.
 
 ## What is open
 
-- Flat timing across the hierarchy with the ports included reads
-  -0.5 ps of setup at SS in `func` and `bist`
-  (`make top-flat`), while sign-off's port check on the top passes by
-  +14.3 ps. The flat mean clock arrival counts the
-  partitions' registers, which are later than the top's own, and repair
-  keeps the port buffers that sign-off asks for. Between registers, flat
-  timing passes by +51.5 ps.
 - Global routing leaves 1 edge in the partition and
-  128 in the top's spine over the router's 25%
-  reserve, with free tracks left; detailed routing closes them with no
+  106 in the top's spine over the router's 25% reserve, each by one track
+  (two by two), with free tracks left. Detailed routing closes them with no
   marker (`signoff/pending`, `runs/closure_depth24.rst`).
-- In the final run the own checks after the sign-off runs called the flow
-  again, whose finish step merged both GDS files anew. The sign-off reports
-  then no longer matched the GDS, so the IR offsets ran with the partitions
-  at 0 mW. The partition's release run on the merged GDS restored its
-  power, and the IR offsets and the top's release run were made after it on
-  the same build. The own checks now read the finished databases and no
-  longer call the flow.
+- Hold at the ports, read flat at FF, keeps +4.9 ps (`axi_arvalid` into the
+  AXI read data register in `shift`). Sign-off by the partition's views gives
+  +14.2 ps at the top.
 - A bank's request queue never holds more than about one request when it is
   driven from the top's ports, so the full queue and the reset with 24
   requests queued are shown by the partition bench (`tests/bank/`) alone.
@@ -131,11 +120,59 @@ checkout of it gave SIGNOFF PASS at both. The release runs
 (`signoff run ... --release`, which admit nothing open) passed at both levels
 on the same layouts, from commit f37d49d, whose changes since 25b9cb4 are
 only make prerequisites and records: the partition with 29 checks and the
-top with 31. Both partition and top databases, GDS, netlists and the views
-of `make handoff` are the hand-off.
+top with 31.
 
-Open and listed in `signoff/pending`: flat timing with the ports at
--0.5 ps, and global-route overflow of one
-track (one edge in the partition, 128 in the top),
-each with its cause above. Figures that rest on the macros' typical-only
-views are estimates.
+Release 1.0 left open flat timing with the ports at -0.5 ps, closed in
+release 1.1, and global-route overflow of one track (one edge in the
+partition, 128 in the top). Its figures are in the runs table.
+
+## Release 1.1
+
+Release 1.1 is the design of commit adc41e3. Its RTL is that of release 1.0
+(frozen at 76fd687); the partition's flow and layout are unchanged, and the
+top's layout flow changed where flat timing with the port budgets had read
+-0.5 ps at SS. The cause and the trials are in
+[runs/closure_release11.rst](runs/closure_release11.rst):
+
+- Hold repair had put up to three buffers behind the fill port's load mux,
+  and five behind the fetch port's, so the long enables (`fill_valid`,
+  `ftq_valid`) paid for the short data inputs' hold. Hold delay now goes
+  behind the port buffers, and hold repair leaves data nets with under 150 ps
+  of setup slack alone, after the clock tree and in the routed hold ECO.
+- The top's registers arrived 31 ps ahead of the partitions', which moved the
+  flat mean that the budgets count from. The register roots are now driven one
+  stage later, from the half buffers beside the partition gates.
+- SLVT is allowed for logic and buffers in the top's repair (registers, latches
+  and clock gates stay RVT and LVT). A step after the clock tree would swap
+  the input ports' paths still under 60 ps to SLVT, but in the release run
+  repair had left one such path with no cell to swap, so all 1,001 SLVT
+  cells come from repair.
+
+| figure | release 1.0 | release 1.1 |
+|---|---|---|
+| flat setup at the ports, SS | -0.5 ps | +50.2 ps |
+| flat setup between registers, SS | +51.5 ps | +78.7 ps |
+| flat hold, FF (registers, ports) | +19.3 ps, +29.4 ps | +19.1 ps, +4.9 ps |
+| top setup and hold by the partition's views | +14.3 ps, +18.4 ps | +50.3 ps, +14.2 ps |
+| top's registers against the partitions' (mean, SS) | 488.0 ps against 523.1 ps | 538.3 ps against 518.5 ps |
+| SLVT share, top's own and block | 0.0%, 0.0% | 2.6%, 1.2% |
+| idle and partial-load power of the block, TT | 1.7%, 37.7% | 1.8%, 37.3% |
+| top's global-route overflow | 128 edges | 106 edges |
+
+Flat setup at the ports ends above the repair's aim of +30 ps. The worst
+port path is now `dec_data[77]` from the return buffer, and the fetch
+ports' capture registers follow at +56.3 ps. The top's registers now arrive
+20 ps after the partitions', within the insertion limit (573.8 ps at the
+latest register against 595 ps). The flat checks also judge the port paths
+now, write the worst 20 of each kind with their clock arrivals, and admit
+only the 1,171 unloaded adder carry outputs without parasitics.
+
+`make signoff` from a clean checkout of adc41e3 gave SIGNOFF PASS at both
+levels with 0 steps failed, `make handoff` and its view comparison passed (the top's Liberty view within
+8.8 ps of its database on all 46 ports at three corners, against 15 ps),
+and the release runs (`signoff run ... --release`, from 6d751dc, whose
+changes since adc41e3 are records and `signoff/pending` alone) passed at both
+levels on the same layouts, the partition with 29 checks and the top with 31. Still open: the global-route overflow of one track, listed in
+`signoff/pending`. The partition and top databases, GDS, netlists and the
+views of `make handoff` from that run are the hand-off. Figures that rest on
+the macros' typical-only views are estimates.
