@@ -177,7 +177,7 @@ Registers
 =========  =================  ======  ==========================================================
 offset     name               access  fields
 =========  =================  ======  ==========================================================
-``0x000``  ``ID``             RO      ``0x4D570100``
+``0x000``  ``ID``             RO      ``0x4D570100``: ``[31:8]`` design and version ``0x4D5701``, ``[7:0]`` metal revision (0)
 ``0x004``  ``BIST_CTRL``      RW      ``[7:0]`` bank mask (reset ``0xFF``); bit ``[31]`` start, write 1, reads 0
 ``0x008``  ``STATUS``         RO/W1C  ``[0]`` BIST busy (RO), ``[1]`` BIST done (RO), ``[2]`` cache contents lost (W1C),
                                       ``[3]`` parity error seen (W1C, clears ``ERR_INFO`` too)
@@ -190,6 +190,12 @@ offset     name               access  fields
 ``0x028``  ``FILLS``          RO      fill beats written into the cache
 ``0x02C``  ``ERRORS``         RO      windows with a check error
 =========  =================  ======  ==========================================================
+
+The metal revision in ``ID[7:0]`` is 0 in the base layout. Each of its bits
+is wired to one cell of a tie-high and tie-low pair that stands beside the
+read logic, so a revision made in the metal layers alone can change the field
+without new base layers. Software should identify the design by ``ID[31:8]``
+and read ``ID[7:0]`` as the revision.
 
 Any other offset reads zero with SLVERR, and a write there has no effect and
 answers SLVERR. Counters count on the core clock, so every event is counted

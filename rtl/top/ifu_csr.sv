@@ -67,8 +67,26 @@ module ifu_csr
   localparam logic [9:0] FILLS_WORD     = 10'h00A;
   localparam logic [9:0] ERRORS_WORD    = 10'h00B;
 
-  localparam logic [31:0] ID_VALUE     = 32'h4D57_0100;
+  localparam logic [23:0] ID_BASE      = 24'h4D57_01;
   localparam logic [7:0]  MASK_RESET   = 8'hFF;
+
+  // Metal revision, ID[7:0]
+  // Each bit has a tie-high and a tie-low cell side by side, kept through
+  // synthesis and layout, so that a later revision moves only wires. The
+  // base layout connects every bit to its tie-low cell (revision 0).
+  logic [7:0] metal_rev;
+  logic [7:0] metal_rev_high;
+  logic [7:0] metal_rev_low;
+
+  for (genvar bit_index = 0; bit_index < 8; bit_index++) begin : g_rev
+    (* dont_touch *) TIEHIx1_ASAP7_75t_R u_rev_hi (.H(metal_rev_high[bit_index]));
+    (* dont_touch *) TIELOx1_ASAP7_75t_R u_rev_lo (.L(metal_rev_low[bit_index]));
+  end
+
+  // Read the tie-high outputs nowhere, as in the base revision
+  logic unused_rev_high;
+  assign unused_rev_high = ^metal_rev_high;
+  assign metal_rev = metal_rev_low;
 
   function automatic logic word_mapped(input logic [9:0] word);
     word_mapped = (word <= ERR_INFO_WORD) || ((word >= WINDOWS_WORD) && (word <= ERRORS_WORD));
@@ -195,7 +213,7 @@ module ifu_csr
   always_comb begin
     read_value = 32'd0;
     case (read_word)
-      ID_WORD:        read_value = ID_VALUE;
+      ID_WORD:        read_value = {ID_BASE, metal_rev};
       BIST_CTRL_WORD: read_value = {24'd0, bist_mask};
       STATUS_WORD:    read_value = {28'd0, error_valid, bist_cache_lost, bist_done, bist_busy};
       BANKFAIL_WORD:  read_value = {24'd0, bist_bank_fail};
