@@ -96,6 +96,67 @@ EOF
 strip_ports "$synth_netlist" "$work/in/synth.v"
 strip_ports "$placed_netlist" "$work/in/placed.v"
 
+# Take the unused spare cells (spare_*) out of the placed copy: a spare
+# whose outputs drive nothing, then a spare tie left without loads. A spare
+# that drives logic stays in and is proved with the rest.
+python3 - "$work/in/placed.v" "${libs[@]}" <<'EOF' || { echo "equiv: FAIL, the spare cells could not be taken out"; exit 1; }
+import gzip, re, sys
+path, libs = sys.argv[1], sys.argv[2:]
+text = open(path).read()
+pattern = re.compile(r"^[ \t]*(\w+)[ \t]+(spare_\d+_\w+)[ \t]*\((.*?)\);[ \t]*\n", re.M | re.S)
+masters = {match.group(1) for match in pattern.finditer(text)}
+
+# Output pins of the spares' masters, from the libraries
+outputs = {}
+for lib in libs:
+    cell = pin = None
+    for line in (gzip.open if lib.endswith(".gz") else open)(lib, "rt"):
+        if found := re.match(r"\s*cell\s*\(\s*\"?(\w+)\"?\s*\)", line):
+            cell = found.group(1)
+        elif found := re.match(r"\s*pin\s*\(\s*\"?(\w+)\"?\s*\)", line):
+            pin = found.group(1)
+        elif cell in masters and (found := re.match(r"\s*direction\s*:\s*\"?(\w+)", line)):
+            outputs.setdefault(cell, set())
+            if found.group(1) == "output":
+                outputs[cell].add(pin)
+missing = masters - outputs.keys()
+if missing:
+    sys.exit(f"equiv: no output pins for {sorted(missing)} in the libraries")
+
+# A net is used when it appears outside its declaration and the spare's
+# own statement (a tie cell bears the name of its net)
+def tokens(body):
+    return re.findall(r"\\\S+|[A-Za-z_][\w$]*", body)
+removed = 0
+while True:
+    body = re.sub(r"^\s*wire\s[^;]*;", "", text, flags=re.M)
+    counts = {}
+    for token in tokens(body):
+        counts[token] = counts.get(token, 0) + 1
+    unused = []
+    for match in pattern.finditer(text):
+        pins = dict(re.findall(r"\.(\w+)\s*\(\s*([^()]*?)\s*\)", match.group(3)))
+        nets = [pins[pin] for pin in outputs[match.group(1)] if pins.get(pin)]
+        own = tokens(match.group(0))
+        if all(counts.get(tokens(net)[0], 0) <= own.count(tokens(net)[0]) for net in nets):
+            unused.append(match)
+    if not unused:
+        break
+    freed = set()
+    for match in reversed(unused):
+        freed.update(tokens(match.group(3)))
+        text = text[:match.start()] + text[match.end():]
+    # Drop the declarations of the spares' nets that nothing uses now
+    left = set(tokens(re.sub(r"^\s*wire\s[^;]*;", "", text, flags=re.M)))
+    for net in freed - left:
+        text = re.sub(r"^[ \t]*wire[ \t]+" + re.escape(net) + r"[ \t]*;[ \t]*\n", "", text, flags=re.M)
+    removed += len(unused)
+kept = [match.group(2) for match in pattern.finditer(text)]
+open(path, "w").write(text)
+print(f"equiv: {removed} unused spare cells taken out of the placed netlist, {len(kept)} kept"
+      + (f" as they drive logic: {' '.join(kept[:8])}" if kept else ""))
+EOF
+
 # Write one job: inputs, libraries, clocks, reset, held inputs and budget
 quoted() {
   local list=""

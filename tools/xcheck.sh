@@ -16,7 +16,7 @@ import json, sys
 design = json.load(open(sys.argv[1]))
 print("\n".join(design["files"] + design["bench"]["files"]))
 EOF
-ls "$root"/sim/models/*_ASAP7_*.sv >> "$out/files.f"
+ls "$root"/sim/models/*_ASAP7_*.sv "$root"/sim/cells/*_ASAP7_*.sv >> "$out/files.f"
 missing=0
 while read -r file; do
   [ -f "$root/$file" ] || [ -f "$file" ] || { echo "xcheck: $file is missing"; missing=1; }
