@@ -70,6 +70,11 @@ export PRE_IO_PLACEMENT_TCL          = $(BANK_ROOT)/flow/scripts/pins.tcl
 export IO_PLACER_H                   = M4
 export IO_PLACER_V                   = M5
 export POST_DETAIL_PLACE_TCL         = $(BANK_ROOT)/flow/scripts/place_repair.tcl
+
+# Spare cells: 8 clusters of 16 cells and 2 tie cells (13.5 um2, 1.4% of
+# the standard cells), centred on the registers so that none is more than
+# about 25 um from a cluster (Integration notes, section Spare cells)
+export SPARE_CLUSTERS = 8
 export TNS_END_PERCENT               = 100
 
 # Clock tree

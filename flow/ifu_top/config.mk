@@ -73,6 +73,7 @@ export TAPCELL_TCL         = $(TOP_ROOT)/flow/scripts/top_tapcell.tcl
 export PDN_TCL             = $(TOP_ROOT)/flow/scripts/top_pdn.tcl
 export POST_PDN_TCL        = $(TOP_ROOT)/flow/scripts/top_pdn_check.tcl
 export POST_FLOORPLAN_TCL  = $(TOP_ROOT)/flow/scripts/top_scan_swap.tcl
+export FOOTPRINT_TCL       = $(TOP_ROOT)/flow/scripts/top_revision_keep.tcl
 
 # Signal routing on M2 to M7, with the spine's tracks as derived above
 export MIN_ROUTING_LAYER        = M2
@@ -91,6 +92,12 @@ export PRE_IO_PLACEMENT_TCL          = $(TOP_ROOT)/flow/scripts/top_pins.tcl
 export IO_PLACER_H                   = M4 M6
 export IO_PLACER_V                   = M7
 export POST_DETAIL_PLACE_TCL         = $(TOP_ROOT)/flow/scripts/top_place_repair.tcl
+
+# Spare cells: 48 clusters of 16 cells and 2 tie cells (81 um2, 1.2% of
+# the standard cells), centred on the registers so that none is more than
+# about 25 um from a cluster, and the eight tie pairs of the metal revision
+export SPARE_CLUSTERS      = 48
+export SPARE_REVISION_BITS = 8
 export TNS_END_PERCENT               = 100
 
 # Clock tree
@@ -101,6 +108,7 @@ export TNS_END_PERCENT               = 100
 # half. The tree builder then builds the register trees below these roots
 # and balances them against the partitions' insertion from their views.
 export PRE_CTS_TCL            = $(TOP_ROOT)/flow/scripts/top_cts_pre.tcl
+export TOP_REGISTER_FEED      = BUFx16f_ASAP7_75t_L
 export POST_CTS_TCL           = $(TOP_ROOT)/flow/scripts/top_cts_post.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export CTS_BUF_LIST           = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L

@@ -189,11 +189,13 @@ dict for {index gate} $bank_gates {
   lappend ::top_tree_cells $gate
 }
 
-# Register roots: one in each half of the spine, beside the half's buffer
-# and driven by it, for the top's own sinks in that half. Tapped from the
-# centre, one stage earlier, the top's registers came 31 ps ahead of the
-# partitions' at SS, and the port budgets, which count from the mean
-# arrival over both, lost that much at the fetch and fill ports.
+# Register roots: one in each half of the spine, fed from the centre by a
+# buffer of their own beside the half's buffer. Tapped from the centre, the
+# top's registers came 31 ps ahead of the partitions' at SS, and from the
+# half's buffer, which drives the long branches to four partition gates,
+# 20 ps behind them. Either way the port budgets, which count from the
+# mean arrival over both, lost that much.
+set register_feed_master $::env(TOP_REGISTER_FEED)
 set half_sinks {}
 foreach iterm $register_sinks {
   lassign [$iterm getAvgXY] found x y
@@ -202,7 +204,9 @@ foreach iterm $register_sinks {
 set register_nets {}
 foreach half [lsort -integer [dict keys $half_sinks]] {
   set name [lindex {west east} $half]
-  set net [tree_buffer registers_$name $trunk_master [dict get $column_nets [expr {2 * $half}]] [lindex $half_x $half] \
+  set feed [tree_buffer registers_${name}_feed $register_feed_master $centre_net [lindex $half_x $half] \
+    [expr {$spine_middle - 2 * $row_height}]]
+  set net [tree_buffer registers_$name $trunk_master $feed [lindex $half_x $half] \
     [expr {$spine_middle + 2 * $row_height}]]
   foreach iterm [dict get $half_sinks $half] {
     $iterm disconnect

@@ -108,12 +108,17 @@ global_route -start_incremental
 # Port paths still under the setup margin at SLVT, then the ports' short
 # branches padded for hold, then hold repair of the rest
 source [file join [file dirname [info script]] top_port_vt.tcl]
-port_paths_to_slvt $::env(SETUP_SLACK_MARGIN)
+port_paths_to_slvt $::env(ECO_PORT_SLVT_SLACK)
 source [file join [file dirname [info script]] top_hold_pads.tcl]
 pad_port_hold eco $::env(HOLD_BUF_CELL) [expr {$::env(ECO_HOLD_MARGIN) + $::env(HOLD_PAD_PS) / 2.0}] \
   $::env(HOLD_PAD_PS) $::env(HOLD_PAD_SETUP_PS) $::env(HOLD_PAD_SETUP_KEEP)
 set kept_nets [keep_tight_data_nets $::env(HOLD_KEEP_SETUP)]
-repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
+repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -setup_margin $::env(SETUP_SLACK_MARGIN) -verbose
+
+# Hold delay on paths that the ports share cost their setup: swap those
+# still under the margin once more, and mend the hold that this takes
+port_paths_to_slvt $::env(ECO_PORT_SLVT_SLACK)
+repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -setup_margin $::env(SETUP_SLACK_MARGIN) -verbose
 release_data_nets $kept_nets
 
 # Mend the few slew misses that routed wires left by a stronger driver of

@@ -13,12 +13,20 @@
 proc pad_port_hold {stage buffer_cell hold_target pad_ps pad_setup_ps setup_keep} {
   set pads 0
   set ports 0
+  set clock_ports {}
+  foreach clock [all_clocks] {
+    foreach source [get_property $clock sources] {
+      lappend clock_ports [get_full_name $source]
+    }
+  }
   foreach port [get_ports -filter "direction == input"] {
+    if {[get_full_name $port] in $clock_ports} continue
     set port_net [get_nets -quiet -of_objects $port]
     if {$port_net eq ""} continue
     foreach load [get_pins -quiet -of_objects $port_net -filter "direction == input"] {
       set cell [get_property $load instance]
       if {![string match BUF* [get_property $cell ref_name]]} continue
+      if {[[[ord::get_db_block] findInst [get_full_name $cell]] isDoNotTouch]} continue
       set output [get_pins -of_objects $cell -filter "direction == output"]
       set hold [get_property $output slack_min]
       set setup [get_property $output slack_max]
