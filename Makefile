@@ -4,7 +4,7 @@
 # make bench       the testbench on the RTL
 # make model       the ordering models (needs rumur; outside CI)
 # make signoff     every level from RTL to GDS, then the sign-off runs
-# make power-workloads, scan-shift, ir-sum, vt-share
+# make power-workloads, scan-shift, ir-sum, vt-share, spare-check
 #                  the project's own checks of the final layouts
 
 SHELL := /bin/bash
@@ -15,7 +15,7 @@ include flow/ifu_bank/Makefile.inc
 include flow/handoff.mk
 
 .PHONY: ci bench model signoff check-floorplan
-.PHONY: power-workloads scan-shift ir-sum vt-share bump-array gated-flops congestion-maps ir-offsets
+.PHONY: power-workloads scan-shift ir-sum vt-share bump-array gated-flops congestion-maps ir-offsets spare-check
 
 ci:
 	bash scripts/ci.sh
@@ -89,6 +89,25 @@ gated-flops:
 	  $(OPENROAD_EXE) -no_splash -exit -threads 1 scripts/gated_flops.tcl 2>&1 | tee $(GATED_DIR)/ifu_top.log || status=1; \
 	CHECK_DB=$(VT_SHARE_TOP_DB) GATED_LIMIT_PCT=92 GATED_PARTITIONS="ifu_bank $(GATED_DIR)/ifu_bank.counts" \
 	  $(OPENROAD_EXE) -no_splash -exit -threads 1 scripts/gated_flops.tcl 2>&1 | tee $(GATED_DIR)/block.log || status=1; \
+	exit $$status
+
+# Spare clusters of both levels against the record that their placement
+# wrote: mix, area, distance from the registers, and nothing changed since.
+# SPARE_BANK_DB, SPARE_TOP_DB and SPARE_*_RECORD take another database or record.
+SPARE_DIR         ?= build/checks/spares
+SPARE_BANK_DB     ?= $(CURDIR)/build/ifu_bank/results/asap7/ifu_bank/base/6_final.odb
+SPARE_TOP_DB      ?= $(CURDIR)/build/ifu_top/results/asap7/ifu_top/base/6_final.odb
+SPARE_BANK_RECORD ?= $(dir $(SPARE_BANK_DB))spares.txt
+SPARE_TOP_RECORD  ?= $(dir $(SPARE_TOP_DB))spares.txt
+spare-check:
+	@mkdir -p $(SPARE_DIR)
+	@set -o pipefail; status=0; \
+	$(BANK_FLOW) run NUM_CORES=1 RUN_SCRIPT=$(CURDIR)/scripts/spare_report.tcl RUN_LOG_NAME_STEM=check_spares \
+	  CHECK_DB=$(SPARE_BANK_DB) SPARE_RECORD=$(SPARE_BANK_RECORD) > $(SPARE_DIR)/ifu_bank.log 2>&1 || status=1; \
+	grep "^spares:" $(SPARE_DIR)/ifu_bank.log || status=1; \
+	$(TOP_FLOW) run NUM_CORES=1 RUN_SCRIPT=$(CURDIR)/scripts/spare_report.tcl RUN_LOG_NAME_STEM=check_spares \
+	  CHECK_DB=$(SPARE_TOP_DB) SPARE_RECORD=$(SPARE_TOP_RECORD) > $(SPARE_DIR)/ifu_top.log 2>&1 || status=1; \
+	grep "^spares:" $(SPARE_DIR)/ifu_top.log || status=1; \
 	exit $$status
 
 # Maps of the gcell edges that global routing leaves over capacity, for

@@ -86,7 +86,12 @@ foreach inst [$block getInsts] {
   }
 }
 
-# Utilization: cells, taps and macros over the core, as sign-off counts it
+# Utilization: cells, taps and macros over the core, as sign-off counts it,
+# spare cells included
+set spare_cells 0
+foreach inst $cells {
+  if {[string match spare_* [$inst getName]]} { incr spare_cells }
+}
 if {[dict exists $target utilization_pct]} {
   set area 0.0
   foreach inst [concat $cells $macros] {
@@ -98,8 +103,8 @@ if {[dict exists $target utilization_pct]} {
   set wanted [dict get $target utilization_pct]
   set band [dict get $target utilization_band_pct]
   judge utilization [expr {abs($utilization - $wanted) <= $band}] [format \
-    "%.2f%% (%d cells and taps, %d macros, %.1f of %.1f um2), target %s%% +-%s points" \
-    $utilization [llength $cells] [llength $macros] $area $core_area $wanted $band]
+    "%.2f%% (%d cells and taps with %d spare cells, %d macros, %.1f of %.1f um2), target %s%% +-%s points" \
+    $utilization [llength $cells] $spare_cells [llength $macros] $area $core_area $wanted $band]
 }
 
 # Keep-outs: no cell within the rows' halo around a macro
@@ -384,10 +389,21 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
     lappend broken "chain $chain $result"
   }
 }
+# Spare flops (spare_*) stay off the chains by design: they are counted
+# and named apart, and one found on a chain fails
 set scan_flops 0
 set off_chain {}
+set spare_flops {}
+set spares_on_chain {}
 foreach inst $cells {
   if {![string match SDF* [[$inst getMaster] getName]]} continue
+  if {[string match spare_* [$inst getName]]} {
+    lappend spare_flops [$inst getName]
+    if {[dict exists $on_chain [$inst getName]]} {
+      lappend spares_on_chain [$inst getName]
+    }
+    continue
+  }
   incr scan_flops
   if {![dict exists $on_chain [$inst getName]]} {
     lappend off_chain [$inst getName]
@@ -399,8 +415,15 @@ while {[$block findBTerm "tst_scan_in\[[expr {$chain_count + $extra}]\]"] ne "NU
 }
 judge "scan chains" [expr {[llength $broken] == 0 && $extra == 0}] \
   "[expr {$chain_count - [llength $broken]}] of $chain_count complete[expr {$extra ? ", $extra more scan inputs" : ""}], flops [lsort -integer $lengths][expr {[llength $broken] ? "; $broken" : ""}]"
-judge "scan flops on a chain" [expr {[llength $off_chain] == 0 && $scan_flops > 0}] \
-  "[expr {$scan_flops - [llength $off_chain]}] of $scan_flops[expr {[llength $off_chain] ? ", off: [lrange $off_chain 0 4]" : ""}]"
+if {[llength $spare_flops]} {
+  puts "floorplan: $design   spare flops: [lsort $spare_flops]"
+}
+set spare_note "[llength $spare_flops] spare flops left out"
+if {[llength $spares_on_chain]} {
+  append spare_note ", [llength $spares_on_chain] of them on a chain: [lrange $spares_on_chain 0 4]"
+}
+judge "scan flops on a chain" [expr {[llength $off_chain] == 0 && $scan_flops > 0 && [llength $spares_on_chain] == 0}] \
+  "[expr {$scan_flops - [llength $off_chain]}] of $scan_flops[expr {[llength $off_chain] ? ", off: [lrange $off_chain 0 4]" : ""}]; $spare_note"
 
 # Routing layers: the settings and the pins within the signal layers, and
 # the supply grid up to its top layer and no higher. A placed database has

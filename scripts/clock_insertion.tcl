@@ -20,10 +20,15 @@ set block [ord::get_db_block]
 set registers {}
 set macros {}
 set unclocked {}
+set spare_flops 0
 foreach pin [all_registers -clock_pins] {
+  if {[regexp {^spare_\d+_sdfh$} [get_full_name [get_property $pin instance]]]} {
+    incr spare_flops
+    continue
+  }
   set early [get_property $pin arrival_min_rise]
   set late [get_property $pin arrival_max_rise]
-  if {$late eq "" || $late >= 1e20} {
+  if {$late eq "" || abs($late) >= 1e20} {
     lappend unclocked [get_full_name $pin]
     continue
   }
@@ -53,7 +58,8 @@ set earliest [lindex $registers 0]
 set last [lindex $registers end]
 set insertion [lindex $latest 2]
 set skew [expr {[lindex $last 2] - [lindex $earliest 2]}]
-puts [format "clock insertion: %d registers, %d macro clock pins" [llength $registers] [llength $macros]]
+puts [format "clock insertion: %d registers, %d macro clock pins, %d spare flops with their clock tied low left out" \
+  [llength $registers] [llength $macros] $spare_flops]
 puts [format "clock insertion: latest %.1f ps at %s" $insertion [lindex $latest 0]]
 puts [format "clock insertion: register skew %.1f ps, %.1f ps at %s to %.1f ps at %s" $skew \
   [lindex $earliest 2] [lindex $earliest 0] [lindex $last 2] [lindex $last 0]]

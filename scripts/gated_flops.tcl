@@ -13,11 +13,19 @@ proc driver_of {net} {
   }
   return ""
 }
+
+# Spare flops (spare_*) have their clock tied off: they are counted apart
+# and join the judged figure as ungated flops
 set flops 0
 set gated 0
+set spares 0
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
   if {![regexp {^(SDF|DFF)} $master]} continue
+  if {[string match spare_* [$inst getName]]} {
+    incr spares
+    continue
+  }
   incr flops
   set net [[$inst findITerm CLK] getNet]
   while {$net ne "NULL"} {
@@ -36,14 +44,27 @@ if {$flops == 0} {
   puts "gated flops: FAIL, no flops"
   exit 1
 }
-set share [expr {100.0 * $gated / $flops}]
-puts [format "gated flops: %d of %d flops behind clock gates, %.1f%%" $gated $flops $share]
+
+# Share with the spares counted as ungated flops, and without them; the
+# lower one is judged
+proc shares {scope gated flops spares} {
+  set own [expr {100.0 * $gated / $flops}]
+  set counted [expr {100.0 * $gated / ($flops + $spares)}]
+  if {$spares} {
+    puts [format "gated flops: %s%d of %d flops behind clock gates, %.2f%%; with %d spare flops as ungated, %d of %d, %.2f%%" \
+      $scope $gated $flops $own $spares $gated [expr {$flops + $spares}] $counted]
+  } else {
+    puts [format "gated flops: %s%d of %d flops behind clock gates, %.1f%%, no spare flops" $scope $gated $flops $own]
+  }
+  expr {min($own, $counted)}
+}
+set share [shares "" $gated $flops $spares]
 
 # Add the partitions' flops, once for each instance, from the counts that
 # their own run wrote (GATED_PARTITIONS: master and counts file)
 if {[info exists ::env(GATED_COUNTS)]} {
   set file [open $::env(GATED_COUNTS) w]
-  puts $file "$gated $flops"
+  puts $file "$gated $flops $spares"
   close $file
 }
 if {[info exists ::env(GATED_PARTITIONS)]} {
@@ -52,20 +73,23 @@ if {[info exists ::env(GATED_PARTITIONS)]} {
     puts "gated flops: FAIL, $counts cannot be read"
     exit 1
   }
-  lassign [read $file] partition_gated partition_flops
+  lassign [read $file] partition_gated partition_flops partition_spares
   close $file
+  if {$partition_spares eq ""} {
+    set partition_spares 0
+  }
   set copies 0
   foreach inst [$block getInsts] {
     if {[[$inst getMaster] getName] eq $partition} { incr copies }
   }
-  if {$copies == 0 || ![string is integer -strict $partition_flops]} {
+  if {$copies == 0 || ![string is integer -strict $partition_flops] || ![string is integer -strict $partition_spares]} {
     puts "gated flops: FAIL, no instance of $partition or no counts in $counts"
     exit 1
   }
   incr gated [expr {$copies * $partition_gated}]
   incr flops [expr {$copies * $partition_flops}]
-  set share [expr {100.0 * $gated / $flops}]
-  puts [format "gated flops: block with %d partitions, %d of %d flops, %.1f%%" $copies $gated $flops $share]
+  incr spares [expr {$copies * $partition_spares}]
+  set share [shares "block with $copies partitions, " $gated $flops $spares]
 }
 
 # Judge against the limit

@@ -105,7 +105,10 @@ for workload in workload idle partial; do
   log=$out/$workload.log
   $gate_sim run "$out/files.f" ifu_tb "$log" +test=$workload +period_ns=1.111
   status=$?
-  [ $status -eq 0 ] && [ "$(tail -1 "$log")" = "BENCH PASS" ] || fail "$workload does not pass on the netlists (see $log)"
+  # The simulator can end the log with a summary of its warnings, such as
+  # for the spare ties, whose cells and nets share their names
+  [ $status -eq 0 ] && [ "$(grep -c '^BENCH PASS$' "$log")" -eq 1 ] && ! grep -q "BENCH FAIL" "$log" \
+    || fail "$workload does not pass on the netlists (see $log)"
   window_start=$(sed -n "s/^FIGURE ${workload}_start_ns \([0-9]*\)$/\1/p" "$log")
   window_end=$(sed -n "s/^FIGURE ${workload}_end_ns \([0-9]*\)$/\1/p" "$log")
   [ -n "$window_start" ] && [ -n "$window_end" ] || fail "$log gives no power window"

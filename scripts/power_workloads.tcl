@@ -42,8 +42,16 @@ if {$::env(POWER_SPEF) ne ""} {
   estimate_parasitics -placement
 }
 
-# Count the signal pins that activity should reach: instance pins and ports
+# Spare cells stay in the cells' power: their inputs are tied, so they add
+# leakage alone
 set block [ord::get_db_block]
+set spares 0
+foreach inst [$block getInsts] {
+  if {[string match spare_* [$inst getName]]} { incr spares }
+}
+puts "power: $spares spare cells and ties, counted in the cells' power"
+
+# Count the signal pins that activity should reach: instance pins and ports
 set signal_pins 0
 foreach net [$block getNets] {
   if {[$net getSigType] in {POWER GROUND}} continue

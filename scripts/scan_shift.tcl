@@ -54,13 +54,21 @@ proc chain_successors {net inversions depth visited_name} {
   return $found
 }
 
-# Follow each chain from its scan input to its scan output
+# Count the scan flops; spare flops (spare_*, also inside a partition)
+# stay off the chains by design and are counted apart
 set flops_in_design 0
+set spare_flops {}
 foreach inst [$block getInsts] {
-  if {[string match SDFH* [[$inst getMaster] getName]]} {
+  if {![string match SDFH* [[$inst getMaster] getName]]} continue
+  if {[regexp {(^|/)spare_\d+_[^/]*$} [$inst getName]]} {
+    lappend spare_flops [$inst getName]
+  } else {
     incr flops_in_design
   }
 }
+puts "scan trace: [llength $spare_flops] spare flops, not counted as scan flops[expr {[llength $spare_flops] ? ": [lsort $spare_flops]" : ""}]"
+
+# Follow each chain from its scan input to its scan output
 set plusargs {}
 set errors 0
 set flops_on_chains 0
@@ -89,6 +97,11 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
     incr inversions $steps
     switch $kind {
       flop {
+        if {[lsearch -exact $spare_flops [$element getName]] >= 0} {
+          puts "scan trace: FAIL, chain $chain passes the spare flop [$element getName]"
+          set end "broken"
+          break
+        }
         if {[info exists on_chain([$element getName])]} {
           puts "scan trace: FAIL, chain $chain passes [$element getName] a second time"
           set end "broken"

@@ -40,6 +40,7 @@ step "IR-drop sum of both levels" make --no-print-directory ir-sum
 step "top IR drop at bump array offsets" make --no-print-directory ir-offsets
 step "SLVT share of every level" make --no-print-directory vt-share
 step "flops behind clock gates at every level" make --no-print-directory gated-flops
+step "spare cells and revision cells as placed" make --no-print-directory spare-check
 step "floorplan and scan targets" make --no-print-directory check-floorplan
 step "layout pictures and congestion maps" make --no-print-directory bank-final-picture top-final-picture congestion-maps
 

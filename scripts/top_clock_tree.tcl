@@ -8,13 +8,19 @@ source [file join [file dirname [info script]] top_flat_load.tcl]
 # Read the late arrival of the rising edge at every register and latch,
 # derates included. The partitions' macros are clocked ahead of their
 # registers on purpose and are left out.
+# Spare flops have their clock pins tied low and are counted apart.
 set partition_arrivals {}
 set top_arrivals {}
+set spare_flops 0
 foreach pin [all_registers -clock_pins] {
   set cell [get_property $pin instance]
   if {[string match fake* [get_property $cell ref_name]]} continue
+  if {[regexp {(^|/)spare_\d+_sdfh$} [get_full_name $cell]]} {
+    incr spare_flops
+    continue
+  }
   set late [get_property $pin arrival_max_rise]
-  if {$late eq "" || $late >= 1e20} {
+  if {$late eq "" || abs($late) >= 1e20} {
     puts "clock tree: FAIL, no clock arrival at [get_full_name $pin]"
     exit 1
   }
@@ -25,6 +31,7 @@ foreach pin [all_registers -clock_pins] {
     lappend top_arrivals [list $late $name]
   }
 }
+puts "clock tree: $spare_flops spare flops left out"
 if {[dict size $partition_arrivals] != 8} {
   puts "clock tree: FAIL, registers found in [dict size $partition_arrivals] partitions, expected 8"
   exit 1

@@ -53,6 +53,7 @@ if {![regexp {(?i)^found\s+(\d+)\s+unannotated drivers} [lindex $lines 0] -> una
 }
 set kinds {}
 set loaded {}
+set open_by_design 0
 set section full
 foreach line [lrange $lines 1 end] {
   set name [string trim $line]
@@ -73,13 +74,22 @@ foreach line [lrange $lines 1 end] {
     lappend loaded $name
     continue
   }
-  dict incr kinds "[get_property [get_property $pin instance] ref_name]/[get_property $pin lib_pin_name]"
+  set cell [get_property $pin instance]
+  if {[regexp {(^|/)spare_\d+_} [get_full_name $cell]] || [regexp {u_rev_hi$} [get_full_name $cell]]} {
+    incr open_by_design
+    continue
+  }
+  dict incr kinds "[get_property $cell ref_name]/[get_property $pin lib_pin_name]"
 }
 if {![info exists partial]} {
   puts "flat: FAIL, the parasitic annotation report gives no count of partly annotated drivers"
   exit 1
 }
-puts "flat: $unannotated drivers without parasitics, none with a load: [join [lmap {kind count} $kinds {list $count $kind}] {, }]"
+# Spare cells' and the revision's tie-high outputs are open by design and
+# counted apart from the limit
+set unannotated [expr {$unannotated - $open_by_design}]
+puts "flat: $open_by_design open outputs of spare and revision cells without parasitics"
+puts "flat: $unannotated other drivers without parasitics, none with a load: [join [lmap {kind count} $kinds {list $count $kind}] {, }]"
 if {[llength $loaded]} {
   puts "flat: FAIL, [llength $loaded] drivers with loads have no or partial parasitics: [lrange $loaded 0 9]"
   exit 1

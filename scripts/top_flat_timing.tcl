@@ -65,7 +65,7 @@ proc arrival_means {clock} {
     if {[get_property $cell is_macro]} continue
     set early [get_property $pin arrival_min_rise]
     set late [get_property $pin arrival_max_rise]
-    if {![string is double -strict $early] || ![string is double -strict $late] || $late > 1e20} continue
+    if {![string is double -strict $early] || ![string is double -strict $late] || abs($late) > 1e20} continue
     set side [expr {[string match u_bank* [get_full_name $cell]] ? "partitions" : "top"}]
     lassign [dict get $sums $side] total count
     dict set sums $side [list [expr {$total + ($early + $late) / 2}] [expr {$count + 1}]]
