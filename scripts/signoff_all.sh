@@ -42,7 +42,8 @@ step "SLVT share of every level" make --no-print-directory vt-share
 step "flops behind clock gates at every level" make --no-print-directory gated-flops
 step "spare cells and revision cells as placed" make --no-print-directory spare-check
 step "floorplan and scan targets" make --no-print-directory check-floorplan
-step "layout pictures and congestion maps" make --no-print-directory bank-final-picture top-final-picture congestion-maps
+step "layout pictures and congestion maps" make --no-print-directory bank-final-picture top-final-picture \
+  bank-spares-picture top-spares-picture congestion-maps
 
 echo
 for name in "${failed[@]}"; do
