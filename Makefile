@@ -13,6 +13,7 @@ include tools/tools.mk
 include flow/ifu_bank/Makefile.inc
 -include flow/ifu_top/Makefile.inc
 include flow/handoff.mk
+include flow/eco.mk
 
 .PHONY: ci bench model signoff check-floorplan
 .PHONY: power-workloads scan-shift ir-sum vt-share bump-array gated-flops congestion-maps ir-offsets spare-check
