@@ -85,13 +85,13 @@ The port registers sit within 14.5 ps of their mean
 clock arrival at SS, against a limit of 55.6 ps. The top side of each budget
 is checked flat, with the partitions' netlists and parasitics under the
 top's (``scripts/top_flat_timing.tcl``, run by ``make signoff``). There the
-worst setup slack between registers is +78.7 ps at SS and the worst hold
-slack +19.1 ps at FF, and at the ports +50.2 ps and +4.9 ps, in every mode.
+worst setup slack between registers is +84.5 ps at SS and the worst hold
+slack +16.1 ps at FF, and at the ports +37.4 ps and +15.2 ps, in every mode.
 Flat, the budgets count from the mean clock arrival over the top's and the
 partitions' registers together, while the top's own sign-off counts it over
-the top's registers alone. The top's register tree therefore hangs one stage
-below the partition gates' branch point, so that both means lie within
-20 ps, and the top's repair after the clock tree aims 30 ps above the setup
-limit. Hold delay for the ports goes behind their buffers, where only the
+the top's registers alone. The top's register roots are therefore fed from
+the spine's centre by buffers of their own, so that both means lie within
+10 ps (7.7 ps at SS), and the top's repair after the clock tree aims 30 ps
+above the setup limit. Hold delay for the ports goes behind their buffers, where only the
 short data inputs pass, never behind a capture register's mux, which the
 long enables share.

@@ -5,7 +5,9 @@ The plan was reviewed twice by working concrete cases through it, and every
 fault found was shown with its failing case. Rows R1 to R10 come from the
 review of the architecture, and rows C1 to C5 from the review of the plan that
 followed. Rows H1 to H5 come from a reading of release 1.0 and of its clean
-``make signoff`` run, and were fixed in release 1.1. Every fault was fixed,
+``make signoff`` run, and were fixed in release 1.1. Rows I1 to I4 come from
+a reading of release 1.1, and were fixed in release 1.2, whose ``make
+signoff`` run is named "the release 1.2 run" below. Every fault was fixed,
 and the last column names the testbench run (``+test=NAME``), assertion,
 model, script or run that covers the fix and its result.
 
@@ -253,6 +255,61 @@ a test mode or simulation.
        already done. The chains are unchanged, because shift timing passes.
      - Clocking and scan, section Lockup latches in the partition, measured
        on the release 1.0 layout of the partition, which release 1.1 keeps.
+
+   * - I1
+     - The release 1.1 fix of H1 drove the top's register roots from the
+       half buffers, which also drive the branches to four partition gates.
+       The top's registers then arrived 20 ps after the partitions' (538.3
+       against 518.5 ps at SS), gave away insertion margin (573.8 ps against
+       595) and cost the decode outputs.
+     - medium
+     - Each register root has a feed buffer of its own, driven from the
+       spine's centre beside the half buffer, so it does not wait on the
+       partition branches' wire.
+     - ``make top-clock-tree`` in the release 1.2 run: top 530.4 ps against
+       the partitions' 522.7 ps (7.7 ps apart), latest 566.7 ps. The flat
+       means at SS in ``func``: top 489.7 ps, partitions 481.0 ps. Flat
+       port setup +37.4 ps at SS. Passed.
+   * - I2
+     - Flat hold at the ports read +4.9 ps at FF (``axi_arvalid`` into the
+       AXI read data register in ``shift``), where the top's own sign-off
+       read +14.2 ps.
+     - medium
+     - The budgets count from the mean clock arrival in the session. Flat,
+       that mean takes in the partitions' registers, 20 ps earlier than the
+       top's, while the top's own session sees the partitions as clock pins
+       only, so its inputs came later and its hold read better. The hold
+       ECO repaired to 5 ps in that view. The means now agree (I1), and the
+       ECO repairs to the repair's 10 ps, with a second SLVT pass on port
+       paths under 45 ps after hold repair, so that the hold delay that the
+       ports' shared cones take does not cost their setup.
+     - ``make top-flat`` in the release 1.2 run: ports +15.7 ps hold at FF
+       in ``func`` and ``bist``, +15.2 ps in ``shift``, setup +37.4 ps at
+       SS. The trials are in the run record Release 1.2. Passed.
+   * - I3
+     - Repair, the clock tree and the SLVT step see the new spare and
+       revision cells and their nets, and nothing showed that they leave
+       them alone.
+     - medium
+     - The spare step records every spare, spare tie and revision cell with
+       its master, place and pins. ``make spare-check`` compares the final
+       database with that record, and fails on any resize, Vt swap, move,
+       buffer or added load.
+     - ``make spare-check`` in the release 1.2 run: both levels equal to
+       their records. Seen to fail on a copy with one spare resized.
+       Passed.
+   * - I4
+     - The top's congestion map of the release 1.1 run marked 103 gcell
+       edges over capacity, while the router's log and the README gave 106
+       (108 tracks).
+     - medium
+     - The router's log counts an edge once for each routing layer it is
+       over on. Its congestion report, which the map draws, merges the
+       layers of an edge, so three edges that were over on two layers
+       counted once. The README and the pending row quote the router's
+       count from the global route log, named as such.
+     - The release 1.2 run: 90 gcell edges over by 91 tracks in the top's
+       global route log. Passed.
 
 The architecture review also recomputed the following and found them sound:
 the cache mapping, the 276-bit slot of six 46-bit words, the latency (14

@@ -288,21 +288,20 @@ plan split it between the levels as follows:
 =============================================  ===========  ============  ==============================================
 share                                          plan, SS     with derate   measured, SS late
 =============================================  ===========  ============  ==============================================
-top, ``clk`` to the partition clock pins       300 ps       315 ps        334.2 to
-                                                                          338.0 ps
-partition, clock pin to registers              250 ps       262.5 ps      203.3 ps (latest)
-total, ``clk`` to the latest register          550 ps       577.5 ps      537.4 ps (partitions),
-                                                                          573.8 ps (top)
+top, ``clk`` to the partition clock pins       300 ps       315 ps        337.8 to
+                                                                          341.0 ps
+partition, clock pin to registers              250 ps       262.5 ps      199.0 ps (latest)
+total, ``clk`` to the latest register          550 ps       577.5 ps      536.2 ps (partitions),
+                                                                          566.7 ps (top)
 =============================================  ===========  ============  ==============================================
 
 The top's share runs over its plan and the partition's under it, and the
 total is what the limit binds. The partition figure comes from
 ``scripts/clock_insertion.tcl`` and the top figures from
 ``scripts/top_clock_tree.tcl``, flat over all eight partitions, both run by
-``make signoff``. The top's own registers arrive one stage after the
-partition gates' branch point, so their latest (573.8 ps) is the block's
-latest. The skew across the partitions' registers is
-41.7 ps against a limit of 100 ps. The tree itself is
+``make signoff``. The top's own registers hang on roots fed from the
+spine's centre, and their latest (566.7 ps) is the block's latest. The skew
+across the partitions' registers is 35.6 ps against a limit of 100 ps. The tree itself is
 described in Clocking, reset and scan, section Clock tree.
 
 Static IR drop
@@ -319,7 +318,7 @@ level      limit     path                                                    mea
 top        1.6%      bumps, M9 and M8 straps, M7 straps down to the          1.057%
                      partitions' M6 pins
 partition  0.8%      M6 straps to the M1 and M2 rails                        0.712%
-total      2.4%                                                              1.770%
+total      2.4%                                                              1.769%
 =========  ========  ======================================================  ====================================
 
 The top takes two thirds, because its straps carry the current of all eight
@@ -374,6 +373,6 @@ edge   register                        place
 The longest wires run from the splitter and the pointer at the west end to
 column 3, and from bank 0's output register along the OR chain to the east-end
 register. In the sign-off run the worst setup slack of the top at SS is
-+50.3 ps. With the partitions flat
-(``scripts/top_flat_timing.tcl``), it is +78.7 ps between registers and
-+50.2 ps at the ports.
++37.3 ps. With the partitions flat
+(``scripts/top_flat_timing.tcl``), it is +84.5 ps between registers and
++37.4 ps at the ports.

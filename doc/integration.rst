@@ -85,9 +85,9 @@ level                limit     path                                             
 partition            0.8%      M6 straps to the M1 and M2 rails                  0.712%
 top, nominal place   1.6%      bumps, M9 and M8 straps, M7 straps down to the    1.057%
                                partitions' M6 pins
-top, worst offset    1.6%      as above                                          1.368%
-sum, nominal place   2.4%                                                        1.770%
-sum, worst offset    2.4%                                                        2.080%
+top, worst offset    1.6%      as above                                          1.367%
+sum, nominal place   2.4%                                                        1.769%
+sum, worst offset    2.4%                                                        2.079%
 ===================  ========  ================================================  ==================================
 
 The partition's drop and the top's drop at the nominal place come from the
@@ -118,12 +118,12 @@ at SS with the 5% late derate:
 =======================================  ==============================================  ========
 path from ``clk``                        measured                                        limit
 =======================================  ==============================================  ========
-to the partitions' clock pins            334.2 to
-                                         338.0 ps
-to the top's own registers               497.8 to
-                                         573.8 ps
-to the latest register of the block      573.8 ps                                        595 ps
-skew across the partitions' registers    41.7 ps                                         100 ps
+to the partitions' clock pins            337.8 to
+                                         341.0 ps
+to the top's own registers               498.3 to
+                                         566.7 ps
+to the latest register of the block      566.7 ps                                        595 ps
+skew across the partitions' registers    35.6 ps                                         100 ps
 =======================================  ==============================================  ========
 
 The chip's clock spine must deliver ``clk`` to the pin at 0.9 GHz with a slew
@@ -361,23 +361,24 @@ The power of the standard cells at full load, at idle and under partial load
 runs the testbench's workloads on the routed netlists and takes their
 activity with the layouts' parasitics. The target fails when idle power
 exceeds 15% or partial load 45% of full load. These figures leave the
-macros out. The top holds 1,001 SLVT cells (2.6% of its own cells,
-1.2% of the block), all of them logic and buffers on its late paths, and
-their leakage is in these figures.
+macros out. The top holds 915 SLVT cells (2.4% of its own cells without
+the spares, 1.1% of the block), all of them logic and buffers on its late
+paths, and their leakage is in these figures, as is that of the spare
+cells.
 
 =======  =================================  ======================================  ======================================
 corner   full load (mW)                     idle (mW, share)                        partial load (mW, share)
 =======  =================================  ======================================  ======================================
-typical  41.744                             0.756,                                  15.589,
-                                            1.8%                                    37.3%
-slow     33.749                             1.046,                                  12.913,
-                                            3.1%                                    38.3%
+typical  41.759                             0.743,                                  15.867,
+                                            1.8%                                    38.0%
+slow     33.757                             1.036,                                  13.140,
+                                            3.1%                                    38.9%
 =======  =================================  ======================================  ======================================
 
 The power check of the sign-off run adds the macros from the estimates in
 Floorplan and budgets, section Macro power, and puts the block at
-266.3 mW at full load, with
-30.60 mW in each partition. These totals are estimates,
+266.4 mW at full load, with
+30.59 mW in each partition. These totals are estimates,
 and the IR-drop figures rest on them.
 
 Hand-off views
@@ -473,20 +474,86 @@ The tolerance of 15 ps is under half the 33 ps setup uncertainty, so a view
 inside it cannot hide a miss that the uncertainty would not cover. It lies
 above the largest difference found on a correct view, which comes from the
 view's table interpolation, and a view from the wrong corner is off by 80 ps
-or more. ``make handoff`` on the databases of the release 1.1 run gives:
+or more. ``make handoff`` on the databases of the release 1.2 run gives:
 
 ============ ========================================== =========================================
 Corner       Largest difference                         Port
 ============ ========================================== =========================================
-SS           8.8 ps (hold)                                ``fill_data``
-TT           7.5 ps (hold)                                ``fill_data``
-FF           6.1 ps (hold)                                ``fill_data``
+SS           9.6 ps (hold)                                ``fill_data``
+TT           7.4 ps (hold)                                ``fill_data``
+FF           5.9 ps (setup)                               ``fill_data``
 ============ ========================================== =========================================
 
 The check was seen to fail on the databases of the earlier depth-16 layout
 (``build/d16``). Given the FF view as the SS one, it failed at SS with
 42 of 46 ports apart by up to
 433 ps (``dec_data`` setup).
+
+Spare cells and the metal revision
+----------------------------------
+
+Both levels carry clusters of spare cells, so that a late logic fix can be
+made in the metal layers alone. The partition holds 8 clusters and the top
+48, placed among the registers of each level (the top's in the spine).
+Every cluster holds the same 16 cells and two tie-low cells:
+
+====================  =====  =================================
+cell                  count  use in a fix
+====================  =====  =================================
+``INVx1``             2      inversion, small loads
+``INVx4``             1      inversion, long nets
+``BUFx2``             1      delay or repeat a net
+``BUFx4``             1      repeat a long net
+``NAND2x1``           2      AND, OR with inverted inputs
+``NOR2x1``            2      OR, AND with inverted inputs
+``AOI21x1``           1      AND-OR terms
+``OAI21x1``           1      OR-AND terms
+``AO22x1``            1      2-to-1 mux with one ``INVx1``
+``XOR2x1``            1      compare, parity
+``SDFHx1``            1      a new register bit
+``TIELOx1``           2      the tie of the cluster's inputs
+====================  =====  =================================
+
+All cells are RVT. Each input of a spare is tied to one of its cluster's
+tie-low cells, the spare flop's ``CLK``, ``SE``, ``SI`` and ``D`` included,
+and each output is left open. The spares are placed fixed, kept from repair
+and the clock tree, and left out of the scan chains. They appear in the
+netlists, the GDS and the SPEF of both levels. Instances are named
+``spare_NN_KIND`` (``NN`` the cluster, ``KIND`` as ``nand2_0`` or ``sdfh``),
+and the tie cells ``spare_NN_tie_0`` and ``spare_NN_tie_1`` drive the nets
+``spare_NN_low_0`` and ``spare_NN_low_1``. Each level's flow writes the
+placed spares to ``spares.txt`` beside its final database, and
+``make spare-check`` compares the final layout with that record.
+
+Every register of the partition lies within 23.3 um of a cluster (95th
+percentile 14.9 um), and every register of the top within 19.4 um (13.9 um).
+A spare gate that drives a net to a register 25 um away and back sees about
+50 um of M2 or M3 wire, some 9 fF and 2.3 kOhm by the platform's layer
+values, which adds roughly 10 ps of wire delay and keeps a ``NAND2x1``'s
+output slew well inside the kit's limits at 0.9 GHz. That set the count of
+clusters, together with the area: 13.5 um2 in the partition (1.37% of its
+988.7 um2 of standard cells) and 81.2 um2 in the top (1.18% of 6,867.8 um2),
+figures of the release 1.2 run. By the kit's Liberty the spares of the
+whole block leak about 0.1 uW at TT. Each flop count and share in these
+notes and the run record says how it counts the spares. Where the spares
+make a target stricter, as for the flops behind clock gates, the judged
+figure counts them.
+
+To use a spare, disconnect its inputs from the tie net, connect them and its
+output to the nets of the fix, and route the changed nets again. No cell is
+added or moved, so the base layers stay as they are. A spare flop must also
+be joined to the clock: take the leaf net of the register that the fix sits
+beside, and check the clock skew and the leaf's slew after routing. The
+project's ECO drill (``make eco-drill``) makes three such changes, and its
+record is in the run table.
+
+The metal revision is ``ID[7:0]`` of the AXI4-Lite ``ID`` register. Each of
+its eight bits has a tie-high cell and a tie-low cell side by side beside
+the register's read logic (``u_csr.g_rev[N].u_rev_hi`` and ``u_rev_lo``).
+The bit's net is on the tie-low cell in the base layout, which reads
+revision 0. To change the revision, move each bit that becomes 1 from its
+tie-low to its tie-high cell, leaving the other cell's output open. That
+change touches only the wires between the pair and the read logic.
 
 Estimates
 ---------

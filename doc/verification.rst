@@ -214,34 +214,37 @@ those of its sign-off run.
 =======================  ===============================  =================  ==================================================
 script                   measures                         limit              last figure
 =======================  ===============================  =================  ==================================================
-``clock_insertion.tcl``  latest clock arrival at a        250 ps             203.3 ps, skew
-                         register at SS, with derate                         37.5 ps
+``clock_insertion.tcl``  latest clock arrival at a        250 ps             199.0 ps, skew
+                         register at SS, with derate                         32.2 ps
 ``clock_slew.tcl``       clock slew at every tree pin,    Liberty, SDC, and  66.2 ps SS,
                          every corner and mode            60 ps at TT pins   45.7 ps TT,
                                                                              36.3 ps FF
-``utilization.tcl``      cells, taps and macros over      54%, within 1      53.7%
+``utilization.tcl``      cells, taps and macros over      54%, within 1      53.75%
                          the core                         point
-``vt_share.tcl``         share of SLVT cells: partition,  32%                0.0%, 2.6%,
-                         top's own, block as placed                          1.2%
-``gated_flops.tcl``      flops behind a clock gate        at least 92%       100.0% partition,
-                                                                             98.5% top,
-                                                                             99.3% block
+``vt_share.tcl``         share of SLVT cells: partition,  32%                0.0%, 2.4%,
+                         top's own, block as placed                          1.1%
+``gated_flops.tcl``      flops behind a clock gate,       at least 92%       99.4% partition,
+                         spare flops as ungated                              98.0% top,
+                                                                             98.7% block
 ``check_floorplan.tcl``  die, utilization, keepouts,      each level's       14 of 14 partition
                          pin edges, macro orientation,    targets            items, 18 of 18 top
                          scan chains of a placed level                       items
-``top_clock_tree.tcl``   flat insertion to every          595 ps, 100 ps     573.8 ps,
-                         register, skew across                               41.7 ps
+``top_clock_tree.tcl``   flat insertion to every          595 ps, 100 ps     566.7 ps,
+                         register, skew across                               35.6 ps
                          partitions
-``top_clock_slew.tcl``   flat clock slew, every corner    Liberty, SDC, and  51.4 ps at TT pins
+``top_clock_slew.tcl``   flat clock slew, every corner    Liberty, SDC, and  49.4 ps at TT pins
                          and mode                         60 ps at TT pins
-``top_flat_timing.tcl``  flat setup and hold between      0 ps               +78.7 ps SS, +19.1 ps FF
-                         registers and at the ports                          registers; +50.2 ps SS,
-                                                                             +4.9 ps FF ports
+``top_flat_timing.tcl``  flat setup and hold between      0 ps               +84.5 ps SS, +16.1 ps FF
+                         registers and at the ports                          registers; +37.4 ps SS,
+                                                                             +15.2 ps FF ports
 ``power_workloads.sh``   idle and partial power as        15% and 45%        1.8% and
-                         shares of full load                                 37.3% at TT
+                         shares of full load                                 38.0% at TT
 ``scan_shift.sh``        chain trace and shift through    every bit          20,495 flops on 16
                          every chain                                         chains, all pass
-``ir_sum.tcl``           static IR drop of both levels    2.4%               1.770%
+``ir_sum.tcl``           static IR drop of both levels    2.4%               1.769%
+``spare_report.tcl``     spares, spare ties and revision  as placed          both levels as
+                         cells against their placement's                     recorded
+                         record
 =======================  ===============================  =================  ==================================================
 
 The ``.tcl`` and ``.sv`` files beside ``power_workloads.sh`` and
@@ -328,6 +331,40 @@ The last two runs read the release 1.0 layouts, the first with the port
 paths judged and the second from a copy of the loader that skips the first
 partition's parasitics (7,193 drivers without parasitics, 6,023 of them
 with a load).
+
+The checks that count the spares were seen to fail on the release 1.2 trial
+build (``/var/cache/moneywort/r12``) or on copies of it, and the layer XOR
+in the ECO drill of the release 1.2 run:
+
+=======================  ============================================  ====
+script                   bad input                                     exit
+=======================  ============================================  ====
+``spare_report.tcl``     partition database with ``spare_03_inv1_0``   2
+                         resized to ``INVx2``, ``make spare-check``
+``spare_report.tcl``     a buffer between a spare tie and              2
+                         ``spare_05_sdfh/D``
+``spare_report.tcl``     the release 1.1 database, which has no        2
+                         spares
+``vt_share.tcl``         top with the limit at 2.59%, judged on the    2
+                         share without spares
+``gated_flops.tcl``      top with the limit at 98.3%, judged on the    2
+                         share with spare flops
+``check_floorplan.tcl``  a spare flop stitched into a chain            1
+``scan_shift.sh``        the same                                      1
+``eco_xor.py``           the partition's ECO layout against a copy     1
+                         with one cell moved by a site
+=======================  ============================================  ====
+
+.. code-block:: text
+
+   spares: FAIL, ifu_bank: 1 differences from the record, 0 breaches of the spare rules
+   spares: FAIL, ifu_bank: 3 differences from the record, 1 breaches of the spare rules
+   spares: FAIL, no spare cells in .../6_final_c12.odb
+   vt share: FAIL, SLVT over 2.59% in own cells 2.6%
+   gated flops: FAIL, 98.0% under 98.3%
+   floorplan: ifu_bank scan flops on a chain: FAIL, 1349 of 1349; 8 spare flops left out, 1 of them on a chain: spare_00_sdfh
+   scan trace: FAIL, chain 2 passes the spare flop spare_00_sdfh
+   eco xor, moved copy: FAIL, 12 of 16 layers differ; shapes in build/eco/ifu_bank/xor_moved.gds
 
 The raised and the cut reports of the IR sum are copies of the depth-16
 sign-off reports, whose DEF entries were pointed at ``build/d16``. The

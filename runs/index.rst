@@ -42,6 +42,12 @@ make signoff, release 1.1      adc41e3  sign-off         +50.3 ps   0     +14.2 
 partition release 1.1          6d751dc  sign-off         +285.7 ps  0     +5.5 ps      -                      0    980 um2     ifu_bank_signoff.txt
 top release 1.1                6d751dc  sign-off         +50.3 ps   0     +14.2 ps     -                      0    6,735 um2   ifu_top_signoff.txt
 landing checks, clean clone    adc41e3  CI               -          -     -            -                      -    -           (8 passed, 0 failed)
+spares trial, partition        -        sign-off         +285.4 ps  0     +3.9 ps      -                      0    989 um2     closure_release12.rst
+top, register feed trial       -        detailed route   +43.5 ps   0     +16.9 ps     -                      -    -           closure_release12.rst
+top, hold ECO trials           -        detailed route   +37.4 ps   0     +15.7 ps     -                      -    -           closure_release12.rst
+top, spares trial sign-off     -        sign-off         +31.9 ps   0     +14.3 ps     -                      0    6,868 um2   closure_release12.rst
+make signoff, release 1.2      f9a50d3  sign-off         +37.3 ps   0     +14.5 ps     90 edges (0 in bank)   0    6,868 um2   ifu_top_signoff.txt
+ECO drill, release 1.2         f7a66cb  ECO sign-off     +31.9 ps   0     +14.3 ps     -                      0    -           eco_drill.rst
 =============================  =======  ===============  =========  ====  ===========  =====================  ===  ==========  ========================
 
 The depth-16 whole sign-off runs gave SIGNOFF PASS at both levels. The
@@ -85,3 +91,15 @@ layouts of the last run), ``ifu_bank_congestion.png`` and
 final run), ``*_congestion_depth16.png`` (the same at depth 16), and
 ``ifu_bank_place.png`` and ``ifu_top_place.png`` (placed layouts at depth
 16).
+
+Release 1.2 added spares, the metal revision, the top's register feed and
+the hold ECO's margin. Its trials ran from the work tree between 5a5e71a and
+f9a50d3 on one trial build. The partition's first trial sign-off failed on a
+net named like its tie cell and on open spare flop clocks, and the top's
+trial sign-off on that build passed all but ``levels`` and ``record``, which
+a run without ``--record`` of the partition cannot pass. The record Release
+1.2 gives the paths and the trials. The release 1.2 ``make signoff`` run
+gave SIGNOFF PASS at both levels with 0 steps failed, recorded in
+``signoff.csv``, and ``make eco-drill`` on its layouts is recorded in
+``eco_drill.rst``.
+
