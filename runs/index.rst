@@ -47,7 +47,10 @@ top, register feed trial       -        detailed route   +43.5 ps   0     +16.9 
 top, hold ECO trials           -        detailed route   +37.4 ps   0     +15.7 ps     -                      -    -           closure_release12.rst
 top, spares trial sign-off     -        sign-off         +31.9 ps   0     +14.3 ps     -                      0    6,868 um2   closure_release12.rst
 make signoff, release 1.2      f9a50d3  sign-off         +37.3 ps   0     +14.5 ps     90 edges (0 in bank)   0    6,868 um2   ifu_top_signoff.txt
-ECO drill, release 1.2         f7a66cb  ECO sign-off     +31.9 ps   0     +14.3 ps     -                      0    -           eco_drill.rst
+ECO drill, release 1.2         f7a66cb  ECO sign-off     +37.5 ps   0     +14.5 ps     -                      0    -           eco_drill.rst
+partition release 1.2          7bba837  sign-off         +282.5 ps  0     +4.2 ps      -                      0    989 um2     ifu_bank_signoff.txt
+top release 1.2                7bba837  sign-off         +37.3 ps   0     +14.5 ps     -                      0    6,868 um2   ifu_top_signoff.txt
+landing checks, clean clone    7bba837  CI               -          -     -            -                      -    -           (8 passed, 0 failed)
 =============================  =======  ===============  =========  ====  ===========  =====================  ===  ==========  ========================
 
 The depth-16 whole sign-off runs gave SIGNOFF PASS at both levels. The

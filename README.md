@@ -12,47 +12,50 @@ clocks. The bank partition `ifu_bank` is hardened once and placed eight times
 <img src="runs/ifu_top_final.png" width="480" alt="Routed top level: eight partitions in two rows around the spine">
 
 Both levels give **SIGNOFF PASS** in one `make signoff` run from a clean
-checkout of commit adc41e3 (release 1.1), with 0 steps failed, and again in
+checkout of commit f9a50d3 (release 1.2), with 0 steps failed, and again in
 the release runs (`--release`) on the same layouts. Every own check passes,
-flat timing with the ports included. One miss stays listed: global-route
-overflow of one track. The run record is [runs/index.rst](runs/index.rst). The
+flat timing with the ports included. Both levels carry spare-cell clusters,
+and `ID[7:0]` is a metal revision, so a late fix can be made in metal alone;
+the ECO drill shows it at both levels. One miss stays listed: global-route
+overflow of one track in the top's spine. The run record is [runs/index.rst](runs/index.rst). The
 specification is in [doc/](doc/index.rst), the ports and registers in
 [doc/interface.rst](doc/interface.rst), and the notes for chip integration
 in [doc/integration.rst](doc/integration.rst).
 
 ## Targets and results
 
-Every figure below comes from that `make signoff` run of release 1.1
+Every figure below comes from that `make signoff` run of release 1.2
 (sign-off reports in `build/signoff/ifu_bank` and `build/signoff/ifu_top`,
 own checks as named), unless the row names another run. SS is 0.63 V, 100 C with 5% OCV; hold is
 also checked at FF.
 
 | target | limit | measured | check |
 |---|---|---|---|
-| core clock, setup, every mode, SS | 1.111 ns, slack >= 0 | partition +285.7 ps; top +50.3 ps by the partition's views; flat +78.7 ps between registers, +50.2 ps at the ports | sign-off `slack`; `make top-flat` |
-| hold, every mode, FF | slack >= 0 | partition +5.5 ps; top +14.2 ps; flat +19.1 ps between registers, +4.9 ps at the ports | sign-off `slack`; `make top-flat` |
+| core clock, setup, every mode, SS | 1.111 ns, slack >= 0 | partition +282.5 ps; top +37.3 ps by the partition's views; flat +84.5 ps between registers, +37.4 ps at the ports | sign-off `slack`; `make top-flat` |
+| hold, every mode, FF | slack >= 0 | partition +4.2 ps; top +14.5 ps; flat +16.1 ps between registers, +15.2 ps at the ports | sign-off `slack`; `make top-flat` |
 | AXI clock 450 MHz | closed | closed in `func` and `bist` | sign-off `slack` |
-| port budgets (ftq 500, fill 550, dec 450, AXI 800 ps) | met | met by the partition's views and flat, +50.2 ps setup at SS (`dec_data`), +4.9 ps hold at FF (`axi_arvalid` in `shift`) | sign-off `slack`; `make top-flat` |
-| core clock insertion | <= 595 ps | 573.8 ps at the top's latest register, 537.4 ps at the partitions' | `make top-clock-tree` |
-| skew across partitions | <= 100 ps | 41.7 ps | `make top-clock-tree` |
-| clock-pin slew at TT | <= 60 ps | partition 45.7 ps, top 51.4 ps | `make bank-measure top-clock-tree` |
-| SLVT share of cells | <= 32% | partition 0.0%, top's own 2.6%, block as placed 1.2% | `make vt-share` |
-| flops behind clock gates | >= 92% | partition 100.0%, top's own 98.5%, block 99.3% | `make gated-flops` |
+| port budgets (ftq 500, fill 550, dec 450, AXI 800 ps) | met | met by the partition's views and flat, +37.4 ps setup at SS (`ftq_len[0]` into the splitter), +15.2 ps hold at FF (`fill_data[189]` in `shift`) | sign-off `slack`; `make top-flat` |
+| core clock insertion | <= 595 ps | 566.7 ps at the top's latest register, 536.2 ps at the partitions'; means 530.4 ps (top) and 522.7 ps (partitions) | `make top-clock-tree` |
+| skew across partitions | <= 100 ps | 35.6 ps | `make top-clock-tree` |
+| clock-pin slew at TT | <= 60 ps | partition 45.7 ps, top 49.4 ps | `make bank-measure top-clock-tree` |
+| SLVT share of cells | <= 32% | partition 0.0%, top's own 2.4%, block as placed 1.1% (spares left out, the stricter count) | `make vt-share` |
+| flops behind clock gates | >= 92% | partition 99.4%, top's own 98.0%, block 98.7% (spare flops counted as ungated, the stricter count) | `make gated-flops` |
 | no SRAM enabled without a request | none | no macro clock edge in 6,000 idle cycles; exact macro clock and access counts in reset, idle and memory test | bench `+test=idle`, `reset`, `bist` |
 | idle power, standard cells | <= 15% of full load | 1.8% (TT), 3.1% (SS) | `make power-workloads` |
-| partial-load power, standard cells | <= 45% of full load | 37.3% (TT), 38.3% (SS) | `make power-workloads` |
+| partial-load power, standard cells | <= 45% of full load | 38.0% (TT), 38.9% (SS) | `make power-workloads` |
 | static IR drop, partition | <= 0.8% | 0.712% | sign-off `ir` |
-| static IR drop, top | <= 1.6% | 1.057% with VDD pads at (10.5, 11) um, 1.368% at the worst of five offsets, (30, 30) um | sign-off `ir`; `make ir-offsets` |
-| static IR drop, both levels | <= 2.4% at full load (3% at 1.25 times) | 1.770% at the nominal place, 2.080% at the worst offset | `make ir-sum`, `make ir-offsets` |
+| static IR drop, top | <= 1.6% | 1.057% with VDD pads at (10.5, 11) um, 1.367% at the worst of five offsets, (30, 30) um | sign-off `ir`; `make ir-offsets` |
+| static IR drop, both levels | <= 2.4% at full load (3% at 1.25 times) | 1.769% at the nominal place, 2.079% at the worst offset | `make ir-sum`, `make ir-offsets` |
 | throughput | 1 window per cycle | 1,000 windows per 1,000 cycles | bench `+test=workload` |
 | first-window latency | <= 16 cycles | 12 cycles | bench `+test=latency` |
 | top outline | about 2:1 | 421.2 x 247.32 um, 1.70:1 (see below) | `flow/ifu_top/config.mk` |
 | channels between partitions | <= 10 um | 9.936 um | `make check-floorplan` |
 | partition outline | near square | 96.336 x 93.96 um, 1.03:1 | `make check-floorplan` |
-| partition utilization | 54% | 53.1% placed, 53.65% routed | `make check-floorplan`, `bank-measure` |
+| partition utilization | 54% | 53.2% placed, 53.75% routed, spares included | `make check-floorplan`, `bank-measure` |
 | die area goals | partition <= 9,100 um2, top <= 105,000 um2 | 9,051.7 um2 and 104,171 um2 | sign-off `goals` |
+| spare cells | 1 to 2% of each level's standard-cell area, a cluster near every register | partition 8 clusters, 13.5 um2 (1.37%), register to cluster at most 23.3 um (95th percentile 14.9 um); top 48 clusters, 81.2 um2 (1.18%), at most 19.4 um (13.9 um); all as placed after repair | `make spare-check` |
 | routing | no violation | 0 router markers, DRC and LVS pass at both levels | sign-off `routing`, `drc`, `lvs` |
-| global route | no edge over capacity | partition 1 edge, top 106 edges, over by one track (two of them by two) with free tracks left (open) | flow logs, `make congestion-maps` |
+| global route | no edge over capacity | partition none; top 90 gcell edges over by 91 tracks in all, counted per routing layer in the top's global route log (the congestion map marks 88, merging an edge's layers) (open) | flow logs, `make congestion-maps` |
 
 The top is 1.70:1 against the specification's "about 2:1". Its height is two
 partitions and the spine. The partitions are near square at 54% around the
@@ -61,10 +64,10 @@ columns carries about 1,550 nets, which the die area goal of 105,000 um2 lets
 grow no further. A shorter spine overflowed global routing more.
 
 Cell counts against the plan, from the same run: the partition has
-4,123 synthesized cells (5,783
-placed) against a planned 4,000 at a request queue depth of 24, the top's own
-logic 24,969 (38,315 placed)
-against 18,000, and the block as placed 84,579 cells
+4,123 synthesized cells (5,869 placed, 128 of them spares and their ties)
+against a planned 4,000 at a request queue depth of 24, the top's own
+logic 25,033 (39,453 placed, 768 spares and ties and 16 revision cells)
+against 18,000, and the block as placed 86,405 cells
 against the customer's estimate of about 178,000. The estimate is off because
 a bank's storage is in its eight macros, and its logic (a 24-entry request
 queue, the fill path, the slot control and the memory test) synthesizes to
@@ -80,7 +83,8 @@ was cut.
 | `make model` | the ordering models (installs rumur; outside CI) |
 | `make signoff` | both levels from a clean checkout to GDS, the sign-off runs of both (`--record`), and every own check |
 | `make handoff` | after `make signoff`: GDS, LEF, Liberty at three corners, netlist, SPEF and SDC of both levels in `build/handoff/`, and the comparison of the top's Liberty view with its database |
-| `make power-workloads scan-shift ir-sum ir-offsets vt-share gated-flops check-floorplan` | the project's own checks, one by one |
+| `make eco-drill` | after `make signoff`: the metal-only ECO drill of the patches in `eco/` on copies of the routed layouts, with its checks (not shipped) |
+| `make power-workloads scan-shift ir-sum ir-offsets vt-share gated-flops spare-check check-floorplan` | the project's own checks, one by one |
 | `make -f flow/ifu_bank/Makefile.inc bank-final bank-views` | the partition to GDS and its abstract views |
 | `make -f flow/ifu_top/Makefile.inc top-final` | the top to GDS |
 
@@ -93,24 +97,31 @@ a check, the project writes no check of its own for it. Build outputs go to
 ## RTL freeze
 
 The RTL (`rtl/`) is frozen at commit 76fd687, the last change of the sizing
-step and of the port paths. A later change is made as an ECO: a patch in
-`eco/` that make applies to a copy, a scripted stage on the routed database,
-and a sign-off configuration of its own with the same limits.
+step and of the port paths. One change was made under the freeze since, in
+commit b67c934 for release 1.2: `ID[7:0]` comes from eight pairs of kept tie
+cells instead of a constant in the read logic, which reads the same value
+(0x4D570100) and passes the locked testbench and sign-off's equivalence
+checks. A later change is made as an ECO: a patch in `eco/` that make
+applies to a copy, a scripted stage on the routed database, and a sign-off
+configuration of its own with the same limits, as `make eco-drill` shows.
 
 ## What is open
 
-- Global routing leaves 1 edge in the partition and
-  106 in the top's spine over the router's 25% reserve, each by one track
-  (two by two), with free tracks left. Detailed routing closes them with no
-  marker (`signoff/pending`, `runs/closure_depth24.rst`).
-- Hold at the ports, read flat at FF, keeps +4.9 ps (`axi_arvalid` into the
-  AXI read data register in `shift`). Sign-off by the partition's views gives
-  +14.2 ps at the top.
+- Global routing of the top leaves 90 gcell edges in the spine over the
+  router's 25% reserve, by 91 tracks in all, with free tracks left (counted
+  per routing layer in the global route log). Detailed routing closes them
+  with no marker (`signoff/pending`, `runs/closure_depth24.rst`). The
+  partition's global route ends with none.
 - A bank's request queue never holds more than about one request when it is
   driven from the top's ports, so the full queue and the reset with 24
   requests queued are shown by the partition bench (`tests/bank/`) alone.
 - The macros have typical-only timing and power views, so every figure that
   involves them is an estimate.
+- Hold inside the partition is +4.2 ps at FF in its own sign-off, under the
+  repair's 10 ps margin (flat, with the top's clock, +16.1 ps).
+- The ECO drill's equivalence is sign-off's own. The project's equivalence
+  tool proved the partition's ECO netlist but ended undecided on the top's
+  patched RTL, as it does on the unpatched top (`tools/README.rst`).
 
 ## Release 1.0
 
@@ -176,3 +187,84 @@ levels on the same layouts, the partition with 29 checks and the top with 31. St
 `signoff/pending`. The partition and top databases, GDS, netlists and the
 views of `make handoff` from that run are the hand-off. Figures that rest on
 the macros' typical-only views are estimates.
+
+## Release 1.2
+
+Release 1.2 is the design of commit f9a50d3. It makes the block ready for
+metal-only ECOs, shows that with a drill at each level, and fixes four
+findings from a reading of release 1.1 (doc/design_review.rst, rows I1 to
+I4). The function that ships is unchanged: the locked testbench passes as it
+stands, `ID` included. The trials are in
+[runs/closure_release12.rst](runs/closure_release12.rst) and the drill in
+[runs/eco_drill.rst](runs/eco_drill.rst).
+
+- Spare cells. Both levels carry clusters of 16 spare cells (inverters and
+  buffers of two strengths, NAND2, NOR2, AOI21, OAI21, AO22, XOR2 and a scan
+  flop) with two tie cells, 8 in the partition and 48 in the top's spine,
+  centred on the registers. Every input is tied low, outputs are open, and
+  the flop's clock and scan pins are tied inactive. They are fixed, kept from
+  repair and the clock tree, left out of the scan chains, and in the
+  netlists, GDS and SPEF (the partition's LEF and Liberty views are
+  abstracts and hold no cells).
+  `make spare-check` shows them unchanged from their placement in the final
+  layouts (integration notes, section Spare cells and the metal revision).
+- Metal revision. `ID[7:0]` comes from eight tie-high and tie-low pairs beside
+  the register read logic, each bit on its tie-low cell, so a revision moves
+  wires only.
+- Clock balance. The top's register roots have feed buffers of their own from
+  the spine's centre. The top's registers arrive 7.7 ps after the partitions'
+  (530.4 against 522.7 ps), where release 1.1 had 19.8 ps, and the latest
+  arrives at 566.7 ps.
+- Port hold. The hold ECO repairs to the repair's 10 ps margin, and port
+  paths still under 45 ps of setup after it go to SLVT with a second hold
+  repair. Flat hold at the ports is +15.2 ps at FF.
+
+| figure | release 1.1 | release 1.2 |
+|---|---|---|
+| flat setup at the ports, SS | +50.2 ps | +37.4 ps |
+| flat setup between registers, SS | +78.7 ps | +84.5 ps |
+| flat hold, FF (registers, ports) | +19.1 ps, +4.9 ps | +16.1 ps, +15.2 ps |
+| top setup and hold by the partition's views | +50.3 ps, +14.2 ps | +37.3 ps, +14.5 ps |
+| partition setup and hold | +285.7 ps, +5.5 ps | +282.5 ps, +4.2 ps |
+| top's registers against the partitions' (mean, SS) | 538.3 ps against 518.5 ps | 530.4 ps against 522.7 ps |
+| latest top register, skew across partitions | 573.8 ps, 41.7 ps | 566.7 ps, 35.6 ps |
+| standard-cell area, partition and top | 980.3 um2, 6,735.3 um2 | 988.7 um2, 6,867.8 um2 |
+| cells as placed, block | 84,579 | 86,405 |
+| SLVT share, top's own and block | 2.6%, 1.2% | 2.4%, 1.1% |
+| idle and partial-load power of the block, TT | 1.8%, 37.3% | 1.8%, 38.0% |
+| global-route overflow, partition and top (per routing layer) | 1, 106 edges | 0, 90 edges |
+
+The spares cost 189.4 um2 of cells in the block (13.5 um2 in each
+partition, 81.2 um2 in the top), 1,792 cells with their ties, and by the kit's Liberty
+about 0.1 uW of leakage at TT (1.5 uW at SS) for the block, against 41.8 mW
+at full load. Setup at the ports fell from +50.2 to +37.4 ps, above the
++30 ps the repair aims for. Earlier top registers move the budgets' mean
+toward the input ports' capture registers, and the hold delay at the full
+10 ps margin sits partly in cones that the fetch ports share.
+
+`make eco-drill` on the layouts of that run changed the revision to 1, made
+one change of the register block at the top (a memory test start needs the
+strobe of its mask's byte) and one in the partition (a start is taken only
+in the BIST select and between sweeps), each as a patch in `eco/` with its
+reason, from spare cells and the tie pairs alone. Sign-off on the ECO layouts
+passed every check it ran: the base layers frozen against the base layout
+(no cell added, removed, moved or resized), the ECO netlist equal to the
+patched RTL and its synthesis, timing in every mode and corner, routing,
+DRC and LVS. The GDS layers below M1 are equal between base and ECO layouts
+by a layer XOR, which found the move on a copy with one cell moved. The
+testbench is not run on the drill: the locked bench holds the base function
+(it expects `ID` to read 0x4D570100), and the equivalence to the patched RTL
+stands for it.
+
+`make signoff` from a clean checkout of f9a50d3 gave SIGNOFF PASS at both
+levels with 0 steps failed. `make handoff` and its view comparison passed on
+the same databases (the top's Liberty view within 9.6 ps of its database on
+all 46 ports at three corners, against 15 ps). `make eco-drill` ended with 0
+of 7 steps failed ([runs/eco_drill.rst](runs/eco_drill.rst)). The release
+runs (`signoff run ... --release`, from 7bba837, whose changes since f9a50d3
+are the drill, pictures and records alone) passed at both levels on the same
+layouts, the partition with 29 checks and the top with 31. Still open: the
+top's global-route overflow of one track, listed in `signoff/pending`. The
+partition and top databases, GDS, netlists and the views of `make handoff`
+from that run are the hand-off. Figures that rest on the macros' typical-only
+views are estimates.
