@@ -6,6 +6,9 @@
 # make signoff     every level from RTL to GDS, then the sign-off runs
 # make power-workloads, scan-shift, ir-sum, vt-share, spare-check
 #                  the project's own checks of the final layouts
+# make hold-on-setup
+#                  hold buffers on each level's 100 worst setup paths (outside
+#                  make signoff: the top's count is a listed miss)
 
 SHELL := /bin/bash
 
@@ -16,18 +19,20 @@ include flow/handoff.mk
 include flow/eco.mk
 
 .PHONY: ci bench model signoff check-floorplan
-.PHONY: power-workloads scan-shift ir-sum vt-share bump-array gated-flops congestion-maps ir-offsets spare-check
+.PHONY: power-workloads scan-shift ir-sum vt-share bump-array gated-flops congestion-maps ir-offsets spare-check hold-on-setup
 
 ci:
 	bash scripts/ci.sh
 
 # Placed floorplan and scan chains of both levels against their targets
+# The die area goals come from the levels' limits.
+DIE_AREA_GOAL = $(shell python3 -c 'import tomllib, sys; print(*[g["max"] for g in tomllib.load(open(sys.argv[1], "rb")).get("goal", []) if g.get("figure") == "die_area_um2"])' $(1))
 check-floorplan: bank-place-report top-place-report
 	status=0; \
 	$(BANK_FLOW) run RUN_SCRIPT=$(CURDIR)/scripts/check_floorplan.tcl RUN_LOG_NAME_STEM=check_floorplan \
-	  CHECK_DEF=$(CURDIR)/$(BANK_BUILD)/ifu_bank_placed.def || status=1; \
+	  CHECK_DEF=$(CURDIR)/$(BANK_BUILD)/ifu_bank_placed.def DIE_AREA_GOAL_UM2="$(call DIE_AREA_GOAL,signoff/ifu_bank.limits.toml)" || status=1; \
 	$(TOP_FLOW) run RUN_SCRIPT=$(CURDIR)/scripts/check_floorplan.tcl RUN_LOG_NAME_STEM=check_floorplan \
-	  CHECK_DEF=$(CURDIR)/$(TOP_DEF) || status=1; \
+	  CHECK_DEF=$(CURDIR)/$(TOP_DEF) DIE_AREA_GOAL_UM2="$(call DIE_AREA_GOAL,signoff/ifu_top.limits.toml)" || status=1; \
 	exit $$status
 
 bench:
@@ -131,3 +136,24 @@ congestion-maps:
 IR_OFFSETS ?= 10.5:11 17.5:15 30:30 17.5:40 0:0
 ir-offsets:
 	bash scripts/ir_offsets.sh build/checks/ir_offsets 1.6 $(IR_OFFSETS)
+
+# Hold buffers on the 100 worst setup paths of each level at SS in func,
+# none allowed: hold delay belongs on the short path's own branch.
+# HOLD_CHECK_BANK_DB, HOLD_CHECK_TOP_DB (and their .spef beside them) take
+# other databases.
+HOLD_CHECK_DIR     ?= build/checks/hold_on_setup
+HOLD_CHECK_BANK_DB ?= $(CURDIR)/build/ifu_bank/results/asap7/ifu_bank/base/6_final.odb
+HOLD_CHECK_TOP_DB  ?= $(CURDIR)/build/ifu_top/results/asap7/ifu_top/base/6_final.odb
+HOLD_CHECK_VARS    := RUN_SCRIPT=$(CURDIR)/scripts/hold_on_setup.tcl CHECK_CORNER=slow HOLD_SETUP_PATHS=100 HOLD_ON_SETUP_LIMIT=0
+hold-on-setup:
+	@mkdir -p $(HOLD_CHECK_DIR)
+	@set -o pipefail; status=0; \
+	$(BANK_FLOW) run NUM_CORES=4 RUN_LOG_NAME_STEM=check_hold_on_setup $(HOLD_CHECK_VARS) \
+	  CHECK_DB=$(HOLD_CHECK_BANK_DB) CHECK_SPEF=$(basename $(HOLD_CHECK_BANK_DB)).spef \
+	  CHECK_SDC=$(CURDIR)/constraints/ifu_bank/func.sdc > $(HOLD_CHECK_DIR)/ifu_bank.log 2>&1 || status=1; \
+	grep "^hold on setup\|^  " $(HOLD_CHECK_DIR)/ifu_bank.log || status=1; \
+	$(TOP_FLOW) run NUM_CORES=4 RUN_LOG_NAME_STEM=check_hold_on_setup $(HOLD_CHECK_VARS) \
+	  CHECK_DB=$(HOLD_CHECK_TOP_DB) CHECK_SPEF=$(basename $(HOLD_CHECK_TOP_DB)).spef \
+	  CHECK_SDC=$(CURDIR)/constraints/ifu_top/func.sdc > $(HOLD_CHECK_DIR)/ifu_top.log 2>&1 || status=1; \
+	grep "^hold on setup\|^  " $(HOLD_CHECK_DIR)/ifu_top.log || status=1; \
+	exit $$status

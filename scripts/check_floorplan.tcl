@@ -16,7 +16,7 @@ set targets {
     chains 16 signal_layers {M2 M7} supply_layer M9
     pins {{ftq_* west} {dec_* east} {fill_* north} {axi_* south} {tst_* south}
           {clk southwest} {clk_axi_en southwest} {rst_n southwest}}
-    corner_um 5.0
+    corner_um 5.0 aspect {1.90 2.10}
     macros {ifu_bank rows}
   }
 }
@@ -60,6 +60,25 @@ set die_match [expr {abs([um [$die xMin]] - $die_llx) < 0.001 && abs([um [$die y
   && abs([um [$die xMax]] - $die_urx) < 0.001 && abs([um [$die yMax]] - $die_ury) < 0.001}]
 judge outline $die_match [format "die %.3f x %.3f um, settings %s" \
   [um [$die dx]] [um [$die dy]] $::env(DIE_AREA)]
+
+# Die area against the specification's goal (DIE_AREA_GOAL_UM2, read from
+# the level's limits by the make target), and for the top the aspect ratio
+# of the specification's "rectangle about 2:1", held to 1.90 to 2.10
+set die_w [um [$die dx]]
+set die_h [um [$die dy]]
+set die_area [expr {$die_w * $die_h}]
+if {![info exists ::env(DIE_AREA_GOAL_UM2)] || ![string is double -strict $::env(DIE_AREA_GOAL_UM2)]} {
+  judge die_area 0 "no die area goal given (DIE_AREA_GOAL_UM2)"
+} else {
+  judge die_area [expr {$die_area <= $::env(DIE_AREA_GOAL_UM2)}] \
+    [format "%.0f um2 against the goal of at most %s um2" $die_area $::env(DIE_AREA_GOAL_UM2)]
+}
+if {[dict exists $target aspect]} {
+  lassign [dict get $target aspect] aspect_min aspect_max
+  set aspect [expr {max($die_w, $die_h) / min($die_w, $die_h)}]
+  judge aspect [expr {$aspect >= $aspect_min && $aspect <= $aspect_max}] \
+    [format "%.3f:1 (%.3f x %.3f um) against %.2f to %.2f" $aspect $die_w $die_h $aspect_min $aspect_max]
+}
 
 set rows_inside 1
 foreach row [$block getRows] {
