@@ -37,38 +37,56 @@ export ADDITIONAL_LEFS = $(TOP_BANK_VIEWS)/ifu_bank.lef
 #
 # The partition is 96.336 x 93.96 um with its pins on the north edge.
 # Four columns of two partitions with 9.936 um channels take 4 x 96.336
-# + 3 x 9.936 = 415.152 um, and a 3.024 um margin on each side makes the
-# die 421.2 um wide. The spine between the rows carries every
-# east-west net of the top. The first placement (with a 37.8 um spine)
-# crossed the cuts between columns 0 and 1, 1 and 2, and 2 and 3 with
-# 1,438, 1,316 and 1,555 nets, against an estimate of 1,136 at most
-# (Floorplan and budgets, section Spine height), and global routing
-# overflowed around the last cut: the return buffer is too large for the
-# east end alone and spreads over columns 2 and 3. Against 44.0 tracks
-# per um on M2, M4 and M6 after the router's 25% adjustment, and with a
-# quarter of the tracks kept for detours, the peak needs 1,555 / (0.75 x
-# 44.0) = 47.1 um. The partitions sit on a 2.16 um grid in y (rows and
-# M4 tracks, also when mirrored), so the spine is an odd multiple of
-# 1.08 um. A 48.6 um spine left 94 gcell edges one track over at the
-# wider partition, and 50.76 um, the most that the die area goal of
-# 105,000 um2 allows, 77. With 4.32 um margins the die is 2 x 93.96 +
-# 50.76 + 8.64 = 247.32 um high (104,171 um2), 1.70 to 1. The core lies
-# 2.16 um inside the die, which keeps the partitions' x on a multiple of
-# the M5 pitch and the site width (0.432 um).
-export DIE_AREA  = 0 0 421.200 247.320
-export CORE_AREA = 2.160 2.160 419.040 245.160
+# + 3 x 9.936 = 415.152 um; the spine between the rows carries every
+# east-west net of the top. The die is a rectangle of about 2:1, as the
+# specification asks: with the spine of TOP_SPINE_HEIGHT and 4.32 um
+# margins it is 2 x 93.96 + spine + 8.64 um high, and 1.90 times that
+# wide at least. The width beyond the columns goes to the two ends, where
+# the data flow needs it (Floorplan and budgets, sections Outline and
+# Unit placement): TOP_WEST_END from the west edge to column 0 for the
+# splitter beside the fetch pins (rows of at least 14 um for their taps),
+# and the rest east of column 3 for the window stages and the return
+# buffer beside the decode pins. The core lies 2.16 um inside the die,
+# which keeps the partitions' x on a multiple of the M5 pitch and the site
+# width (0.432 um); the partitions' y is on a 2.16 um grid (rows and M4
+# tracks, also when mirrored), so the spine is an odd multiple of 1.08 um.
+export DIE_AREA  = 0 0 470.016 247.320
+export CORE_AREA = 2.160 2.160 467.856 245.160
 
 export TOP_CHANNEL_WIDTH = 9.936
 export TOP_SPINE_HEIGHT  = 50.76
+export TOP_WEST_END      = 19.008
 
-# The rows within 3.24 um of the partitions' spine edges are left out,
+# Unit regions of the global placement (flow/scripts/top_macro_place.tcl
+# and top_units.tcl; Floorplan and budgets, section Unit placement). The
+# window queue and the reassembly pointer go east with the window stages
+# (TOP_UNIT_PLAN east; west keeps them with the splitter, as in release
+# 1.2): at placement the east plan crossed the five cuts with 176, 1,161,
+# 1,308, 1,593 and 723 nets and the west plan with 545, 1,156, 1,485, 1,569
+# and 697, with 92.9 against 71.5 ps of setup slack.
+export TOP_UNIT_PLAN       = east
+# Half the width of fill receive's region around the middle channel: at
+# 40 um its 1,425 um2 stood at 53% and global routing after the clock tree
+# ran 1,109 gcell edges over at its east side; at 70 um 25 edges, at 85 um
+# (with control and status narrowed to 20 um) 32
+export TOP_FILL_HALF_WIDTH = 85
+export TOP_CSR_HALF_WIDTH  = 20
+# Gap between the east end's region and the partitions' corners at the
+# spine's mouth: flush, the corners ran 25 edges over
+export TOP_EAST_CORNER     = 8.64
+# Height of the slot data buses' bands along the spine's edges (12.96 um
+# gave 64 edges against 57 for 8.64 um)
+export TOP_SLOT_BAND       = 8.64
+
+# The rows within 4.32 um of the partitions' spine edges are left out,
 # where the wires of the partitions' pins turn into the spine. With 1.08 um,
 # global routing after the clock tree ran 302 gcell edges over the adjusted
-# capacity, with 3.24 um 95.
+# capacity in release 1.0, with 3.24 um 95; at the 2:1 outline 3.24 um left
+# 54 edges and 4.32 um 57 in one trial each (the runs vary by about as much).
 export MACRO_PLACEMENT_TCL = $(TOP_ROOT)/flow/scripts/top_macro_place.tcl
 export MACRO_PLACE_HALO    = 1.08 1.08
 export MACRO_ROWS_HALO_X   = 2.16
-export MACRO_ROWS_HALO_Y   = 3.24
+export MACRO_ROWS_HALO_Y   = 4.32
 export TAPCELL_TCL         = $(TOP_ROOT)/flow/scripts/top_tapcell.tcl
 export PDN_TCL             = $(TOP_ROOT)/flow/scripts/top_pdn.tcl
 export POST_PDN_TCL        = $(TOP_ROOT)/flow/scripts/top_pdn_check.tcl
@@ -87,10 +105,19 @@ export ROUTING_LAYER_ADJUSTMENT = 0.25
 # the middle and left the ends empty: global routing after placement then
 # showed 90 overflowing tracks in the spine instead of 244.
 export PLACE_DENSITY                 = 0.45
+# Global placement without its timing-driven buffering: that repair runs
+# inside the placer, its buffers join no unit region, and the placer keeps
+# them out of every region. With the east end held for the return buffer,
+# 900 um2 of them stood in the spine west of it, and 6,551 nets crossed into
+# the east end. Timing repair follows the placement (resize, detailed
+# placement and setup repair), once the regions are released.
+export GPL_TIMING_DRIVEN             = 0
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(TOP_ROOT)/flow/scripts/top_scan_stitch.tcl
 export PRE_IO_PLACEMENT_TCL          = $(TOP_ROOT)/flow/scripts/top_pins.tcl
 export IO_PLACER_H                   = M4 M6
 export IO_PLACER_V                   = M7
+export PRE_GLOBAL_PLACE_TCL          = $(TOP_ROOT)/flow/scripts/top_unit_ports.tcl
+export PRE_RESIZE_TCL                = $(TOP_ROOT)/flow/scripts/top_regions_release.tcl
 export POST_DETAIL_PLACE_TCL         = $(TOP_ROOT)/flow/scripts/top_place_repair.tcl
 
 # Spare cells: 48 clusters of 16 cells and 2 tie cells (81 um2, 1.2% of
@@ -108,7 +135,18 @@ export TNS_END_PERCENT               = 100
 # half. The tree builder then builds the register trees below these roots
 # and balances them against the partitions' insertion from their views.
 export PRE_CTS_TCL            = $(TOP_ROOT)/flow/scripts/top_cts_pre.tcl
-export TOP_REGISTER_FEED      = BUFx16f_ASAP7_75t_L
+# The top's register roots hang on the spine's centre buffer directly
+# (TOP_REGISTER_FEED none; release 1.2 put a BUFx16f feed ahead of each).
+# At the 2:1 outline the top's registers spread over the ends, and with the
+# feed their mean came 28.8 ps after the partitions' (558.1 against 529.3 ps
+# at SS, latest 587.3 ps); without it 13.0 ps (538.9 against 525.9 ps).
+# The partition gates are ICGx1, one pin each, which puts 8.6 ps on the
+# partitions' branches: 2.3 ps apart (537.2 against 534.9 ps). A BUFx4
+# ahead of each partition gate (TOP_BANK_GATE_DELAY) with the feed came
+# to 3.4 ps, but latest at 586.2 ps.
+export TOP_REGISTER_FEED      = none
+export TOP_BANK_GATE_DELAY    = none
+export TOP_BANK_GATE          = ICGx1_ASAP7_75t_L
 export POST_CTS_TCL           = $(TOP_ROOT)/flow/scripts/top_cts_post.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export CTS_BUF_LIST           = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
@@ -120,12 +158,14 @@ export HOLD_SLACK_MARGIN      = 10
 export PORT_SLVT_SLACK      = 60
 
 # Hold at the input ports: pads of one hold buffer (about 12 ps at FF and
-# 30 ps at SS) behind a port's buffer, while 60 ps of setup is left, and no
-# hold repair on nets into data pins under 150 ps of setup slack
+# 30 ps at SS) behind a port's buffer, while 60 ps of setup is left. Hold
+# repair then runs in rounds that keep 150, then 90 ps of setup slack on
+# what they delay, and last the flow's 30 ps (HOLD_KEEP_SETUP), so that the
+# delay goes first where setup has most to spare.
 export HOLD_PAD_PS          = 12
 export HOLD_PAD_SETUP_PS    = 30
 export HOLD_PAD_SETUP_KEEP  = 60
-export HOLD_KEEP_SETUP      = 150
+export HOLD_KEEP_SETUP      = 150 90
 
 # Repair setup to 30 ps above the limit, the margin that flat timing
 # across the partitions is to keep at the ports.

@@ -47,9 +47,7 @@ estimate_parasitics -placement
 source [file join [file dirname [info script]] top_hold_pads.tcl]
 pad_port_hold cts $::env(HOLD_BUF_CELL) [expr {$::env(HOLD_SLACK_MARGIN) + $::env(HOLD_PAD_PS) / 2.0}] \
   $::env(HOLD_PAD_PS) $::env(HOLD_PAD_SETUP_PS) $::env(HOLD_PAD_SETUP_KEEP)
-set kept_nets [keep_tight_data_nets $::env(HOLD_KEEP_SETUP)]
-repair_timing_helper -hold -skip_buffer_removal
-release_data_nets $kept_nets
+repair_hold_by_margins $::env(HOLD_KEEP_SETUP) $::env(SETUP_SLACK_MARGIN) {repair_timing_helper -hold -skip_buffer_removal}
 check_port_buffers $ports
 detailed_placement
 estimate_parasitics -placement

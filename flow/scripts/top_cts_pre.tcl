@@ -12,8 +12,9 @@ set_wire_rc -clock -layer M6
 # pins loaded the leaf buffers with up to 52 fF and saw 90 ps of slew at TT.
 set_dont_use {ICGx4* ICGx5* ICGx6* ICGx8* ICGx2p67DC*}
 
-# Release the east band of the placement. The cells of the tree and of
-# repair join no group, and the legalizer would keep them out of it.
+# No placement region is left by now (they are released after global
+# placement); destroy any, since the cells of the tree and of repair join
+# no group, and the legalizer would keep them out of it.
 foreach group [$block getGroups] {
   odb::dbGroup_destroy $group
 }
@@ -101,14 +102,25 @@ puts "clock tree: test clock mux [lmap inst $mux_cells {$inst getName}], root ne
 
 # Put the mux in the corner rows beside the clock pins, and make its clock
 # path LVT
-set corner_rows {}
+# (the lowest row of the west end, its west piece)
+set corner_row ""
 foreach row [$block getRows] {
-  if {[[$row getBBox] yMax] <= $spine_bottom} { lappend corner_rows $row }
+  set box [$row getBBox]
+  if {[$box yMax] > $spine_bottom} continue
+  if {$corner_row eq "" || [$box yMin] < [[$corner_row getBBox] yMin]
+      || ([$box yMin] == [[$corner_row getBBox] yMin] && [$box xMin] < [[$corner_row getBBox] xMin])} {
+    set corner_row $row
+  }
 }
-if {![llength $corner_rows]} {
+if {$corner_row eq ""} {
   error "clock tree: no rows at the southwest corner for the clock's entry"
 }
-set corner_box [[lindex $corner_rows 0] getBBox]
+set corner_box [$corner_row getBBox]
+set corner_rows {}
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  if {[$box yMax] <= $spine_bottom && [$box xMin] == [$corner_box xMin]} { lappend corner_rows $row }
+}
 set core [$block getCoreArea]
 set pin_box [[lindex [[$block findBTerm clk] getBPins] 0] getBBox]
 set corner_x [expr {max([$pin_box xMin], [$corner_box xMin] + 4 * $row_height)}]
@@ -178,7 +190,7 @@ foreach half {west east} columns {{0 1} {2 3}} {
 }
 
 # Partition gates at the end of each branch, beside the partition's clock pin
-set gate_master [$db findMaster ICGx2_ASAP7_75t_L]
+set gate_master [$db findMaster $::env(TOP_BANK_GATE)]
 dict for {index gate} $bank_gates {
   set column [expr {$index / 2}]
   set y [expr {$index % 2 ? $lowest_row : $highest_row}]
@@ -187,6 +199,14 @@ dict for {index gate} $bank_gates {
   [$gate findITerm CLK] connect [dict get $column_nets $column]
   place_at $gate [lindex $column_x $column] $y
   lappend ::top_tree_cells $gate
+  # A delay buffer ahead of the gate (TOP_BANK_GATE_DELAY, or none) holds
+  # the partitions' registers level with the top's
+  if {$::env(TOP_BANK_GATE_DELAY) ne "none"} {
+    set delay_net [tree_buffer bank_delay_$index $::env(TOP_BANK_GATE_DELAY) [dict get $column_nets $column] \
+      [lindex $column_x $column] [expr {$y + ($index % 2 ? 1 : -1) * $row_height}]]
+    [$gate findITerm CLK] disconnect
+    [$gate findITerm CLK] connect $delay_net
+  }
 }
 
 # Register roots: one in each half of the spine, fed from the centre by a
@@ -204,8 +224,12 @@ foreach iterm $register_sinks {
 set register_nets {}
 foreach half [lsort -integer [dict keys $half_sinks]] {
   set name [lindex {west east} $half]
-  set feed [tree_buffer registers_${name}_feed $register_feed_master $centre_net [lindex $half_x $half] \
-    [expr {$spine_middle - 2 * $row_height}]]
+  if {$register_feed_master eq "none"} {
+    set feed $centre_net
+  } else {
+    set feed [tree_buffer registers_${name}_feed $register_feed_master $centre_net [lindex $half_x $half] \
+      [expr {$spine_middle - 2 * $row_height}]]
+  }
   set net [tree_buffer registers_$name $trunk_master $feed [lindex $half_x $half] \
     [expr {$spine_middle + 2 * $row_height}]]
   foreach iterm [dict get $half_sinks $half] {

@@ -46,29 +46,22 @@ proc pad_port_hold {stage buffer_cell hold_target pad_ps pad_setup_ps setup_keep
   puts "hold pads: $pads pads behind the buffers of $ports input ports"
 }
 
-# Keep hold repair off the nets into register data pins with under
-# setup_keep of setup slack, and return their names for release
-proc keep_tight_data_nets {setup_keep} {
-  set block [ord::get_db_block]
-  set kept {}
-  foreach pin [all_registers -data_pins] {
-    set setup [get_property $pin slack_max]
-    if {![string is double -strict $setup] || $setup >= $setup_keep} continue
-    set net [get_nets -quiet -of_objects $pin]
-    if {$net eq ""} continue
-    set name [get_full_name $net]
-    if {[dict exists $kept $name]} continue
-    set db_net [$block findNet $name]
-    if {$db_net eq "NULL" || [$db_net isDoNotTouch]} continue
-    dict set kept $name 1
-    set_dont_touch $net
-  }
-  puts "hold pads: [dict size $kept] register data nets under $setup_keep ps of setup slack kept from hold repair"
-  return [dict keys $kept]
-}
-
-proc release_data_nets {names} {
-  foreach name $names {
-    unset_dont_touch [get_nets $name]
+# Hold repair in rounds, each with a setup margin (the first of
+# setup_margins, then the next, and last the flow's own): the repair puts a
+# hold buffer only where the loads that it delays keep that much setup
+# slack. The first rounds can only use the short path's own branch, ahead
+# of where it joins a setup-critical cone, so the delay lands there; the
+# last round takes what is left at the flow's margin. In release 1.2 a
+# single round at 30 ps left 239 hold buffers on the top's 100 worst setup
+# paths, six of them (231 ps at SS) inside the splitter's mask logic. The
+# command reads ::hold_setup_margin.
+proc repair_hold_by_margins {setup_margins final_margin command} {
+  foreach margin [concat $setup_margins [list $final_margin]] {
+    set ::hold_setup_margin $margin
+    set saved $::env(SETUP_SLACK_MARGIN)
+    set ::env(SETUP_SLACK_MARGIN) $margin
+    puts "hold pads: hold repair keeping $margin ps of setup slack"
+    uplevel #0 $command
+    set ::env(SETUP_SLACK_MARGIN) $saved
   }
 }

@@ -33,10 +33,17 @@ proc snap {value step} {
   expr {round($value / $step) * $step}
 }
 
-# Centre two rows of four columns in the die, with the spine between the rows
+# Two rows of four columns, the west column TOP_WEST_END from the die's
+# west edge (the west end, for the splitter beside the fetch pins) and the
+# rest of the width east of the columns (the east end, for the window
+# stages and the return buffer beside the decode pins); the rows centred
+# in y, with the spine between them
 set columns_width [expr {4 * $width + 3 * $channel}]
 set rows_height [expr {2 * $height + $spine}]
-set left [snap [expr {$die_llx + ($die_urx - $die_llx - $columns_width) / 2}] $grid_x]
+set left [snap [expr {$die_llx + $::env(TOP_WEST_END)}] $grid_x]
+if {$left + $columns_width > $die_urx} {
+  error "partition placement: the columns do not fit east of $left um"
+}
 set bottom [snap [expr {$die_lly + ($die_ury - $die_lly - $rows_height) / 2}] $grid_y]
 set column_step [snap [expr {$width + $channel}] $grid_x]
 set north_y [snap [expr {$bottom + $height + $spine}] $grid_y]
@@ -84,71 +91,95 @@ for {set column 0} {$column < 3} {incr column} {
 }
 puts "partition: soft blockages at the mouths of 3 channels"
 
-# Keep the return buffer and the east-end registers in a band along the
-# middle of the spine, from column 2 to the east end. Left free, the
-# placer spread them over the edges of columns 2 and 3, where the slot
-# data and fill data of banks 4 to 7 leave and enter their pins, and
-# global routing overflowed there. The band leaves the edges to the
-# partitions' column logic. It serves the global placement alone and is
-# released before the clock tree.
-set east_members {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[string match u_reasm.u_retbuf.* $name]
-      || [regexp {^u_reasm\.u_east\.(east_meta|error_|event_error|u_bus_gate)} $name]} {
-    dict set east_members $name $inst
-  }
-}
-
-# The band's cells take the logic that serves them alone: a cell joins
-# when all of its loads are members
-proc serves_members {inst members} {
-  set loads 0
-  foreach iterm [$inst getITerms] {
-    if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
-    set net [$iterm getNet]
-    if {[llength [$net getBTerms]]} { return 0 }
-    foreach load [$net getITerms] {
-      if {[$load getInst] eq $inst} continue
-      if {![dict exists $members [[$load getInst] getName]]} { return 0 }
-      incr loads
-    }
-  }
-  return [expr {$loads > 0}]
-}
-set named [dict size $east_members]
-for {set round 0} {$round < 16} {incr round} {
-  set joined 0
-  foreach inst [$block getInsts] {
-    set master [$inst getMaster]
-    if {[$master isBlock] || [dict exists $east_members [$inst getName]]} continue
-    if {[regexp {^(SDFH|DFF|DLL|DHL)} [$master getName]]} continue
-    if {[serves_members $inst $east_members]} {
-      dict set east_members [$inst getName] $inst
-      incr joined
-    }
-  }
-  if {!$joined} break
-}
-
-# The bus registers join last, so that the OR buses that feed them stay free
-foreach inst [$block getInsts] {
-  if {[regexp {^u_reasm\.u_east\.(even|odd)_slot} [$inst getName]]} {
-    dict set east_members [$inst getName] $inst
-  }
-}
-
-set band [expr {round(8.64 * $dbu)}]
+# Unit regions for the global placement, from the data flow and the pin
+# edges (Floorplan and budgets, section Unit placement). Each unit's
+# registers join its region by their names, and so does the logic that
+# serves the unit's members alone. The regions cover parts of the spine
+# and the ends only, so that the logic shared between units, the partitions'
+# column logic and the slot data buses stay free between them. They serve
+# the global placement and are released before the clock tree.
 set core [$block getCoreArea]
-set east_region [odb::dbRegion_create $block east_end]
-odb::dbBox_create $east_region [expr {round(($left + 2 * $column_step) * $dbu)}] \
-  [expr {round(($bottom + $height) * $dbu) + $band}] [$core xMax] [expr {round($north_y * $dbu) - $band}]
-set east_group [odb::dbGroup_create $east_region east_end]
-set area 0
-dict for {name inst} $east_members {
-  $east_group addInst $inst
-  set master [$inst getMaster]
-  set area [expr {$area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+set core_llx [expr {double([$core xMin]) / $dbu}]
+set core_lly [expr {double([$core yMin]) / $dbu}]
+set core_urx [expr {double([$core xMax]) / $dbu}]
+set core_ury [expr {double([$core yMax]) / $dbu}]
+set spine_bottom [expr {$bottom + $height}]
+set spine_top $north_y
+set east_edge [expr {$left + 3 * $column_step + $width}]
+set ::left $left
+set ::column_step $column_step
+set ::width $width
+set ::channel $channel
+proc column_centre {column} {
+  expr {$::left + $column * $::column_step + $::width / 2}
 }
-puts [format "partition: %d cells of the return buffer and east end (%d named, %.0f um2) in the spine's east band" \
-  [dict size $east_members] $named $area]
+proc channel_centre {column} {
+  expr {$::left + $column * $::column_step + $::width + $::channel / 2}
+}
+# Height of the bands along the spine's edges that hold the slot data
+# buses (TOP_SLOT_BAND), which the unit regions leave free
+set band $::env(TOP_SLOT_BAND)
+
+# Regions, each a list of boxes (x0 y0 x1 y1 in um):
+# - split: the west end and the spine's west end up to column 0's centre,
+#   beside the fetch pins on the west edge
+# - csr: control and status and the memory-test sequencer around the
+#   channel between columns 0 and 1, over the AXI and test pins
+# - fill: fill receive around the middle channel, under the fill pins
+# - east: the window stages and the return buffer in the east end, beside
+#   the decode pins on the east edge
+# TOP_UNIT_PLAN places the window queue and the reassembly pointer: east
+# (with the window stages) or west (with the splitter, as in release 1.2).
+set west_box [list $core_llx $core_lly [expr {$left - 0.0}] $core_ury]
+# The east end's two boxes stand back from the partitions' corners by
+# TOP_EAST_CORNER um in x and y: global routing ran 25 gcell edges over at
+# those corners, where the wires from the east end's north and south parts
+# turn into the spine, with the boxes flush with the partitions' east edge
+# and 8.64 um into the spine's height.
+set corner_gap $::env(TOP_EAST_CORNER)
+set east_south [list [expr {$east_edge + $corner_gap}] $core_lly $core_urx [expr {$spine_bottom - $corner_gap}]]
+set east_north [list [expr {$east_edge + $corner_gap}] [expr {$spine_top + $corner_gap}] $core_urx $core_ury]
+set regions [dict create \
+  split [list $west_box [list $left [expr {$spine_bottom + $band}] [expr {[column_centre 0] - 8.0}] [expr {$spine_top - $band}]]] \
+  csr   [list [list [expr {[channel_centre 0] - $::env(TOP_CSR_HALF_WIDTH)}] [expr {$spine_bottom + $band}] [expr {[channel_centre 0] + $::env(TOP_CSR_HALF_WIDTH)}] [expr {$spine_top - $band}]]] \
+  fill  [list [list [expr {[channel_centre 1] - $::env(TOP_FILL_HALF_WIDTH)}] [expr {$spine_bottom + $band}] [expr {[channel_centre 1] + $::env(TOP_FILL_HALF_WIDTH)}] [expr {$spine_top - $band}]]] \
+  east  [list $east_south $east_north]]
+
+# The slot data buses along the spine's edges, a region for each column:
+# the even partitions' bus under the north row, the odd partitions' over
+# the south row, in the band that the unit regions leave free
+for {set column 0} {$column < 4} {incr column} {
+  set x0 [expr {$left + $column * $column_step}]
+  set x1 [expr {$x0 + $width}]
+  dict set regions slot_$column [list [list $x0 $spine_bottom $x1 [expr {$spine_bottom + $band}]] \
+    [list $x0 [expr {$spine_top - $band}] $x1 $spine_top]]
+}
+
+# The placer keeps every cell outside a region out of it, so the east
+# end's middle, in line with the spine, stays free: there the slot data
+# buses, repair buffers and the logic that the window stages share with
+# other units can stand beside their loads without crossing into the
+# spine. Members are named in flow/scripts/top_units.tcl.
+source [file join [file dirname [info script]] top_units.tcl]
+set plan $::env(TOP_UNIT_PLAN)
+dict for {unit boxes} $regions {
+  set region [odb::dbRegion_create $block unit_$unit]
+  foreach box $boxes {
+    lassign $box x0 y0 x1 y1
+    odb::dbBox_create $region [expr {round($x0 * $dbu)}] [expr {round($y0 * $dbu)}] \
+      [expr {round($x1 * $dbu)}] [expr {round($y1 * $dbu)}]
+  }
+  odb::dbGroup_create $region unit_$unit
+  puts [format "partition: region %s in %d boxes: %s" $unit [llength $boxes] \
+    [join [lmap box $boxes {format "(%.1f %.1f %.1f %.1f)" {*}$box}] " "]]
+}
+join_units $block $plan
+
+# A region without members would still keep every other cell out
+foreach group [$block getGroups] {
+  if {[llength [$group getInsts]]} continue
+  set region [$group getRegion]
+  puts "partition: region [$group getName] has no members and goes"
+  odb::dbGroup_destroy $group
+  odb::dbRegion_destroy $region
+}

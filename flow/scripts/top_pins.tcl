@@ -32,9 +32,13 @@ proc ports {patterns} {
   return $names
 }
 
-# Fetch blocks enter the west end of the spine, and windows leave its east end
+# Fetch blocks enter the west end of the spine, and windows leave the east
+# end, where the return buffer spreads over the die's height: its pins
+# span the spine and half of each partition row beside it
+set partition_height [expr {double([[[$block findInst u_bank1] getBBox] dy]) / $dbu}]
+set east_span [format "%.3f-%.3f" [expr {$spine_bottom - $partition_height / 2}] [expr {$spine_top + $partition_height / 2}]]
 set_io_pin_constraint -region "left:$spine_span" -pin_names [ports {ftq_*}]
-set_io_pin_constraint -region "right:$spine_span" -pin_names [ports {dec_*}]
+set_io_pin_constraint -region "right:$east_span" -pin_names [ports {dec_*}]
 
 # Fill beats come down on M7 over the north partitions to fill receive in
 # the middle of the spine: 270 pins at two M7 tracks each need 35 um

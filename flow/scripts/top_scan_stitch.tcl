@@ -79,10 +79,29 @@ proc lockup {data clock x y} {
   return $output
 }
 
-# Each top chain 2b+c runs from tst_scan_in[2b+c] through a sixteenth of
-# the top's flops to partition b's chain 2c, on to its chain 2c+1, and out
-# to tst_scan_out[2b+c], as the RTL wires the partition chains. The flops
-# are cut west to east, so chain 2b+c takes flops of the column of bank b.
+# Each top chain 2b+c runs from tst_scan_in[2b+c] through a quarter of the
+# top's flops of its column to partition b's chain 2c, on to its chain
+# 2c+1, and out to tst_scan_out[2b+c], as the RTL wires the partition
+# chains. A flop belongs to the column whose centre is nearest, so the west
+# end's flops go to column 0 and the east end's to column 3. Cut evenly
+# west to east over the whole block, as before release 1.3, the chains of
+# columns 1 and 2 took flops of the east end and ran 300 um back to their
+# partitions, 108 ps short of the flow's setup target in shift.
+set column_centres {}
+for {set column 0} {$column < 4} {incr column} {
+  set box [[$block findInst "u_bank[expr {2 * $column}]"] getBBox]
+  lappend column_centres [expr {([$box xMin] + [$box xMax]) / 2}]
+}
+set column_flops {0 {} 1 {} 2 {} 3 {}}
+foreach inst $flops {
+  set x [lindex [$inst getLocation] 0]
+  set best 0
+  for {set column 1} {$column < 4} {incr column} {
+    if {abs($x - [lindex $column_centres $column]) < abs($x - [lindex $column_centres $best])} { set best $column }
+  }
+  dict lappend column_flops $best $inst
+}
+puts "scan stitch: top flops by column [join [lmap {column members} $column_flops {format %d:%d $column [llength $members]}] {, }]"
 # Lockup latches stand wherever the clock branch changes: between the
 # top's branches, where a chain enters the partition (on the top's branch)
 # and where it leaves the partition's first chain (on the partition's clock).
@@ -99,10 +118,12 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
   # The top's flops, from the scan input port
   set data [$scan_in getNet]
   $first_in disconnect
-  set first [expr {$chain * $total / $chain_count}]
-  set last [expr {($chain + 1) * $total / $chain_count - 1}]
+  set members [dict get $column_flops [expr {$chain / 4}]]
+  set count [llength $members]
+  set first [expr {($chain % 4) * $count / 4}]
+  set last [expr {($chain % 4 + 1) * $count / 4 - 1}]
   set previous ""
-  foreach inst [lrange $flops $first $last] {
+  foreach inst [lrange $members $first $last] {
     set clock [[$inst findITerm CLK] getNet]
     if {$previous ne "" && $clock ne [[$previous findITerm CLK] getNet]} {
       set data [lockup $data [[$previous findITerm CLK] getNet] {*}[$previous getLocation]]

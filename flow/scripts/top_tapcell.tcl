@@ -1,40 +1,23 @@
 # Taps of the top level
 
-# Find the spine between the partition rows
+# Find the south row of partitions
 set block [ord::get_db_block]
-set spine_bottom -inf
-set spine_top inf
+set dbu [$block getDbUnitsPerMicron]
 set margin_top inf
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] ne "ifu_bank"} continue
-  set box [$inst getBBox]
-  if {[$inst getOrient] eq "MX"} {
-    set spine_top [expr {min($spine_top, [$box yMin])}]
-  } else {
-    set spine_bottom [expr {max($spine_bottom, [$box yMax])}]
-    set margin_top [expr {min($margin_top, [$box yMin])}]
+  if {[$inst getOrient] ne "MX"} {
+    set margin_top [expr {min($margin_top, [[$inst getBBox] yMin])}]
   }
 }
-
-# Remove the rows of the north and south margins: the top's cells are all
-# placed in the spine, which keeps the margins for the pins' wires
-set removed 0
-set corner_rows {}
-foreach row [$block getRows] {
-  set box [$row getBBox]
-  if {[$box yMin] >= $spine_bottom && [$box yMax] <= $spine_top} continue
-  if {[$box yMax] <= $margin_top - round($::env(MACRO_ROWS_HALO_Y) * [$block getDbUnitsPerMicron] / 2)} {
-    lappend corner_rows [list [$row getName] [$row getSite] [$box xMin] [$box yMin] [$row getOrient] [$row getDirection]]
-  }
-  odb::dbRow_destroy $row
-  incr removed
-}
-puts "taps: $removed rows of the margins removed"
 
 # Cut the rows a halo away from the partitions, and tap every row at both
 # ends and every 25 um in a checkerboard, well inside the kit's 30 um reach.
-# The row pieces left in the channels and side margins are under 14 um
-# wide and would get no tap, so they go too.
+# The top's cells then have the spine between the partition rows and the
+# west and east ends of the die beside the columns, at full height. The
+# row pieces left in the channels (5.6 um) are under 14 um wide and would
+# get no tap, so they go; the west end is made wide enough to keep its rows.
+# The north and south margins hold no rows: the halo covers them.
 tapcell \
   -tapcell_master $::env(TAP_CELL_NAME) \
   -endcap_master $::env(TAP_CELL_NAME) \
@@ -43,31 +26,22 @@ tapcell \
   -halo_width_y $::env(MACRO_ROWS_HALO_Y) \
   -row_min_width 14
 
-# Give back a short stretch of the south margin's rows at the southwest
-# corner, for the test clock mux and the first clock buffer beside the
-# clock pins: the spine's nearest row is 96 um away, too far for the
-# port's driver. A tap at each end serves the whole stretch.
-set dbu [$block getDbUnitsPerMicron]
-set corner_length [expr {round(21.6 * $dbu)}]
-set tap_master [[ord::get_db] findMaster $::env(TAP_CELL_NAME)]
-set corner_top -inf
-foreach row $corner_rows {
-  lassign $row name site x y orient direction
-  set sites [expr {$corner_length / [$site getWidth]}]
-  odb::dbRow_create $block ${name}_corner $site $x $y $orient $direction $sites [$site getWidth]
-  foreach tap_x [list $x [expr {$x + ($sites * [$site getWidth]) - [$tap_master getWidth]}]] {
-    set tap [odb::dbInst_create $block $tap_master "TAP_corner_[llength [$block getInsts]]"]
-    $tap setOrient $orient
-    $tap setLocation $tap_x $y
-    $tap setPlacementStatus FIRM
-  }
-  set corner_top [expr {max($corner_top, $y + [$site getHeight])}]
-}
-puts "taps: [llength $corner_rows] rows kept at the southwest corner"
-
-# Keep the global placer off the corner rows, which are meant for the
-# clock's entry. The legalizer and repair may still use them.
+set west_rows 0
 set core [$block getCoreArea]
+set first_partition [expr {round($::env(TOP_WEST_END) * $dbu)}]
+foreach row [$block getRows] {
+  if {[[$row getBBox] xMax] <= $first_partition} { incr west_rows }
+}
+if {!$west_rows} {
+  error "taps: no rows left in the west end, where the splitter and the clock's entry go"
+}
+puts "taps: [llength [$block getRows]] rows, $west_rows of them in the west end"
+
+# Keep the global placer off the southwest corner's rows under the south
+# partitions, which are meant for the test clock mux and the first clock
+# buffer beside the clock pins. The legalizer and repair may still use them.
+set corner_length [expr {round(21.6 * $dbu)}]
 set corner_blockage [odb::dbBlockage_create $block [$core xMin] [$core yMin] \
-  [expr {[$core xMin] + $corner_length}] $corner_top]
+  [expr {min([$core xMin] + $corner_length, $first_partition)}] \
+  [expr {$margin_top - round($::env(MACRO_ROWS_HALO_Y) * $dbu / 2)}]]
 $corner_blockage setSoft

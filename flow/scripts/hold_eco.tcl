@@ -1,4 +1,12 @@
-# Hold ECO of the routed top level
+# Hold ECO of a routed level: the top, and the partition since release 1.3
+#
+# The flow repairs hold on estimated parasitics (placement, then global
+# route). Detailed routing then moves the clock arrivals by a few ps: the
+# partition's worst hold in release 1.2 was +4.2 ps in its own sign-off
+# against the repair's 10 ps, on the fill_data ports into the fill entry
+# registers, where the reference register and the capture register hang
+# on different clock gates. This step repairs on the routed wires, as
+# extracted, which sign-off judges.
 
 puts "eco: hold in modes $::env(ECO_MODES), [file tail $::env(ECO_IN)] to [file tail $::env(ECO_OUT)]"
 
@@ -107,19 +115,24 @@ global_route -start_incremental
 
 # Port paths still under the setup margin at SLVT, then the ports' short
 # branches padded for hold, then hold repair of the rest
+# (the top alone: ECO_PORT_SLVT_SLACK set)
+set ::eco_ports [info exists ::env(ECO_PORT_SLVT_SLACK)]
 source [file join [file dirname [info script]] top_port_vt.tcl]
-port_paths_to_slvt $::env(ECO_PORT_SLVT_SLACK)
 source [file join [file dirname [info script]] top_hold_pads.tcl]
-pad_port_hold eco $::env(HOLD_BUF_CELL) [expr {$::env(ECO_HOLD_MARGIN) + $::env(HOLD_PAD_PS) / 2.0}] \
-  $::env(HOLD_PAD_PS) $::env(HOLD_PAD_SETUP_PS) $::env(HOLD_PAD_SETUP_KEEP)
-set kept_nets [keep_tight_data_nets $::env(HOLD_KEEP_SETUP)]
-repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -setup_margin $::env(SETUP_SLACK_MARGIN) -verbose
+if {$::eco_ports} {
+  port_paths_to_slvt $::env(ECO_PORT_SLVT_SLACK)
+  pad_port_hold eco $::env(HOLD_BUF_CELL) [expr {$::env(ECO_HOLD_MARGIN) + $::env(HOLD_PAD_PS) / 2.0}] \
+    $::env(HOLD_PAD_PS) $::env(HOLD_PAD_SETUP_PS) $::env(HOLD_PAD_SETUP_KEEP)
+}
+set hold_repair "repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -setup_margin \$::hold_setup_margin -verbose"
+repair_hold_by_margins $::env(HOLD_KEEP_SETUP) $::env(SETUP_SLACK_MARGIN) $hold_repair
 
 # Hold delay on paths that the ports share cost their setup: swap those
 # still under the margin once more, and mend the hold that this takes
-port_paths_to_slvt $::env(ECO_PORT_SLVT_SLACK)
-repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -setup_margin $::env(SETUP_SLACK_MARGIN) -verbose
-release_data_nets $kept_nets
+if {$::eco_ports} {
+  port_paths_to_slvt $::env(ECO_PORT_SLVT_SLACK)
+  repair_hold_by_margins $::env(HOLD_KEEP_SETUP) $::env(SETUP_SLACK_MARGIN) $hold_repair
+}
 
 # Mend the few slew misses that routed wires left by a stronger driver of
 # the same function. Repair of the whole design on routed parasitics

@@ -1,0 +1,12 @@
+# Port buffers of the top level, before global placement
+#
+# The flow buffers the ports after this hook and before the placer, and
+# its buffers would join no unit region: the placer would then keep the
+# decode pins' buffers out of the east end, in the spine, and their 552
+# nets would cross into the east end. The ports are buffered here instead,
+# the buffers and the logic behind them join the unit of their pin edge,
+# and the flow's own buffering is turned off for this step.
+buffer_ports
+set ::env(DONT_BUFFER_PORTS) 1
+source [file join [file dirname [info script]] top_units.tcl]
+join_units [ord::get_db_block] $::env(TOP_UNIT_PLAN)
