@@ -1,8 +1,8 @@
 # Hold delay on the setup-critical paths of a routed level
 #
-# Counts the hold buffers (the repair's hold<N> and the port pads
-# hold_pad_*) on the HOLD_SETUP_PATHS worst setup paths, one per endpoint,
-# at one corner and mode, with the delay that each adds (arrival at its
+# Counts the hold buffers (the repair's hold<N>, the port pads hold_pad_*
+# and the branch buffers hold_branch*) on the HOLD_SETUP_PATHS worst setup
+# paths, one per endpoint, at one corner and mode, with the delay that each adds (arrival at its
 # output less the arrival at its input, derates included). A setup-critical
 # cone is to carry none: HOLD_ON_SETUP_LIMIT buffers at most (0). Fails on
 # a path list shorter than asked, an unreadable arrival or a count over the
@@ -56,7 +56,7 @@ foreach path $paths {
     }
     if {![get_property $pin is_port]} {
       set cell [get_full_name [get_property $pin instance]]
-      if {[regexp {^hold(\d+|_pad_)} $cell] && [get_property $pin direction] eq "output" && $previous ne ""} {
+      if {[regexp {^hold(\d+|_pad_|_branch)} $cell] && [get_property $pin direction] eq "output" && $previous ne ""} {
         incr buffers
         set delay [expr {$delay + $arrival - $previous}]
       }

@@ -140,14 +140,21 @@ export PRE_CTS_TCL            = $(TOP_ROOT)/flow/scripts/top_cts_pre.tcl
 # At the 2:1 outline the top's registers spread over the ends, and with the
 # feed their mean came 28.8 ps after the partitions' (558.1 against 529.3 ps
 # at SS, latest 587.3 ps); without it 13.0 ps (538.9 against 525.9 ps).
-# The partition gates are ICGx1, one pin each, which puts 8.6 ps on the
+# The partition gates are ICGx1, one pin each, which put 8.6 ps on the
 # partitions' branches: 2.3 ps apart (537.2 against 534.9 ps). A BUFx4
 # ahead of each partition gate (TOP_BANK_GATE_DELAY) with the feed came
-# to 3.4 ps, but latest at 586.2 ps.
+# to 3.4 ps, but latest at 586.2 ps. With the fill gate clocked later
+# (TOP_LATE_GATES below) the top's mean rose to 548.2 ps against 537.0 ps,
+# so the partition gates are the RVT ICGx1, a few ps slower.
 export TOP_REGISTER_FEED      = none
 export TOP_BANK_GATE_DELAY    = none
-export TOP_BANK_GATE          = ICGx1_ASAP7_75t_L
+export TOP_BANK_GATE          = ICGx1_ASAP7_75t_R
 export POST_CTS_TCL           = $(TOP_ROOT)/flow/scripts/top_cts_post.tcl
+# The fill unit's gate, whose enable comes from a port, clocked a buffer
+# later (flow/scripts/top_cts_post.tcl): flat port setup at SS went from
+# +23.8 to +39.8 ps
+export TOP_LATE_GATES         = u_fill.u_gate.u_icg
+export TOP_LATE_GATE_BUFFER   = BUFx2_ASAP7_75t_L
 export SKIP_CTS_REPAIR_TIMING = 1
 export CTS_BUF_LIST           = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
 export HOLD_SLACK_MARGIN      = 10

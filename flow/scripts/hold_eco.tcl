@@ -124,6 +124,7 @@ if {$::eco_ports} {
   pad_port_hold eco $::env(HOLD_BUF_CELL) [expr {$::env(ECO_HOLD_MARGIN) + $::env(HOLD_PAD_PS) / 2.0}] \
     $::env(HOLD_PAD_PS) $::env(HOLD_PAD_SETUP_PS) $::env(HOLD_PAD_SETUP_KEEP)
 }
+repair_hold_on_branches $::env(ECO_HOLD_MARGIN) $::env(SETUP_SLACK_MARGIN) $::env(HOLD_PAD_SETUP_PS) $::env(HOLD_BUF_CELL) 12
 set hold_repair "repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -setup_margin \$::hold_setup_margin -verbose"
 repair_hold_by_margins $::env(HOLD_KEEP_SETUP) $::env(SETUP_SLACK_MARGIN) $hold_repair
 
@@ -132,6 +133,14 @@ repair_hold_by_margins $::env(HOLD_KEEP_SETUP) $::env(SETUP_SLACK_MARGIN) $hold_
 if {$::eco_ports} {
   port_paths_to_slvt $::env(ECO_PORT_SLVT_SLACK)
   repair_hold_by_margins $::env(HOLD_KEEP_SETUP) $::env(SETUP_SLACK_MARGIN) $hold_repair
+}
+
+# Take back the hold buffers that setup-critical paths carry where hold
+# no longer needs them, on the routed wires (the top: 60 ps of setup,
+# twice the flow's margin), and mend what that leaves
+if {[info exists ::env(ECO_TRIM_SETUP)]} {
+  trim_hold_buffers $::env(ECO_TRIM_SETUP) [expr {$::env(ECO_HOLD_MARGIN) + 2}] 6
+  repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -setup_margin $::env(SETUP_SLACK_MARGIN) -verbose
 }
 
 # Mend the few slew misses that routed wires left by a stronger driver of

@@ -65,3 +65,104 @@ proc repair_hold_by_margins {setup_margins final_margin command} {
     set ::env(SETUP_SLACK_MARGIN) $saved
   }
 }
+
+# Hold delay on the short path's own branch: for each end under the hold
+# target, walk its fastest path back from the end and buffer the input pin
+# nearest the end whose setup slack can pay for the buffer (setup_keep and
+# pad_setup_ps at the slow corner for each buffer), with a buffer that
+# drives that pin alone. The endpoint's own pin, where the long and the
+# short paths meet, is left alone, so a setup-critical cone takes no delay.
+# One buffer for each end and round; the paths are timed again between
+# rounds. Ends with no such pin are left to the repair that follows.
+proc repair_hold_on_branches {hold_target setup_keep pad_setup_ps buffer_cell rounds} {
+  set block [ord::get_db_block]
+  set total 0
+  for {set round 0} {$round < $rounds} {incr round} {
+    set paths [find_timing_paths -path_delay min -slack_max $hold_target -group_path_count 100000 -endpoint_path_count 1]
+    if {![llength $paths]} break
+    set chosen {}
+    set missed 0
+    foreach path $paths {
+      set points [get_property $path points]
+      set last [expr {[llength $points] - 1}]
+      set found ""
+      for {set i [expr {$last - 1}]} {$i > 0} {incr i -1} {
+        set pin [get_property [lindex $points $i] pin]
+        if {[get_property $pin is_port] || [get_property $pin direction] ne "input"} continue
+        set inst [$block findInst [get_full_name [get_property $pin instance]]]
+        if {$inst eq "NULL" || [$inst isDoNotTouch]} continue
+        set net [get_nets -quiet -of_objects $pin]
+        if {$net eq ""} continue
+        set db_net [$block findNet [get_full_name $net]]
+        if {$db_net eq "NULL" || [$db_net isDoNotTouch] || [$db_net getSigType] eq "CLOCK"} continue
+        set setup [get_property $pin slack_max]
+        if {![string is double -strict $setup] || $setup < $setup_keep + $pad_setup_ps} continue
+        set found $pin
+        break
+      }
+      if {$found eq ""} {
+        incr missed
+        continue
+      }
+      dict set chosen [get_full_name $found] $found
+    }
+    if {![dict size $chosen]} break
+    dict for {name pin} $chosen {
+      insert_buffer -buffer_cell $buffer_cell -load_pins $pin -buffer_name hold_branch -net_name hold_branch_net
+    }
+    incr total [dict size $chosen]
+    puts "hold pads: round $round, [llength $paths] ends under $hold_target ps, [dict size $chosen] branch buffers, $missed ends with no branch to spare"
+  }
+  puts "hold pads: $total hold buffers on the short paths' own branches"
+}
+
+# Take back hold buffers that the routed wires no longer need: on each path
+# under setup_target of setup slack, the hold buffer (hold<N>, hold_pad_*,
+# hold_branch*) whose removal keeps the most hold slack at its output,
+# where that slack less the buffer's own fast delay stays at hold_margin or
+# more. The flow's hold repair ran on estimated wires and clocks, and on the
+# routed top the splitter's mask registers kept 37 to 53 ps of hold at FF
+# behind three hold buffers, which cost their port paths about 100 ps of
+# setup at SS. One buffer for each path and round, timed again between.
+proc trim_hold_buffers {setup_target hold_margin rounds} {
+  set block [ord::get_db_block]
+  set removed 0
+  for {set round 0} {$round < $rounds} {incr round} {
+    set paths [find_timing_paths -path_delay max -slack_max $setup_target -group_path_count 100000 -endpoint_path_count 1]
+    set chosen {}
+    foreach path $paths {
+      set best ""
+      set best_left -1e30
+      foreach point [get_property $path points] {
+        set pin [get_property $point pin]
+        if {[get_property $pin is_port] || [get_property $pin direction] ne "output"} continue
+        set name [get_full_name [get_property $pin instance]]
+        if {![regexp {^hold(\d+|_pad_|_branch)} $name] || [dict exists $chosen $name]} continue
+        set inst [$block findInst $name]
+        if {$inst eq "NULL" || [$inst isDoNotTouch]} continue
+        set input [get_pins -of_objects [get_property $pin instance] -filter "direction == input"]
+        set hold [get_property $pin slack_min]
+        if {![string is double -strict $hold]} continue
+        set delay 0
+        foreach edge {rise fall} {
+          set out_arrival [get_property $pin arrival_min_$edge]
+          set in_arrival [get_property $input arrival_min_$edge]
+          if {[string is double -strict $out_arrival] && [string is double -strict $in_arrival]} {
+            set delay [expr {max($delay, $out_arrival - $in_arrival)}]
+          }
+        }
+        set left [expr {$hold - $delay}]
+        if {$left >= $hold_margin && $left > $best_left} {
+          set best $name
+          set best_left $left
+        }
+      }
+      if {$best ne ""} { dict set chosen $best 1 }
+    }
+    if {![dict size $chosen]} break
+    remove_buffers {*}[dict keys $chosen]
+    incr removed [dict size $chosen]
+    puts "hold pads: round $round, [llength $paths] ends under $setup_target ps of setup, [dict size $chosen] hold buffers taken back"
+  }
+  puts "hold pads: $removed hold buffers taken back"
+}
