@@ -150,23 +150,34 @@ buffers. Repair is kept off the clock cells, because it sized them down to
 mend hold and moved the macros' clock behind their registers.
 
 At the top the core clock enters at the southwest corner, where the test
-clock mux (LVT) sits beside the clock pins, and each clock port gets a buffer
-of its own. A trunk of ``BUFx16f`` LVT buffers runs from the mux up the west
-margin to the spine's west end and east along the middle of the spine to a
-``BUFx24`` at its centre (x = 210.6 um, midway between the outer columns'
-clock pins), four buffers in all. From the centre, one buffer in the middle
-of each half drives the partition gates (``ICGx2``, LVT) of its two columns,
-which stand on the spine's edges beside the partitions' clock pins. The top's
-own sinks hang on two register roots, one in each half, driven by the same
-half buffer as the partition gates. The tree builder builds the register
-trees below these roots and balances them against the partitions' insertion,
-taken from the partition's timing views, because each partition port is a
-flop-to-flop path across the boundary. Release 1.0 drove the register roots
-from the centre, one stage earlier, and the top's registers then arrived
-31 ps ahead of the partitions'. Flat, the port budgets count from the mean
-over both, so the fetch and fill ports' capture registers lost that time. The trunk, the spine tree and the partition gates are kept from
-the tree builder and from repair. Clock wires are estimated on M6 at the top
-and on M5 in the partition.
+clock mux (LVT) sits beside the clock pins in the west end's lowest rows, and
+each clock port gets a buffer of its own. A trunk of ``BUFx16f`` LVT buffers
+runs from the mux up the west end to the spine's west end and east along the
+middle of the spine to a ``BUFx24`` at its centre (x = 226.572 um, midway
+between the outer columns' clock pins), four buffers in all. From the
+centre, one buffer in the middle of each half drives the partition gates
+(``ICGx1``, RVT) of its two columns, which stand on the spine's edges beside
+the partitions' clock pins. The top's own sinks hang on two register roots,
+one in each half, driven from the centre net. The tree builder builds the
+register trees below these roots and balances them against the partitions'
+insertion, taken from the partition's timing views, because each partition
+port is a flop-to-flop path across the boundary. The trunk, the spine tree
+and the partition gates are kept from the tree builder and from repair.
+Clock wires are estimated on M6 at the top and on M5 in the partition.
+
+The balance between the top's registers and the partitions' has moved with
+each outline. Release 1.0 drove the register roots from the centre, and the
+top's registers arrived 31 ps ahead of the partitions'; release 1.1 from
+the half buffers, 20 ps after; release 1.2 gave each root a feed buffer of
+its own, 7.7 ps after. At the 2:1 outline the top's registers spread over
+the west end, the spine and the east end at full height, and with the feed
+they came 28.8 ps after the partitions'. The roots now hang on the centre
+net, and the partition gates are the smallest and slowest ``ICGx1``, one
+clock pin each. The fill unit's gate is clocked a ``BUFx2`` later than its
+root, because its enable comes from ``fill_valid`` on the north edge within
+the fill port's budget, which counts from the mean arrival at the
+registers; this moves the fill registers later by the same delay. The
+trials are in the run record Release 1.3, section Clock.
 
 The clock's entry cells are held (``FIRM``) in the corner rows: both cells of
 the test clock mux, the port buffers of ``clk`` and ``tst_clk`` and the first

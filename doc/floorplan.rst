@@ -128,58 +128,103 @@ straps.
 Top outline
 -----------
 
-The die is 421.2 x 247.32 um, and the core lies 2.16 um inside it.
+The die is 470.016 x 247.32 um (116,244 um²), 1.900 to 1, and the core lies
+2.16 um inside it.
 
 =========  ====================================================  ==========
 direction  parts                                                 size (um)
 =========  ====================================================  ==========
-width      4 partitions of 96.336, 3 channels of 9.936, 2        421.2
-           side margins of 3.024
+width      the west end of 19.008, 4 partitions of 96.336,       470.016
+           3 channels of 9.936, the east end of 35.856
 height     2 partitions of 93.96, the spine of 50.76, 2 margins  247.32
            of 4.32
 =========  ====================================================  ==========
 
-The channel width of 9.936 um keeps every partition's x on the M5 pitch and
-the site width (a column step of 106.272 um, 246 steps of 0.432 um). The side margins are what is left of
-the die width once the columns are centred. The margins at the north and
-south edges keep the partitions' y on a multiple of 2.16 um.
+The specification asks for a rectangle of about 2 to 1, and the limits'
+die area goal is 124,000 um², the outline that 2 to 1 gives at the
+partitions' height. The height is fixed by parts that cannot shrink: the
+partitions are nearly square, since at 54% utilization their core is about
+as wide as the 84 um data RAMs are tall, and the spine's height comes from
+the nets that cross it (see Spine height). At 247.32 um, 1.90 to 1 takes
+469.9 um; the width is the next multiple of the site width, 470.016 um
+(1,088 sites). A wider die would give area away: the ends hold the units
+that the data flow puts there with room to spare (see Unit placement).
+``make check-floorplan`` holds the die to 1.90 to 2.10 and to the goal.
 
-The specification asks for an aspect ratio of about 2 to 1. The block comes
-out at 1.70 to 1, because its height is fixed by parts that cannot shrink.
-The partitions are nearly square, since at 54% utilization their core is
-about as wide as the 84 um data RAMs are tall, and the spine's height comes
-from the nets that cross it (see Spine height). A ratio of 2 to 1 at this
-height would need a die about 495 um wide, or about 122,000 um², well over
-the die area goal of 105,000 um².
+The width beyond the columns goes to the ends. The west end is 19.008 um,
+the least that leaves its rows the 14 um that the tap rule needs beside the
+partitions' 2.16 um halo; it holds the splitter beside the fetch pins and
+the clock's entry. The east end, 35.856 um, holds the window stages and the
+return buffer beside the decode pins. The channel width of 9.936 um keeps
+every partition's x on the M5 pitch and the site width (a column step of
+106.272 um, 246 steps of 0.432 um). The margins at the north and south
+edges keep the partitions' y on a multiple of 2.16 um.
 
 =====  =====  ======  ====================  ===========
 bank   row    column  die origin (um)       orientation
 =====  =====  ======  ====================  ===========
-1      south  0       (3.024, 4.32)         ``R0``
-3      south  1       (109.296, 4.32)       ``R0``
-5      south  2       (215.568, 4.32)       ``R0``
-7      south  3       (321.840, 4.32)       ``R0``
-0      north  0       (3.024, 149.04)       ``MX``
-2      north  1       (109.296, 149.04)     ``MX``
-4      north  2       (215.568, 149.04)     ``MX``
-6      north  3       (321.840, 149.04)     ``MX``
+1      south  0       (19.008, 4.32)        ``R0``
+3      south  1       (125.280, 4.32)       ``R0``
+5      south  2       (231.552, 4.32)       ``R0``
+7      south  3       (337.824, 4.32)       ``R0``
+0      north  0       (19.008, 149.04)      ``MX``
+2      north  1       (125.280, 149.04)     ``MX``
+4      north  2       (231.552, 149.04)     ``MX``
+6      north  3       (337.824, 149.04)     ``MX``
 =====  =====  ======  ====================  ===========
 
 The spine runs from y = 98.28 to 149.04 um. Column ``k`` has its partitions'
-clock pins at x = 51.180 + 106.272k um (51.180, 157.452, 263.724 and
-369.996 um), on the spine's edges.
+clock pins at x = 67.164 + 106.272k um (67.164, 173.436, 279.708 and
+385.980 um), on the spine's edges. The top's cells have the spine and the
+two ends at full height; the channels (5.6 um of rows between the halos)
+and the north and south margins hold no rows. The rows within 4.32 um of
+the partitions' spine edges stay empty, where the pins' wires turn into the
+spine.
 
-The placer puts the top's units along the spine as the data flows. The
-window queue and the reassembly pointer sit at the west end beside the
-splitter, control and status under the AXI pins, fill receive under the fill
-pins, and the east-end stages and the return buffer over columns 2 and 3.
-Only the return buffer, the east-end stages and the logic that serves them
-alone are held to a region until the clock tree, a band from column 2 to the
-east end that keeps 8.64 um clear of each spine edge. Left free, they spread
-over the edges of columns 2 and 3, where the slot and fill data of banks 4
-to 7 meet their pins, and global routing overflowed there. The rows within
-3.24 um of the partitions' edges stay empty, where the pins' wires turn into
-the spine.
+Unit placement
+--------------
+
+Each unit of the top has a region from the data flow and its pin edge
+(``flow/scripts/top_macro_place.tcl`` and ``top_units.tcl``):
+
+==============================  ===============================================  ==========================================
+unit                            region                                           why
+==============================  ===============================================  ==========================================
+splitter and request issue      the west end, and the spine from column 0's      beside the fetch pins on the west edge;
+(``u_split``)                   west edge to 8 um short of its centre            the requests fan out east to all columns
+control and status, memory      the spine around the channel between columns     over the AXI and test pins on the south
+test (``u_csr``, ``u_bist``)    0 and 1, 40 um wide                              edge around that channel
+fill receive (``u_fill``)       the spine around the middle channel, 170 um      under the fill pins on the north edge over
+                                wide                                             banks 2 and 4; its broadcast goes both ways
+window queue, reassembly        the east end, north and south of the spine's     beside the decode pins on the east edge;
+pointer, window stages and      height, 8.64 um clear of the partitions'         the window's data stays in the east end
+return buffer (``u_reasm``)     corners
+slot data buses                 the spine's edges over column ``k``, 8.64 um     the bus of each row ORs its partitions'
+                                high: the north edge for the even (north)        slots on its way east, so each cut carries
+                                partitions, the south edge for the odd ones      the buses once
+==============================  ===============================================  ==========================================
+
+A unit's registers join its region by their names. Synthesis names logic
+cells flatly, so a cell joins a region when all of its loads are the unit's
+members or the ports of its pin edge; the port buffers join their edge's
+unit. A cell of the slot data buses joins the column of the easternmost
+partition in its fan-in. Cells shared between units, the tree, repair and
+the partitions' column logic join none. The regions serve the global
+placement alone and are released before repair, because the placer keeps
+every cell that is not a member out of a region: held longer, repair
+buffers gathered at the regions' edges. For the same reason the placer's
+timing-driven buffering is off at the top, and the east end's region leaves
+its middle, in line with the spine, free for the cells that the window
+stages share with other units.
+
+The window queue and the reassembly pointer go east with the window stages.
+In release 1.2 they sat at the west end beside the splitter, and the window
+entries crossed the spine eastwards to the return buffer over columns 2
+and 3. Now the splitter's entries cross the spine instead (60 bits), and the
+window's data stays in the east end. Kept at the west end (the west plan),
+they crossed the west end's cut with 545 nets against 176 and the middle
+channel with 1,485 against 1,308, and the placement met 21.4 ps less setup
+(run record Release 1.3, section Unit placement).
 
 Spine height
 ------------

@@ -13,7 +13,7 @@ Placement
 ---------
 
 The block is hardened as one layout, ``ifu_top``, with its eight bank
-partitions inside. Its outline is 421.2 x 247.32 um (104,171 um², about 1.70
+partitions inside. Its outline is 470.016 x 247.32 um (116,244 um², 1.90
 to 1), derived in Floorplan and budgets, section Top outline. Place every
 copy as drawn (``R0``), with its origin on the chip's tracks of M4, M6 and
 M7, so that the pins fall on tracks. The sign-off covers this orientation
@@ -25,21 +25,22 @@ whole outline and take the chip's bumps directly, so the chip must not route
 over the block on any layer.
 
 Inside the outline the partitions stand in two rows of four, 96.336 x
-93.96 um each, with 9.936 um channels between the columns, 3.024 um margins
-at the sides and the 50.76 um spine between the rows. You need their places
+93.96 um each, with 9.936 um channels between the columns, the 50.76 um
+spine between the rows, a west end of 19.008 um and an east end of
+35.856 um beside the columns. You need their places
 to locate a failing bank (see Memory test):
 
 =====  =====  ======  ======================  ===========
 bank   row    column  origin (um)             orientation
 =====  =====  ======  ======================  ===========
-1      south  0       (3.024, 4.32)           ``R0``
-3      south  1       (109.296, 4.32)         ``R0``
-5      south  2       (215.568, 4.32)         ``R0``
-7      south  3       (321.840, 4.32)         ``R0``
-0      north  0       (3.024, 149.04)         ``MX``
-2      north  1       (109.296, 149.04)       ``MX``
-4      north  2       (215.568, 149.04)       ``MX``
-6      north  3       (321.840, 149.04)       ``MX``
+1      south  0       (19.008, 4.32)          ``R0``
+3      south  1       (125.280, 4.32)         ``R0``
+5      south  2       (231.552, 4.32)         ``R0``
+7      south  3       (337.824, 4.32)         ``R0``
+0      north  0       (19.008, 149.04)        ``MX``
+2      north  1       (125.280, 149.04)       ``MX``
+4      north  2       (231.552, 149.04)       ``MX``
+6      north  3       (337.824, 149.04)       ``MX``
 =====  =====  ======  ======================  ===========
 
 Pins on the west and east edges are on M4 and M6, and pins on the north and
@@ -50,11 +51,12 @@ the routed pins lie inside it.
 edge   interface                            pins   span (um)
 =====  ===================================  =====  ==========================================
 west   fetch target queue (``ftq_``)        70     y = 98.28 to 149.04, the spine
-east   decode window (``dec_``)             552    y = 98.28 to 149.04, the spine
-north  fill link (``fill_``)                270    x = 186.6 to 234.6, over banks 2 and 4
-south  AXI4-Lite (106), memory test and     118    x = 92.328 to 116.328, around the channel
+east   decode window (``dec_``)             552    y = 51.30 to 196.02, the spine and half of
+                                                   each partition row beside it
+north  fill link (``fill_``)                270    x = 211.008 to 259.008, over banks 2 and 4
+south  AXI4-Lite (106), memory test and     118    x = 108.312 to 132.312, around the channel
        test mode (12)                              between columns 0 and 1
-south  scan chains of column ``k``          8      x = 45.192 + 106.272k to 57.192 + 106.272k,
+south  scan chains of column ``k``          8      x = 61.176 + 106.272k to 73.176 + 106.272k,
                                                    under bank 2k+1
 south  ``clk``, ``clk_axi_en``, ``rst_n``,  4      x = 0.5 to 4.5, the southwest corner
        ``tst_clk``

@@ -366,6 +366,30 @@ script                   bad input                                     exit
    scan trace: FAIL, chain 2 passes the spare flop spare_00_sdfh
    eco xor, moved copy: FAIL, 12 of 16 layers differ; shapes in build/eco/ifu_bank/xor_moved.gds
 
+The checks of release 1.3 were seen to fail on the release 1.2 layouts
+(``/var/cache/moneywort/c13``):
+
+=========================  ============================================  ====
+script                     bad input                                     exit
+=========================  ============================================  ====
+``check_floorplan.tcl``    the top's placed DEF of release 1.2, at       1
+                           421.2 x 247.32 um
+``hold_on_setup.tcl``      the routed top of release 1.2,                2
+                           ``make hold-on-setup``
+=========================  ============================================  ====
+
+.. code-block:: text
+
+   floorplan: ifu_top aspect: FAIL, 1.703:1 (421.200 x 247.320 um) against 1.90 to 2.10
+   hold on setup paths: FAIL, 239 hold buffers over the limit of 0
+
+The floorplan check passed the other 19 items of that DEF, the die area of
+104,171 um² among them. The same hold count passed the release 1.2
+partition (no hold buffer on its 100 worst setup paths). On release 1.3 it
+fails at both levels and stays a listed miss (Design review, row J2): the
+partition carries one hold buffer on a clock gate's enable with 272 ps of
+setup slack, the top many on its port paths.
+
 The raised and the cut reports of the IR sum are copies of the depth-16
 sign-off reports, whose DEF entries were pointed at ``build/d16``. The
 unchanged copies pass at 2.039%. The tight power run gave the same figures
