@@ -210,11 +210,94 @@ filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement
 
-# Time the result and keep it
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef ${stem}.spef
-read_spef ${stem}.spef
+# Time the result. A pin still over the slew or load limit on the routed
+# wires is a long net that a stronger driver did not mend (in the first
+# release 1.3 run, 160 um runs along the spine from a BUFx6f): put a
+# repeater at the middle of the wire from its driver, route the two halves
+# again and time it again, up to two rounds.
+proc slew_and_load_misses {} {
+  with_output_to_variable text {report_check_types -max_slew -max_capacitance -violators}
+  set pins {}
+  foreach line [split $text "\n"] {
+    if {![string match *VIOLATED* $line]} continue
+    set pin [get_pins -quiet [lindex $line 0]]
+    if {$pin ne ""} { dict set pins [get_full_name $pin] $pin }
+  }
+  return $pins
+}
+for {set round 0} {1} {incr round} {
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  write_spef ${stem}.spef
+  read_spef ${stem}.spef
+  set misses [slew_and_load_misses]
+  if {![dict size $misses] || $round == 2} break
+  remove_fillers
+  global_route -start_incremental
+  set repeated {}
+  dict for {name pin} $misses {
+    set net [get_nets -quiet -of_objects $pin]
+    if {$net eq ""} continue
+    set db_net [$block findNet [get_full_name $net]]
+    if {$db_net eq "NULL" || [$db_net isDoNotTouch] || [$db_net getSigType] eq "CLOCK"} continue
+    set driver ""
+    foreach iterm [$db_net getITerms] {
+      if {[$iterm isOutputSignal]} { set driver $iterm }
+    }
+    if {$driver eq ""} continue
+    lassign [$driver getAvgXY] found x0 y0
+    if {[get_property $pin direction] eq "output"} {
+      # a driver over its load limit: repeat towards its farthest load
+      set far ""
+      set far_distance -1
+      foreach iterm [$db_net getITerms] {
+        if {$iterm eq $driver} continue
+        lassign [$iterm getAvgXY] found x y
+        set distance [expr {abs($x - $x0) + abs($y - $y0)}]
+        if {$distance > $far_distance} {
+          set far_distance $distance
+          set far $iterm
+        }
+      }
+      if {$far eq ""} continue
+      set load_pin [get_pins [[$far getInst] getName]/[[$far getMTerm] getName]]
+      lassign [$far getAvgXY] found x1 y1
+    } else {
+      set load_pin $pin
+      set iterm [[$block findInst [get_full_name [get_property $pin instance]]] findITerm [get_property $pin lib_pin_name]]
+      lassign [$iterm getAvgXY] found x1 y1
+    }
+    if {[dict exists $repeated [get_full_name $load_pin]]} continue
+    dict set repeated [get_full_name $load_pin] 1
+    set buffer [insert_buffer -buffer_cell $::env(ECO_REPEATER) -load_pins $load_pin \
+      -location [list [ord::dbu_to_microns [expr {($x0 + $x1) / 2}]] [ord::dbu_to_microns [expr {($y0 + $y1) / 2}]]] \
+      -buffer_name eco_repeater -net_name eco_repeater_net]
+    set wire [$db_net getWire]
+    if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+    puts "eco: repeater [get_full_name $buffer] ($::env(ECO_REPEATER)) before [get_full_name $load_pin] on [get_full_name $net]"
+  }
+  if {![dict size $repeated]} break
+  set places {}
+  foreach inst [$block getInsts] { dict set places [$inst getName] [$inst getLocation] }
+  detailed_placement
+  set moved 0
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $places $name] || [dict get $places $name] eq [$inst getLocation]} continue
+    incr moved
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net isSpecial]} continue
+      set wire [$net getWire]
+      if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+    }
+  }
+  puts "eco: [dict size $repeated] repeaters, $moved cells moved by legalization, their nets routed again"
+  global_route -end_incremental
+  detailed_route -output_drc $::env(REPORTS_DIR)/eco_drc_$round.rpt -or_seed $::env(OR_SEED) -verbose 1
+  filler_placement $::env(FILL_CELLS)
+  global_connect
+  check_placement
+}
 report_scenes after
-with_output_to_variable text {report_check_types -max_slew -max_capacitance -violators}
-puts "eco: [llength [lsearch -all [split $text \n] *VIOLATED*]] slew and load misses left"
+puts "eco: [dict size $misses] slew and load misses left"
 write_db $::env(ECO_OUT)

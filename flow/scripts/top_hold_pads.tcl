@@ -124,6 +124,33 @@ proc repair_hold_on_branches {hold_target setup_keep pad_setup_ps buffer_cell ro
 # routed top the splitter's mask registers kept 37 to 53 ps of hold at FF
 # behind three hold buffers, which cost their port paths about 100 ps of
 # setup at SS. One buffer for each path and round, timed again between.
+# Span (um) of the pins that a buffer's input and output nets join: its
+# driver would drive all of them once the buffer is gone. Buffers whose
+# nets span more than ::hold_trim_span stay: taken back on long wires, the
+# first release 1.3 run left three pins over the 320 ps slew limit at SS.
+set ::hold_trim_span 40.0
+proc merged_span {inst} {
+  set xs {}
+  set ys {}
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net isSpecial]} continue
+    foreach other [$net getITerms] {
+      if {[$other getInst] eq $inst} continue
+      lassign [$other getAvgXY] found x y
+      if {$found} {
+        lappend xs $x
+        lappend ys $y
+      }
+    }
+    if {[llength [$net getBTerms]]} { return 1e9 }
+  }
+  if {[llength $xs] < 2} { return 0 }
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  expr {double([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]
+    + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) / $dbu}
+}
+
 proc trim_hold_buffers {setup_target hold_margin rounds} {
   set block [ord::get_db_block]
   set removed 0
@@ -141,6 +168,7 @@ proc trim_hold_buffers {setup_target hold_margin rounds} {
         set inst [$block findInst $name]
         if {$inst eq "NULL" || [$inst isDoNotTouch]} continue
         set input [get_pins -of_objects [get_property $pin instance] -filter "direction == input"]
+        if {[merged_span $inst] > $::hold_trim_span} continue
         set hold [get_property $pin slack_min]
         if {![string is double -strict $hold]} continue
         set delay 0
