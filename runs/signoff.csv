@@ -9,18 +9,18 @@ ifu_bank,bench_partial_window_rate_per_kcycle,500
 ifu_bank,bench_window_rate_per_kcycle,1000
 ifu_bank,bench_workload_end_ns,7383
 ifu_bank,bench_workload_start_ns,2935
-ifu_bank,cell_area_um2,988.67
+ifu_bank,cell_area_um2,1022.23
 ifu_bank,core_area_um2,8248.31
 ifu_bank,die_area_um2,9051.73
 ifu_bank,excepted_endpoints,0
 ifu_bank,exceptions,4
-ifu_bank,hold_slack_ns,0.004235
+ifu_bank,hold_slack_ns,0.014822
 ifu_bank,period_ns,1.111
-ifu_bank,power_mw,30.5857
-ifu_bank,setup_slack_ns,0.282478
+ifu_bank,power_mw,30.7109
+ifu_bank,setup_slack_ns,0.273596
 ifu_bank,synth_cells,4123
 ifu_bank,timed_endpoints,12315
-ifu_bank,wire_length_um,70013.8
+ifu_bank,wire_length_um,70313.4
 ifu_top,bench_cycles,7292
 ifu_top,bench_first_window_latency_cycles,12
 ifu_top,bench_idle_end_ns,8338
@@ -31,16 +31,16 @@ ifu_top,bench_partial_window_rate_per_kcycle,500
 ifu_top,bench_window_rate_per_kcycle,1000
 ifu_top,bench_workload_end_ns,7383
 ifu_top,bench_workload_start_ns,2935
-ifu_top,cell_area_um2,6867.78
-ifu_top,core_area_um2,59880.6
-ifu_top,die_area_um2,104171
+ifu_top,cell_area_um2,7025.87
+ifu_top,core_area_um2,113164
+ifu_top,die_area_um2,116244
 ifu_top,excepted_endpoints,66
 ifu_top,exceptions,12
-ifu_top,hold_slack_ns,0.01445
+ifu_top,hold_slack_ns,0.016001
 ifu_top,max_delays_ns,1.111
 ifu_top,period_ns,1.111
-ifu_top,power_mw,266.431
-ifu_top,setup_slack_ns,0.037308
-ifu_top,synth_cells,25033
-ifu_top,timed_endpoints,74955
-ifu_top,wire_length_um,802398
+ifu_top,power_mw,268.217
+ifu_top,setup_slack_ns,0.053236
+ifu_top,synth_cells,25053
+ifu_top,timed_endpoints,75078
+ifu_top,wire_length_um,960946
