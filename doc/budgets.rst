@@ -66,9 +66,11 @@ Where the figures stand
 
 The constraints of each mode (``func``, ``bist`` and ``shift``) give these
 budgets, and the sign-off configuration of the partition holds them to the
-same values. The routed partition meets them in the sign-off run of
-``make signoff`` (``build/signoff/ifu_bank``), with the same worst ends in
-``func`` and ``bist``:
+same values. The routed partition met them in the sign-off run of
+``make signoff`` of release 1.2 (``build/signoff/ifu_bank``), with the same
+worst ends in ``func`` and ``bist``, as the table gives. In release 1.3 the
+partition's hold ECO on its routed wires raised the worst hold to +14.8 ps
+at FF, and its setup reads +273.6 ps at SS (release 1.3 run):
 
 ==============================  ===================================  ================================
 path                            slack                                worst end
@@ -82,16 +84,16 @@ output, hold at FF              +53.0 ps                             ``tst_scan_
 ==============================  ===================================  ================================
 
 The port registers sit within 14.5 ps of their mean
-clock arrival at SS, against a limit of 55.6 ps. The top side of each budget
+clock arrival at SS, against a limit of 55.6 ps (release 1.2 run). The top side of each budget
 is checked flat, with the partitions' netlists and parasitics under the
-top's (``scripts/top_flat_timing.tcl``, run by ``make signoff``). There the
-worst setup slack between registers is +84.5 ps at SS and the worst hold
-slack +16.1 ps at FF, and at the ports +37.4 ps and +15.2 ps, in every mode.
-Flat, the budgets count from the mean clock arrival over the top's and the
-partitions' registers together, while the top's own sign-off counts it over
-the top's registers alone. The top's register roots are therefore fed from
-the spine's centre by buffers of their own, so that both means lie within
-10 ps (7.7 ps at SS), and the top's repair after the clock tree aims 30 ps
+top's (``scripts/top_flat_timing.tcl``, run by ``make signoff``). In the
+release 1.3 run the worst setup slack between registers is +51.7 ps at SS
+and the worst hold slack +19.4 ps at FF, and at the ports +56.4 ps and
++14.5 ps, in every mode. Flat, the budgets count from the mean clock arrival
+over the top's and the partitions' registers together, while the top's own
+sign-off counts it over the top's registers alone. The top's clock is
+therefore balanced so that both means lie within 10 ps (9.6 ps at SS, the
+partitions' later), and the top's repair after the clock tree aims 30 ps
 above the setup limit. Hold delay for the ports goes behind their buffers, where only the
 short data inputs pass, never behind a capture register's mux, which the
 long enables share.

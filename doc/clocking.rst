@@ -191,37 +191,33 @@ and fill port paths, gives the path.
 
 The partition's figures come from ``make bank-measure`` and the top's from
 ``make top-clock-tree``, flat over all eight partitions, both in the run of
-``make signoff``:
+``make signoff`` of release 1.3:
 
 ============================================  ==============================================  ===============
 figure at SS, late, with derate               measured                                        limit
 ============================================  ==============================================  ===============
 partition, clock pin to latest register       199.0 ps                                        262.5 ps (plan)
 partition, register skew                      32.2 ps
-top, ``clk`` to the partition clock pins      337.8 to                                        315 ps (plan)
-                                              341.0 ps
-top, ``clk`` to the top's registers           498.3 to
-                                              566.7 ps
-block, ``clk`` to the latest register         566.7 ps                                        595 ps
-skew across the partitions' registers         35.6 ps                                         100 ps
+top, ``clk`` to the partition clock pins      378.7 to                                        315 ps (plan)
+                                              381.7 ps
+top, ``clk`` to the top's registers           522.9 to
+                                              584.3 ps
+block, ``clk`` to the latest register         584.3 ps                                        595 ps
+skew across the partitions' registers         35.3 ps                                         100 ps
 ============================================  ==============================================  ===============
 
 The plan gave the top 300 ps (315 ps with derate) and the partition 250 ps
-(262.5 ps). The top's share to the partition pins comes out 23 ps over its
-plan, because the trunk must cross from the southwest corner to the middle
-of the spine, and the partition's share 63.5 ps under. The top's own
-registers hang on two roots, each fed from the spine's centre by a buffer of
-its own beside the half buffer of the partition gates. They arrive at
-530.4 ps on average against the partitions' 522.7 ps, and the latest of
-them, at 566.7 ps, keeps 28.3 ps to the specification's 595 ps. Driven from
-the half buffers themselves, which also drive the long branches to four
-partition gates, they had come 20 ps after the partitions' in release 1.1,
-and tapped from the centre net 31 ps ahead.
+(262.5 ps). The top's share to the partition pins comes out 64 to 67 ps over
+its plan, because the trunk must cross from the southwest corner to the
+middle of the spine and the partition gates are the slowest ``ICGx1``, and
+the partition's share 63.5 ps under. The top's own registers arrive at
+552.7 ps on average against the partitions' 562.3 ps, and the latest of
+them, at 584.3 ps, keeps 10.7 ps to the specification's 595 ps.
 The budgets and the wire behind them are derived in Floorplan and budgets,
 section Clock insertion. Clock slew stays within the Liberty and SDC limits
 at every corner and mode, and within the kit's 60 ps at clock pins at the
-typical corner (worst 45.7 ps in the partition and 49.4 ps in the flat top).
-The flat runs of the top read no parasitics for 1,154 drivers, the unused
+typical corner (worst 45.7 ps in the partition and 48.7 ps in the flat top).
+The flat runs of the top read no parasitics for 1,178 drivers, the unused
 inverted carry outputs of full adders, none of which drives a load, and for
 the open outputs of the spare cells and the revision's tie-high cells, which
 are counted apart. The spare flops have their clock pins tied low, and the

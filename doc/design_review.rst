@@ -325,7 +325,7 @@ a test mode or simulation.
        the two branches apart by about 6 ps. The partition now has a hold
        ECO on its routed, extracted wires (``make bank-eco``), as the top
        has, in all three modes at both corners.
-     - The release 1.3 run: partition hold @@J1@@ at FF in its own
+     - The release 1.3 run: partition hold +14.8 ps at FF in its own
        sign-off. The trial is in the run record Release 1.3. Passed.
    * - J2
      - Hold buffers stood in setup-critical cones: six (231 ps at SS) on
@@ -341,7 +341,7 @@ a test mode or simulation.
        takes back hold buffers on paths under 60 ps of setup where hold no
        longer needs them.
      - ``make hold-on-setup``: release 1.2 top 239 buffers on 83 of the
-       100 paths (8,108.8 ps); the release 1.3 run @@J2@@. Open: where the
+       100 paths (8,108.8 ps); the release 1.3 run: partition 1 buffer (30.2 ps) on a path with 272 ps of slack, top 273 on 73 paths (10,097.1 ps), whose slack is 50.6 to 133.5 ps. Open: where the
        short path shares every gate with long paths, as in the splitter's
        input registers, no branch of its own exists.
    * - J3
@@ -351,7 +351,8 @@ a test mode or simulation.
      - The check reads the die area goal from the level's limits and holds
        the top to 1.90 to 2.10.
      - Seen to fail on the release 1.2 placement (1.703:1); the release 1.3
-       run: @@J3@@. Passed.
+       run: 15 of 15 partition items and 20 of 20 top items, the top at
+       1.900:1 and 116,244 um². Passed.
    * - J4
      - The floorplan page gave figures older than the run that it names
        (128 top edges and 1 partition edge, 5,783 and 38,315 routed cells),

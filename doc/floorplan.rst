@@ -1,11 +1,11 @@
 Floorplan and budgets
 =====================
 
-The block is a rectangle of 421.2 x 247.32 um (104,171 um²), about 1.70 to
-1, with the eight bank partitions in two rows of four and the top's own logic
-in a spine between the rows. Fetch blocks enter at the west end of the spine,
-fill beats come down from the north edge to the middle of the spine, and
-windows leave at the east end. All east-west nets of the top run in the
+The block is a rectangle of 470.016 x 247.32 um (116,244 um²), 1.90 to 1,
+with the eight bank partitions in two rows of four and the top's own logic
+in a spine between the rows and in a west end and an east end beside the
+columns. Fetch blocks enter at the west end, fill beats come down from the
+north edge to the middle of the spine, and windows leave at the east end. All east-west nets of the top run in the
 spine, because the partitions take M1 to M6 and M7 is vertical.
 
 Sizes below come from the flow settings (``flow/ifu_bank/config.mk`` and
@@ -35,12 +35,13 @@ swept to see what it moves (synthesis runs in ``build/h_bank/syn8``,
 
 The depth of 24 comes nearest to the planned size, so it was taken. Eight
 entries move the cell area by about 63 um², less than one point of the
-partition's utilization. In the sign-off run the routed partition holds
-5,783 cells, taps and buffers included, with
-980 um² of standard-cell area. The routed top holds
-38,315 cells of its own with
-6,735 um². These cells take about a third of the
-spine's rows, so the spine's height is set by its wiring, not by its cells.
+partition's utilization. In the release 1.3 run the routed partition holds
+6,261 cells, taps, buffers and spares included, with
+1,022.2 um² of standard-cell area. The routed top holds
+40,782 cells of its own with
+7,025.9 um². These cells take about a quarter of the
+rows of the spine and the ends, so the spine's height is set by its wiring,
+not by its cells.
 
 Partition outline
 -----------------
@@ -243,43 +244,66 @@ sum                                                                     58.7
 The router keeps 75% of each layer (``ROUTING_LAYER_ADJUSTMENT`` 0.25), which
 leaves 44.0 tracks for each micron of spine height.
 
-The plan estimated at most 1,136 nets across a cut between columns. The first
-placement, with a 37.8 um spine, crossed the cuts between columns 0 and 1, 1
-and 2, and 2 and 3 with 1,438, 1,316 and 1,555 nets, and global routing
-overflowed around the last cut, where the return buffer spreads over columns
-2 and 3. The spine is sized from that measurement. With a quarter of the
-tracks kept for detours, the peak needs 1,555 / (0.75 x 44.0) = 47.1 um, and
-the next odd multiple of 1.08 um is 48.6 um.
+The plan estimated at most 1,136 nets across a cut between columns. The
+first placement of release 1.0, with a 37.8 um spine, crossed the cuts
+between columns with 1,438, 1,316 and 1,555 nets, and the spine was sized
+from that: with a quarter of the tracks kept for detours, 1,555 / (0.75 x
+44.0) = 47.1 um, then 50.76 um once the partitions grew to their final width
+(run record Closure at a request queue depth of 24).
 
-At a request queue depth of 24 the partitions grew wider, and a 48.6 um spine
-left about 95 gcell edges one track over the adjusted capacity. The spine is
-therefore 50.76 um, the tallest that the die area goal allows: one more step
-of 2.16 um would make the die 105,081 um². The trials behind this choice are
-in the run record Closure at a request queue depth of 24, section Global
-route in the spine.
+At the 2:1 outline the placement report counts the nets whose pins lie on
+both sides of each cut (``make top-place-report``, ``place_cuts.txt``). In
+the release 1.3 run:
+
+==================================  ==========  ==========
+cut                                 x (um)      nets
+==================================  ==========  ==========
+west end of the columns             19.008      160
+channel between columns 0 and 1     120.312     1,383
+channel between columns 1 and 2     226.584     1,337
+channel between columns 2 and 3     332.856     1,577
+east end of the columns             434.160     714
+==================================  ==========  ==========
+
+At SS on placement parasitics the same report gives the paths that the unit
+placement sets: input ports to registers +825.4 ps, registers to output
+ports +587.3 ps, requests to columns 2 and 3 +202.2 ps, chunk reads from
+column 0 +159.5 ps and from column 3 +493.0 ps, and slot reads to column 0
++291.4 ps.
+
+The cut between columns 2 and 3 is the busiest. It carries both slot data
+buses twice, 1,104 nets: synthesis built each bus as a tree, banks 0 and 2
+(1 and 3) combined over column 1 and the rest over column 3, so the partial
+bus from column 1 and the slots of bank 4 (5) both cross it. The fill
+broadcast (256 data nets and its controls) and the requests to column 3
+make most of the rest. The busiest cut, 1,577 nets against 1,675 tracks with a quarter kept (94%), needs 47.8 um; the next odd
+multiple of 1.08 um, 48.6 um, would leave about 1% of the kept quarter. The
+spine stays at 50.76 um. A 52.92 um spine (474.336 x 249.48 um) was tried
+and ran 85 gcell edges over in global routing, against 54 at 50.76 um in a
+trial otherwise the same, so the height is not what limits the overflow
+now (see Congestion).
 
 Congestion
 ----------
 
-In the sign-off run, global routing of the top ends with
-128 gcell edges over the adjusted capacity,
-all but one by one track and all with free tracks, along the spine's edges at the x of the
-partitions' pin groups, where their wires turn into the spine. Detailed
-routing of the top ends with 0 violations. The limit is the number of nets
-that cross the spine's cuts, about 1,550 at the busiest, which the return
-buffer and the slot data buses set. The edges stay listed as pending.
+In the release 1.3 run, global routing of the top ends with 63 gcell
+edges over the router's adjusted capacity, one track each, counted once for
+each routing layer in the top's global route log. They lie along the
+spine's edges at the x of the partitions' pin groups, where the pins' wires
+turn into the spine, as in release 1.2 (90 edges). Detailed routing of the
+top ends with 0 violations. The trials of release 1.3 ranged from 18 to 85
+edges between settings that change little, so no setting below about 60
+edges could be judged; they are in the run record Release 1.3, section
+Global routing. The edges stay listed as pending.
 
-Global routing of the partition ends with 1 gcell
-edges over the adjusted capacity, where the depth-16 layout had 171 edges
-(204 tracks) at the mouths of the register file channels. Detailed routing
-of the partition ends with 0 violations.
+Global routing of the partition ends with no gcell edge over the adjusted
+capacity, and detailed routing with 0 violations.
 
-The congestion pictures are in ``runs/``. ``ifu_bank_congestion_depth16.png``
-and ``ifu_top_congestion_depth16.png`` show the depth-16 layouts, and
-``ifu_bank_congestion.png`` and ``ifu_top_congestion.png`` the depth-24
-layouts of the run record Closure at a request queue depth of 24, with the
-partition 96.768 um wide and the top 422.928 um wide. They were not made
-again at the final outline, which is 0.432 um narrower for each partition.
+``runs/ifu_top_congestion.png`` and ``runs/ifu_bank_congestion.png`` show
+the edges of the release 1.3 run (``make congestion-maps``, which draws the
+router's congestion report; that report merges an edge's layers).
+``ifu_bank_congestion_depth16.png`` and ``ifu_top_congestion_depth16.png``
+show the depth-16 layouts of release 1.0.
 
 Power grid
 ----------
@@ -308,7 +332,8 @@ south edges on M7, which passes over the partitions.
 edge           interface                              pins   place
 =============  =====================================  =====  ======================================
 west           fetch target queue                     70     the spine
-east           decode window                          552    the spine
+east           decode window                          552    the spine and half of each partition
+                                                             row beside it, beside the east end
 north          fill link                              270    over banks 2 and 4 and the channel
                                                              between them
 south          AXI4-Lite (106), memory test and       118    around the channel between columns
@@ -333,20 +358,22 @@ plan split it between the levels as follows:
 =============================================  ===========  ============  ==============================================
 share                                          plan, SS     with derate   measured, SS late
 =============================================  ===========  ============  ==============================================
-top, ``clk`` to the partition clock pins       300 ps       315 ps        337.8 to
-                                                                          341.0 ps
+top, ``clk`` to the partition clock pins       300 ps       315 ps        378.7 to
+                                                                          381.7 ps
 partition, clock pin to registers              250 ps       262.5 ps      199.0 ps (latest)
-total, ``clk`` to the latest register          550 ps       577.5 ps      536.2 ps (partitions),
-                                                                          566.7 ps (top)
+total, ``clk`` to the latest register          550 ps       577.5 ps      575.7 ps (partitions),
+                                                                          584.3 ps (top)
 =============================================  ===========  ============  ==============================================
 
 The top's share runs over its plan and the partition's under it, and the
 total is what the limit binds. The partition figure comes from
 ``scripts/clock_insertion.tcl`` and the top figures from
 ``scripts/top_clock_tree.tcl``, flat over all eight partitions, both run by
-``make signoff``. The top's own registers hang on roots fed from the
-spine's centre, and their latest (566.7 ps) is the block's latest. The skew
-across the partitions' registers is 35.6 ps against a limit of 100 ps. The tree itself is
+``make signoff`` of release 1.3. The top's own registers hang on roots on
+the spine's centre net, and their latest (584.3 ps) is the block's latest.
+The partition gates are the slowest ``ICGx1``, which keeps the partitions'
+registers level with the top's (mean 562.3 against 552.7 ps). The skew
+across the partitions' registers is 35.3 ps against a limit of 100 ps. The tree itself is
 described in Clocking, reset and scan, section Clock tree.
 
 Static IR drop
@@ -360,10 +387,10 @@ the limit is shared between them:
 =========  ========  ======================================================  ====================================
 level      limit     path                                                    measured
 =========  ========  ======================================================  ====================================
-top        1.6%      bumps, M9 and M8 straps, M7 straps down to the          1.057%
+top        1.6%      bumps, M9 and M8 straps, M7 straps down to the          0.942%
                      partitions' M6 pins
 partition  0.8%      M6 straps to the M1 and M2 rails                        0.712%
-total      2.4%                                                              1.769%
+total      2.4%                                                              1.654%
 =========  ========  ======================================================  ====================================
 
 The top takes two thirds, because its straps carry the current of all eight
@@ -383,7 +410,7 @@ macro                  per    in     each, at       per bank   in block
 total                  8      64                    5.4 mW     43.2 mW
 =====================  =====  =====  =============  =========  =========
 
-These figures are estimates, taken from the customer's requirements, and the
+These figures are estimates, taken from the specification's requirements, and the
 sign-off configuration uses them for the IR-drop check. The kit's macro
 Liberty is an abstract model with a typical view only (0.7 V, 25 C). At full
 load a bank reads its data macros in about a quarter of the cycles and writes
@@ -406,18 +433,18 @@ edge   register                        place
 3      request queue                   partition, port registers
 4      data macro read                 partition, south corners
 5      slot write                      partition, slot row
-6      ``slot_written`` at the top     spine, pointer
-7      pointer issue                   spine, west end
+6      ``slot_written`` at the top     east end, pointer
+7      pointer issue                   east end
 8      ``slot_read`` in the partition  partition, port registers
 9      slot macro read                 partition, slot row
 10     partition output register       partition, port registers
-11     east-end register               spine, columns 2 and 3
-12     checks, swap, return buffer     spine, columns 2 and 3
+11     east-end register               east end
+12     checks, swap, return buffer     east end
 =====  ==============================  ===================================
 
-The longest wires run from the splitter and the pointer at the west end to
-column 3, and from bank 0's output register along the OR chain to the east-end
-register. In the sign-off run the worst setup slack of the top at SS is
+The longest wires run from the splitter at the west end to column 3, from
+the pointer in the east end to column 0, and from bank 0's output register
+along the slot bus to the east-end register. In the sign-off run the worst setup slack of the top at SS is
 +37.3 ps. With the partitions flat
 (``scripts/top_flat_timing.tcl``), it is +84.5 ps between registers and
 +37.4 ps at the ports.

@@ -85,20 +85,21 @@ bump to cell:
 level                limit     path                                              measured
 ===================  ========  ================================================  ==================================
 partition            0.8%      M6 straps to the M1 and M2 rails                  0.712%
-top, nominal place   1.6%      bumps, M9 and M8 straps, M7 straps down to the    1.057%
+top, nominal place   1.6%      bumps, M9 and M8 straps, M7 straps down to the    0.942%
                                partitions' M6 pins
-top, worst offset    1.6%      as above                                          1.367%
-sum, nominal place   2.4%                                                        1.769%
-sum, worst offset    2.4%                                                        2.079%
+top, worst offset    1.6%      as above                                          1.354%
+sum, nominal place   2.4%                                                        1.654%
+sum, worst offset    2.4%                                                        2.066%
 ===================  ========  ================================================  ==================================
 
 The partition's drop and the top's drop at the nominal place come from the
-sign-off run of ``make signoff`` (``build/signoff/ifu_bank`` and
+sign-off runs of ``make signoff`` of release 1.3 (``build/signoff/ifu_bank`` and
 ``build/signoff/ifu_top``), and ``make ir-sum`` adds them. The worst offset
 comes from the ir offsets runs (``scripts/ir_offsets.sh``), which move the
 array over the block and repeat the top's power and IR checks at each place.
-Their worst case has the VDD pads at x0 = 30 and
-y0 = 30 um. All drops are static, with ideal supplies
+Their worst case has the VDD pads at x0 = 17.5 and
+y0 = 40 um, where the drop peaks on VDD at the northeast corner of the east
+end. All drops are static, with ideal supplies
 at the pads, so the drop in the package and the bumps comes on top. They are
 estimates, because they rest on the estimated power of the macros (see
 Estimates).
@@ -112,7 +113,8 @@ Clocks
 
 ``clk`` is the core clock at 0.9 GHz. It enters at the southwest corner,
 where the port buffer, the test clock mux and the first trunk buffer are
-held in the corner rows, and a trunk carries it to the middle of the spine.
+held in the west end's lowest rows, and a trunk carries it to the middle of
+the spine.
 The tree is described in Clocking, reset and scan, section Clock tree. The
 top clock tree check of ``make signoff`` (``make top-clock-tree``) measures,
 at SS with the 5% late derate:
@@ -120,12 +122,12 @@ at SS with the 5% late derate:
 =======================================  ==============================================  ========
 path from ``clk``                        measured                                        limit
 =======================================  ==============================================  ========
-to the partitions' clock pins            337.8 to
-                                         341.0 ps
-to the top's own registers               498.3 to
-                                         566.7 ps
-to the latest register of the block      566.7 ps                                        595 ps
-skew across the partitions' registers    35.6 ps                                         100 ps
+to the partitions' clock pins            378.7 to
+                                         381.7 ps
+to the top's own registers               522.9 to
+                                         584.3 ps
+to the latest register of the block      584.3 ps                                        595 ps
+skew across the partitions' registers    35.3 ps                                         100 ps
 =======================================  ==============================================  ========
 
 The chip's clock spine must deliver ``clk`` to the pin at 0.9 GHz with a slew
@@ -327,7 +329,8 @@ checks of sign-off assume.
 In scan shift, ``tst_mode`` selects ``tst_clk`` at the mux and
 ``tst_scan_en`` opens every clock gate, so every flop shifts on the test
 clock. The 16 chains run from ``tst_scan_in[k]`` to ``tst_scan_out[k]``.
-Chain ``2b + c`` passes through a sixteenth of the top's flops, cut west to
+Chain ``2b + c`` passes through a quarter of the top's flops of its column
+(the west end's go to column 0, the east end's to column 3), cut west to
 east, and then through chains ``2c`` and ``2c + 1`` of partition ``b``. The
 macros are not on the chains. The memory test covers them.
 
@@ -335,15 +338,15 @@ macros are not on the chains. The memory test covers them.
 item                   value
 =====================  ==================================================================
 chains                 16 (``tst_scan_in[15:0]`` to ``tst_scan_out[15:0]``)
-flops in each chain    1,280 to 1,282
-top's own flops        606 or 607 in each
+flops in each chain    824 to 2,177
+top's own flops        149 (column 0) to 1,502 (column 3) in each
                        chain
 partition chains       337 to 338
                        flops, two in each top chain
-lockup latches         1,327 in the top,
+lockup latches         1,370 in the top,
                        245 in each partition
-one load               1,282 ``tst_clk`` cycles,
-                       12.8 us at 100 MHz
+one load               2,177 ``tst_clk`` cycles,
+                       21.8 us at 100 MHz
 =====================  ==================================================================
 
 The lengths come from the scan stitch of the layout flow in ``make
@@ -496,7 +499,8 @@ Spare cells and the metal revision
 
 Both levels carry clusters of spare cells, so that a late logic fix can be
 made in the metal layers alone. The partition holds 8 clusters and the top
-48, placed among the registers of each level (the top's in the spine).
+48, placed among the registers of each level (the top's in the spine and
+both ends).
 Every cluster holds the same 16 cells and two tie-low cells:
 
 ====================  =====  =================================

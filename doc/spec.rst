@@ -206,11 +206,11 @@ signal                  from, to        meaning
 Planned sizes
 -------------
 
-The customer's estimate put the block at 178,000 cells: 20,000 for each
+The specification's estimate put the block at 178,000 cells: 20,000 for each
 bank partition and 18,000 for the top's own logic. The design comes out far
 smaller. Nothing was added to reach the estimate and nothing was removed to
 stay under it. The figures below come from the sign-off run of
-``make signoff``, whose size check counts the synthesized cells of each
+``make signoff`` of release 1.3, whose size check counts the synthesized cells of each
 level (``build/signoff/ifu_bank`` and ``build/signoff/ifu_top``) and whose
 SLVT share check counts the cells of the final databases, taps, buffers and
 clock tree included.
@@ -218,9 +218,9 @@ clock tree included.
 ==============================  =========  ================================  =================================
 level                           plan       synthesized                       placed and routed
 ==============================  =========  ================================  =================================
-bank partition                  20,000     4,123                             5,783
-top's own logic                 18,000     24,969                            38,315
-block, with eight partitions    178,000    57,901                            84,579
+bank partition                  20,000     4,123                             6,261
+top's own logic                 18,000     25,053                            40,782
+block, with eight partitions    178,000    58,037                            90,870
 ==============================  =========  ================================  =================================
 
 The estimate was off for the partition because the bank's storage lies in
@@ -230,5 +230,6 @@ test, with 1,349 registers in all. The top's own logic
 is larger than planned, and most of it is the 8-entry return buffer of
 512-bit windows and the qualified OR buses of the slot data, with
 9,703 registers in all. Placement adds repair buffers,
-tap cells, the clock tree and, at the top, the spine's long-wire buffers.
+tap cells, the clock tree, spare cells and, at the top, the spine's
+long-wire buffers.
 The outlines are derived from these sizes in Floorplan and budgets.

@@ -209,39 +209,39 @@ Project scripts
 
 These scripts in ``scripts/`` measure targets that sign-off does not judge.
 ``make signoff`` runs all of them on the final layouts, and the figures are
-those of its sign-off run.
+those of its sign-off run of release 1.3.
 
 =======================  ===============================  =================  ==================================================
 script                   measures                         limit              last figure
 =======================  ===============================  =================  ==================================================
 ``clock_insertion.tcl``  latest clock arrival at a        250 ps             199.0 ps, skew
                          register at SS, with derate                         32.2 ps
-``clock_slew.tcl``       clock slew at every tree pin,    Liberty, SDC, and  66.2 ps SS,
+``clock_slew.tcl``       clock slew at every tree pin,    Liberty, SDC, and  66.1 ps SS,
                          every corner and mode            60 ps at TT pins   45.7 ps TT,
-                                                                             36.3 ps FF
-``utilization.tcl``      cells, taps and macros over      54%, within 1      53.75%
+                                                                             36.2 ps FF
+``utilization.tcl``      cells, taps and macros over      54%, within 1      54.16%
                          the core                         point
-``vt_share.tcl``         share of SLVT cells: partition,  32%                0.0%, 2.4%,
-                         top's own, block as placed                          1.1%
+``vt_share.tcl``         share of SLVT cells: partition,  32%                0.0%, 9.1%,
+                         top's own, block as placed                          4.1%
 ``gated_flops.tcl``      flops behind a clock gate,       at least 92%       99.4% partition,
                          spare flops as ungated                              98.0% top,
                                                                              98.7% block
-``check_floorplan.tcl``  die, utilization, keepouts,      each level's       14 of 14 partition
-                         pin edges, macro orientation,    targets            items, 18 of 18 top
+``check_floorplan.tcl``  die, utilization, keepouts,      each level's       15 of 15 partition
+                         pin edges, macro orientation,    targets            items, 20 of 20 top
                          scan chains of a placed level                       items
-``top_clock_tree.tcl``   flat insertion to every          595 ps, 100 ps     566.7 ps,
-                         register, skew across                               35.6 ps
+``top_clock_tree.tcl``   flat insertion to every          595 ps, 100 ps     584.3 ps,
+                         register, skew across                               35.3 ps
                          partitions
-``top_clock_slew.tcl``   flat clock slew, every corner    Liberty, SDC, and  49.4 ps at TT pins
+``top_clock_slew.tcl``   flat clock slew, every corner    Liberty, SDC, and  48.7 ps at TT pins
                          and mode                         60 ps at TT pins
-``top_flat_timing.tcl``  flat setup and hold between      0 ps               +84.5 ps SS, +16.1 ps FF
-                         registers and at the ports                          registers; +37.4 ps SS,
-                                                                             +15.2 ps FF ports
+``top_flat_timing.tcl``  flat setup and hold between      0 ps               +51.7 ps SS, +19.4 ps FF
+                         registers and at the ports                          registers; +56.4 ps SS,
+                                                                             +14.5 ps FF ports
 ``power_workloads.sh``   idle and partial power as        15% and 45%        1.8% and
-                         shares of full load                                 38.0% at TT
+                         shares of full load                                 41.0% at TT
 ``scan_shift.sh``        chain trace and shift through    every bit          20,495 flops on 16
                          every chain                                         chains, all pass
-``ir_sum.tcl``           static IR drop of both levels    2.4%               1.769%
+``ir_sum.tcl``           static IR drop of both levels    2.4%               1.654%
 ``spare_report.tcl``     spares, spare ties and revision  as placed          both levels as
                          cells against their placement's                     recorded
                          record
@@ -467,7 +467,7 @@ Not run or weak
 ---------------
 
 - Timing, power and IR drop through the SRAMs rest on their typical-only
-  views, and the macro power on the customer's estimates, so these figures
+  views, and the macro power on the specification's estimates, so these figures
   are estimates.
 - Activity comes from runs without cell delays, so glitch power is missing.
 - Four mutants survive the ``ifu_tb`` runs (top 27 and 97, partition 0 and

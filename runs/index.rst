@@ -51,6 +51,16 @@ ECO drill, release 1.2         f7a66cb  ECO sign-off     +37.5 ps   0     +14.5 
 partition release 1.2          7bba837  sign-off         +282.5 ps  0     +4.2 ps      -                      0    989 um2     ifu_bank_signoff.txt
 top release 1.2                7bba837  sign-off         +37.3 ps   0     +14.5 ps     -                      0    6,868 um2   ifu_top_signoff.txt
 landing checks, clean clone    7bba837  CI               -          -     -            -                      -    -           (8 passed, 0 failed)
+partition, hold ECO trial      369c4e7  detailed route   +261.4 ps  0     +13.8 ps     -                      0    -           closure_release13.rst
+top, unit plans at placement   369c4e7  placement        +92.9 ps   0     -            -                      -    -           closure_release13.rst
+top, global route trials       369c4e7  global route     -          -     -            18 to 1,109 edges      -    -           closure_release13.rst
+top, clock and hold trials     f51cf22  detailed route   +5.5 ps    0     +16.3 ps     18 to 46 edges         -    -           closure_release13.rst
+make signoff, 1.3 first        f51cf22  sign-off         +57.1 ps   0     +16.0 ps     63 edges (0 in bank)   0    7,025 um2   closure_release13.rst
+make signoff, release 1.3      406608e  sign-off         +53.2 ps   0     +16.0 ps     63 edges (0 in bank)   0    7,026 um2   ifu_top_signoff.txt
+ECO drill, release 1.3         406608e  ECO sign-off     +53.2 ps   0     +16.0 ps     -                      0    -           eco_drill.rst
+partition release 1.3          09f89ef  sign-off         +273.6 ps  0     +14.8 ps     -                      0    1,022 um2   ifu_bank_signoff.txt
+top release 1.3                09f89ef  sign-off         +53.2 ps   0     +16.0 ps     -                      0    7,026 um2   ifu_top_signoff.txt
+landing checks, clean clone    09f89ef  CI               -          -     -            -                      -    -           (8 passed, 0 failed)
 =============================  =======  ===============  =========  ====  ===========  =====================  ===  ==========  ========================
 
 The depth-16 whole sign-off runs gave SIGNOFF PASS at both levels. The
@@ -106,3 +116,14 @@ gave SIGNOFF PASS at both levels with 0 steps failed, recorded in
 ``signoff.csv``, and ``make eco-drill`` on its layouts is recorded in
 ``eco_drill.rst``.
 
+
+Release 1.3 lays the top out at 470.016 x 247.32 um (1.90:1), places its
+units by region, gives the partition a hold ECO and the top a branch-first
+hold repair. Its trials ran from two trial builds and are recorded in
+``closure_release13.rst``; the first clean run of the release (f51cf22)
+failed the top's ``electrical`` check on three slew pins, which the ECO's
+repeater step then cleared. The release 1.3 ``make signoff`` run (406608e)
+gave SIGNOFF PASS at both levels with 0 steps failed, recorded in
+``signoff.csv``; its pictures replace those named above (``ifu_top_place.png``
+now shows the release 1.3 placement), and ``make eco-drill`` on its layouts
+is recorded in ``eco_drill.rst``.

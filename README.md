@@ -11,64 +11,72 @@ clocks. The bank partition `ifu_bank` is hardened once and placed eight times
 
 <img src="runs/ifu_top_final.png" width="480" alt="Routed top level: eight partitions in two rows around the spine">
 
-Both levels give **SIGNOFF PASS** in one `make signoff` run from a clean
-checkout of commit f9a50d3 (release 1.2), with 0 steps failed, and again in
-the release runs (`--release`) on the same layouts. Every own check passes,
-flat timing with the ports included. Both levels carry spare-cell clusters,
-and `ID[7:0]` is a metal revision, so a late fix can be made in metal alone;
-the ECO drill shows it at both levels. One miss stays listed: global-route
-overflow of one track in the top's spine. The run record is [runs/index.rst](runs/index.rst). The
+Both levels give **SIGNOFF PASS** on the layouts that `make signoff` builds
+from a clean checkout of commit 406608e (release 1.3), and again in the
+release runs (`--release`) on the same layouts; the release's `make
+signoff` run itself lost its top sign-off step to the machine's memory and
+that step was run again by hand (see Release 1.3). The top is a rectangle
+of 470.016 x 247.32 um, 1.90:1, with its units placed by the data flow.
+Every own check in `make signoff` passes, flat timing with the ports
+included. Both levels carry spare-cell clusters, and `ID[7:0]` is a metal
+revision; the ECO drill shows a metal-only fix at both levels on these
+layouts. Two items stay listed: global-route overflow of one track in the
+top's spine, and hold buffers on setup-critical paths (`make
+hold-on-setup`). The run record is [runs/index.rst](runs/index.rst). The
 specification is in [doc/](doc/index.rst), the ports and registers in
 [doc/interface.rst](doc/interface.rst), and the notes for chip integration
 in [doc/integration.rst](doc/integration.rst).
 
 ## Targets and results
 
-Every figure below comes from that `make signoff` run of release 1.2
+Every figure below comes from that `make signoff` run of release 1.3
 (sign-off reports in `build/signoff/ifu_bank` and `build/signoff/ifu_top`,
 own checks as named), unless the row names another run. SS is 0.63 V, 100 C with 5% OCV; hold is
 also checked at FF.
 
 | target | limit | measured | check |
 |---|---|---|---|
-| core clock, setup, every mode, SS | 1.111 ns, slack >= 0 | partition +282.5 ps; top +37.3 ps by the partition's views; flat +84.5 ps between registers, +37.4 ps at the ports | sign-off `slack`; `make top-flat` |
-| hold, every mode, FF | slack >= 0 | partition +4.2 ps; top +14.5 ps; flat +16.1 ps between registers, +15.2 ps at the ports | sign-off `slack`; `make top-flat` |
+| core clock, setup, every mode, SS | 1.111 ns, slack >= 0 | partition +273.6 ps; top +53.2 ps by the partition's views; flat +51.7 ps between registers, +56.4 ps at the ports | sign-off `slack`; `make top-flat` |
+| hold, every mode, FF | slack >= 0 | partition +14.8 ps; top +16.0 ps; flat +19.4 ps between registers, +14.5 ps at the ports | sign-off `slack`; `make top-flat` |
 | AXI clock 450 MHz | closed | closed in `func` and `bist` | sign-off `slack` |
-| port budgets (ftq 500, fill 550, dec 450, AXI 800 ps) | met | met by the partition's views and flat, +37.4 ps setup at SS (`ftq_len[0]` into the splitter), +15.2 ps hold at FF (`fill_data[189]` in `shift`) | sign-off `slack`; `make top-flat` |
-| core clock insertion | <= 595 ps | 566.7 ps at the top's latest register, 536.2 ps at the partitions'; means 530.4 ps (top) and 522.7 ps (partitions) | `make top-clock-tree` |
-| skew across partitions | <= 100 ps | 35.6 ps | `make top-clock-tree` |
-| clock-pin slew at TT | <= 60 ps | partition 45.7 ps, top 49.4 ps | `make bank-measure top-clock-tree` |
-| SLVT share of cells | <= 32% | partition 0.0%, top's own 2.4%, block as placed 1.1% (spares left out, the stricter count) | `make vt-share` |
+| port budgets (ftq 500, fill 550, dec 450, AXI 800 ps) | met | met by the partition's views and flat, +56.4 ps setup at SS, +14.5 ps hold at FF (`func` and `bist`; `shift` +15.9 ps) | sign-off `slack`; `make top-flat` |
+| core clock insertion | <= 595 ps | 584.3 ps at the top's latest register, 575.7 ps at the partitions'; means 552.7 ps (top) and 562.3 ps (partitions) | `make top-clock-tree` |
+| skew across partitions | <= 100 ps | 35.3 ps | `make top-clock-tree` |
+| clock-pin slew at TT | <= 60 ps | partition 45.7 ps, top 48.7 ps | `make bank-measure top-clock-tree` |
+| SLVT share of cells | <= 32% | partition 0.0%, top's own 9.1%, block as placed 4.1% (spares left out, the stricter count) | `make vt-share` |
 | flops behind clock gates | >= 92% | partition 99.4%, top's own 98.0%, block 98.7% (spare flops counted as ungated, the stricter count) | `make gated-flops` |
 | no SRAM enabled without a request | none | no macro clock edge in 6,000 idle cycles; exact macro clock and access counts in reset, idle and memory test | bench `+test=idle`, `reset`, `bist` |
-| idle power, standard cells | <= 15% of full load | 1.8% (TT), 3.1% (SS) | `make power-workloads` |
-| partial-load power, standard cells | <= 45% of full load | 38.0% (TT), 38.9% (SS) | `make power-workloads` |
+| idle power, standard cells | <= 15% of full load | 1.8% (TT), 3.8% (SS) | `make power-workloads` |
+| partial-load power, standard cells | <= 45% of full load | 41.0% (TT), 42.5% (SS) | `make power-workloads` |
 | static IR drop, partition | <= 0.8% | 0.712% | sign-off `ir` |
-| static IR drop, top | <= 1.6% | 1.057% with VDD pads at (10.5, 11) um, 1.367% at the worst of five offsets, (30, 30) um | sign-off `ir`; `make ir-offsets` |
-| static IR drop, both levels | <= 2.4% at full load (3% at 1.25 times) | 1.769% at the nominal place, 2.079% at the worst offset | `make ir-sum`, `make ir-offsets` |
+| static IR drop, top | <= 1.6% | 0.942% with VDD pads at (10.5, 11) um, 1.354% at the worst of five offsets, (17.5, 40) um | sign-off `ir`; `make ir-offsets` |
+| static IR drop, both levels | <= 2.4% at full load (3% at 1.25 times) | 1.654% at the nominal place, 2.066% at the worst offset | `make ir-sum`, `make ir-offsets` |
 | throughput | 1 window per cycle | 1,000 windows per 1,000 cycles | bench `+test=workload` |
 | first-window latency | <= 16 cycles | 12 cycles | bench `+test=latency` |
-| top outline | about 2:1 | 421.2 x 247.32 um, 1.70:1 (see below) | `flow/ifu_top/config.mk` |
+| top outline | about 2:1 | 470.016 x 247.32 um, 1.90:1 | `make check-floorplan` |
 | channels between partitions | <= 10 um | 9.936 um | `make check-floorplan` |
 | partition outline | near square | 96.336 x 93.96 um, 1.03:1 | `make check-floorplan` |
-| partition utilization | 54% | 53.2% placed, 53.75% routed, spares included | `make check-floorplan`, `bank-measure` |
-| die area goals | partition <= 9,100 um2, top <= 105,000 um2 | 9,051.7 um2 and 104,171 um2 | sign-off `goals` |
-| spare cells | 1 to 2% of each level's standard-cell area, a cluster near every register | partition 8 clusters, 13.5 um2 (1.37%), register to cluster at most 23.3 um (95th percentile 14.9 um); top 48 clusters, 81.2 um2 (1.18%), at most 19.4 um (13.9 um); all as placed after repair | `make spare-check` |
+| partition utilization | 54% | 53.24% placed, 54.16% routed, spares included | `make check-floorplan`, `bank-measure` |
+| die area goals | partition <= 9,100 um2, top <= 124,000 um2 | 9,051.7 um2 and 116,244 um2 | sign-off `goals`; `make check-floorplan` |
+| spare cells | 1 to 2% of each level's standard-cell area, a cluster near every register | partition 8 clusters, 13.5 um2 (1.32%), register to cluster at most 23.3 um (95th percentile 14.9 um); top 48 clusters, 81.2 um2 (1.16%), at most 31.4 um (14.8 um); all as placed after repair | `make spare-check` |
 | routing | no violation | 0 router markers, DRC and LVS pass at both levels | sign-off `routing`, `drc`, `lvs` |
-| global route | no edge over capacity | partition none; top 90 gcell edges over by 91 tracks in all, counted per routing layer in the top's global route log (the congestion map marks 88, merging an edge's layers) (open) | flow logs, `make congestion-maps` |
+| global route | no edge over capacity | partition none; top 63 gcell edges over by 63 tracks, counted per routing layer in the top's global route log (open) | flow logs, `make congestion-maps` |
+| hold delay off setup-critical paths (design review J2) | no hold buffer on the 100 worst setup paths | partition 1 buffer (30.2 ps) on a path with 272 ps of slack; top 273 buffers on 73 paths (10,097 ps), slack 50.6 to 133.5 ps (open) | `make hold-on-setup` |
 
-The top is 1.70:1 against the specification's "about 2:1". Its height is two
-partitions and the spine. The partitions are near square at 54% around the
-84 um data RAMs, and the spine is 50.76 um because the busiest cut between
-columns carries about 1,550 nets, which the die area goal of 105,000 um2 lets
-grow no further. A shorter spine overflowed global routing more.
+The top is 1.90:1, the specification's rectangle of about 2:1 at the least
+width. Its height is two partitions, the spine and two margins: the
+partitions are near square at 54% around the 84 um data RAMs, and the spine
+is 50.76 um because the busiest cut between columns carries 1,577 nets. The width beyond the four columns goes to a 19.008 um west end for the
+splitter beside the fetch pins and a 35.856 um east end for the window
+stages and the return buffer beside the decode pins (doc/floorplan.rst,
+sections Top outline and Unit placement).
 
 Cell counts against the plan, from the same run: the partition has
-4,123 synthesized cells (5,869 placed, 128 of them spares and their ties)
+4,123 synthesized cells (6,261 placed, 128 of them spares and their ties)
 against a planned 4,000 at a request queue depth of 24, the top's own
-logic 25,033 (39,453 placed, 768 spares and ties and 16 revision cells)
-against 18,000, and the block as placed 86,405 cells
-against the customer's estimate of about 178,000. The estimate is off because
+logic 25,053 (40,782 placed, 768 spares and ties and 16 revision cells)
+against 18,000, and the block as placed 90,870 cells
+against the specification's estimate of about 178,000. The estimate is off because
 a bank's storage is in its eight macros, and its logic (a 24-entry request
 queue, the fill path, the slot control and the memory test) synthesizes to
 about 4,100 cells, not 20,000. Nothing was added to reach a size, and nothing
@@ -85,6 +93,7 @@ was cut.
 | `make handoff` | after `make signoff`: GDS, LEF, Liberty at three corners, netlist, SPEF and SDC of both levels in `build/handoff/`, and the comparison of the top's Liberty view with its database |
 | `make eco-drill` | after `make signoff`: the metal-only ECO drill of the patches in `eco/` on copies of the routed layouts, with its checks (not shipped) |
 | `make power-workloads scan-shift ir-sum ir-offsets vt-share gated-flops spare-check check-floorplan` | the project's own checks, one by one |
+| `make hold-on-setup` | hold buffers on each level's 100 worst setup paths (outside `make signoff`; a listed miss) |
 | `make -f flow/ifu_bank/Makefile.inc bank-final bank-views` | the partition to GDS and its abstract views |
 | `make -f flow/ifu_top/Makefile.inc top-final` | the top to GDS |
 
@@ -107,21 +116,117 @@ configuration of its own with the same limits, as `make eco-drill` shows.
 
 ## What is open
 
-- Global routing of the top leaves 90 gcell edges in the spine over the
-  router's 25% reserve, by 91 tracks in all, with free tracks left (counted
+- Global routing of the top leaves 63 gcell edges in the spine over the
+  router's 25% reserve, by 63 tracks in all, with free tracks left (counted
   per routing layer in the global route log). Detailed routing closes them
-  with no marker (`signoff/pending`, `runs/closure_depth24.rst`). The
+  with no marker (`signoff/pending`, `runs/closure_release13.rst`). The
   partition's global route ends with none.
+- Hold buffers stand on setup-critical paths: `make hold-on-setup` counts
+  273 on 73 of the top's 100 worst setup paths (slack 50.6 to 133.5 ps) and
+  one on the partition's (272 ps of slack), and fails. The splitter's input
+  registers have no short path of their own to delay (design review, row J2).
 - A bank's request queue never holds more than about one request when it is
   driven from the top's ports, so the full queue and the reset with 24
   requests queued are shown by the partition bench (`tests/bank/`) alone.
 - The macros have typical-only timing and power views, so every figure that
   involves them is an estimate.
-- Hold inside the partition is +4.2 ps at FF in its own sign-off, under the
-  repair's 10 ps margin (flat, with the top's clock, +16.1 ps).
 - The ECO drill's equivalence is sign-off's own. The project's equivalence
   tool proved the partition's ECO netlist but ended undecided on the top's
   patched RTL, as it does on the unpatched top (`tools/README.rst`).
+- The top's spare clusters reach every register within 31.4 um (95th
+  percentile 14.8 um), where the plan aimed at about 25 um; the farthest is
+  a slot bus register of the window stages in the east end
+  (`u_reasm.u_east.even_slot[250]`).
+
+## Release 1.3
+
+Release 1.3 is the design of commit 406608e. It lays the top out at the
+specification's outline of about 2:1, places the top's units by the data
+flow, and takes four findings from a reading of release 1.2
+(doc/design_review.rst, rows J1 to J4). The RTL and the function are
+unchanged: the locked testbench passes as it stands. The trials are in
+[runs/closure_release13.rst](runs/closure_release13.rst).
+
+- Outline. The top is 470.016 x 247.32 um (1.90:1, 116,244 um2) against the
+  limits' goal of 124,000 um2, with a 19.008 um west end and a 35.856 um east
+  end beside the columns; the spine stays 50.76 um, set by the busiest cut.
+- Unit regions. Global placement holds each unit to a region from its pin
+  edge and data flow: the splitter in the west end, control and status and
+  the memory test over the AXI pins, fill receive under the fill pins, the
+  window queue, pointer, window stages and return buffer in the east end,
+  and the slot data buses along the spine's edges by column. The regions are
+  released before repair. Scan chains take the flops of their own column.
+- Clock. The register roots hang on the spine's centre, the partition gates
+  are the RVT `ICGx1`, and the fill unit's gate is clocked a `BUFx2` later
+  for its port-driven enable.
+- Partition hold (J1). The partition gets a hold ECO on its routed,
+  extracted wires: +14.8 ps at FF in its own sign-off, where it was +4.2 ps.
+- Hold and setup (J2). Hold repair first buffers each short path's own
+  branch where setup pays for it, then repairs in rounds that keep 150, 90
+  and 30 ps of setup, and the routed ECO takes back hold buffers that
+  setup-critical paths carry and hold no longer needs; a pin still over the
+  slew limit after the ECO gets a repeater. `make hold-on-setup` counts what
+  is left (open, see below).
+- Checks and records (J3, J4). `make check-floorplan` holds the aspect ratio
+  and the die area goal; the documents' figures come from the release 1.3
+  run or name their run.
+
+| figure | release 1.2 | release 1.3 |
+|---|---|---|
+| top die | 421.2 x 247.32 um, 1.70:1, 104,171 um2 | 470.016 x 247.32 um, 1.90:1, 116,244 um2 |
+| flat setup at the ports, SS | +37.4 ps | +56.4 ps |
+| flat setup between registers, SS | +84.5 ps | +51.7 ps |
+| flat hold, FF (registers, ports) | +16.1 ps, +15.2 ps | +19.4 ps, +14.5 ps |
+| top setup and hold by the partition's views | +37.3 ps, +14.5 ps | +53.2 ps, +16.0 ps |
+| partition setup and hold | +282.5 ps, +4.2 ps | +273.6 ps, +14.8 ps |
+| top's registers against the partitions' (mean, SS) | 530.4 ps against 522.7 ps | 552.7 ps against 562.3 ps |
+| latest register, skew across partitions | 566.7 ps, 35.6 ps | 584.3 ps, 35.3 ps |
+| standard-cell area, partition and top | 988.7 um2, 6,867.8 um2 | 1,022.2 um2, 7,025.9 um2 |
+| top's wire length (sign-off) | 802,400 um | 960,950 um |
+| SLVT share, top's own and block | 2.4%, 1.1% | 9.1%, 4.1% |
+| cells as placed, block | 86,405 | 90,870 |
+| idle and partial-load power of the block, TT | 1.8%, 38.0% | 1.8%, 41.0% |
+| IR drop, top at nominal and worst offset, sum at worst | 1.057%, 1.367%, 2.079% | 0.942%, 1.354%, 2.066% |
+| global-route overflow, partition and top (per routing layer) | 0, 90 edges | 0, 63 edges |
+| hold buffers on the top's 100 worst setup paths | 239 on 83 paths | 273 on 73 paths |
+| longest scan chain | 1,282 flops | 2,177 flops |
+
+The wider die costs 12,073 um2 of outline and 20% more wire at the top, and
+the block 426 um2 more cells (33.5 um2 in each partition, mostly the hold
+ECO's buffers, and 158.1 um2 at the top); the top's setup by its views and flat at the ports
+gained, and the IR drop fell slightly, since the bump array now covers a wider die.
+More paths went to SLVT (the top's own 9.1% of its cells, within 32%).
+Flat setup between registers fell to +51.7 ps on the slot buses' enables,
+which run from the east end to column 1 and back. The top's registers now
+arrive 9.6 ps before the partitions' on average, within 10 ps, and the
+latest register is 10.7 ps inside the 595 ps limit. The scan chains take
+their own column's flops, so the east end's chains are longer: a load takes
+2,177 shift cycles (21.8 us at 100 MHz), where it took 1,282.
+
+`make signoff` from a clean checkout of 406608e (build `c16`) built both
+levels, and the partition's sign-off passed (28 checks). Its top sign-off
+step was killed by the machine for memory, with two other top sign-off runs
+beside it (the release run and the drill's), and the IR sum after it found
+no top report: the run ends with 2 steps failed. Both steps were run again
+by hand in the same build, the top's sign-off with `--record` (@@TOPAGAIN@@)
+and `make ir-sum` (@@IRSUMAGAIN@@). An earlier `make signoff` of the same
+commit (build `c15`), whose layouts are the same file for file, gave SIGNOFF
+PASS at both levels (28 and 30 checks) and lost three own-check steps to a
+full disk. Every other step of the `c16` run passed. `make eco-drill` on the
+`c16` layouts ended with 0 of 7 steps failed
+([runs/eco_drill.rst](runs/eco_drill.rst)), and the release runs (`signoff
+run ... --release`, from 09f89ef, whose changes since 406608e are records
+alone) passed at both levels on the same layouts, the partition with 29
+checks and the top with 31. `make handoff` on the same databases passed
+its view comparison (the top's Liberty view within 6.4 ps of its database on
+all 46 ports at three corners, largest on `fill_data` at SS, against 15 ps).
+Still open: the top's global-route overflow of one track
+(`signoff/pending`) and the hold buffers on setup-critical paths
+(`make hold-on-setup`). Figures that rest on the macros' typical-only views
+are estimates.
+
+Each earlier release is built by its own commit's `make signoff`: release
+1.0 by 25b9cb4, 1.1 by adc41e3, 1.2 by f9a50d3.
 
 ## Release 1.0
 
