@@ -225,7 +225,7 @@ drill's top sign-off running beside it); the IR sum after it then found no
 top report. The run ends with 2 steps failed and every other step passed.
 Both steps were run again by hand in the same build (``signoff run
 signoff/ifu_top.toml -D bank_views=build/ifu_bank/views --record``, then
-``make ir-sum``). The release runs (``--release``) passed at both levels on
+``make ir-sum``): SIGNOFF PASS with 30 checks, and 1.654%. The release runs (``--release``) passed at both levels on
 the same layouts, ``make eco-drill`` ended with 0 of 7 steps failed, and
 ``make handoff`` passed its view comparison. The figures are in the README,
 and the sign-off excerpts in ``ifu_bank_signoff.txt`` and

@@ -208,8 +208,8 @@ levels, and the partition's sign-off passed (28 checks). Its top sign-off
 step was killed by the machine for memory, with two other top sign-off runs
 beside it (the release run and the drill's), and the IR sum after it found
 no top report: the run ends with 2 steps failed. Both steps were run again
-by hand in the same build, the top's sign-off with `--record` (@@TOPAGAIN@@)
-and `make ir-sum` (@@IRSUMAGAIN@@). An earlier `make signoff` of the same
+by hand in the same build, the top's sign-off with `--record` (SIGNOFF PASS, 30 checks)
+and `make ir-sum` (PASS, 1.654%). An earlier `make signoff` of the same
 commit (build `c15`), whose layouts are the same file for file, gave SIGNOFF
 PASS at both levels (28 and 30 checks) and lost three own-check steps to a
 full disk. Every other step of the `c16` run passed. `make eco-drill` on the
