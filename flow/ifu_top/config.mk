@@ -165,14 +165,19 @@ export HOLD_SLACK_MARGIN      = 10
 export PORT_SLVT_SLACK      = 60
 
 # Hold at the input ports: pads of one hold buffer (about 12 ps at FF and
-# 30 ps at SS) behind a port's buffer, while 60 ps of setup is left. Hold
-# repair then runs in rounds that keep 150, then 90 ps of setup slack on
-# what they delay, and last the flow's 30 ps (HOLD_KEEP_SETUP), so that the
-# delay goes first where setup has most to spare.
-export HOLD_PAD_PS          = 12
-export HOLD_PAD_SETUP_PS    = 30
-export HOLD_PAD_SETUP_KEEP  = 60
-export HOLD_KEEP_SETUP      = 150 90
+# 30 ps at SS) behind a port's buffer, while 170 ps of setup is left. The
+# branch step then buffers a short path's own branch only where 170 ps of
+# setup is left after the buffer (HOLD_BRANCH_SETUP_KEEP), and hold repair
+# runs in a round that keeps 170 ps of setup slack on what it delays, and
+# last the flow's 30 ps (HOLD_KEEP_SETUP). The top's 100 worst setup paths
+# at SS lie within about 135 ps of slack: with the pads and the branch step
+# kept at 60 ps, and rounds at 150 and 90 ps, their buffers went inside that
+# band, 273 on 73 of the 100 paths in the release 1.3 run.
+export HOLD_PAD_PS            = 12
+export HOLD_PAD_SETUP_PS      = 30
+export HOLD_PAD_SETUP_KEEP    = 170
+export HOLD_KEEP_SETUP        = 170
+export HOLD_BRANCH_SETUP_KEEP = 170
 
 # Repair setup to 30 ps above the limit, the margin that flat timing
 # across the partitions is to keep at the ports.

@@ -124,7 +124,14 @@ if {$::eco_ports} {
   pad_port_hold eco $::env(HOLD_BUF_CELL) [expr {$::env(ECO_HOLD_MARGIN) + $::env(HOLD_PAD_PS) / 2.0}] \
     $::env(HOLD_PAD_PS) $::env(HOLD_PAD_SETUP_PS) $::env(HOLD_PAD_SETUP_KEEP)
 }
-repair_hold_on_branches $::env(ECO_HOLD_MARGIN) $::env(SETUP_SLACK_MARGIN) $::env(HOLD_PAD_SETUP_PS) $::env(HOLD_BUF_CELL) 12
+# The branch step keeps HOLD_BRANCH_SETUP_KEEP of setup where the level
+# sets it (the top), else the flow's margin (the partition)
+if {[info exists ::env(HOLD_BRANCH_SETUP_KEEP)]} {
+  set branch_setup_keep $::env(HOLD_BRANCH_SETUP_KEEP)
+} else {
+  set branch_setup_keep $::env(SETUP_SLACK_MARGIN)
+}
+repair_hold_on_branches $::env(ECO_HOLD_MARGIN) $branch_setup_keep $::env(HOLD_PAD_SETUP_PS) $::env(HOLD_BUF_CELL) 12
 set hold_repair "repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -setup_margin \$::hold_setup_margin -verbose"
 repair_hold_by_margins $::env(HOLD_KEEP_SETUP) $::env(SETUP_SLACK_MARGIN) $hold_repair
 

@@ -71,7 +71,7 @@ estimate_parasitics -placement
 source [file join [file dirname [info script]] top_hold_pads.tcl]
 pad_port_hold cts $::env(HOLD_BUF_CELL) [expr {$::env(HOLD_SLACK_MARGIN) + $::env(HOLD_PAD_PS) / 2.0}] \
   $::env(HOLD_PAD_PS) $::env(HOLD_PAD_SETUP_PS) $::env(HOLD_PAD_SETUP_KEEP)
-repair_hold_on_branches $::env(HOLD_SLACK_MARGIN) $::env(SETUP_SLACK_MARGIN) $::env(HOLD_PAD_SETUP_PS) $::env(HOLD_BUF_CELL) 12
+repair_hold_on_branches $::env(HOLD_SLACK_MARGIN) $::env(HOLD_BRANCH_SETUP_KEEP) $::env(HOLD_PAD_SETUP_PS) $::env(HOLD_BUF_CELL) 12
 repair_hold_by_margins $::env(HOLD_KEEP_SETUP) $::env(SETUP_SLACK_MARGIN) {repair_timing_helper -hold -skip_buffer_removal}
 check_port_buffers $ports
 detailed_placement
