@@ -198,25 +198,25 @@ figure at SS, late, with derate               measured                          
 ============================================  ==============================================  ===============
 partition, clock pin to latest register       199.0 ps                                        262.5 ps (plan)
 partition, register skew                      32.2 ps
-top, ``clk`` to the partition clock pins      378.7 to                                        315 ps (plan)
-                                              381.7 ps
-top, ``clk`` to the top's registers           522.9 to
-                                              584.3 ps
-block, ``clk`` to the latest register         584.3 ps                                        595 ps
-skew across the partitions' registers         35.3 ps                                         100 ps
+top, ``clk`` to the partition clock pins      382.7 to                                        315 ps (plan)
+                                              385.8 ps
+top, ``clk`` to the top's registers           526.4 to
+                                              589.5 ps
+block, ``clk`` to the latest register         589.5 ps                                        595 ps
+skew across the partitions' registers         35.2 ps                                         100 ps
 ============================================  ==============================================  ===============
 
 The plan gave the top 300 ps (315 ps with derate) and the partition 250 ps
-(262.5 ps). The top's share to the partition pins comes out 64 to 67 ps over
+(262.5 ps). The top's share to the partition pins comes out 68 to 71 ps over
 its plan, because the trunk must cross from the southwest corner to the
 middle of the spine and the partition gates are the slowest ``ICGx1``, and
 the partition's share 63.5 ps under. The top's own registers arrive at
-552.7 ps on average against the partitions' 562.3 ps, and the latest of
-them, at 584.3 ps, keeps 10.7 ps to the specification's 595 ps.
+556.6 ps on average against the partitions' 566.4 ps, and the latest of
+them, at 589.5 ps, keeps 5.5 ps to the specification's 595 ps.
 The budgets and the wire behind them are derived in Floorplan and budgets,
 section Clock insertion. Clock slew stays within the Liberty and SDC limits
 at every corner and mode, and within the kit's 60 ps at clock pins at the
-typical corner (worst 45.7 ps in the partition and 48.7 ps in the flat top).
+typical corner (worst 45.7 ps in the partition and 49.7 ps in the flat top).
 The flat runs of the top read no parasitics for 1,178 drivers, the unused
 inverted carry outputs of full adders, none of which drives a load, and for
 the open outputs of the spare cells and the revision's tie-high cells, which

@@ -335,15 +335,24 @@ a test mode or simulation.
      - ``make hold-on-setup`` counts the hold buffers and their delay on
        each level's 100 worst setup paths at SS and fails on any. Hold
        repair now first buffers the input pin nearest the end on each short
-       path whose setup slack pays for the buffer, so the delay goes on the
-       short path's own branch (``repair_hold_on_branches``); then repair
-       in rounds that keep 150, 90 and 30 ps of setup; and the routed ECO
-       takes back hold buffers on paths under 60 ps of setup where hold no
-       longer needs them.
+       path where 170 ps of setup is left after the buffer, above the band of
+       the 100 worst paths, so the delay goes on the short path's own branch
+       (``repair_hold_on_branches``); the port pads and the first repair
+       round keep 170 ps too, and the last round the flow's 30 ps; and the
+       routed ECO takes back hold buffers on paths under 60 ps of setup where
+       hold no longer needs them.
      - ``make hold-on-setup``: release 1.2 top 239 buffers on 83 of the
-       100 paths (8,108.8 ps); the release 1.3 run: partition 1 buffer (30.2 ps) on a path with 272 ps of slack, top 273 on 73 paths (10,097.1 ps), whose slack is 50.6 to 133.5 ps. Open: where the
-       short path shares every gate with long paths, as in the splitter's
-       input registers, no branch of its own exists.
+       100 paths (8,108.8 ps); release 1.3's first design (406608e, branch
+       step and pads at 60 ps) 273 on 73 paths (10,097.1 ps); the release
+       1.3 run: partition 1 buffer (30.2 ps) on a path with 272 ps of slack,
+       top 196 on 69 paths (7,225.1 ps), whose slack is 50.9 to 135.7 ps.
+       Open: all 69 are input ports' paths, whose hold the port budget sets
+       (``-min 0`` at the port registers' mean arrival, with 5% OCV); where
+       the port's path is the register's only path into its data pin, as
+       for ``fill_valid`` into the fill port registers and ``ftq_valid``
+       into the splitter's input registers, the short path is the setup
+       path and has no branch of its own (run record Release 1.3, section
+       Hold delay on setup paths).
    * - J3
      - ``make check-floorplan`` did not hold the top's aspect ratio or die
        area.

@@ -38,8 +38,8 @@ entries move the cell area by about 63 um², less than one point of the
 partition's utilization. In the release 1.3 run the routed partition holds
 6,261 cells, taps, buffers and spares included, with
 1,022.2 um² of standard-cell area. The routed top holds
-40,782 cells of its own with
-7,025.9 um². These cells take about a quarter of the
+40,755 cells of its own with
+7,024.0 um². These cells take about a quarter of the
 rows of the spine and the ends, so the spine's height is set by its wiring,
 not by its cells.
 
@@ -286,11 +286,12 @@ now (see Congestion).
 Congestion
 ----------
 
-In the release 1.3 run, global routing of the top ends with 63 gcell
-edges over the router's adjusted capacity, one track each, counted once for
+In the release 1.3 run, global routing of the top ends with 51 gcell
+edges over the router's adjusted capacity, by 52 tracks, counted once for
 each routing layer in the top's global route log. They lie along the
 spine's edges at the x of the partitions' pin groups, where the pins' wires
-turn into the spine, as in release 1.2 (90 edges). Detailed routing of the
+turn into the spine, as in release 1.2 (90 edges) and in the release's first
+design, 406608e (63 edges). Detailed routing of the
 top ends with 0 violations. The trials of release 1.3 ranged from 18 to 85
 edges between settings that change little, so no setting below about 60
 edges could be judged; they are in the run record Release 1.3, section
@@ -358,11 +359,11 @@ plan split it between the levels as follows:
 =============================================  ===========  ============  ==============================================
 share                                          plan, SS     with derate   measured, SS late
 =============================================  ===========  ============  ==============================================
-top, ``clk`` to the partition clock pins       300 ps       315 ps        378.7 to
-                                                                          381.7 ps
+top, ``clk`` to the partition clock pins       300 ps       315 ps        382.7 to
+                                                                          385.8 ps
 partition, clock pin to registers              250 ps       262.5 ps      199.0 ps (latest)
-total, ``clk`` to the latest register          550 ps       577.5 ps      575.7 ps (partitions),
-                                                                          584.3 ps (top)
+total, ``clk`` to the latest register          550 ps       577.5 ps      579.7 ps (partitions),
+                                                                          589.5 ps (top)
 =============================================  ===========  ============  ==============================================
 
 The top's share runs over its plan and the partition's under it, and the
@@ -370,10 +371,10 @@ total is what the limit binds. The partition figure comes from
 ``scripts/clock_insertion.tcl`` and the top figures from
 ``scripts/top_clock_tree.tcl``, flat over all eight partitions, both run by
 ``make signoff`` of release 1.3. The top's own registers hang on roots on
-the spine's centre net, and their latest (584.3 ps) is the block's latest.
+the spine's centre net, and their latest (589.5 ps) is the block's latest.
 The partition gates are the slowest ``ICGx1``, which keeps the partitions'
-registers level with the top's (mean 562.3 against 552.7 ps). The skew
-across the partitions' registers is 35.3 ps against a limit of 100 ps. The tree itself is
+registers level with the top's (mean 566.4 against 556.6 ps). The skew
+across the partitions' registers is 35.2 ps against a limit of 100 ps. The tree itself is
 described in Clocking, reset and scan, section Clock tree.
 
 Static IR drop

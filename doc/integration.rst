@@ -87,9 +87,9 @@ level                limit     path                                             
 partition            0.8%      M6 straps to the M1 and M2 rails                  0.712%
 top, nominal place   1.6%      bumps, M9 and M8 straps, M7 straps down to the    0.942%
                                partitions' M6 pins
-top, worst offset    1.6%      as above                                          1.354%
+top, worst offset    1.6%      as above                                          1.352%
 sum, nominal place   2.4%                                                        1.654%
-sum, worst offset    2.4%                                                        2.066%
+sum, worst offset    2.4%                                                        2.064%
 ===================  ========  ================================================  ==================================
 
 The partition's drop and the top's drop at the nominal place come from the
@@ -122,12 +122,12 @@ at SS with the 5% late derate:
 =======================================  ==============================================  ========
 path from ``clk``                        measured                                        limit
 =======================================  ==============================================  ========
-to the partitions' clock pins            378.7 to
-                                         381.7 ps
-to the top's own registers               522.9 to
-                                         584.3 ps
-to the latest register of the block      584.3 ps                                        595 ps
-skew across the partitions' registers    35.3 ps                                         100 ps
+to the partitions' clock pins            382.7 to
+                                         385.8 ps
+to the top's own registers               526.4 to
+                                         589.5 ps
+to the latest register of the block      589.5 ps                                        595 ps
+skew across the partitions' registers    35.2 ps                                         100 ps
 =======================================  ==============================================  ========
 
 The chip's clock spine must deliver ``clk`` to the pin at 0.9 GHz with a slew
@@ -479,14 +479,14 @@ The tolerance of 15 ps is under half the 33 ps setup uncertainty, so a view
 inside it cannot hide a miss that the uncertainty would not cover. It lies
 above the largest difference found on a correct view, which comes from the
 view's table interpolation, and a view from the wrong corner is off by 80 ps
-or more. ``make handoff`` on the databases of the release 1.2 run gives:
+or more. ``make handoff`` on the databases of the release 1.3 run gives:
 
 ============ ========================================== =========================================
 Corner       Largest difference                         Port
 ============ ========================================== =========================================
-SS           9.6 ps (hold)                                ``fill_data``
-TT           7.4 ps (hold)                                ``fill_data``
-FF           5.9 ps (setup)                               ``fill_data``
+SS           5.5 ps (hold)                                ``fill_data``
+TT           5.3 ps (hold)                                ``fill_set``
+FF           4.4 ps (hold)                                ``axi_wdata``
 ============ ========================================== =========================================
 
 The check was seen to fail on the databases of the earlier depth-16 layout
@@ -532,7 +532,8 @@ placed spares to ``spares.txt`` beside its final database, and
 ``make spare-check`` compares the final layout with that record.
 
 Every register of the partition lies within 23.3 um of a cluster (95th
-percentile 14.9 um), and every register of the top within 19.4 um (13.9 um).
+percentile 14.9 um), and every register of the top within 31.4 um (14.8 um;
+release 1.3 run).
 A spare gate that drives a net to a register 25 um away and back sees about
 50 um of M2 or M3 wire, some 9 fF and 2.3 kOhm by the platform's layer
 values, which adds roughly 10 ps of wire delay and keeps a ``NAND2x1``'s

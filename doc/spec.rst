@@ -219,8 +219,8 @@ clock tree included.
 level                           plan       synthesized                       placed and routed
 ==============================  =========  ================================  =================================
 bank partition                  20,000     4,123                             6,261
-top's own logic                 18,000     25,053                            40,782
-block, with eight partitions    178,000    58,037                            90,870
+top's own logic                 18,000     25,053                            40,755
+block, with eight partitions    178,000    58,037                            90,843
 ==============================  =========  ================================  =================================
 
 The estimate was off for the partition because the bank's storage lies in

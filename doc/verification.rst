@@ -229,16 +229,16 @@ script                   measures                         limit              las
 ``check_floorplan.tcl``  die, utilization, keepouts,      each level's       15 of 15 partition
                          pin edges, macro orientation,    targets            items, 20 of 20 top
                          scan chains of a placed level                       items
-``top_clock_tree.tcl``   flat insertion to every          595 ps, 100 ps     584.3 ps,
-                         register, skew across                               35.3 ps
+``top_clock_tree.tcl``   flat insertion to every          595 ps, 100 ps     589.5 ps,
+                         register, skew across                               35.2 ps
                          partitions
-``top_clock_slew.tcl``   flat clock slew, every corner    Liberty, SDC, and  48.7 ps at TT pins
+``top_clock_slew.tcl``   flat clock slew, every corner    Liberty, SDC, and  49.7 ps at TT pins
                          and mode                         60 ps at TT pins
-``top_flat_timing.tcl``  flat setup and hold between      0 ps               +51.7 ps SS, +19.4 ps FF
-                         registers and at the ports                          registers; +56.4 ps SS,
+``top_flat_timing.tcl``  flat setup and hold between      0 ps               +50.9 ps SS, +18.9 ps FF
+                         registers and at the ports                          registers; +54.4 ps SS,
                                                                              +14.5 ps FF ports
 ``power_workloads.sh``   idle and partial power as        15% and 45%        1.8% and
-                         shares of full load                                 41.0% at TT
+                         shares of full load                                 40.9% at TT
 ``scan_shift.sh``        chain trace and shift through    every bit          20,495 flops on 16
                          every chain                                         chains, all pass
 ``ir_sum.tcl``           static IR drop of both levels    2.4%               1.654%

@@ -2,13 +2,14 @@ Metal-only ECO drill of release 1.3
 ===================================
 
 ``make eco-drill`` ran on the layouts of the release 1.3 ``make signoff`` run,
-in its clean checkout of 406608e. (The drill of release 1.2, on the
-layouts of f9a50d3, passed the same steps; its figures are in git history.) It applies the three patches in ``eco/``
+in its clean checkout of 37e3ebc. (The drills of release 1.2, on the
+layouts of f9a50d3, and of the release's first design, 406608e, passed the
+same steps; their figures are in git history.) It applies the three patches in ``eco/``
 to a copy of the sources, makes the same changes from spare cells and tie
 cells on copies of both levels' routed databases, writes the ECO layouts
 with the flow's final stage and GDS merge, and judges them. The top's drill
 uses the base partition's views and GDS. ``make eco-drill`` ended with
-0 of 7 steps failed, in 102 minutes on a machine shared with other sign-off runs, most of it in the sign-off decks.
+0 of 7 steps failed, in 45 minutes beside the release's other runs, most of it in the sign-off decks.
 
 =======================================  ===========  ==========================================
 change                                   level        cells used
@@ -42,7 +43,7 @@ patched RTL
 sign-off ``equiv``: ECO netlist against the  pass at both levels
 synthesis of the patched RTL
 sign-off timing (corners, parasitics,        pass at both levels; partition setup +273.4 ps, hold
-slack, clocks, electrical, sdc,              +14.9 ps; top setup +53.2 ps, hold +16.0 ps
+slack, clocks, electrical, sdc,              +14.9 ps; top setup +47.3 ps, hold +17.3 ps
 constrained, exceptions)
 sign-off ``routing``                         pass at both levels
 sign-off ``drc``, ``lvs``                    pass at both levels
