@@ -137,7 +137,8 @@ partition gate
 register roots on the spine's centre, no feed        538.9 ps      525.9 ps      559.5 ps
 no feed, ``ICGx1`` partition gates                   537.2 ps      534.9 ps      558.1 ps
 and the fill unit's gate behind a ``BUFx2``          548.2 ps      537.0 ps      579.2 ps
-and RVT ``ICGx1`` partition gates (release 1.3 run)  552.7 ps      562.3 ps      584.3 ps
+and RVT ``ICGx1`` partition gates (406608e)          552.7 ps      562.3 ps      584.3 ps
+and hold repair keeping 170 ps (release 1.3 run)     556.6 ps      566.4 ps      589.5 ps
 ===================================================  ============  ============  ==========
 
 The fill unit's gate hangs on a register root, about 280 ps before the
@@ -147,8 +148,12 @@ port path at +23.8 ps. A ``BUFx2`` ahead of the gate brought flat port
 setup to +39.8 ps in the trial, and moved the fill registers later, the
 top's mean with them (11.2 ps over the partitions'). The RVT ``ICGx1`` at
 the partitions then moved their branches about 25 ps later, more than
-planned: the release 1.3 run has the partitions 9.6 ps after the top,
-within the 10 ps asked, and the latest register at 584.3 ps.
+planned: 406608e had the partitions 9.6 ps after the top, within the 10 ps
+asked, and the latest register at 584.3 ps. The hold repair change of J2
+(below) left the tree about 4 ps later everywhere (the partitions' pins
+382.7 to 385.8 ps, where they were 378.7 to 381.7 ps): the release 1.3 run
+has the partitions 9.8 ps after the top and the latest register at
+589.5 ps, 5.5 ps inside the limit.
 
 Scan chains now take the flops of their own column (the east end's go to
 column 3). Cut evenly over the whole block as before, the chains of columns
@@ -194,7 +199,64 @@ buffers on paths under 60 ps of setup where the routed hold keeps 12 ps
 without them (the mask registers kept 37 to 53 ps at FF behind three
 buffers): 38 in the trial, 13 in the release 1.3 run. The counts move with
 the layout (the ends that make the 100 worst change), and none of the flows
-reaches none. The check stays a listed miss, outside ``make signoff``.
+reaches none.
+
+All 73 paths that carried hold buffers in the release 1.3 run of 406608e
+(build ``c16``) start at input ports: ``ftq_`` ports into the splitter's
+input registers and its unit gate, ``fill_valid`` into the fill unit's port
+registers, and ``ftq_valid`` into the fill unit's gate and
+``fill_ahead_mask``. Their hold comes from the port budget. The
+specification's limits hold each input's ``-min`` at 0 at most, counted from
+the port registers' mean clock arrival, and at FF the
+5% derates (early on that reference, late at the capturing register) open
+about 30 ps on some 320 ps of latency, to which the 8 ps hold uncertainty and
+the flop's hold time add. A register clocked at the mean thus needs 45 to
+60 ps at FF between the port and its data pin, which is three to five
+``BUFx2`` and 100 to 180 ps at SS. Where the port's path is the register's
+only path into its data pin (``fill_valid`` as the enable of the port
+registers, ``ftq_valid`` through ``accept`` into the input registers), the
+short path is the setup path, and no branch of its own exists. Clocking
+those registers earlier would take the delay off them, but the budget counts
+from the mean of the same registers, so moving all of them moves the mean
+with them; moving some is bounded by the port skew limit (55.6 ps) and by
+the top's mean register arrival, which is 9.6 ps from the partitions' (9.8 ps
+in the release 1.3 run) against the 10 ps allowed. Sampled ends at FF (``in_row[1][0]``, ``in_mask[2]``,
+``in_last_parcel[3]``, ``port_data[227]``, ``fill_ahead_mask[5]``) kept 29
+to 58 ps of hold behind their buffers (``func``, ``bist`` and ``shift``
+within 1.4 ps of each other) against the repair's 10 ps: the buffers came
+from repair on placement parasitics, and the ECO took back only those on
+paths under 60 ps of setup.
+
+Two more trials, each on the release 1.3 RTL and partition:
+
+=====================================================================  ==============================
+change                                                                 100 worst setup paths at SS
+=====================================================================  ==============================
+the routed ECO taking back buffers on every path under 140 ps of       241 on 68 paths, 8,727.4 ps
+setup (the ECO alone on the ``c16`` route): 158 taken back, then 137
+put back by the repair after it; not taken
+the port pads, the branch step and the first repair round keeping      196 on 69 paths, 7,225.1 ps
+170 ps of setup, above the band of the 100 worst paths (was 60, 60
+and 150/90 ps; full top flow, build ``t17``); taken
+=====================================================================  ==============================
+
+In the ``t17`` trial the branch step put 161 buffers on short paths' own
+branches after the clock tree and left 17 ends with no branch to spare.
+Flat timing stayed within the margins (setup +50.9 ps between registers,
++54.4 ps at the ports; hold +18.9 and +15.9 ps at FF, +14.5 ps in
+``shift``), and the router's overflow after the tree was 51 gcell edges
+(63 before).
+
+The release 1.3 run (commit 37e3ebc, build ``c18``) has the flow of the
+``t17`` trial and its figures: 196 hold buffers on 69 of the top's 100
+worst paths (7,225.1 ps), all of them from input ports (40 from
+``ftq_start``, 16 from ``fill_valid``, 11 from ``ftq_valid``, one each from
+``ftq_len`` and ``ftq_hit_way``), 161 branch buffers after the clock tree
+with 17 ends left that had no branch to spare, and 13 buffers taken back by
+the routed ECO. The partition keeps one buffer (30.2 ps) on a path with
+272 ps of slack.
+
+The check stays a listed miss, outside ``make signoff``.
 
 Slew after the hold ECO
 -----------------------
@@ -214,19 +276,26 @@ driver a long wire.
 The release 1.3 run
 -------------------
 
-``make signoff`` of commit 406608e from a clean checkout (build ``c16``) is
-the release run. A first run of the same commit (``c15``) gave SIGNOFF PASS
-at both levels (28 and 30 checks) but lost three own-check steps and the
-drill's last sign-off to a full disk. In ``c16`` the flow rebuilt the same
-layouts (the top's DEF is the same file as in ``c15``), the partition's
-sign-off passed, and the top's sign-off step was killed by the machine for
-memory (the kernel's out-of-memory killer, with the release run and the
-drill's top sign-off running beside it); the IR sum after it then found no
-top report. The run ends with 2 steps failed and every other step passed.
-Both steps were run again by hand in the same build (``signoff run
-signoff/ifu_top.toml -D bank_views=build/ifu_bank/views --record``, then
-``make ir-sum``): SIGNOFF PASS with 30 checks, and 1.654%. The release runs (``--release``) passed at both levels on
-the same layouts, ``make eco-drill`` ended with 0 of 7 steps failed, and
-``make handoff`` passed its view comparison. The figures are in the README,
-and the sign-off excerpts in ``ifu_bank_signoff.txt`` and
-``ifu_top_signoff.txt`` (the top's from ``c15``, whose layouts are the same).
+``make signoff`` of commit 37e3ebc from a clean checkout (build ``c18``) is
+the release run: it ended with 0 steps failed, SIGNOFF PASS at both levels
+(28 and 30 checks). The release runs (``--release``, from 0a8b954) passed
+at both levels on the same layouts (29 and 31 checks), ``make eco-drill`` ended with
+0 of 7 steps failed, and ``make handoff`` passed its view comparison (largest
+difference 5.5 ps, ``fill_data`` at SS). The figures are in the README, and
+the sign-off excerpts in ``ifu_bank_signoff.txt`` and
+``ifu_top_signoff.txt``.
+
+The release's first design, commit 406608e, took three runs of ``make
+signoff`` from clean checkouts. The first (``c15``) gave SIGNOFF PASS at
+both levels (28 and 30 checks) but lost three own-check steps and the
+drill's last sign-off to a full disk. In the second (``c16``), the top's
+sign-off step was killed by the machine for memory (the kernel's
+out-of-memory killer, with the release run and the drill's top sign-off
+running beside it), and the IR sum after it found no top report; both
+passed when run again by hand in the same build. The third, from a
+checkout of 9e38f3a (records only since 406608e; build ``c17``), ended
+with 0 steps failed and SIGNOFF PASS
+at both levels, on layouts that are the same files as ``c16``'s. The
+release runs, the drill and the hand-off of 406608e passed on the ``c16``
+layouts. 37e3ebc then changed the top's hold repair (J2), which is why the
+release run is ``c18``.

@@ -56,11 +56,18 @@ top, unit plans at placement   369c4e7  placement        +92.9 ps   0     -     
 top, global route trials       369c4e7  global route     -          -     -            18 to 1,109 edges      -    -           closure_release13.rst
 top, clock and hold trials     f51cf22  detailed route   +5.5 ps    0     +16.3 ps     18 to 46 edges         -    -           closure_release13.rst
 make signoff, 1.3 first        f51cf22  sign-off         +57.1 ps   0     +16.0 ps     63 edges (0 in bank)   0    7,025 um2   closure_release13.rst
-make signoff, release 1.3      406608e  sign-off         +53.2 ps   0     +16.0 ps     63 edges (0 in bank)   0    7,026 um2   ifu_top_signoff.txt
-ECO drill, release 1.3         406608e  ECO sign-off     +53.2 ps   0     +16.0 ps     -                      0    -           eco_drill.rst
-partition release 1.3          09f89ef  sign-off         +273.6 ps  0     +14.8 ps     -                      0    1,022 um2   ifu_bank_signoff.txt
-top release 1.3                09f89ef  sign-off         +53.2 ps   0     +16.0 ps     -                      0    7,026 um2   ifu_top_signoff.txt
+make signoff, 1.3 (c16)        406608e  sign-off         +53.2 ps   0     +16.0 ps     63 edges (0 in bank)   0    7,026 um2   closure_release13.rst
+ECO drill, 406608e             406608e  ECO sign-off     +53.2 ps   0     +16.0 ps     -                      0    -           closure_release13.rst
+partition release, 406608e     09f89ef  sign-off         +273.6 ps  0     +14.8 ps     -                      0    1,022 um2   closure_release13.rst
+top release, 406608e           09f89ef  sign-off         +53.2 ps   0     +16.0 ps     -                      0    7,026 um2   closure_release13.rst
 landing checks, clean clone    09f89ef  CI               -          -     -            -                      -    -           (8 passed, 0 failed)
+make signoff, 1.3 (c17)        9e38f3a  sign-off         +53.2 ps   0     +16.0 ps     63 edges (0 in bank)   0    7,026 um2   closure_release13.rst
+top, hold repair at 170 ps     -        detailed route   +46.1 ps   0     +16.2 ps     51 edges               -    -           closure_release13.rst
+make signoff, release 1.3      37e3ebc  sign-off         +47.3 ps   0     +17.3 ps     51 edges (0 in bank)   0    7,024 um2   ifu_top_signoff.txt
+ECO drill, release 1.3         37e3ebc  ECO sign-off     +47.3 ps   0     +17.3 ps     -                      0    -           eco_drill.rst
+partition release 1.3          0a8b954  sign-off         +273.6 ps  0     +14.8 ps     -                      0    1,022 um2   ifu_bank_signoff.txt
+top release 1.3                0a8b954  sign-off         +47.3 ps   0     +17.3 ps     -                      0    7,024 um2   ifu_top_signoff.txt
+landing checks, clean clone    0a8b954  CI               -          -     -            -                      -    -           (8 passed, 0 failed)
 =============================  =======  ===============  =========  ====  ===========  =====================  ===  ==========  ========================
 
 The depth-16 whole sign-off runs gave SIGNOFF PASS at both levels. The
@@ -122,8 +129,14 @@ units by region, gives the partition a hold ECO and the top a branch-first
 hold repair. Its trials ran from two trial builds and are recorded in
 ``closure_release13.rst``; the first clean run of the release (f51cf22)
 failed the top's ``electrical`` check on three slew pins, which the ECO's
-repeater step then cleared. The release 1.3 ``make signoff`` run (406608e)
-gave SIGNOFF PASS at both levels with 0 steps failed, recorded in
-``signoff.csv``; its pictures replace those named above (``ifu_top_place.png``
-now shows the release 1.3 placement), and ``make eco-drill`` on its layouts
-is recorded in ``eco_drill.rst``.
+repeater step then cleared. The first design of the release, 406608e,
+gave SIGNOFF PASS at both levels in its runs, but only its third clean
+``make signoff`` (from 9e38f3a, build ``c17``) ended with 0 steps failed:
+the first lost steps to a full disk and the second its top sign-off to the
+machine's memory. The release 1.3 ``make signoff`` run (37e3ebc, build
+``c18``), after the hold repair change of J2, gave SIGNOFF PASS at both
+levels with 0 steps failed, recorded in ``signoff.csv``; its pictures
+replace those named above (``ifu_top_place.png`` now shows the release 1.3
+placement), and ``make eco-drill`` on its layouts is recorded in
+``eco_drill.rst``. The hold repair trial (``top, hold repair at 170 ps``)
+gives the ECO's own view of its routed layout.

@@ -12,10 +12,9 @@ clocks. The bank partition `ifu_bank` is hardened once and placed eight times
 <img src="runs/ifu_top_final.png" width="480" alt="Routed top level: eight partitions in two rows around the spine">
 
 Both levels give **SIGNOFF PASS** on the layouts that `make signoff` builds
-from a clean checkout of commit 406608e (release 1.3), and again in the
-release runs (`--release`) on the same layouts; the release's `make
-signoff` run itself lost its top sign-off step to the machine's memory and
-that step was run again by hand (see Release 1.3). The top is a rectangle
+from a clean checkout of commit 37e3ebc (release 1.3), a run that ended with
+0 steps failed, and again in the release runs (`--release`) on the same
+layouts. The top is a rectangle
 of 470.016 x 247.32 um, 1.90:1, with its units placed by the data flow.
 Every own check in `make signoff` passes, flat timing with the ports
 included. Both levels carry spare-cell clusters, and `ID[7:0]` is a metal
@@ -36,21 +35,21 @@ also checked at FF.
 
 | target | limit | measured | check |
 |---|---|---|---|
-| core clock, setup, every mode, SS | 1.111 ns, slack >= 0 | partition +273.6 ps; top +53.2 ps by the partition's views; flat +51.7 ps between registers, +56.4 ps at the ports | sign-off `slack`; `make top-flat` |
-| hold, every mode, FF | slack >= 0 | partition +14.8 ps; top +16.0 ps; flat +19.4 ps between registers, +14.5 ps at the ports | sign-off `slack`; `make top-flat` |
+| core clock, setup, every mode, SS | 1.111 ns, slack >= 0 | partition +273.6 ps; top +47.3 ps by the partition's views; flat +50.9 ps between registers, +54.4 ps at the ports | sign-off `slack`; `make top-flat` |
+| hold, every mode, FF | slack >= 0 | partition +14.8 ps; top +17.3 ps; flat +18.9 ps between registers, +14.5 ps at the ports | sign-off `slack`; `make top-flat` |
 | AXI clock 450 MHz | closed | closed in `func` and `bist` | sign-off `slack` |
-| port budgets (ftq 500, fill 550, dec 450, AXI 800 ps) | met | met by the partition's views and flat, +56.4 ps setup at SS, +14.5 ps hold at FF (`func` and `bist`; `shift` +15.9 ps) | sign-off `slack`; `make top-flat` |
-| core clock insertion | <= 595 ps | 584.3 ps at the top's latest register, 575.7 ps at the partitions'; means 552.7 ps (top) and 562.3 ps (partitions) | `make top-clock-tree` |
-| skew across partitions | <= 100 ps | 35.3 ps | `make top-clock-tree` |
-| clock-pin slew at TT | <= 60 ps | partition 45.7 ps, top 48.7 ps | `make bank-measure top-clock-tree` |
+| port budgets (ftq 500, fill 550, dec 450, AXI 800 ps) | met | met by the partition's views and flat, +54.4 ps setup at SS, +15.9 ps hold at FF (`func` and `bist`; `shift` +14.5 ps) | sign-off `slack`; `make top-flat` |
+| core clock insertion | <= 595 ps | 589.5 ps at the top's latest register, 579.7 ps at the partitions'; means 556.6 ps (top) and 566.4 ps (partitions) | `make top-clock-tree` |
+| skew across partitions | <= 100 ps | 35.2 ps | `make top-clock-tree` |
+| clock-pin slew at TT | <= 60 ps | partition 45.7 ps, top 49.7 ps | `make bank-measure top-clock-tree` |
 | SLVT share of cells | <= 32% | partition 0.0%, top's own 9.1%, block as placed 4.1% (spares left out, the stricter count) | `make vt-share` |
 | flops behind clock gates | >= 92% | partition 99.4%, top's own 98.0%, block 98.7% (spare flops counted as ungated, the stricter count) | `make gated-flops` |
 | no SRAM enabled without a request | none | no macro clock edge in 6,000 idle cycles; exact macro clock and access counts in reset, idle and memory test | bench `+test=idle`, `reset`, `bist` |
 | idle power, standard cells | <= 15% of full load | 1.8% (TT), 3.8% (SS) | `make power-workloads` |
-| partial-load power, standard cells | <= 45% of full load | 41.0% (TT), 42.5% (SS) | `make power-workloads` |
+| partial-load power, standard cells | <= 45% of full load | 40.9% (TT), 42.5% (SS) | `make power-workloads` |
 | static IR drop, partition | <= 0.8% | 0.712% | sign-off `ir` |
-| static IR drop, top | <= 1.6% | 0.942% with VDD pads at (10.5, 11) um, 1.354% at the worst of five offsets, (17.5, 40) um | sign-off `ir`; `make ir-offsets` |
-| static IR drop, both levels | <= 2.4% at full load (3% at 1.25 times) | 1.654% at the nominal place, 2.066% at the worst offset | `make ir-sum`, `make ir-offsets` |
+| static IR drop, top | <= 1.6% | 0.942% with VDD pads at (10.5, 11) um, 1.352% at the worst of five offsets, (17.5, 40) um | sign-off `ir`; `make ir-offsets` |
+| static IR drop, both levels | <= 2.4% at full load (3% at 1.25 times) | 1.654% at the nominal place, 2.064% at the worst offset | `make ir-sum`, `make ir-offsets` |
 | throughput | 1 window per cycle | 1,000 windows per 1,000 cycles | bench `+test=workload` |
 | first-window latency | <= 16 cycles | 12 cycles | bench `+test=latency` |
 | top outline | about 2:1 | 470.016 x 247.32 um, 1.90:1 | `make check-floorplan` |
@@ -60,8 +59,8 @@ also checked at FF.
 | die area goals | partition <= 9,100 um2, top <= 124,000 um2 | 9,051.7 um2 and 116,244 um2 | sign-off `goals`; `make check-floorplan` |
 | spare cells | 1 to 2% of each level's standard-cell area, a cluster near every register | partition 8 clusters, 13.5 um2 (1.32%), register to cluster at most 23.3 um (95th percentile 14.9 um); top 48 clusters, 81.2 um2 (1.16%), at most 31.4 um (14.8 um); all as placed after repair | `make spare-check` |
 | routing | no violation | 0 router markers, DRC and LVS pass at both levels | sign-off `routing`, `drc`, `lvs` |
-| global route | no edge over capacity | partition none; top 63 gcell edges over by 63 tracks, counted per routing layer in the top's global route log (open) | flow logs, `make congestion-maps` |
-| hold delay off setup-critical paths (design review J2) | no hold buffer on the 100 worst setup paths | partition 1 buffer (30.2 ps) on a path with 272 ps of slack; top 273 buffers on 73 paths (10,097 ps), slack 50.6 to 133.5 ps (open) | `make hold-on-setup` |
+| global route | no edge over capacity | partition none; top 51 gcell edges over by 52 tracks, counted per routing layer in the top's global route log (open) | flow logs, `make congestion-maps` |
+| hold delay off setup-critical paths (design review J2) | no hold buffer on the 100 worst setup paths | partition 1 buffer (30.2 ps) on a path with 272 ps of slack; top 196 buffers on 69 paths (7,225 ps), slack 50.9 to 135.7 ps, all of them port paths (open) | `make hold-on-setup` |
 
 The top is 1.90:1, the specification's rectangle of about 2:1 at the least
 width. Its height is two partitions, the spine and two margins: the
@@ -74,8 +73,8 @@ sections Top outline and Unit placement).
 Cell counts against the plan, from the same run: the partition has
 4,123 synthesized cells (6,261 placed, 128 of them spares and their ties)
 against a planned 4,000 at a request queue depth of 24, the top's own
-logic 25,053 (40,782 placed, 768 spares and ties and 16 revision cells)
-against 18,000, and the block as placed 90,870 cells
+logic 25,053 (40,755 placed, 768 spares and ties and 16 revision cells)
+against 18,000, and the block as placed 90,843 cells
 against the specification's estimate of about 178,000. The estimate is off because
 a bank's storage is in its eight macros, and its logic (a 24-entry request
 queue, the fill path, the slot control and the memory test) synthesizes to
@@ -116,15 +115,19 @@ configuration of its own with the same limits, as `make eco-drill` shows.
 
 ## What is open
 
-- Global routing of the top leaves 63 gcell edges in the spine over the
-  router's 25% reserve, by 63 tracks in all, with free tracks left (counted
+- Global routing of the top leaves 51 gcell edges in the spine over the
+  router's 25% reserve, by 52 tracks in all, with free tracks left (counted
   per routing layer in the global route log). Detailed routing closes them
   with no marker (`signoff/pending`, `runs/closure_release13.rst`). The
   partition's global route ends with none.
 - Hold buffers stand on setup-critical paths: `make hold-on-setup` counts
-  273 on 73 of the top's 100 worst setup paths (slack 50.6 to 133.5 ps) and
-  one on the partition's (272 ps of slack), and fails. The splitter's input
-  registers have no short path of their own to delay (design review, row J2).
+  196 on 69 of the top's 100 worst setup paths (slack 50.9 to 135.7 ps) and
+  one on the partition's (272 ps of slack), and fails. Every one of the 69
+  is an input port's path into a register or a clock gate, whose hold the
+  port budget sets (`-min 0` at the port registers' mean arrival, with 5%
+  OCV): where the port's path is the register's only path into its data
+  pin, the short path is the setup path and has no branch of its own to
+  delay (design review, row J2; `runs/closure_release13.rst`).
 - A bank's request queue never holds more than about one request when it is
   driven from the top's ports, so the full queue and the reset with 24
   requests queued are shown by the partition bench (`tests/bank/`) alone.
@@ -140,7 +143,7 @@ configuration of its own with the same limits, as `make eco-drill` shows.
 
 ## Release 1.3
 
-Release 1.3 is the design of commit 406608e. It lays the top out at the
+Release 1.3 is the design of commit 37e3ebc. It lays the top out at the
 specification's outline of about 2:1, places the top's units by the data
 flow, and takes four findings from a reading of release 1.2
 (doc/design_review.rst, rows J1 to J4). The RTL and the function are
@@ -162,11 +165,15 @@ unchanged: the locked testbench passes as it stands. The trials are in
 - Partition hold (J1). The partition gets a hold ECO on its routed,
   extracted wires: +14.8 ps at FF in its own sign-off, where it was +4.2 ps.
 - Hold and setup (J2). Hold repair first buffers each short path's own
-  branch where setup pays for it, then repairs in rounds that keep 150, 90
-  and 30 ps of setup, and the routed ECO takes back hold buffers that
-  setup-critical paths carry and hold no longer needs; a pin still over the
-  slew limit after the ECO gets a repeater. `make hold-on-setup` counts what
-  is left (open, see below).
+  branch where 170 ps of setup is left after the buffer, above the band of
+  the 100 worst setup paths, then repairs in a round that keeps 170 ps and
+  last at the flow's 30 ps; the port pads keep 170 ps too (commit 37e3ebc,
+  where 406608e, the release's first design, kept 60 ps and rounds of 150
+  and 90 ps). The routed ECO takes back hold buffers that setup-critical
+  paths carry and hold no longer needs; a pin still over the slew limit
+  after the ECO gets a repeater. `make hold-on-setup` counts what is left:
+  196 buffers on 69 of the top's 100 worst paths, where 406608e left 273 on
+  73 (open, see below).
 - Checks and records (J3, J4). `make check-floorplan` holds the aspect ratio
   and the die area goal; the documents' figures come from the release 1.3
   run or name their run.
@@ -174,59 +181,59 @@ unchanged: the locked testbench passes as it stands. The trials are in
 | figure | release 1.2 | release 1.3 |
 |---|---|---|
 | top die | 421.2 x 247.32 um, 1.70:1, 104,171 um2 | 470.016 x 247.32 um, 1.90:1, 116,244 um2 |
-| flat setup at the ports, SS | +37.4 ps | +56.4 ps |
-| flat setup between registers, SS | +84.5 ps | +51.7 ps |
-| flat hold, FF (registers, ports) | +16.1 ps, +15.2 ps | +19.4 ps, +14.5 ps |
-| top setup and hold by the partition's views | +37.3 ps, +14.5 ps | +53.2 ps, +16.0 ps |
+| flat setup at the ports, SS | +37.4 ps | +54.4 ps |
+| flat setup between registers, SS | +84.5 ps | +50.9 ps |
+| flat hold, FF (registers, ports) | +16.1 ps, +15.2 ps | +18.9 ps, +14.5 ps |
+| top setup and hold by the partition's views | +37.3 ps, +14.5 ps | +47.3 ps, +17.3 ps |
 | partition setup and hold | +282.5 ps, +4.2 ps | +273.6 ps, +14.8 ps |
-| top's registers against the partitions' (mean, SS) | 530.4 ps against 522.7 ps | 552.7 ps against 562.3 ps |
-| latest register, skew across partitions | 566.7 ps, 35.6 ps | 584.3 ps, 35.3 ps |
-| standard-cell area, partition and top | 988.7 um2, 6,867.8 um2 | 1,022.2 um2, 7,025.9 um2 |
-| top's wire length (sign-off) | 802,400 um | 960,950 um |
+| top's registers against the partitions' (mean, SS) | 530.4 ps against 522.7 ps | 556.6 ps against 566.4 ps |
+| latest register, skew across partitions | 566.7 ps, 35.6 ps | 589.5 ps, 35.2 ps |
+| standard-cell area, partition and top | 988.7 um2, 6,867.8 um2 | 1,022.2 um2, 7,024.1 um2 |
+| top's wire length (sign-off) | 802,400 um | 958,330 um |
 | SLVT share, top's own and block | 2.4%, 1.1% | 9.1%, 4.1% |
-| cells as placed, block | 86,405 | 90,870 |
-| idle and partial-load power of the block, TT | 1.8%, 38.0% | 1.8%, 41.0% |
-| IR drop, top at nominal and worst offset, sum at worst | 1.057%, 1.367%, 2.079% | 0.942%, 1.354%, 2.066% |
-| global-route overflow, partition and top (per routing layer) | 0, 90 edges | 0, 63 edges |
-| hold buffers on the top's 100 worst setup paths | 239 on 83 paths | 273 on 73 paths |
+| cells as placed, block | 86,405 | 90,843 |
+| idle and partial-load power of the block, TT | 1.8%, 38.0% | 1.8%, 40.9% |
+| IR drop, top at nominal and worst offset, sum at worst | 1.057%, 1.367%, 2.079% | 0.942%, 1.352%, 2.064% |
+| global-route overflow, partition and top (per routing layer) | 0, 90 edges | 0, 51 edges |
+| hold buffers on the top's 100 worst setup paths | 239 on 83 paths | 196 on 69 paths |
 | longest scan chain | 1,282 flops | 2,177 flops |
 
-The wider die costs 12,073 um2 of outline and 20% more wire at the top, and
-the block 426 um2 more cells (33.5 um2 in each partition, mostly the hold
-ECO's buffers, and 158.1 um2 at the top); the top's setup by its views and flat at the ports
+The wider die costs 12,073 um2 of outline and 19% more wire at the top, and
+the block 424 um2 more cells (33.5 um2 in each partition, mostly the hold
+ECO's buffers, and 156.3 um2 at the top); the top's setup by its views and flat at the ports
 gained, and the IR drop fell slightly, since the bump array now covers a wider die.
 More paths went to SLVT (the top's own 9.1% of its cells, within 32%).
-Flat setup between registers fell to +51.7 ps on the slot buses' enables,
+Flat setup between registers fell to +50.9 ps on the slot buses' enables,
 which run from the east end to column 1 and back. The top's registers now
-arrive 9.6 ps before the partitions' on average, within 10 ps, and the
-latest register is 10.7 ps inside the 595 ps limit. The scan chains take
+arrive 9.8 ps before the partitions' on average, within 10 ps, and the
+latest register is 5.5 ps inside the 595 ps limit. The hold repair change
+of 37e3ebc moved the whole tree about 4 ps later than in 406608e (latest
+register 584.3 ps, means 9.6 ps apart), took 6 ps of the top's setup by its
+views (+53.2 ps in 406608e) and gave 1.3 ps of its hold (+16.0 ps). The scan chains take
 their own column's flops, so the east end's chains are longer: a load takes
 2,177 shift cycles (21.8 us at 100 MHz), where it took 1,282.
 
-`make signoff` from a clean checkout of 406608e (build `c16`) built both
-levels, and the partition's sign-off passed (28 checks). Its top sign-off
-step was killed by the machine for memory, with two other top sign-off runs
-beside it (the release run and the drill's), and the IR sum after it found
-no top report: the run ends with 2 steps failed. Both steps were run again
-by hand in the same build, the top's sign-off with `--record` (SIGNOFF PASS, 30 checks)
-and `make ir-sum` (PASS, 1.654%). An earlier `make signoff` of the same
-commit (build `c15`), whose layouts are the same file for file, gave SIGNOFF
-PASS at both levels (28 and 30 checks) and lost three own-check steps to a
-full disk. Every other step of the `c16` run passed. `make eco-drill` on the
-`c16` layouts ended with 0 of 7 steps failed
+`make signoff` from a clean checkout of 37e3ebc (build `c18`) ended with 0
+steps failed: SIGNOFF PASS at both levels (28 and 30 checks) and every own
+check passing. `make eco-drill` on the `c18` layouts ended with 0 of 7 steps failed
 ([runs/eco_drill.rst](runs/eco_drill.rst)), and the release runs (`signoff
-run ... --release`, from 09f89ef, whose changes since 406608e are records
-alone) passed at both levels on the same layouts, the partition with 29
-checks and the top with 31. `make handoff` on the same databases passed
-its view comparison (the top's Liberty view within 6.4 ps of its database on
-all 46 ports at three corners, largest on `fill_data` at SS, against 15 ps).
-Still open: the top's global-route overflow of one track
-(`signoff/pending`) and the hold buffers on setup-critical paths
-(`make hold-on-setup`). Figures that rest on the macros' typical-only views
-are estimates.
+run ... --release`, from 0a8b954, whose changes since 37e3ebc are records
+alone) passed at both levels on the same layouts, the partition with 29 checks
+and the top with 31. `make handoff`
+on the same databases passed its view comparison (the top's Liberty view
+within 5.5 ps of its database on all 46 ports at three corners, largest on
+`fill_data` at SS, against 15 ps). The release's first design, 406608e,
+also passed a clean `make signoff` with 0 steps failed, from a checkout of
+9e38f3a (records only since 406608e; build `c17`: SIGNOFF PASS, 28 and 30
+checks), after its first two runs had lost steps to a full disk (`c15`) and
+to the machine's memory (`c16`). Still open: the top's global-route
+overflow of one track (`signoff/pending`) and the hold buffers on
+setup-critical paths (`make hold-on-setup`). Figures that rest on the
+macros' typical-only views are estimates.
 
 Each earlier release is built by its own commit's `make signoff`: release
-1.0 by 25b9cb4, 1.1 by adc41e3, 1.2 by f9a50d3.
+1.0 by 25b9cb4, 1.1 by adc41e3, 1.2 by f9a50d3, and the first design of
+release 1.3 by 406608e.
 
 ## Release 1.0
 
