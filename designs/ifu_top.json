@@ -17,6 +17,7 @@
     "rtl/top/ifu_fill.sv",
     "rtl/top/ifu_winq.sv",
     "rtl/top/ifu_retbuf.sv",
+    "rtl/top/ifu_slot_merge.sv",
     "rtl/top/ifu_east.sv",
     "rtl/top/ifu_reasm.sv",
     "rtl/top/ifu_bist_ctl.sv",

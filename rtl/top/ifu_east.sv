@@ -107,15 +107,34 @@ module ifu_east
 
   assign reads_pending = reads[1] | reads[2] | reads[3];
 
-  // Qualify each bank with its own read and merge the even and odd buses
-  always_comb begin
-    even_bus = '0;
-    odd_bus  = '0;
-    for (int b = 0; b < NUM_BANKS; b += 2) begin
-      even_bus = even_bus | (bank_slot_rdata[SLOT_BITS*b +: SLOT_BITS] & {SLOT_BITS{reads[3][b]}});
-      odd_bus  = odd_bus | (bank_slot_rdata[SLOT_BITS*(b+1) +: SLOT_BITS] & {SLOT_BITS{reads[3][b+1]}});
-    end
+  // Qualify each bank with its own read and merge the buses column by column
+  // Each column's merge is a module that synthesis keeps, so that the buses
+  // stay chains running east along the spine. Flattened, the ORs became
+  // trees whose partial buses crossed the cut between columns 2 and 3 twice.
+  logic [SLOT_BITS-1:0] even_chain [4];
+  logic [SLOT_BITS-1:0] odd_chain [4];
+
+  assign even_chain[0] = bank_slot_rdata[0 +: SLOT_BITS] & {SLOT_BITS{reads[3][0]}};
+  assign odd_chain[0]  = bank_slot_rdata[SLOT_BITS +: SLOT_BITS] & {SLOT_BITS{reads[3][1]}};
+
+  for (genvar column = 1; column < 4; column++) begin : g_column
+    ifu_slot_merge u_even_merge (
+      .bus_in  (even_chain[column-1]),
+      .slot    (bank_slot_rdata[SLOT_BITS*2*column +: SLOT_BITS]),
+      .read    (reads[3][2*column]),
+      .bus_out (even_chain[column])
+    );
+
+    ifu_slot_merge u_odd_merge (
+      .bus_in  (odd_chain[column-1]),
+      .slot    (bank_slot_rdata[SLOT_BITS*(2*column+1) +: SLOT_BITS]),
+      .read    (reads[3][2*column+1]),
+      .bus_out (odd_chain[column])
+    );
   end
+
+  assign even_bus = even_chain[3];
+  assign odd_bus  = odd_chain[3];
 
   // Register the buses at the east end
   always_ff @(posedge bus_clk) begin
