@@ -34,6 +34,10 @@ set_tie_cells -high {TIEHIx1_ASAP7_75t_R H} -low {TIELOx1_ASAP7_75t_R L}
 # clock mux), so the mux stays a module of its own here, and the core
 # clock is defined at its output below.
 set_keep_hierarchy ifu_clock_mux
+
+# Keep each column's slot bus merge, so that the buses stay chains along the
+# spine: flattened, the merges were rebuilt as trees across the columns
+set_keep_hierarchy ifu_slot_merge
 read_rtl -top $top -ignore_assertions {*}$sources
 
 # Keep every register of the source under its name, so that sign-off can pair them
