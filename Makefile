@@ -9,6 +9,9 @@
 # make hold-on-setup
 #                  hold buffers on each level's 100 worst setup paths (outside
 #                  make signoff: the top's count is a listed miss)
+# make figures-page RUN_NAME=... RUN_COMMIT=...
+#                  the own checks' figures of a make signoff build and the
+#                  release figures page from them and sign-off's record
 
 SHELL := /bin/bash
 
@@ -20,6 +23,7 @@ include flow/eco.mk
 
 .PHONY: ci bench model signoff check-floorplan
 .PHONY: power-workloads scan-shift ir-sum vt-share bump-array gated-flops congestion-maps ir-offsets spare-check hold-on-setup
+.PHONY: release-figures figures-page
 
 ci:
 	bash scripts/ci.sh
@@ -157,3 +161,15 @@ hold-on-setup:
 	  CHECK_SDC=$(CURDIR)/constraints/ifu_top/func.sdc > $(HOLD_CHECK_DIR)/ifu_top.log 2>&1 || status=1; \
 	grep "^hold on setup\|^  " $(HOLD_CHECK_DIR)/ifu_top.log || status=1; \
 	exit $$status
+
+# Figures of the own checks in a make signoff build, then the release
+# figures page from them and sign-off's record. The page names the run, so
+# its name and commit must be given (FIGURES_BUILD takes another build).
+FIGURES_BUILD ?= build
+release-figures:
+	python3 scripts/release_figures.py $(FIGURES_BUILD)
+
+figures-page: release-figures
+	@[ -n "$(RUN_NAME)" ] && [ -n "$(RUN_COMMIT)" ] || \
+	  { echo "figures-page: FAIL, give RUN_NAME and RUN_COMMIT of the make signoff run"; exit 1; }
+	python3 scripts/figures_page.py --run "$(RUN_NAME)" --commit $(RUN_COMMIT)
