@@ -12,7 +12,9 @@ Start with the specification for the units and the pipeline, and with the
 interface specification for everything seen at the ports and registers. The
 floorplan and clocking pages derive the sizes and budgets, and the integration
 notes tell you what the core and L2 must do at the ports. The verification page
-gives the runs that check the design and their results.
+gives the runs that check the design and their results. The figures that each
+release's ``make signoff`` run changes are on the release figures page, which
+is generated from that run's records.
 
 .. toctree::
    :maxdepth: 2
@@ -24,4 +26,5 @@ gives the runs that check the design and their results.
    budgets
    integration
    verification
+   figures
    design_review
