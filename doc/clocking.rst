@@ -93,7 +93,7 @@ budgets count against ``axi_clk``. In ``shift`` mode the gate is open and
 passes ``test_clk``. In the routed top the AXI port registers see a mean
 arrival of 467.4 ps at SS, against
 454.3 ps for the core clock's port registers
-(sign-off run of ``make signoff``, ``build/signoff/ifu_top``).
+(release 1.3 run of ``make signoff``, ``build/signoff/ifu_top``).
 
 Clock gating
 ------------
@@ -123,7 +123,8 @@ The clocks and reset unit, the reassembly pointer's slot counts and flags,
 the memory test control's state, select and start registers and a few strobes
 of control and status are left ungated, because they watch events in every
 cycle. At least 92% of all flops must be behind a gate, which
-``make gated-flops`` counts on the routed databases in ``make signoff``:
+``make gated-flops`` counts on the routed databases in the release 1.3 run
+of ``make signoff`` (Release figures gives those of the latest run):
 
 =========  ============================================================  ==============================
 level      flops behind a gate                                           share
@@ -279,15 +280,15 @@ level       chains  ports                                length and lockup latch
 ==========  ======  ===================================  ======================================================================
 partition   4       ``tst_scan_in[3:0]``,                337 to 338 flops,
                     ``tst_scan_out[3:0]``                245 latches in all
-top         16      ``tst_scan_in[15:0]``,               1,280 to 1,282
-                    ``tst_scan_out[15:0]``               flops: 606 or 607
-                                                         of the top's flops, then two chains of one partition
+top         16      ``tst_scan_in[15:0]``,               top's flops, then two chains of one partition
+                    ``tst_scan_out[15:0]``               (lengths in Release figures, section Scan chains)
 ==========  ======  ===================================  ======================================================================
 
 Top chain 2b+c runs through a sixteenth of the top's flops, cut west to east,
 and then through chains 2c and 2c+1 of partition b. One load at 100 MHz takes
-1,282 cycles, about 12.8 us. The
-top holds 1,327 lockup latches of its own. The
+as many cycles as the longest chain has flops. The chain lengths, the top's
+own lockup latches and the time of one load are given in Release figures,
+section Scan chains. The
 lengths come from the scan stitch of the layout flow in ``make signoff``,
 and the shift simulation through every chain passes at both levels on the
 routed netlists (``make scan-shift``). The run record of the workload power,

@@ -49,11 +49,11 @@ a test mode or simulation.
      - high
      - Each bus is one eastward OR chain with one register at the east end.
        The spine height is set from a per-column net count.
-     - Spine height of 48.6 um from the net counts measured at placement
-       (Floorplan and budgets, section Spine height). The top's global route
-       ends 40 tracks over the adjusted capacity on 40 gcell edges, all with
-       free tracks, and detailed routing has no violation. Passed, with that
-       margin listed.
+     - Spine height from the net counts measured at placement (Floorplan
+       and budgets, section Spine height). The top's global route ends with
+       gcell edges over the adjusted capacity, all with free tracks (Release
+       figures, section Global routing), and detailed routing has no
+       violation. Passed, with that margin listed.
    * - R3
      - The clock's path from the southwest corner to the northeast partition
        pin is about 534 um and takes about 330 ps at SS with RVT buffers.
@@ -63,10 +63,11 @@ a test mode or simulation.
      - At most 300 ps at the top with LVT or SLVT trunk buffers on M6 and
        M7, at most 250 ps in the partition, and (top + partition) x 1.05
        under 595 ps.
-     - ``scripts/clock_insertion.tcl`` on the partition (201.5 ps within
-       250 ps) and ``scripts/top_clock_tree.tcl`` on the routed top (534.3 ps
-       within 595 ps, 44.3 ps of skew across partitions within 100 ps).
-       Passed. The top's share, 337 ps, is over its 315 ps plan.
+     - ``scripts/clock_insertion.tcl`` on the partition (within 250 ps) and
+       ``scripts/top_clock_tree.tcl`` on the routed top (within 595 ps, skew
+       across partitions within 100 ps), with the figures in Release
+       figures, section Clock insertion and slew. Passed. The top's share is
+       over its 315 ps plan.
    * - R4
      - The top's own flops had no gates, so only about 67% of all flops were
        gated, against 92%, and the top clocked in every idle cycle.
@@ -75,9 +76,10 @@ a test mode or simulation.
        buffer and fill receive, and register gates on wide stages and buffer
        entries.
      - ``scripts/gated_flops.tcl`` on the routed databases: 100% of the
-       partition's flops and 98.5% of the top's, 99.3% of the block. Passed.
-       Idle power from ``+test=idle`` is 0.9% of full load at typical, on the
-       placed top, which must be measured again on the routed one.
+       partition's flops and 98.5% of the top's, 99.3% of the block, in the
+       release 1.3 run. Passed. Idle power of the routed block from
+       ``make power-workloads`` is 1.8% of full load at typical in the same
+       run.
    * - R5
      - A loop in one line reads bank 2 every cycle while a fill beat waits,
        so the fill starves after its credit was returned and a later read of
@@ -367,15 +369,33 @@ a test mode or simulation.
        (128 top edges and 1 partition edge, 5,783 and 38,315 routed cells),
        and the README called the cell estimate the customer's.
      - low
-     - Every figure in the documents is from the release 1.3 run or names
-       its run; the estimate is the specification's.
-     - Documents of release 1.3, checked against the release 1.3 run.
-       Passed.
+     - The figures that release 1.3 changed were brought to the release 1.3
+       run, and the estimate is the specification's. A later reading found
+       figures that this left stale, so the figures that each release's run
+       changes are now on one generated page, Release figures, and the
+       other pages cite it or name the run of each figure they keep.
+     - Read for release 1.3: the clock, flat timing, IR-drop, cell and
+       hand-off figures of the README and of the specification, floorplan,
+       clocking, budgets, integration and verification pages, against the
+       release 1.3 run (``c18``, ``make signoff`` of 37e3ebc). Found
+       afterwards, each without a run named: release 1.2 figures in the
+       floorplan page's Latency and wires (+37.3, +84.5 and +37.4 ps), the
+       clocking page's scan table (1,280 to 1,282 flops, 12.8 us) and the
+       integration notes' power table; a queue of 16 entries in the
+       paragraph below this table, where the design has 24; the integration
+       notes' chains of 824 to 2,177 flops (821 to 2,177 in the run); the
+       partition's utilization of 53.1% and 53.7% on the floorplan page;
+       release 1.0's overflow and an older DRC sample on the verification
+       page; and older overflow, clock and idle power figures in rows R2 to
+       R4. All of them now cite Release figures or name their run. ``make
+       figures-page`` writes the page from sign-off's record and the own
+       checks' record of the run, and fails on a missing report, an unread
+       line or a figure it cannot place. Passed on the release 1.3 run.
 
 The architecture review also recomputed the following and found them sound:
 the cache mapping, the 276-bit slot of six 46-bit words, the latency (14
 cycles in the plan, 12 as built), the request credit loop of about 6 cycles,
-which a queue of 8 already covers (the design has 16), the order of slot
+which a queue of 8 already covers (the design has 24), the order of slot
 reuse, the freedom from deadlock of whole-block dispatch, the AXI clock's
 ``-edges {1 2 5}``, the scan chain counts, the IR-drop split, and the macro
 sizes and pin edges against the kit's LEF files.

@@ -12,9 +12,10 @@ Sizes below come from the flow settings (``flow/ifu_bank/config.mk`` and
 ``flow/ifu_top/config.mk``), the macro and pin placement scripts
 (``flow/scripts/macro_place.tcl``, ``pins.tcl`` and ``top_macro_place.tcl``)
 and the runs named with them. Macro sizes, cell sizes and track pitches are
-read from the kit's LEF files. Figures of the final layouts come from the
-sign-off run of ``make signoff`` (``build/signoff/ifu_bank`` and
-``build/signoff/ifu_top``, and the own checks that it runs).
+read from the kit's LEF files. Figures of the final layouts on this page are
+those of the release 1.3 run of ``make signoff`` (build ``c18``, commit
+37e3ebc) unless the text names another run. The figures of the latest
+release's run are given in Release figures.
 
 Cells and area
 --------------
@@ -62,9 +63,10 @@ tracks on the top's grid.
 
 The width is set by the specification's utilization of 54%, within one
 percentage point, measured when the partition is placed. The macros' outlines
-(3,422 um²) and the placed cells and taps fill
-53.1% of a 92.016 um core at placement and
-53.7% once routed. One more site step (92.448 um)
+(3,422 um²) and the placed cells, taps and spares fill
+53.24% of a 92.016 um core at placement and
+54.16% once routed in the release 1.3 run (Release figures, section Area,
+cells and placement). One more site step (92.448 um)
 gave 52.8% at placement, and the floorplan check of that run failed, so the
 core cannot be wider. A narrower core would take the channels below the
 width that the register file pins need. The die width, 96.336 um, is a
@@ -395,8 +397,9 @@ total      2.4%                                                              1.6
 =========  ========  ======================================================  ====================================
 
 The top takes two thirds, because its straps carry the current of all eight
-partitions and the spine. The drops come from the sign-off runs with the
-workload's activity, and ``scripts/ir_sum.tcl`` adds them. They rest on the
+partitions and the spine. The drops come from the sign-off runs of the
+release 1.3 run with the workload's activity, and ``scripts/ir_sum.tcl`` adds
+them. Release figures, section Static IR drop, gives them for the latest run. They rest on the
 macro power below and on typical-only macro views, so they are estimates.
 
 Macro power
@@ -445,7 +448,7 @@ edge   register                        place
 
 The longest wires run from the splitter at the west end to column 3, from
 the pointer in the east end to column 0, and from bank 0's output register
-along the slot bus to the east-end register. In the sign-off run the worst setup slack of the top at SS is
-+37.3 ps. With the partitions flat
-(``scripts/top_flat_timing.tcl``), it is +84.5 ps between registers and
-+37.4 ps at the ports.
+along the slot bus to the east-end register. Their setup margin at SS is
+given in Release figures: the top's worst setup slack by the partition's
+views in section Timing by level, and with the partitions flat, between
+registers and at the ports, in section Flat timing.

@@ -116,8 +116,9 @@ where the port buffer, the test clock mux and the first trunk buffer are
 held in the west end's lowest rows, and a trunk carries it to the middle of
 the spine.
 The tree is described in Clocking, reset and scan, section Clock tree. The
-top clock tree check of ``make signoff`` (``make top-clock-tree``) measures,
-at SS with the 5% late derate:
+top clock tree check of ``make signoff`` (``make top-clock-tree``) measured,
+at SS with the 5% late derate, in the release 1.3 run (Release figures,
+section Clock insertion and slew, gives the latest run):
 
 =======================================  ==============================================  ========
 path from ``clk``                        measured                                        limit
@@ -162,7 +163,7 @@ mean clock arrival at the block's port registers. An input may arrive as late
 as its budget after the clock edge, and an output leaves the pin at least its
 budget before the next edge. The minimum delay is 0 at every port, so the
 block's hold repair covers a neighbour's register right at the pin. In the
-sign-off run of ``make signoff`` (``build/signoff/ifu_top``), the mean arrival
+release 1.3 run of ``make signoff`` (``build/signoff/ifu_top``), the mean arrival
 at the core clock's port registers is 454.3 ps
 after the ``clk`` pin at SS, 347.9 ps at TT
 and 286.9 ps at FF. The AXI port registers see
@@ -338,20 +339,15 @@ macros are not on the chains. The memory test covers them.
 item                   value
 =====================  ==================================================================
 chains                 16 (``tst_scan_in[15:0]`` to ``tst_scan_out[15:0]``)
-flops in each chain    824 to 2,177
-top's own flops        149 (column 0) to 1,502 (column 3) in each
-                       chain
-partition chains       337 to 338
-                       flops, two in each top chain
-lockup latches         1,370 in the top,
-                       245 in each partition
-one load               2,177 ``tst_clk`` cycles,
-                       21.8 us at 100 MHz
+partition chains       two in each top chain
+one load               as many ``tst_clk`` cycles as the longest chain has flops
 =====================  ==================================================================
 
 The lengths come from the scan stitch of the layout flow in ``make
 signoff``, and ``make scan-shift`` shifts a pattern through every chain of
-the routed netlists. A chain can invert its data, depending on the scan
+the routed netlists. Release figures, section Scan chains, gives the flops in
+each chain, the top's own flops in each, the lockup latches and the time of
+one load at 100 MHz for the latest release's run. A chain can invert its data, depending on the scan
 flops' ``QN`` taps and the inverters that repair left on it. ``make
 scan-shift`` writes the length and polarity of each chain to
 ``build/checks/scan_top/chains.args``, and your patterns must use them.
@@ -366,25 +362,17 @@ The power of the standard cells at full load, at idle and under partial load
 runs the testbench's workloads on the routed netlists and takes their
 activity with the layouts' parasitics. The target fails when idle power
 exceeds 15% or partial load 45% of full load. These figures leave the
-macros out. The top holds 915 SLVT cells (2.4% of its own cells without
-the spares, 1.1% of the block), all of them logic and buffers on its late
+macros out. The top's SLVT cells are all logic and buffers on its late
 paths, and their leakage is in these figures, as is that of the spare
-cells.
-
-=======  =================================  ======================================  ======================================
-corner   full load (mW)                     idle (mW, share)                        partial load (mW, share)
-=======  =================================  ======================================  ======================================
-typical  41.759                             0.743,                                  15.867,
-                                            1.8%                                    38.0%
-slow     33.757                             1.036,                                  13.140,
-                                            3.1%                                    38.9%
-=======  =================================  ======================================  ======================================
+cells. Release figures gives the latest release's run: the power of the
+partitions, the top and the block at the typical and slow corners in section
+Power, and the SLVT share in section Threshold voltage, clock gating and
+spares.
 
 The power check of the sign-off run adds the macros from the estimates in
-Floorplan and budgets, section Macro power, and puts the block at
-266.4 mW at full load, with
-30.59 mW in each partition. These totals are estimates,
-and the IR-drop figures rest on them.
+Floorplan and budgets, section Macro power, and gives the total of the block
+and of each partition at full load (Release figures, section Power). These
+totals are estimates, and the IR-drop figures rest on them.
 
 Hand-off views
 --------------

@@ -55,7 +55,7 @@ so the request queue is never full and the credits never run out
 =================================  ========================================  ======================================
 figure                             result                                    run
 =================================  ========================================  ======================================
-twelve runs on the RTL             all pass                                  sign-off run of ``make signoff``,
+twelve runs on the RTL             all pass                                  release 1.3 run of ``make signoff``,
                                                                              group bench, ``build/signoff/ifu_top``
 window rate, ``workload``          1,000                                     same (at least 1,000)
 first window latency               12 cycles                                 same (target at most 16)
@@ -209,7 +209,8 @@ Project scripts
 
 These scripts in ``scripts/`` measure targets that sign-off does not judge.
 ``make signoff`` runs all of them on the final layouts, and the figures are
-those of its sign-off run of release 1.3.
+those of its release 1.3 run. Release figures gives every figure of these
+scripts for the latest release's run.
 
 =======================  ===============================  =================  ==================================================
 script                   measures                         limit              last figure
@@ -482,10 +483,10 @@ Not run or weak
 - Faults are injected on macro read data only, the counters' wrap is not
   reached, and a start from both memory test sources at once cannot be told
   from a start on the test port alone.
-- Global routing ends with gcell edges over the adjusted capacity (the
-  partition one, the top 128, by one track but for one at two), which
-  detailed routing clears. They stay a listed miss.
+- Global routing of the top ends with gcell edges over the adjusted
+  capacity, by about one track each, which detailed routing clears (Release
+  figures, section Global routing). They stay a listed miss.
 - The gate-level runs are not a landing step.
 - DRC ran on a sample of windows at each level (36 of 100 in the partition,
-  215 of 1,075 in the top).
+  240 of 1,200 in the top, in the release 1.3 run).
 - The congestion pictures were not made again at the final outline.
