@@ -45,6 +45,9 @@ step "floorplan and scan targets" make --no-print-directory check-floorplan
 step "layout pictures and congestion maps" make --no-print-directory bank-final-picture top-final-picture \
   bank-spares-picture top-spares-picture congestion-maps
 
+# Record the own checks' figures beside sign-off's record, for the release figures page
+step "release figures of the own checks" python3 scripts/release_figures.py build
+
 echo
 for name in "${failed[@]}"; do
   echo "failed: $name"
