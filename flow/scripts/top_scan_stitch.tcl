@@ -79,29 +79,23 @@ proc lockup {data clock x y} {
   return $output
 }
 
-# Each top chain 2b+c runs from tst_scan_in[2b+c] through a quarter of the
-# top's flops of its column to partition b's chain 2c, on to its chain
-# 2c+1, and out to tst_scan_out[2b+c], as the RTL wires the partition
-# chains. A flop belongs to the column whose centre is nearest, so the west
-# end's flops go to column 0 and the east end's to column 3. Cut evenly
-# west to east over the whole block, as before release 1.3, the chains of
-# columns 1 and 2 took flops of the east end and ran 300 um back to their
-# partitions, 108 ps short of the flow's setup target in shift.
-set column_centres {}
-for {set column 0} {$column < 4} {incr column} {
-  set box [[$block findInst "u_bank[expr {2 * $column}]"] getBBox]
-  lappend column_centres [expr {([$box xMin] + [$box xMax]) / 2}]
+# Each top chain 2b+c runs from tst_scan_in[2b+c] through a sixteenth of
+# the top's flops to partition b's chain 2c, on to its chain 2c+1, and out
+# to tst_scan_out[2b+c], as the RTL wires the partition chains. The flops
+# are cut evenly along the serpentine, west to east, so that every chain
+# holds about the mean of the block's flops. Most of the top's flops lie
+# in the east end, so they fill the chains of the eastern columns, and the
+# flops along the spine fill those of the western ones. A chain whose flops
+# lie east of its column runs there and back from its own ports and
+# partition. The core clock's constraints time these runs at the test
+# clock, as shift does.
+set chain_flops {}
+for {set chain 0} {$chain < $chain_count} {incr chain} {
+  set first [expr {$chain * $total / $chain_count}]
+  set last [expr {($chain + 1) * $total / $chain_count - 1}]
+  lappend chain_flops [lrange $flops $first $last]
 }
-set column_flops {0 {} 1 {} 2 {} 3 {}}
-foreach inst $flops {
-  set x [lindex [$inst getLocation] 0]
-  set best 0
-  for {set column 1} {$column < 4} {incr column} {
-    if {abs($x - [lindex $column_centres $column]) < abs($x - [lindex $column_centres $best])} { set best $column }
-  }
-  dict lappend column_flops $best $inst
-}
-puts "scan stitch: top flops by column [join [lmap {column members} $column_flops {format %d:%d $column [llength $members]}] {, }]"
+
 # Lockup latches stand wherever the clock branch changes: between the
 # top's branches, where a chain enters the partition (on the top's branch)
 # and where it leaves the partition's first chain (on the partition's clock).
@@ -118,12 +112,9 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
   # The top's flops, from the scan input port
   set data [$scan_in getNet]
   $first_in disconnect
-  set members [dict get $column_flops [expr {$chain / 4}]]
-  set count [llength $members]
-  set first [expr {($chain % 4) * $count / 4}]
-  set last [expr {($chain % 4 + 1) * $count / 4 - 1}]
+  set members [lindex $chain_flops $chain]
   set previous ""
-  foreach inst [lrange $members $first $last] {
+  foreach inst $members {
     set clock [[$inst findITerm CLK] getNet]
     if {$previous ne "" && $clock ne [[$previous findITerm CLK] getNet]} {
       set data [lockup $data [[$previous findITerm CLK] getNet] {*}[$previous getLocation]]
@@ -142,6 +133,14 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
   lassign [$second_in getAvgXY] found pin_x pin_y
   set data [lockup $data [[$bank findITerm clk] getNet] $pin_x $pin_y]
   $second_in connect $data
-  puts "scan stitch: chain $chain has [expr {$last - $first + 1}] top flops and two chains of [$bank getName]"
+  set west [lindex [[lindex $members 0] getLocation] 0]
+  set east $west
+  foreach inst $members {
+    set x [lindex [$inst getLocation] 0]
+    set west [expr {min($west, $x)}]
+    set east [expr {max($east, $x)}]
+  }
+  puts [format "scan stitch: chain %d has %d top flops from x %.1f to %.1f um and two chains of %s" $chain \
+    [llength $members] [expr {double($west) / $dbu}] [expr {double($east) / $dbu}] [$bank getName]]
 }
 puts "scan stitch: $::scan_lockups lockup latches"
