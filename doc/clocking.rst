@@ -279,19 +279,26 @@ level       chains  ports                                length and lockup latch
 ==========  ======  ===================================  ======================================================================
 partition   4       ``tst_scan_in[3:0]``,                337 to 338 flops,
                     ``tst_scan_out[3:0]``                245 latches in all
-top         16      ``tst_scan_in[15:0]``,               1,280 to 1,282
-                    ``tst_scan_out[15:0]``               flops: 606 or 607
-                                                         of the top's flops, then two chains of one partition
+top         16      ``tst_scan_in[15:0]``,               1,280 to 1,282 flops: 606 or 607 of the top's flops, then two chains
+                    ``tst_scan_out[15:0]``               of one partition. Chains 0, 8, 10, 12 and 14 hold 1,280, chains 9,
+                                                         11, 13 and 15 hold 1,282, and chains 1 to 7 hold 1,281.
+                                                         1,329 latches in the top
 ==========  ======  ===================================  ======================================================================
 
-Top chain 2b+c runs through a sixteenth of the top's flops, cut west to east,
-and then through chains 2c and 2c+1 of partition b. One load at 100 MHz takes
-1,282 cycles, about 12.8 us. The
-top holds 1,327 lockup latches of its own. The
-lengths come from the scan stitch of the layout flow in ``make signoff``,
-and the shift simulation through every chain passes at both levels on the
-routed netlists (``make scan-shift``). The run record of the workload power,
-scan shift and IR-drop sum describes the check.
+Top chain 2b+c runs through a sixteenth of the top's flops and then through
+chains 2c and 2c+1 of partition b. The stitch orders the top's flops along a
+serpentine of 10.8 um bands, west to east, with the flops of each clock
+branch kept together, and cuts that order evenly. Most of the top's flops lie
+in the east end, so they fill the chains of the eastern columns, and the
+flops along the spine fill those of the western ones. A chain whose flops lie
+east of its own column runs there from its scan input port and back to its
+partition, up to about 300 um each way. These runs are timed at the test
+clock (see Shift paths in the core clock's constraints below). One load at
+100 MHz takes 1,282 cycles, 12.8 us. The target is at most 1,345 flops in a
+chain, the mean of 1,281 plus 5%. The figures are those of trial k2 (``make
+top-final`` on branch k2). The shift simulation through every chain passes
+at both levels on the routed netlists (``make scan-shift``). The run record
+of the workload power, scan shift and IR-drop sum describes the check.
 
 In ``shift`` mode ``tst_mode`` selects ``tst_clk`` at the mux and
 ``tst_scan_en`` opens all clock gates, and all flops shift on ``test_clk``
@@ -303,6 +310,61 @@ skew between the branches. At the top, a latch on the top's branch stands
 where a chain enters a partition, and a latch on the partition gate's output
 stands between the partition's two chains. ``tst_scan_en`` reaches all flops
 and gates and is buffered as a tree.
+
+Shift paths in the core clock's constraints
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The layout flow reads the core clock's constraints with ``tst_scan_en``
+free, so that it repairs the hold of the shift paths. Without an exception
+it would also time their setup at 1.111 ns, a constraint that no mode has,
+and repair the long runs of the chains for it. The constraints therefore give
+the top's shift paths the setup time that ``shift`` gives them, counted in
+periods of the capturing clock and rounded down, and keep their hold at the
+default edge:
+
+============================================  ============  ==============  ======================  ===============
+path                                          capturing     multiplier,     setup time in the core  setup time in
+                                              clock         setup and hold  clock's constraints     ``shift``
+============================================  ============  ==============  ======================  ===============
+flop to a scan input or a lockup latch        ``core_clk``  9 and 8         9,999 ps                10,000 ps
+lockup latch to a scan input or a partition   ``core_clk``  5 and 4         4,999.5 ps              5,000 ps
+``tst_scan_in`` to a scan input               ``core_clk``  7 and 6         7,277 ps inside         8,000 ps inside
+flop to a scan input or a lockup latch        ``axi_clk``   4 and 3         7,777 or 8,888 ps       10,000 ps
+lockup latch to a scan input                  ``axi_clk``   2 and 1         2,777.5 or 3,888.5 ps   5,000 ps
+============================================  ============  ==============  ======================  ===============
+
+The exceptions hold for the following reasons:
+
+- A scan flop reads ``SI`` only while its ``SE`` pin is 1, and ``SE`` is
+  ``tst_scan_en``. ``func`` and ``bist`` hold ``tst_scan_en`` at 0, so in
+  them no value on ``SI`` reaches a flop, and any setup time on these paths
+  is a relaxation of a false path.
+- A lockup latch of the top drives only a scan input or a partition's
+  ``tst_scan_in``, wherever the placer puts it.
+- Only ``shift`` sets ``tst_scan_en`` to 1. In ``shift`` every flop and
+  latch runs on the 10 ns ``test_clk``, and the ``shift`` constraints time
+  these paths in full at both corners, without the exceptions.
+- Hold stays at the default edge, which is the edge that ``shift`` checks,
+  so the flow's hold repair of these paths serves ``shift``. From a lockup
+  latch the core clock's check is the stricter one (half of 1.111 ns against
+  half of 10 ns).
+- ``D`` and ``SE`` pins, the partitions' own paths and every path that
+  starts at a functional port keep their single cycle.
+
+On the release 1.3 layout the path from ``tst_scan_in[15]`` to
+``u_reasm.u_retbuf.output_entry[518]$_DFFE_PP_/SI`` had +200.2 ps of setup
+slack at SS without the exceptions and +6,866.2 ps with them, and +151.7 ps of
+hold slack in both cases. On the layout of trial k2 the path from
+``tst_scan_in[7]``, under column 1, to
+``u_reasm.u_retbuf.store[1][170]$_DFFE_PP_/SI`` in the east end had
+-495.7 ps without the exceptions, +6,170.3 ps with them, and +6,891.5 ps in
+``shift``.
+
+Note that the placement steps of the flow do not see the exceptions. The
+flow's copy of the constraints is written at synthesis, before the scan flops
+and latches exist, so the setup repair after placement still times the shift
+paths at the core clock. The exceptions apply from the clock tree on, where
+the flow reads the constraints again.
 
 Lockup latches in the partition
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -197,6 +197,9 @@ and every output as loaded with 3 fF, in every mode.
 
 The scan ports carry no data outside scan shift, but their paths are timed
 in every mode, with the budget of the fetch ports in ``func`` and ``bist``.
+Inside the block the scan inputs' paths to the chains then have the time that
+scan shift gives them (Clocking, reset and scan, section Shift paths in the
+core clock's constraints).
 The wire from ``rst_n`` or ``tst_bist_start`` to its synchronizer's first
 stage is held to one core period (1,111 ps) and has no hold check.
 ``tst_bist_done`` and ``tst_bist_fail`` change only when a test ends and may
@@ -329,28 +332,50 @@ checks of sign-off assume.
 In scan shift, ``tst_mode`` selects ``tst_clk`` at the mux and
 ``tst_scan_en`` opens every clock gate, so every flop shifts on the test
 clock. The 16 chains run from ``tst_scan_in[k]`` to ``tst_scan_out[k]``.
-Chain ``2b + c`` passes through a quarter of the top's flops of its column
-(the west end's go to column 0, the east end's to column 3), cut west to
-east, and then through chains ``2c`` and ``2c + 1`` of partition ``b``. The
-macros are not on the chains. The memory test covers them.
+Chain ``2b + c`` passes through a sixteenth of the top's flops, cut west to
+east along the block, and then through chains ``2c`` and ``2c + 1`` of
+partition ``b``. The macros are not on the chains. The memory test covers
+them.
 
 =====================  ==================================================================
 item                   value
 =====================  ==================================================================
 chains                 16 (``tst_scan_in[15:0]`` to ``tst_scan_out[15:0]``)
-flops in each chain    824 to 2,177
-top's own flops        149 (column 0) to 1,502 (column 3) in each
-                       chain
+flops in each chain    1,280 to 1,282
+top's own flops        606 or 607 in each chain
 partition chains       337 to 338
                        flops, two in each top chain
-lockup latches         1,370 in the top,
+lockup latches         1,329 in the top,
                        245 in each partition
-one load               2,177 ``tst_clk`` cycles,
-                       21.8 us at 100 MHz
+one load               1,282 ``tst_clk`` cycles,
+                       12.8 us at 100 MHz
 =====================  ==================================================================
 
-The lengths come from the scan stitch of the layout flow in ``make
-signoff``, and ``make scan-shift`` shifts a pattern through every chain of
+Each chain holds:
+
+=====  ===========  ==============================  ==========
+chain  top's flops  partition flops (partition)     all flops
+=====  ===========  ==============================  ==========
+0      606          674 (``u_bank0``)               1,280
+1      606          675 (``u_bank0``)               1,281
+2      607          674 (``u_bank1``)               1,281
+3      606          675 (``u_bank1``)               1,281
+4      607          674 (``u_bank2``)               1,281
+5      606          675 (``u_bank2``)               1,281
+6      607          674 (``u_bank3``)               1,281
+7      606          675 (``u_bank3``)               1,281
+8      606          674 (``u_bank4``)               1,280
+9      607          675 (``u_bank4``)               1,282
+10     606          674 (``u_bank5``)               1,280
+11     607          675 (``u_bank5``)               1,282
+12     606          674 (``u_bank6``)               1,280
+13     607          675 (``u_bank6``)               1,282
+14     606          674 (``u_bank7``)               1,280
+15     607          675 (``u_bank7``)               1,282
+=====  ===========  ==============================  ==========
+
+The figures are those of trial k2 (``make top-final`` on branch k2). The
+lengths come from the scan stitch of the layout flow, and ``make scan-shift`` shifts a pattern through every chain of
 the routed netlists. A chain can invert its data, depending on the scan
 flops' ``QN`` taps and the inverters that repair left on it. ``make
 scan-shift`` writes the length and polarity of each chain to
