@@ -145,10 +145,13 @@ export PRE_CTS_TCL            = $(TOP_ROOT)/flow/scripts/top_cts_pre.tcl
 # ahead of each partition gate (TOP_BANK_GATE_DELAY) with the feed came
 # to 3.4 ps, but latest at 586.2 ps. With the fill gate clocked later
 # (TOP_LATE_GATES below) the top's mean rose to 548.2 ps against 537.0 ps,
-# so the partition gates are the RVT ICGx1, a few ps slower.
+# so release 1.3 took the RVT ICGx1, a few ps slower. With the trunk in
+# SLVT and each partition's clock pin on its gate alone, the partitions'
+# registers came 11.1 ps after the top's with that gate (502.5 against
+# 491.4 ps), so the partition gates are the LVT ICGx1 again.
 export TOP_REGISTER_FEED      = none
 export TOP_BANK_GATE_DELAY    = none
-export TOP_BANK_GATE          = ICGx1_ASAP7_75t_R
+export TOP_BANK_GATE          = ICGx1_ASAP7_75t_L
 export POST_CTS_TCL           = $(TOP_ROOT)/flow/scripts/top_cts_post.tcl
 # The fill unit's gate, whose enable comes from a port, clocked a buffer
 # later (flow/scripts/top_cts_post.tcl): flat port setup at SS went from

@@ -100,9 +100,8 @@ foreach iterm [$mux getITerms] {
 }
 puts "clock tree: test clock mux [lmap inst $mux_cells {$inst getName}], root net [$root getName]"
 
-# Put the mux in the corner rows beside the clock pins, and make its clock
-# path LVT
-# (the lowest row of the west end, its west piece)
+# Put the mux in the corner rows beside the clock pins (the lowest row of
+# the west end, its west piece)
 set corner_row ""
 foreach row [$block getRows] {
   set box [$row getBBox]
@@ -125,7 +124,7 @@ set core [$block getCoreArea]
 set pin_box [[lindex [[$block findBTerm clk] getBPins] 0] getBBox]
 set corner_x [expr {max([$pin_box xMin], [$corner_box xMin] + 4 * $row_height)}]
 set corner_y [$corner_box yMin]
-$mux swapMaster [$db findMaster [regsub {_R$} [[$mux getMaster] getName] {_L}]]
+$mux swapMaster [$db findMaster [regsub {_(R|L)$} [[$mux getMaster] getName] {_SL}]]
 place_at $mux $corner_x $corner_y
 foreach inst [lrange $mux_cells 1 end] {
   place_at $inst $corner_x [expr {$corner_y + $row_height}]
@@ -135,7 +134,7 @@ foreach inst [lrange $mux_cells 1 end] {
 set port_nets {}
 foreach port {clk tst_clk} {
   set box [[lindex [[$block findBTerm $port] getBPins] 0] getBBox]
-  set buffer [insert_buffer -net $port -buffer_cell BUFx4_ASAP7_75t_L \
+  set buffer [insert_buffer -net $port -buffer_cell BUFx4_ASAP7_75t_SL \
     -location [list [ord::dbu_to_microns [$box xMin]] [ord::dbu_to_microns [expr {$corner_y + $row_height}]]] \
     -buffer_name clkbuf_port_$port -net_name clknet_port_$port]
   lappend mux_cells [$block findInst [get_full_name $buffer]]
@@ -162,8 +161,11 @@ puts "clock tree: 8 partition gates and [llength $register_sinks] other sinks on
 
 # Trunk from the mux to the middle of the spine: a buffer beside the mux,
 # one up the west margin at the spine's west end, then east along the
-# spine's middle, a buffer every 100 um or so
-set trunk_master BUFx16f_ASAP7_75t_L
+# spine's middle, a buffer every 100 um or so. These cells, with the clock
+# port's buffer, the mux, the half buffers and the register roots, are SLVT
+# and move every arrival alike. In LVT the cells took 313 of the 386 ps to
+# the partitions' clock pins at SS, and the wires on M6 and M7 only 74 ps.
+set trunk_master BUFx16f_ASAP7_75t_SL
 set centre_x [expr {([lindex $column_x 0] + [lindex $column_x 3]) / 2}]
 set net [tree_buffer trunk_corner $trunk_master $root [expr {$corner_x + 6 * $row_height}] [expr {$corner_y + 2 * $row_height}]]
 set west_x [expr {[$core xMin] + 4 * $row_height}]
@@ -173,7 +175,7 @@ for {set stage 1} {$stage < $trunk_stages} {incr stage} {
   set x [expr {$west_x + ($centre_x - $west_x) * $stage / $trunk_stages}]
   set net [tree_buffer trunk_$stage $trunk_master $net $x $spine_middle]
 }
-set centre_net [tree_buffer spine_centre BUFx24_ASAP7_75t_L $net $centre_x $spine_middle]
+set centre_net [tree_buffer spine_centre BUFx24_ASAP7_75t_SL $net $centre_x $spine_middle]
 puts [format "clock tree: trunk of %d buffers to the spine's centre at x = %.3f um" \
   [expr {$trunk_stages + 2}] [expr {double($centre_x) / $dbu}]]
 
@@ -199,6 +201,25 @@ dict for {index gate} $bank_gates {
   [$gate findITerm CLK] connect [dict get $column_nets $column]
   place_at $gate [lindex $column_x $column] $y
   lappend ::top_tree_cells $gate
+  # Give the partition's clock pin the gate's output alone, and move the
+  # chains' lockup latches on that clock behind a buffer beside the gate.
+  # Left to the tree builder, the pin hung behind a BUFx4 of its own, 32 ps
+  # at SS on the partitions' side alone. With the latches on the gate's
+  # output as well, the gate drove them up to 46 um away and the pins spread
+  # over 49 ps.
+  set gate_net [[$gate findITerm GCLK] getNet]
+  set latch_net [tree_buffer bank_latches_$index BUFx4_ASAP7_75t_L $gate_net \
+    [lindex $column_x $column] [expr {$y + ($index % 2 ? 2 : -2) * $row_height}]]
+  set moved 0
+  foreach iterm [$gate_net getITerms] {
+    set inst [$iterm getInst]
+    if {[$iterm isOutputSignal] || [$inst getName] eq "clkbuf_bank_latches_$index"
+        || [[$inst getMaster] getName] eq "ifu_bank"} continue
+    $iterm disconnect
+    $iterm connect $latch_net
+    incr moved
+  }
+  puts "clock tree: [$gate getName] drives u_bank$index/clk, $moved other sinks behind clkbuf_bank_latches_$index"
   # A delay buffer ahead of the gate (TOP_BANK_GATE_DELAY, or none) holds
   # the partitions' registers level with the top's
   if {$::env(TOP_BANK_GATE_DELAY) ne "none"} {
@@ -288,8 +309,8 @@ foreach inst $mux_cells {
 }
 set trunk_nets [list $clock_port_net $root]
 foreach inst $::top_tree_cells {
-  if {[string match ICG* [[$inst getMaster] getName]]} continue
-  lappend trunk_nets [[$inst findITerm Y] getNet]
+  set output [expr {[string match ICG* [[$inst getMaster] getName]] ? "GCLK" : "Y"}]
+  lappend trunk_nets [[$inst findITerm $output] getNet]
 }
 foreach net $trunk_nets {
   if {[lsearch $register_nets $net] < 0} {
@@ -298,4 +319,16 @@ foreach net $trunk_nets {
 }
 foreach net $port_nets {
   set_dont_touch [get_nets $net]
+}
+
+# Route the hand-built tree's nets at twice the spacing on M6 and M7, where
+# the trunk runs. At the minimum spacing the neighbours took up to 47% of a
+# trunk net's capacitance. A wider wire is not asked for, because the
+# platform's extraction rules hold one width for each layer and would not
+# see it.
+create_ndr -name clock_trunk -spacing {M6:M7 *2}
+foreach net $trunk_nets {
+  if {[lsearch $register_nets $net] < 0} {
+    assign_ndr -ndr clock_trunk -net [$net getName]
+  }
 }
