@@ -150,20 +150,66 @@ buffers. Repair is kept off the clock cells, because it sized them down to
 mend hold and moved the macros' clock behind their registers.
 
 At the top the core clock enters at the southwest corner, where the test
-clock mux (LVT) sits beside the clock pins in the west end's lowest rows, and
-each clock port gets a buffer of its own. A trunk of ``BUFx16f`` LVT buffers
-runs from the mux up the west end to the spine's west end and east along the
-middle of the spine to a ``BUFx24`` at its centre (x = 226.572 um, midway
-between the outer columns' clock pins), four buffers in all. From the
-centre, one buffer in the middle of each half drives the partition gates
-(``ICGx1``, RVT) of its two columns, which stand on the spine's edges beside
-the partitions' clock pins. The top's own sinks hang on two register roots,
-one in each half, driven from the centre net. The tree builder builds the
-register trees below these roots and balances them against the partitions'
-insertion, taken from the partition's timing views, because each partition
-port is a flop-to-flop path across the boundary. The trunk, the spine tree
-and the partition gates are kept from the tree builder and from repair.
-Clock wires are estimated on M6 at the top and on M5 in the partition.
+clock mux sits beside the clock pins in the west end's lowest rows, and each
+clock port gets a buffer of its own. A trunk of ``BUFx16f`` buffers runs from
+the mux up the west end to the spine's west end and east along the middle of
+the spine to a ``BUFx24`` at its centre (x = 226.572 um, midway between the
+outer columns' clock pins), four buffers in all. From the centre, one buffer
+in the middle of each half drives the partition gates (``ICGx1``, LVT) of its
+two columns, which stand on the spine's edges beside the partitions' clock
+pins. Each partition gate drives its partition's clock pin alone and a
+``BUFx4`` beside it, which clocks the chains' lockup latches on that branch.
+The top's own sinks hang on two register roots, one in each half, driven
+from the centre net. The tree builder builds the register trees below these
+roots and balances them against the partitions' insertion, taken from the
+partition's timing views, because each partition port is a flop-to-flop
+path across the boundary. The trunk, the spine tree, the partition gates
+and their outputs are kept from the tree builder and from repair. Clock
+wires are estimated on M6 at the top and on M5 in the partition.
+
+The port buffer of ``clk``, the mux, the trunk, the half buffers and the
+register roots are SLVT. The first three are common to every sink, and the
+half buffers and the register roots stand at the same level below the
+centre, so the flavour moves the partitions' and the top's arrivals alike.
+The trunk's nets are routed under a non-default rule of twice the
+spacing on M6 and M7. The router puts the climb up the west end on M7 and
+the runs along the spine on M6, the top routing layers. A wider wire is not
+used, because the platform's extraction rules hold one width for each layer
+and would not see it.
+
+You list the trunk's stages on the routed top with ``make top-clock-trunk``.
+It gives every cell and net from ``clk`` to the latest partition clock pin
+and to the latest register of the top on each side of the centre, at SS with
+the late derate. The path to the latest partition pin before and after the
+change of release 1.4 is as follows:
+
+=======================  ======================  =====  =========  ========  ======================  =====  =========  ========
+stage                    release 1.3             cell   wire       wire      trial k3                cell   wire       wire
+                                                 ps     um         ps                                ps     um         ps
+=======================  ======================  =====  =========  ========  ======================  =====  =========  ========
+``clk`` port                                            2.8        3.3                                      2.8        3.3
+port buffer              ``BUFx4`` LVT           26.7   0.8        0.1       ``BUFx4`` SLVT          22.9   0.8        0.1
+test clock mux           ``OA222x2`` LVT         48.0   1.1        0.2       ``OA222x2`` SLVT        39.8   1.1        0.3
+trunk, corner            ``BUFx16f`` LVT         27.0   124.8      14.2      ``BUFx16f`` SLVT        22.1   124.7      14.9
+trunk, west end          ``BUFx16f`` LVT         31.7   110.6      11.1      ``BUFx16f`` SLVT        25.9   110.7      11.5
+trunk, spine             ``BUFx16f`` LVT         31.0   110.8      15.6      ``BUFx16f`` SLVT        25.1   110.5      11.9
+spine centre             ``BUFx24`` LVT          42.0   215.2      17.0      ``BUFx24`` SLVT         32.9   214.6      16.1
+half buffer              ``BUFx16f`` LVT         39.7   191.6      11.8      ``BUFx16f`` SLVT        31.0   192.1      11.8
+partition gate           ``ICGx1`` RVT           34.4   1.2        0.1       ``ICGx1`` LVT           31.5   4.7        0.4
+tree builder's buffer    ``BUFx4`` LVT           32.2   5.1        0.3       none
+total                    386.2 ps                312.6             73.6      301.6 ps                231.3             70.3
+=======================  ======================  =====  =========  ========  ======================  =====  =========  ========
+
+In release 1.3 the cells took four fifths of the insertion and the wires one
+fifth, so the fix went to the stages. The wider spacing cut the capacitance
+of the trunk's spine net from 18.8 to 14.5 fF, since its neighbours had held
+47% of it, and its wire delay from 15.6 to 11.9 ps. On the other trunk nets
+it changed little. The tree builder also hung each partition's clock pin
+behind a ``BUFx4`` of its own below the gate, which put 32 ps on the
+partitions' side alone. The pin now hangs on the gate. When the two latches
+of each branch were left on the gate's output without a buffer, the gate
+drove them up to 46 um away, and the partition pins spread over 49 ps at the
+clock tree stage, hence the ``BUFx4``.
 
 The balance between the top's registers and the partitions' has moved with
 each outline. Release 1.0 drove the register roots from the centre, and the
@@ -172,11 +218,14 @@ the half buffers, 20 ps after; release 1.2 gave each root a feed buffer of
 its own, 7.7 ps after. At the 2:1 outline the top's registers spread over
 the west end, the spine and the east end at full height, and with the feed
 they came 28.8 ps after the partitions'. The roots now hang on the centre
-net, and the partition gates are the smallest and slowest ``ICGx1``, one
-clock pin each. The fill unit's gate is clocked a ``BUFx2`` later than its
+net, and the partition gates are ``ICGx1``, one clock pin each. Release 1.3
+took them in RVT to hold the partitions back. With the SLVT trunk and the
+partition pin on its gate, the RVT gates left the partitions' registers
+11.1 ps after the top's (502.5 against 491.4 ps), so release 1.4 takes the
+LVT ``ICGx1``. The fill unit's gate is clocked a ``BUFx2`` later than its
 root, because its enable comes from ``fill_valid`` on the north edge within
 the fill port's budget, which counts from the mean arrival at the
-registers; this moves the fill registers later by the same delay. The
+registers. This moves the fill registers later by the same delay. The
 trials are in the run record Release 1.3, section Clock.
 
 The clock's entry cells are held (``FIRM``) in the corner rows: both cells of
@@ -189,34 +238,37 @@ wire on the clock's first net and cost the fetch port paths their setup
 margin. The run record Closure at a request queue depth of 24, section Fetch
 and fill port paths, gives the path.
 
-The partition's figures come from ``make bank-measure`` and the top's from
-``make top-clock-tree``, flat over all eight partitions, both in the run of
-``make signoff`` of release 1.3:
+The partition's figures come from ``make bank-measure`` in the run of
+``make signoff`` of release 1.3, since the partition is unchanged. The top's
+come from ``make top-clock-tree``, flat over all eight partitions, in trial
+k3 (``make top-final`` on branch k3):
 
 ============================================  ==============================================  ===============
 figure at SS, late, with derate               measured                                        limit
 ============================================  ==============================================  ===============
 partition, clock pin to latest register       199.0 ps                                        262.5 ps (plan)
 partition, register skew                      32.2 ps
-top, ``clk`` to the partition clock pins      382.7 to                                        315 ps (plan)
-                                              385.8 ps
-top, ``clk`` to the top's registers           526.4 to
-                                              589.5 ps
-block, ``clk`` to the latest register         589.5 ps                                        595 ps
-skew across the partitions' registers         35.2 ps                                         100 ps
+top, ``clk`` to the partition clock pins      298.9 to                                        315 ps (plan)
+                                              301.8 ps
+top, ``clk`` to the top's registers           333.4 to
+                                              534.6 ps
+block, ``clk`` to the latest register         534.6 ps                                        595 ps
+skew across the partitions' registers         35.9 ps                                         100 ps
+mean arrival, top's registers                 490.8 ps
+mean arrival, partitions' registers           488.5 ps                                        within 10 ps
+                                                                                              of the top's
 ============================================  ==============================================  ===============
 
 The plan gave the top 300 ps (315 ps with derate) and the partition 250 ps
-(262.5 ps). The top's share to the partition pins comes out 68 to 71 ps over
-its plan, because the trunk must cross from the southwest corner to the
-middle of the spine and the partition gates are the slowest ``ICGx1``, and
-the partition's share 63.5 ps under. The top's own registers arrive at
-556.6 ps on average against the partitions' 566.4 ps, and the latest of
-them, at 589.5 ps, keeps 5.5 ps to the specification's 595 ps.
+(262.5 ps). Both shares now come out within their plans, and the latest
+register keeps 60.4 ps to the specification's 595 ps. The top's earliest
+registers (333.4 to 351.4 ps) are the 16 lockup latches behind the
+partition gates, and the others start at 460.2 ps.
 The budgets and the wire behind them are derived in Floorplan and budgets,
 section Clock insertion. Clock slew stays within the Liberty and SDC limits
 at every corner and mode, and within the kit's 60 ps at clock pins at the
-typical corner (worst 45.7 ps in the partition and 49.7 ps in the flat top).
+typical corner. The worst is 45.7 ps in the partition and 55.4 ps in the
+flat top, at the splitter's unit gate, where it was 49.7 ps in release 1.3.
 The flat runs of the top read no parasitics for 1,178 drivers, the unused
 inverted carry outputs of full adders, none of which drives a load, and for
 the open outputs of the spare cells and the revision's tie-high cells, which
