@@ -9,8 +9,9 @@ export PLATFORM        = asap7
 # Netlist and constraints
 #
 # The flow reads the core clock constraints without the modes' scan enable,
-# so that the shift paths get hold repair. TOP_SDC keeps the path for the
-# step after the clock tree.
+# so that the shift paths get hold repair. Their setup stays at the core
+# clock, as the func mode times it in sign-off. TOP_SDC keeps the path for
+# the step after the clock tree.
 export SYNTH_NETLIST_FILES = $(TOP_ROOT)/build/ifu_top/synth/ifu_top.v
 export SDC_FILE            = $(TOP_ROOT)/constraints/ifu_top/core_clk.sdc
 export TOP_SDC             = $(SDC_FILE)
@@ -50,11 +51,11 @@ export ADDITIONAL_LEFS = $(TOP_BANK_VIEWS)/ifu_bank.lef
 # which keeps the partitions' x on a multiple of the M5 pitch and the site
 # width (0.432 um); the partitions' y is on a 2.16 um grid (rows and M4
 # tracks, also when mirrored), so the spine is an odd multiple of 1.08 um.
-export DIE_AREA  = 0 0 470.016 247.320
-export CORE_AREA = 2.160 2.160 467.856 245.160
+export DIE_AREA  = 0 0 470.016 237.600
+export CORE_AREA = 2.160 2.160 467.856 235.440
 
 export TOP_CHANNEL_WIDTH = 9.936
-export TOP_SPINE_HEIGHT  = 50.76
+export TOP_SPINE_HEIGHT  = 42.12
 export TOP_WEST_END      = 19.008
 
 # Unit regions of the global placement (flow/scripts/top_macro_place.tcl
@@ -65,18 +66,28 @@ export TOP_WEST_END      = 19.008
 # 1,308, 1,593 and 723 nets and the west plan with 545, 1,156, 1,485, 1,569
 # and 697, with 92.9 against 71.5 ps of setup slack.
 export TOP_UNIT_PLAN       = east
-# Half the width of fill receive's region around the middle channel: at
-# 40 um its 1,425 um2 stood at 53% and global routing after the clock tree
-# ran 1,109 gcell edges over at its east side; at 70 um 25 edges, at 85 um
-# (with control and status narrowed to 20 um) 32
-export TOP_FILL_HALF_WIDTH = 85
+# Columns whose stretches of the spine hold fill receive, each box from the
+# middle of the channel west of it to the middle of the channel east of it,
+# with the fill pins above them. Around the middle channel (85 um each side
+# in release 1.3), its own nets crossed the cut between columns 1 and 2; in
+# column 2 alone it stood at 54% and global routing ran 30 edges over at its
+# corners, beside the partitions' fill and slot pins.
+export TOP_FILL_COLUMNS    = 1 2
+# Margin between a unit region and a cut. The placer keeps every cell that
+# is no member out of a region, so the shared logic, lockup latches and
+# broadcast drivers around fill receive stood at its edges: with the edges
+# 1 um inside the cuts, 700 of fill receive's nets crossed them.
+export TOP_CUT_MARGIN      = 8
+# Control and status stands west of the channel between columns 0 and 1,
+# TOP_CUT_MARGIN from its middle and 2 x TOP_CSR_HALF_WIDTH wide: around the
+# channel, its own nets crossed that cut
 export TOP_CSR_HALF_WIDTH  = 20
 # Gap between the east end's region and the partitions' corners at the
 # spine's mouth: flush, the corners ran 25 edges over
 export TOP_EAST_CORNER     = 8.64
 # Height of the slot data buses' bands along the spine's edges (12.96 um
 # gave 64 edges against 57 for 8.64 um)
-export TOP_SLOT_BAND       = 8.64
+export TOP_SLOT_BAND       = 12.96
 
 # The rows within 4.32 um of the partitions' spine edges are left out,
 # where the wires of the partitions' pins turn into the spine. With 1.08 um,
@@ -181,6 +192,12 @@ export HOLD_PAD_SETUP_PS      = 30
 export HOLD_PAD_SETUP_KEEP    = 170
 export HOLD_KEEP_SETUP        = 170
 export HOLD_BRANCH_SETUP_KEEP = 170
+
+# Hold margin of the routed hold repair (make top-eco). Flat timing counts
+# the ports' hold from the mean arrival of the partitions' registers too,
+# which came about 2 ps earlier than the flow's view at FF: at 10 ps the
+# fill ports met +8.4 ps flat.
+export ECO_HOLD_MARGIN        = 13
 
 # Repair setup to 30 ps above the limit, the margin that flat timing
 # across the partitions is to keep at the ports.

@@ -78,11 +78,18 @@ foreach inst [$block getInsts] {
 
 # Mend the clock pins whose slew at SS is over ECO_CLOCK_SLEW_PS with a
 # stronger leaf buffer, which keeps them well inside the kit's 60 ps at TT.
+# ECO_CLOCK_BUFFERS widens the choice at the top, where the tree builder's
+# root buffers of the gated trees of fill receive and the east end drive
+# gates directly, over up to 270 um of wire.
 # A leaf that reaches gates far apart slows their edges most. The leaf's
 # wires stay for the router to finish at the new pins: routed anew, the
 # wire to the far gates came out longer and undid the gain.
 set db [ord::get_db]
 set leaf_sizes {BUFx4 BUFx8 BUFx12 BUFx16f BUFx24}
+set buffer_pattern clkbuf_leaf*
+if {[info exists ::env(ECO_CLOCK_BUFFERS)]} {
+  set buffer_pattern $::env(ECO_CLOCK_BUFFERS)
+}
 set resized {}
 set clock_pins [concat [all_registers -clock_pins] \
   [get_pins -quiet -of_objects [get_cells -quiet -filter "ref_name =~ ICG*"] -filter "lib_pin_name == CLK"]]
@@ -92,7 +99,7 @@ for {set round 0} {$round < 3} {incr round} {
     if {[get_property $pin slew_max] <= $::env(ECO_CLOCK_SLEW_PS)} continue
     foreach driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"] {
       set cell [get_property $driver instance]
-      if {[string match clkbuf_leaf* [get_full_name $cell]]} { dict set leaves [get_full_name $cell] 1 }
+      if {[string match $buffer_pattern [get_full_name $cell]]} { dict set leaves [get_full_name $cell] 1 }
     }
   }
   if {![dict size $leaves]} break
@@ -101,7 +108,7 @@ for {set round 0} {$round < 3} {incr round} {
     if {![regexp {^(BUFx[0-9]+f?)(_ASAP7_75t_[A-Z]+)$} [[$inst getMaster] getName] -> size flavour]
         || [lsearch $leaf_sizes $size] < 0} continue
     set next [lindex $leaf_sizes [expr {[lsearch $leaf_sizes $size] + 1}]]
-    if {$next eq ""} continue
+    if {$next eq "" || [$db findMaster $next$flavour] eq "NULL"} continue
     unset_dont_touch [get_cells $name]
     $inst swapMaster [$db findMaster $next$flavour]
     set_dont_touch [get_cells $name]

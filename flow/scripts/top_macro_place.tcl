@@ -123,9 +123,10 @@ set band $::env(TOP_SLOT_BAND)
 # Regions, each a list of boxes (x0 y0 x1 y1 in um):
 # - split: the west end and the spine's west end up to column 0's centre,
 #   beside the fetch pins on the west edge
-# - csr: control and status and the memory-test sequencer around the
-#   channel between columns 0 and 1, over the AXI and test pins
-# - fill: fill receive around the middle channel, under the fill pins
+# - csr: control and status and the memory-test sequencer in column 0's
+#   spine, west of the channel to column 1, over the AXI and test pins
+# - fill: fill receive in the spine of the columns TOP_FILL_COLUMNS, each
+#   box between the channels' middles, under the fill pins
 # - east: the window stages and the return buffer in the east end, beside
 #   the decode pins on the east edge
 # TOP_UNIT_PLAN places the window queue and the reassembly pointer: east
@@ -141,8 +142,8 @@ set east_south [list [expr {$east_edge + $corner_gap}] $core_lly $core_urx [expr
 set east_north [list [expr {$east_edge + $corner_gap}] [expr {$spine_top + $corner_gap}] $core_urx $core_ury]
 set regions [dict create \
   split [list $west_box [list $left [expr {$spine_bottom + $band}] [expr {[column_centre 0] - 8.0}] [expr {$spine_top - $band}]]] \
-  csr   [list [list [expr {[channel_centre 0] - $::env(TOP_CSR_HALF_WIDTH)}] [expr {$spine_bottom + $band}] [expr {[channel_centre 0] + $::env(TOP_CSR_HALF_WIDTH)}] [expr {$spine_top - $band}]]] \
-  fill  [list [list [expr {[channel_centre 1] - $::env(TOP_FILL_HALF_WIDTH)}] [expr {$spine_bottom + $band}] [expr {[channel_centre 1] + $::env(TOP_FILL_HALF_WIDTH)}] [expr {$spine_top - $band}]]] \
+  csr   [list [list [expr {[channel_centre 0] - $::env(TOP_CUT_MARGIN) - 2 * $::env(TOP_CSR_HALF_WIDTH)}] [expr {$spine_bottom + $band}] [expr {[channel_centre 0] - $::env(TOP_CUT_MARGIN)}] [expr {$spine_top - $band}]]] \
+  fill  [lmap column $::env(TOP_FILL_COLUMNS) {list [expr {[channel_centre [expr {$column - 1}]] + $::env(TOP_CUT_MARGIN)}] [expr {$spine_bottom + $band}] [expr {[channel_centre $column] - $::env(TOP_CUT_MARGIN)}] [expr {$spine_top - $band}]}] \
   east  [list $east_south $east_north]]
 
 # The slot data buses along the spine's edges, a region for each column:

@@ -41,10 +41,15 @@ set_io_pin_constraint -region "left:$spine_span" -pin_names [ports {ftq_*}]
 set_io_pin_constraint -region "right:$east_span" -pin_names [ports {dec_*}]
 
 # Fill beats come down on M7 over the north partitions to fill receive in
-# the middle of the spine: 270 pins at two M7 tracks each need 35 um
-set fill_half 24.0
-set_io_pin_constraint -region [format "top:%.3f-%.3f" [expr {$die_width / 2 - $fill_half}] \
-  [expr {$die_width / 2 + $fill_half}]] -pin_names [ports {fill_*}]
+# the spine of its columns: 270 pins at two M7 tracks each need 35 um, and
+# they spread over the middle of its boxes
+set fill_columns $::env(TOP_FILL_COLUMNS)
+set fill_west [[$block findInst "u_bank[expr {2 * [lindex $fill_columns 0]}]"] getBBox]
+set fill_east [[$block findInst "u_bank[expr {2 * [lindex $fill_columns end]}]"] getBBox]
+set fill_centre [expr {double([$fill_west xMin] + [$fill_east xMax]) / 2 / $dbu}]
+set fill_half [expr {24.0 * [llength $fill_columns]}]
+set_io_pin_constraint -region [format "top:%.3f-%.3f" [expr {$fill_centre - $fill_half}] \
+  [expr {$fill_centre + $fill_half}]] -pin_names [ports {fill_*}]
 
 # Each column's four scan chains enter and leave on the south edge under
 # the column, where the chains' top flops and partitions are. Scan outputs
@@ -62,17 +67,20 @@ for {set column 0} {$column < 4} {incr column} {
   lappend scan_ports {*}$names
 }
 
-# The AXI and other test ports reach the spine's southwest end through the
-# channel between columns 0 and 1 and over its sides: 118 pins need 15 um
-set south_half 12.0
+# The AXI and other test ports come up on M7 through the west half of the
+# channel between columns 0 and 1 and over partition 1's east edge, where it
+# has no pins, to control and status west of that channel: 118 pins need
+# 15 um. Over partition 1's fill pins they overflowed the spine's edge.
+set csr_centre [expr {$channel_middle - $::env(TOP_CUT_MARGIN) - $::env(TOP_CSR_HALF_WIDTH)}]
+set south_east $channel_middle
+set south_west [expr {$south_east - 16.0}]
 set south_ports {}
 foreach name [ports {axi_* tst_*}] {
   if {$name ne "tst_clk" && $name ni $scan_ports} { lappend south_ports $name }
 }
-set_io_pin_constraint -region [format "bottom:%.3f-%.3f" [expr {$channel_middle - $south_half}] \
-  [expr {$channel_middle + $south_half}]] -pin_names $south_ports
+set_io_pin_constraint -region [format "bottom:%.3f-%.3f" $south_west $south_east] -pin_names $south_ports
 
 # The core clock, its AXI phase and the reset enter at the southwest corner.
 # The test clock joins them there, beside the test clock mux.
 set_io_pin_constraint -region "bottom:0.500-4.500" -pin_names {clk clk_axi_en rst_n tst_clk}
-puts [format "pins: spine %s um, AXI and test pins around x = %.3f um" $spine_span $channel_middle]
+puts [format "pins: spine %s um, AXI and test pins from x = %.3f to %.3f um" $spine_span $south_west $south_east]

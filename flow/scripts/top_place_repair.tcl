@@ -8,10 +8,6 @@ set_dont_use $::env(DONT_USE_CELLS)
 source [file join [file dirname [info script]] spares.tcl]
 source [file join [file dirname [info script]] top_port_buffers.tcl]
 set ports [port_buffer_list]
-
-# Read the constraints again, so that the shift paths' exceptions find the
-# stitched flops and latches
-read_sdc $::env(TOP_SDC)
 estimate_parasitics -placement
 repair_timing_helper -setup -skip_buffer_removal
 check_port_buffers $ports

@@ -127,8 +127,13 @@ if {$mode eq "func"} {
     puts $cut_report $line
     puts "place report: $line"
   }
-  set line [format "busiest cut %d nets against %.0f tracks of a %.2f um spine with a quarter kept (%.0f%%); needs %.2f um" \
-    $busiest $usable $spine_um [expr {100.0 * $busiest / $usable}] [expr {$busiest / (44.0 * 0.75)}]]
+  # Size the spine for the busiest cut with a tenth of the kept tracks spare,
+  # rounded up to an odd multiple of 1.08 um (the partitions' 2.16 um grid)
+  set needed [expr {$busiest / (44.0 * 0.75 * 0.9)}]
+  set steps [expr {int(ceil($needed / 1.08))}]
+  if {$steps % 2 == 0} { incr steps }
+  set line [format "busiest cut %d nets against %.0f tracks of a %.2f um spine with a quarter kept (%.0f%%); needs %.2f um with a tenth spare, %.2f um on the grid" \
+    $busiest $usable $spine_um [expr {100.0 * $busiest / $usable}] $needed [expr {$steps * 1.08}]]
   puts $cut_report $line
   puts "place report: $line"
   proc path_slack {args} {
@@ -143,7 +148,9 @@ if {$mode eq "func"} {
       "requests to columns 2 and 3" [list -to [get_pins [concat {*}[lmap bank {4 5 6 7} {list u_bank$bank/req_valid u_bank$bank/req_row* u_bank$bank/req_block_id* u_bank$bank/req_seq*}]]]] \
       "chunk reads from column 0" [list -through [get_pins {u_bank0/slot_rdata* u_bank1/slot_rdata*}]] \
       "chunk reads from column 3" [list -through [get_pins {u_bank6/slot_rdata* u_bank7/slot_rdata*}]] \
-      "slot reads to column 0" [list -to [get_pins {u_bank0/slot_read u_bank1/slot_read}]]] {
+      "slot reads to column 0" [list -to [get_pins {u_bank0/slot_read u_bank1/slot_read}]] \
+      "slot enables to the bus registers" [list -from [get_cells {u_reasm.u_east.reads*}] \
+        -to [get_cells {u_reasm.u_east.even_slot* u_reasm.u_east.odd_slot*}]]] {
     set line [format "setup %-28s %s" $label [path_slack {*}$selection]]
     puts $cut_report $line
     puts "place report: $line"

@@ -118,20 +118,33 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
     set clock [[$inst findITerm CLK] getNet]
     if {$previous ne "" && $clock ne [[$previous findITerm CLK] getNet]} {
       set data [lockup $data [[$previous findITerm CLK] getNet] {*}[$previous getLocation]]
+      # Keep a latch between two flops of one unit in the unit's region,
+      # which the placer would otherwise push out to the region's edge
+      set group [$previous getGroup]
+      if {$group ne "NULL" && $group eq [$inst getGroup]} {
+        $group addInst [[lindex [$data getITerms] 0] getInst]
+      }
     }
     [$inst findITerm SI] connect $data
     set data [pin_net [$inst findITerm QN] "[$inst getName]_scan_q"]
     set previous $inst
   }
 
-  # Into the partition, and from its first chain to its second
+  # Into the partition, and from its first chain to its second. Both
+  # latches join the slot band over the partition's column, so that the
+  # placer keeps them at its pins: free, the entry latch went to the top's
+  # flops, up to 300 um away, and its half-cycle path to the partition
+  # missed setup in func, which times scan inputs at the core clock.
+  set band [$block findGroup "unit_slot_[expr {$chain / 4}]"]
   lassign [$first_in getAvgXY] found pin_x pin_y
   set data [lockup $data [[$previous findITerm CLK] getNet] $pin_x $pin_y]
+  if {$band ne "NULL"} { $band addInst [[lindex [$data getITerms] 0] getInst] }
   $first_in connect $data
   set data [$first_out getNet]
   $second_in disconnect
   lassign [$second_in getAvgXY] found pin_x pin_y
   set data [lockup $data [[$bank findITerm clk] getNet] $pin_x $pin_y]
+  if {$band ne "NULL"} { $band addInst [[lindex [$data getITerms] 0] getInst] }
   $second_in connect $data
   set west [lindex [[lindex $members 0] getLocation] 0]
   set east $west

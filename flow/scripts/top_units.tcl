@@ -54,6 +54,14 @@ proc sole_unit {inst} {
     }
     foreach load [$net getITerms] {
       if {[$load getInst] eq $inst} continue
+      # The partitions' fill pins count as fill receive's, so that the
+      # broadcast's drivers stand in its region and not at the die's middle
+      if {[[[$load getInst] getMaster] isBlock] && [string match fill_* [[$load getMTerm] getName]]} {
+        if {$unit ne "" && $unit ne "fill"} { return "" }
+        set unit fill
+        incr loads
+        continue
+      }
       set group [[$load getInst] getGroup]
       if {$group eq "NULL"} { return "" }
       set load_unit [regsub {^unit_} [$group getName] {}]
