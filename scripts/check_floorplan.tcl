@@ -313,7 +313,9 @@ foreach {master rule} [dict get $target macros] {
 }
 
 # Next elements of a scan chain from a net: scan inputs of flops, lockup
-# latches, partition scan inputs and scan output ports, through buffers
+# latches, partition scan inputs and scan output ports, through buffers.
+# Placement repair puts up to a few tens of repeaters on a chain's run from
+# its scan input port to the top's flops of the east end.
 proc scan_hops {net depth} {
   set hops {}
   foreach bterm [$net getBTerms] {
@@ -321,7 +323,7 @@ proc scan_hops {net depth} {
       lappend hops [list port $bterm]
     }
   }
-  if {$depth > 8} { return $hops }
+  if {$depth > 48} { return $hops }
   foreach iterm [$net getITerms] {
     if {![$iterm isInputSignal]} continue
     set inst [$iterm getInst]
