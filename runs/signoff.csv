@@ -31,16 +31,16 @@ ifu_top,bench_partial_window_rate_per_kcycle,500
 ifu_top,bench_window_rate_per_kcycle,1000
 ifu_top,bench_workload_end_ns,7383
 ifu_top,bench_workload_start_ns,2935
-ifu_top,cell_area_um2,7024.05
-ifu_top,core_area_um2,113164
-ifu_top,die_area_um2,116244
+ifu_top,cell_area_um2,6777.24
+ifu_top,core_area_um2,108638
+ifu_top,die_area_um2,111676
 ifu_top,excepted_endpoints,66
 ifu_top,exceptions,12
-ifu_top,hold_slack_ns,0.017335
+ifu_top,hold_slack_ns,0.009902
 ifu_top,max_delays_ns,1.111
 ifu_top,period_ns,1.111
-ifu_top,power_mw,268.194
-ifu_top,setup_slack_ns,0.047286
-ifu_top,synth_cells,25053
-ifu_top,timed_endpoints,75078
-ifu_top,wire_length_um,958330
+ifu_top,power_mw,266.484
+ifu_top,setup_slack_ns,0.055524
+ifu_top,synth_cells,26247
+ifu_top,timed_endpoints,74958
+ifu_top,wire_length_um,800060
