@@ -4,8 +4,8 @@ Release figures
 Every figure on this page comes from one run of ``make signoff``:
 
 ======  ============================
-run     c18, make signoff of 37e3ebc
-commit  37e3ebc
+run     c20, make signoff of b97a29d
+commit  b97a29d
 ======  ============================
 
 The page is generated: ``scripts/figures_page.py`` writes it from sign-off's
@@ -33,7 +33,7 @@ asynchronous inputs and memory test results are bounded by a maximum delay of
 level      period    setup slack  hold slack  timed ends  exceptions  excepted ends
 =========  ========  ===========  ==========  ==========  ==========  =============
 partition  1.111 ns  +273.6 ps    +14.8 ps    12,315      4           0
-top        1.111 ns  +47.3 ps     +17.3 ps    75,078      12          66
+top        1.111 ns  +55.5 ps     +9.9 ps     74,958      12          66
 =========  ========  ===========  ==========  ==========  ==========  =============
 
 Flat timing
@@ -46,12 +46,12 @@ Failing ends in all 24 figures: 0.
 =========  ======  ================  ===============  ============  ===========
 mode       corner  setup, registers  hold, registers  setup, ports  hold, ports
 =========  ======  ================  ===============  ============  ===========
-``func``   SS      +50.9 ps          +51.4 ps         +54.4 ps      +29.6 ps
-``func``   FF      +284.1 ps         +18.9 ps         +262.0 ps     +15.9 ps
-``bist``   SS      +50.9 ps          +51.4 ps         +54.4 ps      +29.6 ps
-``bist``   FF      +284.1 ps         +18.9 ps         +262.0 ps     +15.9 ps
-``shift``  SS      +4,548.5 ps       +51.4 ps         +624.2 ps     +30.1 ps
-``shift``  FF      +4,726.6 ps       +18.9 ps         +876.1 ps     +14.5 ps
+``func``   SS      +71.4 ps          +45.4 ps         +54.5 ps      +38.4 ps
+``func``   FF      +261.1 ps         +14.7 ps         +258.5 ps     +10.8 ps
+``bist``   SS      +71.4 ps          +45.4 ps         +54.5 ps      +38.4 ps
+``bist``   FF      +261.1 ps         +14.7 ps         +258.5 ps     +10.8 ps
+``shift``  SS      +4,513.7 ps       +45.4 ps         +542.5 ps     +35.6 ps
+``shift``  FF      +4,703.8 ps       +14.7 ps         +843.1 ps     +11.1 ps
 =========  ======  ================  ===============  ============  ===========
 
 Clock insertion and slew
@@ -66,12 +66,12 @@ figure                                         measured
 =============================================  =====================
 partition, clock pin to latest register        199.0 ps
 partition, register skew                       32.2 ps
-top, ``clk`` to the partition clock pins       382.7 to 385.8 ps
-top, ``clk`` to the partitions' registers      544.5 to 579.7 ps
-top, ``clk`` to the top's 11,073 registers     526.4 to 589.5 ps
-mean arrival, top's registers and partitions'  556.6 ps and 566.4 ps
-block, ``clk`` to the latest register          589.5 ps
-skew across the partitions' registers          35.2 ps
+top, ``clk`` to the partition clock pins       299.7 to 305.2 ps
+top, ``clk`` to the partitions' registers      467.0 to 505.7 ps
+top, ``clk`` to the top's 11,033 registers     338.8 to 523.3 ps
+mean arrival, top's registers and partitions'  488.1 ps and 491.2 ps
+block, ``clk`` to the latest register          523.3 ps
+skew across the partitions' registers          38.6 ps
 =============================================  =====================
 
 The worst clock slew is taken over the modes at each corner. In the partition
@@ -81,9 +81,9 @@ registers, latches, gates and macros and over every pin of the tree.
 ======  ===============  ===============  =========
 corner  partition, tree  top, clock pins  top, tree
 ======  ===============  ===============  =========
-SS      66.1 ps          59.7 ps          73.4 ps
-TT      45.7 ps          49.7 ps          56.8 ps
-FF      36.2 ps          46.6 ps          55.9 ps
+SS      66.1 ps          60.0 ps          77.3 ps
+TT      45.7 ps          54.8 ps          68.2 ps
+FF      36.2 ps          54.2 ps          64.1 ps
 ======  ===============  ===============  =========
 
 Area, cells and placement
@@ -92,14 +92,14 @@ Area, cells and placement
 Areas, synthesized cells and wire length come from sign-off, placed cells with
 spares and their ties from ``make vt-share``. The partition's utilization is
 53.24% at placement (``make check-floorplan``) and 54.16% routed (``make
-bank-measure``), and the top's aspect ratio is 1.900:1.
+bank-measure``), and the top's aspect ratio is 1.978:1.
 
 ===============  ============  ============  ============  ===========  ======  ===============  ===========
 level            die           core          cell area     synthesized  placed  spares and ties  wire
 ===============  ============  ============  ============  ===========  ======  ===============  ===========
 partition        9,051.73 um²  8,248.31 um²  1,022.23 um²  4,123        6,261   128              70,313.4 um
-top              116,244 um²   113,164 um²   7,024.05 um²  25,053       40,755  768              958,330 um
-block as placed                                                         90,843  1,792
+top              111,676 um²   108,638 um²   6,777.24 um²  26,247       39,209  768              800,060 um
+block as placed                                                         89,297  1,792
 ===============  ============  ============  ============  ===========  ======  ===============  ===========
 
 ``make top-place-report`` counts the nets whose pins lie on both sides of each
@@ -108,28 +108,29 @@ cut across the spine, on the placed top:
 ===============================  =======  =====
 cut                              x (um)   nets
 ===============================  =======  =====
-west end of the columns          19.008   160
-channel between columns 0 and 1  120.312  1,383
-channel between columns 1 and 2  226.584  1,337
-channel between columns 2 and 3  332.856  1,577
-east end of the columns          434.160  714
+west end of the columns          19.008   381
+channel between columns 0 and 1  120.312  1,197
+channel between columns 1 and 2  226.584  1,181
+channel between columns 2 and 3  332.856  1,055
+east end of the columns          434.160  732
 ===============================  =======  =====
 
-The busiest cut carries 1,577 nets against 1,675 tracks with a quarter kept
-(94%) and needs a spine of 47.79 um. The same report gives the worst setup
+The busiest cut carries 1,197 nets against 1,390 tracks with a quarter kept
+(86%) and needs a spine of 40.30 um. The same report gives the worst setup
 slack of the paths that the unit placement sets, at SS on placement
 parasitics:
 
-===========================  ===========
-paths                        setup slack
-===========================  ===========
-input ports to registers     +825.4 ps
-registers to output ports    +587.3 ps
-requests to columns 2 and 3  +202.2 ps
-chunk reads from column 0    +159.5 ps
-chunk reads from column 3    +493.0 ps
-slot reads to column 0       +291.4 ps
-===========================  ===========
+=================================  ===========
+paths                              setup slack
+=================================  ===========
+input ports to registers           +581.4 ps
+registers to output ports          +560.3 ps
+requests to columns 2 and 3        +155.0 ps
+chunk reads from column 0          +260.0 ps
+chunk reads from column 3          +682.1 ps
+slot reads to column 0             +238.3 ps
+slot enables to the bus registers  +107.4 ps
+=================================  ===========
 
 Global routing
 --------------
@@ -143,7 +144,7 @@ report, which must agree with the router's count of edges.
 level      edges over  tracks over
 =========  ==========  ===========
 partition  0           0
-top        51          52
+top        25          25
 =========  ==========  ===========
 
 Scan chains
@@ -158,17 +159,17 @@ partition chains.
 figure                           partition   top
 ===============================  ==========  =====================
 chains                           4           16
-flops in each chain              337 to 338  821 to 2,177
-level's own flops in each chain  337 to 338  147 to 1,502
-lockup latches                   245         1,370
+flops in each chain              337 to 338  1,280 to 1,282
+level's own flops in each chain  337 to 338  606 to 607
+lockup latches                   245         1,330
 chains failing the shift         0           0
-one load at 100 MHz                          2,177 cycles, 21.8 us
+one load at 100 MHz                          1,282 cycles, 12.8 us
 ===============================  ==========  =====================
 
 Power
 -----
 
-Sign-off's ``power`` check gives the partition 30.7 mW and the block 268.2 mW
+Sign-off's ``power`` check gives the partition 30.7 mW and the block 266.5 mW
 with the macros' estimates included. ``make power-workloads`` gives the
 standard cells alone at full load, idle and partial load (two banks busy), on
 the routed netlists with the workloads' activity, in mW and as a share of full
@@ -177,30 +178,30 @@ load:
 ======  ==========  =========  ============  ==============
 corner  level       full load  idle          partial load
 ======  ==========  =========  ============  ==============
-TT      partitions  16.289     0.113 (0.7%)  4.248 (26.1%)
-TT      top         28.327     0.709 (2.5%)  14.018 (49.5%)
-TT      block       44.616     0.823 (1.8%)  18.266 (40.9%)
-SS      partitions  13.132     0.280 (2.1%)  3.577 (27.2%)
-SS      top         23.297     1.113 (4.8%)  11.894 (51.1%)
-SS      block       36.429     1.393 (3.8%)  15.471 (42.5%)
+TT      partitions  16.289     0.113 (0.7%)  4.249 (26.1%)
+TT      top         27.239     0.723 (2.7%)  13.090 (48.1%)
+TT      block       43.527     0.836 (1.9%)  17.339 (39.8%)
+SS      partitions  13.132     0.280 (2.1%)  3.578 (27.2%)
+SS      top         22.183     0.967 (4.4%)  10.889 (49.1%)
+SS      block       35.315     1.247 (3.5%)  14.467 (41.0%)
 ======  ==========  =========  ============  ==============
 
 Static IR drop
 --------------
 
 Sign-off's ``ir`` check gives the worst rail of each level at full load: the
-partition 0.712%, the top 0.942% with the VDD pads at (10.5, 11) um, and
-1.654% for both (``make ir-sum``). ``make ir-offsets`` moves the bump array;
-with the worst offset the sum is 2.064%.
+partition 0.712%, the top 1.088% with the VDD pads at (10.5, 11) um, and
+1.800% for both (``make ir-sum``). ``make ir-offsets`` moves the bump array;
+with the worst offset the sum is 1.998%.
 
 ===================  ======
 VDD pad offset (um)  top
 ===================  ======
-(0, 0)               1.281%
-(10.5, 11)           0.942%
-(17.5, 15)           1.261%
-(17.5, 40)           1.352%
-(30, 30)             1.163%
+(0, 0)               1.285%
+(10.5, 11)           1.088%
+(17.5, 15)           1.160%
+(17.5, 40)           1.182%
+(30, 30)             1.165%
 ===================  ======
 
 Threshold voltage, clock gating and spares
@@ -215,8 +216,8 @@ eight partitions.
 level            SLVT   SLVT, no spares  flops behind gates  gated    gated, spares ungated
 ===============  =====  ===============  ==================  =======  =====================
 partition        0.00%  0.00%            1,349 of 1,349      100.00%  99.41%
-top's own        8.93%  9.11%            9,557 of 9,703      98.50%   98.01%
-block as placed  4.01%  4.09%            20,349 of 20,495    99.29%   98.75%
+top's own        5.51%  5.62%            9,557 of 9,703      98.50%   98.01%
+block as placed  2.42%  2.47%            20,349 of 20,495    99.29%   98.75%
 ===============  =====  ===============  ==================  =======  =====================
 
 ``make spare-check`` gives the clusters, their area as a share of the level's
@@ -227,7 +228,7 @@ cluster:
 level      clusters  area       share  farthest register  95th percentile
 =========  ========  =========  =====  =================  ===============
 partition  8         13.53 um²  1.32%  23.25 um           14.87 um
-top        48        81.18 um²  1.16%  31.42 um           14.78 um
+top        48        81.18 um²  1.20%  27.13 um           12.89 um
 =========  ========  =========  =====  =================  ===============
 
 Hold buffers on setup paths
@@ -241,7 +242,7 @@ signoff``, on its databases.
 level      paths with buffers  slack of the paths  buffers  delay
 =========  ==================  ==================  =======  ==========
 partition  1 of 100            262.8 to 285.0 ps   1        30.2 ps
-top        69 of 100           50.9 to 135.7 ps    196      7,225.1 ps
+top        22 of 100           58.6 to 95.7 ps     51       1,754.0 ps
 =========  ==================  ==================  =======  ==========
 
 Testbench

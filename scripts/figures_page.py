@@ -173,7 +173,8 @@ def floorplan(figures):
     paths = []
     for name, label in (("inputs", "input ports to registers"), ("outputs", "registers to output ports"),
                         ("requests_columns_23", "requests to columns 2 and 3"), ("reads_column_0", "chunk reads from column 0"),
-                        ("reads_column_3", "chunk reads from column 3"), ("slots_column_0", "slot reads to column 0")):
+                        ("reads_column_3", "chunk reads from column 3"), ("slots_column_0", "slot reads to column 0"),
+                        ("slot_enables", "slot enables to the bus registers")):
         paths.append((label, figures.text("ifu_top", f"place_setup_{name}_ps", "ps", sign=True)))
     return section(
         "Area, cells and placement",

@@ -176,7 +176,8 @@ def collect_cuts(build):
     build.add("ifu_top", "cut_busiest_spine_needed_um", needed, source)
     paths = {"input ports to registers": "inputs", "registers to output ports": "outputs",
              "requests to columns 2 and 3": "requests_columns_23", "chunk reads from column 0": "reads_column_0",
-             "chunk reads from column 3": "reads_column_3", "slot reads to column 0": "slots_column_0"}
+             "chunk reads from column 3": "reads_column_3", "slot reads to column 0": "slots_column_0",
+             "slot enables to the bus registers": "slot_enables"}
     for label, name in paths.items():
         (slack,) = build.search(source, rf"^setup {label} +{NUMBER} ps$", text)
         build.add("ifu_top", f"place_setup_{name}_ps", slack, source)
