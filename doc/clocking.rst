@@ -181,24 +181,24 @@ and would not see it.
 You list the trunk's stages on the routed top with ``make top-clock-trunk``.
 It gives every cell and net from ``clk`` to the latest partition clock pin
 and to the latest register of the top on each side of the centre, at SS with
-the late derate. The path to the latest partition pin before and after the
-change of release 1.4 is as follows:
+the late derate. The path to the latest partition pin in the release 1.3 run
+and in the release 1.4 run is as follows:
 
 =======================  ======================  =====  =========  ========  ======================  =====  =========  ========
-stage                    release 1.3             cell   wire       wire      trial k3                cell   wire       wire
+stage                    release 1.3             cell   wire       wire      release 1.4             cell   wire       wire
                                                  ps     um         ps                                ps     um         ps
 =======================  ======================  =====  =========  ========  ======================  =====  =========  ========
-``clk`` port                                            2.8        3.3                                      2.8        3.3
+``clk`` port                                            2.8        3.3                                      2.7        3.3
 port buffer              ``BUFx4`` LVT           26.7   0.8        0.1       ``BUFx4`` SLVT          22.9   0.8        0.1
 test clock mux           ``OA222x2`` LVT         48.0   1.1        0.2       ``OA222x2`` SLVT        39.8   1.1        0.3
-trunk, corner            ``BUFx16f`` LVT         27.0   124.8      14.2      ``BUFx16f`` SLVT        22.1   124.7      14.9
-trunk, west end          ``BUFx16f`` LVT         31.7   110.6      11.1      ``BUFx16f`` SLVT        25.9   110.7      11.5
-trunk, spine             ``BUFx16f`` LVT         31.0   110.8      15.6      ``BUFx16f`` SLVT        25.1   110.5      11.9
-spine centre             ``BUFx24`` LVT          42.0   215.2      17.0      ``BUFx24`` SLVT         32.9   214.6      16.1
-half buffer              ``BUFx16f`` LVT         39.7   191.6      11.8      ``BUFx16f`` SLVT        31.0   192.1      11.8
-partition gate           ``ICGx1`` RVT           34.4   1.2        0.1       ``ICGx1`` LVT           31.5   4.7        0.4
+trunk, corner            ``BUFx16f`` LVT         27.0   124.8      14.2      ``BUFx16f`` SLVT        22.1   120.4      14.0
+trunk, west end          ``BUFx16f`` LVT         31.7   110.6      11.1      ``BUFx16f`` SLVT        25.7   110.6      12.5
+trunk, spine             ``BUFx16f`` LVT         31.0   110.8      15.6      ``BUFx16f`` SLVT        25.5   111.0      13.2
+spine centre             ``BUFx24`` LVT          42.0   215.2      17.0      ``BUFx24`` SLVT         33.6   215.5      17.3
+half buffer              ``BUFx16f`` LVT         39.7   191.6      11.8      ``BUFx16f`` SLVT        31.4   174.1      10.8
+partition gate           ``ICGx1`` RVT           34.4   1.2        0.1       ``ICGx1`` LVT           32.4   5.5        0.4
 tree builder's buffer    ``BUFx4`` LVT           32.2   5.1        0.3       none
-total                    386.2 ps                312.6             73.6      301.6 ps                231.3             70.3
+total                    386.2 ps                312.6             73.6      305.1 ps                233.4             71.7
 =======================  ======================  =====  =========  ========  ======================  =====  =========  ========
 
 In release 1.3 the cells took four fifths of the insertion and the wires one
@@ -239,38 +239,37 @@ wire on the clock's first net and cost the fetch port paths their setup
 margin. The run record Closure at a request queue depth of 24, section Fetch
 and fill port paths, gives the path.
 
-The partition's figures come from ``make bank-measure`` in the run of
-``make signoff`` of release 1.3, since the partition is unchanged. The top's
-come from ``make top-clock-tree``, flat over all eight partitions, in trial
-k3 (``make top-final`` on branch k3):
+The partition's figures come from ``make bank-measure`` and the top's from
+``make top-clock-tree``, flat over all eight partitions, both in the release
+1.4 run (``make signoff`` of b97a29d); the partition is that of release 1.3:
 
 ============================================  ==============================================  ===============
 figure at SS, late, with derate               measured                                        limit
 ============================================  ==============================================  ===============
 partition, clock pin to latest register       199.0 ps                                        262.5 ps (plan)
 partition, register skew                      32.2 ps
-top, ``clk`` to the partition clock pins      298.9 to                                        315 ps (plan)
-                                              301.8 ps
-top, ``clk`` to the top's registers           333.4 to
-                                              534.6 ps
-block, ``clk`` to the latest register         534.6 ps                                        595 ps
-skew across the partitions' registers         35.9 ps                                         100 ps
-mean arrival, top's registers                 490.8 ps
-mean arrival, partitions' registers           488.5 ps                                        within 10 ps
+top, ``clk`` to the partition clock pins      299.7 to                                        315 ps (plan)
+                                              305.2 ps
+top, ``clk`` to the top's registers           338.8 to
+                                              523.3 ps
+block, ``clk`` to the latest register         523.3 ps                                        595 ps
+skew across the partitions' registers         38.6 ps                                         100 ps
+mean arrival, top's registers                 488.1 ps
+mean arrival, partitions' registers           491.2 ps                                        within 10 ps
                                                                                               of the top's
 ============================================  ==============================================  ===============
 
 The plan gave the top 300 ps (315 ps with derate) and the partition 250 ps
 (262.5 ps). Both shares now come out within their plans, and the latest
-register keeps 60.4 ps to the specification's 595 ps. The top's earliest
-registers (333.4 to 351.4 ps) are the 16 lockup latches behind the
-partition gates, and the others start at 460.2 ps.
+register keeps 71.7 ps to the specification's 595 ps. The top's earliest
+sinks are the lockup latches behind the partition gates' ``BUFx4``.
 The budgets and the wire behind them are derived in Floorplan and budgets,
 section Clock insertion. Clock slew stays within the Liberty and SDC limits
 at every corner and mode, and within the kit's 60 ps at clock pins at the
-typical corner. The worst is 45.7 ps in the partition and 55.4 ps in the
-flat top, at the splitter's unit gate, where it was 49.7 ps in release 1.3.
-The flat runs of the top read no parasitics for 1,178 drivers, the unused
+typical corner. The worst is 45.7 ps in the partition and 54.8 ps in the
+flat top, at the window queue's unit gate, in the release 1.4 run (49.7 ps
+in release 1.3). The flat runs of the top read no parasitics for 1,190
+drivers, the unused
 inverted carry outputs of full adders, none of which drives a load, and for
 the open outputs of the spare cells and the revision's tie-high cells, which
 are counted apart. The spare flops have their clock pins tied low, and the
@@ -343,10 +342,13 @@ branch kept together, and cuts that order evenly. Most of the top's flops lie
 in the east end, so they fill the chains of the eastern columns, and the
 flops along the spine fill those of the western ones. A chain whose flops lie
 east of its own column runs there from its scan input port and back to its
-partition, up to about 300 um each way. These runs are timed at the test
-clock (see Shift paths in the core clock's constraints below). One load at
+partition, up to about 300 um each way. These runs are timed at the core
+clock (see Shift paths at the core clock below). One load at
 100 MHz takes as many cycles as the longest chain has flops. The target is
-at most 1,345 flops in a chain, the mean of 1,281 plus 5%. The chain
+at most 1,345 flops in a chain, the mean of 1,281 plus 5%. In the release
+1.4 run chains 0, 8, 10, 12 and 14 hold 1,280 flops, chains 1 to 7 hold
+1,281 and chains 9, 11, 13 and 15 hold 1,282, so a load takes 1,282 cycles,
+12.8 us (Integration notes, section Scan and mode pins, splits each chain). The chain
 lengths, the top's own lockup latches and the time of one load are given in
 Release figures, section Scan chains. The shift simulation through every
 chain passes at both levels on the routed netlists (``make scan-shift``).
@@ -364,60 +366,34 @@ where a chain enters a partition, and a latch on the partition gate's output
 stands between the partition's two chains. ``tst_scan_en`` reaches all flops
 and gates and is buffered as a tree.
 
-Shift paths in the core clock's constraints
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+Shift paths at the core clock
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The layout flow reads the core clock's constraints with ``tst_scan_en``
-free, so that it repairs the hold of the shift paths. Without an exception
-it would also time their setup at 1.111 ns, a constraint that no mode has,
-and repair the long runs of the chains for it. The constraints therefore give
-the top's shift paths the setup time that ``shift`` gives them, counted in
-periods of the capturing clock and rounded down, and keep their hold at the
-default edge:
+free, so that it repairs the hold of the shift paths, and it times their
+setup at 1.111 ns. The ``func`` and ``bist`` modes of sign-off time them at
+1.111 ns too: they hold ``tst_scan_en`` at 0, but the timer keeps the scan
+flops' ``SI`` checks under that case analysis, so every path into a scan
+input is a core clock path in those modes as well as a test clock path in
+``shift``. The flow therefore keeps these paths at the core clock, and the
+balanced chains meet it by their placement:
 
-============================================  ============  ==============  ======================  ===============
-path                                          capturing     multiplier,     setup time in the core  setup time in
-                                              clock         setup and hold  clock's constraints     ``shift``
-============================================  ============  ==============  ======================  ===============
-flop to a scan input or a lockup latch        ``core_clk``  9 and 8         9,999 ps                10,000 ps
-lockup latch to a scan input or a partition   ``core_clk``  5 and 4         4,999.5 ps              5,000 ps
-``tst_scan_in`` to a scan input               ``core_clk``  7 and 6         7,277 ps inside         8,000 ps inside
-flop to a scan input or a lockup latch        ``axi_clk``   4 and 3         7,777 or 8,888 ps       10,000 ps
-lockup latch to a scan input                  ``axi_clk``   2 and 1         2,777.5 or 3,888.5 ps   5,000 ps
-============================================  ============  ==============  ======================  ===============
+- The top's flops of one chain are a run of the serpentine, so the paths
+  between them are short. A chain that runs from its scan input port to
+  the east end and back to its partition has its long wires on full-cycle
+  paths, from the port and from the last top flop to the entry latch.
+- The lockup latch where a chain enters its partition, and the one between
+  the partition's two chains, join the slot band region over the
+  partition's column during global placement, so they stand at the
+  partition's pins. Their half-cycle paths into the partition stay short.
 
-The exceptions hold for the following reasons:
-
-- A scan flop reads ``SI`` only while its ``SE`` pin is 1, and ``SE`` is
-  ``tst_scan_en``. ``func`` and ``bist`` hold ``tst_scan_en`` at 0, so in
-  them no value on ``SI`` reaches a flop, and any setup time on these paths
-  is a relaxation of a false path.
-- A lockup latch of the top drives only a scan input or a partition's
-  ``tst_scan_in``, wherever the placer puts it.
-- Only ``shift`` sets ``tst_scan_en`` to 1. In ``shift`` every flop and
-  latch runs on the 10 ns ``test_clk``, and the ``shift`` constraints time
-  these paths in full at both corners, without the exceptions.
-- Hold stays at the default edge, which is the edge that ``shift`` checks,
-  so the flow's hold repair of these paths serves ``shift``. From a lockup
-  latch the core clock's check is the stricter one (half of 1.111 ns against
-  half of 10 ns).
-- ``D`` and ``SE`` pins, the partitions' own paths and every path that
-  starts at a functional port keep their single cycle.
-
-On the release 1.3 layout the path from ``tst_scan_in[15]`` to
-``u_reasm.u_retbuf.output_entry[518]$_DFFE_PP_/SI`` had +200.2 ps of setup
-slack at SS without the exceptions and +6,866.2 ps with them, and +151.7 ps of
-hold slack in both cases. On the layout of trial k2 the path from
-``tst_scan_in[7]``, under column 1, to
-``u_reasm.u_retbuf.store[1][170]$_DFFE_PP_/SI`` in the east end had
--495.7 ps without the exceptions, +6,170.3 ps with them, and +6,891.5 ps in
-``shift``.
-
-Note that the placement steps of the flow do not see the exceptions. The
-flow's copy of the constraints is written at synthesis, before the scan flops
-and latches exist, so the setup repair after placement still times the shift
-paths at the core clock. The exceptions apply from the clock tree on, where
-the flow reads the constraints again.
+In a trial that left the entry latches free (trial 10 of the release 1.4
+closure record), the placer put them beside the top's flops in the east
+end, up to 300 um from the partition, and the flat ``func`` timing at SS
+missed by up to 238.8 ps on the path from ``scan_lockup_280`` to
+``u_bank1/u_reqq.entries[14][1]/SI``. With the latches in the band, the
+same path from ``scan_lockup_280`` has +100.0 ps in the layout of the
+release 1.4 run (flat, ``func``, SS).
 
 Lockup latches in the partition
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

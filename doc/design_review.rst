@@ -9,7 +9,10 @@ followed. Rows H1 to H5 come from a reading of release 1.0 and of its clean
 a reading of release 1.1, and were fixed in release 1.2, whose ``make
 signoff`` run is named "the release 1.2 run" below. Rows J1 to J4 come from
 a reading of release 1.2 and were taken up in release 1.3, whose ``make
-signoff`` run is "the release 1.3 run"; J2 stays open. Every fault was fixed,
+signoff`` run is "the release 1.3 run"; J2 stays open. Rows K1 to K4 come
+from a reading of release 1.3 and were taken up in release 1.4, whose
+``make signoff`` run is "the release 1.4 run"; the overflow in K1 stays
+open. Every other fault was fixed,
 and the last column names the testbench run (``+test=NAME``), assertion,
 model, script or run that covers the fix and its result.
 
@@ -391,6 +394,73 @@ a test mode or simulation.
        figures-page`` writes the page from sign-off's record and the own
        checks' record of the run, and fails on a missing report, an unread
        line or a figure it cannot place. Passed on the release 1.3 run.
+
+   * - K1
+     - The slot data buses crossed the busiest cut twice: the RTL merges
+       each row's slots in a chain, west to east, but synthesis rebuilt the
+       loop as a tree, banks 0 and 2 (1 and 3) over column 1 and the rest
+       over column 3. The cut between columns 2 and 3 carried 1,104 of its
+       1,577 nets, which set the spine's height, the die's area, the top's
+       wire and the overflow row.
+     - high
+     - Each column's qualify-and-merge is a module of its own
+       (``ifu_slot_merge``, commit cab317f) that synthesis keeps, so the
+       netlist is the chain of the RTL and the unit regions put each merge
+       in its column's slot band. The spine was sized again from the
+       measured busiest cut with a quarter of the kept tracks for detours
+       and a tenth of the rest spare (42.12 um, was 50.76 um), after the
+       unit regions were moved off the cuts (fill receive over columns 1
+       and 2, control and status west of the channel between columns 0 and
+       1).
+     - The release 1.4 run: the cut between columns 2 and 3 carries 1,055
+       nets and the busiest cut 1,197 (channel 0-1); the top is 470.016 x
+       237.6 um, 111,676 um2 (was 116,244), 1.978:1. The locked testbench
+       and sign-off's equivalence pass. Global routing leaves 25 gcell
+       edges over by 25 tracks (was 51 by 52), listed as pending
+       (Floorplan and budgets, section Congestion). Passed, with the
+       overflow open.
+   * - K2
+     - The scan chains held 824 to 2,177 flops, a load of 21.8 us, because
+       release 1.3 cut them by column after an even cut had missed the
+       flow's setup at the core clock.
+     - medium
+     - The stitch cuts the serpentine order of the top's flops evenly into
+       16 again. The ``func`` and ``bist`` modes time the scan inputs at
+       the core clock in sign-off (the timer keeps the ``SI`` checks under
+       the scan enable's case analysis), so the flow keeps that timing, and
+       the lockup latches where a chain enters its partition stand at the
+       partition's pins (they join the slot band over its column). Left
+       free, they went to the east end and missed ``func`` setup by 238.8
+       ps flat. Multicycle exceptions in the flow's constraints, which
+       would time these paths at the test clock, were tried (trial k2) and
+       left out, because sign-off's ``func`` mode still times them at
+       1.111 ns.
+     - The release 1.4 run: 16 chains of 1,280 to 1,282 flops, a load of
+       1,282 cycles (12.8 us at 100 MHz); ``make scan-shift`` passes on the
+       routed netlists; shift hold at FF +11.1 ps flat. Passed.
+   * - K3
+     - The latest register arrived at 589.5 ps against 595 ps, and the
+       top's share to the partition pins was 382.7 to 385.8 ps against a
+       plan of 300 ps.
+     - medium
+     - ``make top-clock-trunk`` lists the trunk's stages at SS: the cells
+       took 312.6 of the 386.2 ps and the wires 73.6 ps, already on M6 and
+       M7. The trunk's cells are SLVT, each partition gate drives its
+       partition's pin alone, the hand-built nets have twice the spacing,
+       and the partition gates are LVT again. The routed ECO may upsize
+       any buffer of the top's tree for clock-pin slew.
+     - The release 1.4 run: partition pins 299.7 to 305.2 ps, latest
+       register 523.3 ps, means 488.1 (top) and 491.2 ps (partitions),
+       skew 38.6 ps, TT clock-pin slew 54.8 ps. Passed.
+   * - K4
+     - Three pages gave release 1.2 figures without naming a run, after
+       J4 had found the documents in line with the release 1.3 run.
+     - low
+     - The figures that each release run changes are on one generated
+       page, Release figures (``make figures-page``), and the other pages
+       cite it or name their run. Row J4 now says what was read and what
+       was found afterwards.
+     - The release 1.4 run: the page written from its records. Passed.
 
 The architecture review also recomputed the following and found them sound:
 the cache mapping, the 276-bit slot of six 46-bit words, the latency (14

@@ -1,20 +1,20 @@
 Floorplan and budgets
 =====================
 
-The block is a rectangle of 470.016 x 247.32 um (116,244 um²), 1.90 to 1,
+The block is a rectangle of 470.016 x 237.6 um (111,676 um²), 1.98 to 1,
 with the eight bank partitions in two rows of four and the top's own logic
 in a spine between the rows and in a west end and an east end beside the
 columns. Fetch blocks enter at the west end, fill beats come down from the
-north edge to the middle of the spine, and windows leave at the east end. All east-west nets of the top run in the
-spine, because the partitions take M1 to M6 and M7 is vertical.
+north edge to fill receive over columns 1 and 2, and windows leave at the
+east end. All east-west nets of the top run in the spine, because the partitions take M1 to M6 and M7 is vertical.
 
 Sizes below come from the flow settings (``flow/ifu_bank/config.mk`` and
 ``flow/ifu_top/config.mk``), the macro and pin placement scripts
 (``flow/scripts/macro_place.tcl``, ``pins.tcl`` and ``top_macro_place.tcl``)
 and the runs named with them. Macro sizes, cell sizes and track pitches are
 read from the kit's LEF files. Figures of the final layouts on this page are
-those of the release 1.3 run of ``make signoff`` (build ``c18``, commit
-37e3ebc) unless the text names another run. The figures of the latest
+those of the release 1.4 run of ``make signoff`` (build ``c20``, commit
+b97a29d) unless the text names another run. The figures of the latest
 release's run are given in Release figures.
 
 Cells and area
@@ -36,11 +36,11 @@ swept to see what it moves (synthesis runs in ``build/h_bank/syn8``,
 
 The depth of 24 comes nearest to the planned size, so it was taken. Eight
 entries move the cell area by about 63 um², less than one point of the
-partition's utilization. In the release 1.3 run the routed partition holds
+partition's utilization. In the release 1.4 run the routed partition holds
 6,261 cells, taps, buffers and spares included, with
 1,022.2 um² of standard-cell area. The routed top holds
-40,755 cells of its own with
-7,024.0 um². These cells take about a quarter of the
+39,209 cells of its own with
+6,777.2 um². These cells take about a quarter of the
 rows of the spine and the ends, so the spine's height is set by its wiring,
 not by its cells.
 
@@ -65,7 +65,7 @@ The width is set by the specification's utilization of 54%, within one
 percentage point, measured when the partition is placed. The macros' outlines
 (3,422 um²) and the placed cells, taps and spares fill
 53.24% of a 92.016 um core at placement and
-54.16% once routed in the release 1.3 run (Release figures, section Area,
+54.16% once routed in the release 1.4 run (Release figures, section Area,
 cells and placement). One more site step (92.448 um)
 gave 52.8% at placement, and the floorplan check of that run failed, so the
 core cannot be wider. A narrower core would take the channels below the
@@ -131,7 +131,7 @@ straps.
 Top outline
 -----------
 
-The die is 470.016 x 247.32 um (116,244 um²), 1.900 to 1, and the core lies
+The die is 470.016 x 237.6 um (111,676 um²), 1.978 to 1, and the core lies
 2.16 um inside it.
 
 =========  ====================================================  ==========
@@ -139,7 +139,7 @@ direction  parts                                                 size (um)
 =========  ====================================================  ==========
 width      the west end of 19.008, 4 partitions of 96.336,       470.016
            3 channels of 9.936, the east end of 35.856
-height     2 partitions of 93.96, the spine of 50.76, 2 margins  247.32
+height     2 partitions of 93.96, the spine of 42.12, 2 margins  237.6
            of 4.32
 =========  ====================================================  ==========
 
@@ -148,11 +148,11 @@ die area goal is 124,000 um², the outline that 2 to 1 gives at the
 partitions' height. The height is fixed by parts that cannot shrink: the
 partitions are nearly square, since at 54% utilization their core is about
 as wide as the 84 um data RAMs are tall, and the spine's height comes from
-the nets that cross it (see Spine height). At 247.32 um, 1.90 to 1 takes
-469.9 um; the width is the next multiple of the site width, 470.016 um
-(1,088 sites). A wider die would give area away: the ends hold the units
-that the data flow puts there with room to spare (see Unit placement).
-``make check-floorplan`` holds the die to 1.90 to 2.10 and to the goal.
+the nets that cross it (see Spine height). The width is the columns and the
+two ends, and at 237.6 um it gives 1.978 to 1. A narrower east end would
+give up the room of the window stages and the return buffer, whose region
+already takes most of it (see Unit placement). ``make check-floorplan``
+holds the die to 1.90 to 2.10 and to the goal.
 
 The width beyond the columns goes to the ends. The west end is 19.008 um,
 the least that leaves its rows the 14 um that the tap rule needs beside the
@@ -170,13 +170,13 @@ bank   row    column  die origin (um)       orientation
 3      south  1       (125.280, 4.32)       ``R0``
 5      south  2       (231.552, 4.32)       ``R0``
 7      south  3       (337.824, 4.32)       ``R0``
-0      north  0       (19.008, 149.04)      ``MX``
-2      north  1       (125.280, 149.04)     ``MX``
-4      north  2       (231.552, 149.04)     ``MX``
-6      north  3       (337.824, 149.04)     ``MX``
+0      north  0       (19.008, 140.40)      ``MX``
+2      north  1       (125.280, 140.40)     ``MX``
+4      north  2       (231.552, 140.40)     ``MX``
+6      north  3       (337.824, 140.40)     ``MX``
 =====  =====  ======  ====================  ===========
 
-The spine runs from y = 98.28 to 149.04 um. Column ``k`` has its partitions'
+The spine runs from y = 98.28 to 140.40 um. Column ``k`` has its partitions'
 clock pins at x = 67.164 + 106.272k um (67.164, 173.436, 279.708 and
 385.980 um), on the spine's edges. The top's cells have the spine and the
 two ends at full height; the channels (5.6 um of rows between the halos)
@@ -195,23 +195,38 @@ unit                            region                                          
 ==============================  ===============================================  ==========================================
 splitter and request issue      the west end, and the spine from column 0's      beside the fetch pins on the west edge;
 (``u_split``)                   west edge to 8 um short of its centre            the requests fan out east to all columns
-control and status, memory      the spine around the channel between columns     over the AXI and test pins on the south
-test (``u_csr``, ``u_bist``)    0 and 1, 40 um wide                              edge around that channel
-fill receive (``u_fill``)       the spine around the middle channel, 170 um      under the fill pins on the north edge over
-                                wide                                             banks 2 and 4; its broadcast goes both ways
+control and status, memory      column 0's spine, from 48 to 8 um west of the    over the AXI and test pins on the south
+test (``u_csr``, ``u_bist``)    middle of the channel to column 1                edge, which come up over partition 1's east
+                                                                                 edge and the channel, clear of its pins
+fill receive (``u_fill``)       the spine of columns 1 and 2, each box 8 um      under the fill pins on the north edge over
+                                inside the middles of the channels around it     banks 2 and 4; its broadcast goes both ways
 window queue, reassembly        the east end, north and south of the spine's     beside the decode pins on the east edge;
 pointer, window stages and      height, 8.64 um clear of the partitions'         the window's data stays in the east end
 return buffer (``u_reasm``)     corners
-slot data buses                 the spine's edges over column ``k``, 8.64 um     the bus of each row ORs its partitions'
-                                high: the north edge for the even (north)        slots on its way east, so each cut carries
-                                partitions, the south edge for the odd ones      the buses once
+slot data buses                 the spine's edges over column ``k``, 12.96 um    the bus of each row is a chain that merges
+                                high: the north edge for the even (north)        its partitions' slots column by column on
+                                partitions, the south edge for the odd ones      its way east, so each cut carries it once
 ==============================  ===============================================  ==========================================
 
 A unit's registers join its region by their names. Synthesis names logic
 cells flatly, so a cell joins a region when all of its loads are the unit's
 members or the ports of its pin edge; the port buffers join their edge's
-unit. A cell of the slot data buses joins the column of the easternmost
-partition in its fan-in. Cells shared between units, the tree, repair and
+unit, and the partitions' fill pins count as fill receive's, so that the
+broadcast's drivers stand in its region. A cell of the slot data buses joins
+the column of the easternmost partition in its fan-in. Synthesis keeps each
+column's merge as a module of its own (``ifu_slot_merge``), so that the
+buses stay chains: flattened in release 1.3, the merges became trees whose
+partial buses crossed the cut between columns 2 and 3 twice. The scan
+stitch puts a lockup latch between two flops of one unit into the unit, and
+the latches where a chain enters its partition into the slot band over the
+partition's column.
+
+No region crosses a cut between columns. The placer keeps every cell that is
+not a member out of a region, so the cells around a region stand at its
+edges: with fill receive's region 1 um inside the cuts, its broadcast drivers
+and its chains' latches stood on them, and 700 of its nets crossed the cut
+between columns 1 and 2. The regions stand 8 um inside the cuts
+(``TOP_CUT_MARGIN``). Cells shared between units, the tree, repair and
 the partitions' column logic join none. The regions serve the global
 placement alone and are released before repair, because the placer keeps
 every cell that is not a member out of a region: held longer, repair
@@ -251,59 +266,75 @@ first placement of release 1.0, with a 37.8 um spine, crossed the cuts
 between columns with 1,438, 1,316 and 1,555 nets, and the spine was sized
 from that: with a quarter of the tracks kept for detours, 1,555 / (0.75 x
 44.0) = 47.1 um, then 50.76 um once the partitions grew to their final width
-(run record Closure at a request queue depth of 24).
+(run record Closure at a request queue depth of 24). Release 1.4 sized it
+again from its own cuts, as below.
 
-At the 2:1 outline the placement report counts the nets whose pins lie on
-both sides of each cut (``make top-place-report``, ``place_cuts.txt``). In
-the release 1.3 run:
+The placement report counts the nets whose pins lie on both sides of each
+cut (``make top-place-report``, ``place_cuts.txt``). Release 1.3 and the
+release 1.4 run compare as follows:
 
-==================================  ==========  ==========
-cut                                 x (um)      nets
-==================================  ==========  ==========
-west end of the columns             19.008      160
-channel between columns 0 and 1     120.312     1,383
-channel between columns 1 and 2     226.584     1,337
-channel between columns 2 and 3     332.856     1,577
-east end of the columns             434.160     714
-==================================  ==========  ==========
+==================================  ==========  ===========  ===========
+cut                                 x (um)      release 1.3  release 1.4
+==================================  ==========  ===========  ===========
+west end of the columns             19.008      160          381
+channel between columns 0 and 1     120.312     1,383        1,197
+channel between columns 1 and 2     226.584     1,337        1,181
+channel between columns 2 and 3     332.856     1,577        1,055
+east end of the columns             434.160     714          732
+==================================  ==========  ===========  ===========
+
+In release 1.3 the cut between columns 2 and 3 carried both slot data buses
+twice, 1,104 of its nets, because synthesis had built each bus as a tree.
+Each bus is now a chain (see Unit placement) and crosses every cut between
+columns once, 276 nets a row, 552 for both. The fill broadcast (256 data
+nets and its controls) crosses every cut once too, and the requests from
+the splitter cross the cuts east of it. The west end's cut rose because the
+balanced scan chains run from their ports to the east end and back.
+
+Each cut must fit in the tracks that the router keeps, with a quarter kept
+for detours and at least a tenth of the rest spare, so a cut of N nets needs
+a spine of at least N / (0.9 x 0.75 x 44.0) um. For the busiest cut of the
+release 1.4 run, 1,197 nets, that is 40.3 um. The next odd multiple of 1.08 um, which keeps the partitions on their grid, is
+42.12 um, where the cut takes 86% of the 1,390 kept tracks. The trials of
+release 1.4 crossed the busiest cut with 1,197 to 1,240 nets, which all fit
+42.12 um, and none fits 39.96 um with a tenth spare (run record Release
+1.4, section Slot bus chains).
 
 At SS on placement parasitics the same report gives the paths that the unit
-placement sets: input ports to registers +825.4 ps, registers to output
-ports +587.3 ps, requests to columns 2 and 3 +202.2 ps, chunk reads from
-column 0 +159.5 ps and from column 3 +493.0 ps, and slot reads to column 0
-+291.4 ps.
-
-The cut between columns 2 and 3 is the busiest. It carries both slot data
-buses twice, 1,104 nets: synthesis built each bus as a tree, banks 0 and 2
-(1 and 3) combined over column 1 and the rest over column 3, so the partial
-bus from column 1 and the slots of bank 4 (5) both cross it. The fill
-broadcast (256 data nets and its controls) and the requests to column 3
-make most of the rest. The busiest cut, 1,577 nets against 1,675 tracks with a quarter kept (94%), needs 47.8 um; the next odd
-multiple of 1.08 um, 48.6 um, would leave about 1% of the kept quarter. The
-spine stays at 50.76 um. A 52.92 um spine (474.336 x 249.48 um) was tried
-and ran 85 gcell edges over in global routing, against 54 at 50.76 um in a
-trial otherwise the same, so the height is not what limits the overflow
-now (see Congestion).
+placement sets. Release figures gives them for the latest run (section
+Area, cells and placement). Against release 1.3, the chunk reads from
+column 0 to the east end went from +159.5 to +260.0 ps and from column 3 from +493.0 to
++682.1 ps. The slot enables, from the east end's read registers to each
+column's merge and back to the bus registers, have +107.4 ps.
 
 Congestion
 ----------
 
-In the release 1.3 run, global routing of the top ends with 51 gcell
-edges over the router's adjusted capacity, by 52 tracks, counted once for
-each routing layer in the top's global route log. They lie along the
-spine's edges at the x of the partitions' pin groups, where the pins' wires
-turn into the spine, as in release 1.2 (90 edges) and in the release's first
-design, 406608e (63 edges). Detailed routing of the
-top ends with 0 violations. The trials of release 1.3 ranged from 18 to 85
-edges between settings that change little, so no setting below about 60
-edges could be judged; they are in the run record Release 1.3, section
-Global routing. The edges stay listed as pending.
+In the release 1.4 run, global routing of the top ends with 25 gcell edges
+over the router's adjusted capacity, by 25 tracks (3 on M2, 21 on M4 and 1
+on M6, each edge counted once for each routing layer in the top's global
+route log). None of them is short of real tracks, and detailed routing of
+the top ends with 0 violations. They lie in three places, all within about
+15 um of the spine's south edge:
+
+- at x = 101 to 102 um, beside partition 1's fill pins, where the AXI and
+  test pins' wires turn west into control and status,
+- at x = 133 to 204 um, in the west box of fill receive, where the odd slot
+  bus, the fill broadcast to the south row and the partitions' pin escapes
+  share the south band,
+- at x = 269 um, over partition 5's slot pins.
+
+In release 1.3 there were 51 edges along both spine edges. The trials of
+release 1.4 ranged from 6 to 54 edges between settings that change little
+(run record Release 1.4), and the slot bands' height was the one setting
+with a clear effect: 54 edges with 6.48 um bands, 21 to 52 with 10.8 um and
+6 to 45 with 12.96 um. The edges stay listed as pending.
 
 Global routing of the partition ends with no gcell edge over the adjusted
 capacity, and detailed routing with 0 violations.
 
 ``runs/ifu_top_congestion.png`` and ``runs/ifu_bank_congestion.png`` show
-the edges of the release 1.3 run (``make congestion-maps``, which draws the
+the edges of the release 1.4 run (``make congestion-maps``, which draws the
 router's congestion report; that report merges an edge's layers).
 ``ifu_bank_congestion_depth16.png`` and ``ifu_top_congestion_depth16.png``
 show the depth-16 layouts of release 1.0.
@@ -361,22 +392,22 @@ plan split it between the levels as follows:
 =============================================  ===========  ============  ==============================================
 share                                          plan, SS     with derate   measured, SS late
 =============================================  ===========  ============  ==============================================
-top, ``clk`` to the partition clock pins       300 ps       315 ps        382.7 to
-                                                                          385.8 ps
+top, ``clk`` to the partition clock pins       300 ps       315 ps        299.7 to
+                                                                          305.2 ps
 partition, clock pin to registers              250 ps       262.5 ps      199.0 ps (latest)
-total, ``clk`` to the latest register          550 ps       577.5 ps      579.7 ps (partitions),
-                                                                          589.5 ps (top)
+total, ``clk`` to the latest register          550 ps       577.5 ps      505.7 ps (partitions),
+                                                                          523.3 ps (top)
 =============================================  ===========  ============  ==============================================
 
-The top's share runs over its plan and the partition's under it, and the
-total is what the limit binds. The partition figure comes from
-``scripts/clock_insertion.tcl`` and the top figures from
-``scripts/top_clock_tree.tcl``, flat over all eight partitions, both run by
-``make signoff`` of release 1.3. The top's own registers hang on roots on
-the spine's centre net, and their latest (589.5 ps) is the block's latest.
-The partition gates are the slowest ``ICGx1``, which keeps the partitions'
-registers level with the top's (mean 566.4 against 556.6 ps). The skew
-across the partitions' registers is 35.2 ps against a limit of 100 ps. The tree itself is
+Both shares come out within their plans, and the total is what the limit
+binds. The partition figure comes from ``scripts/clock_insertion.tcl`` and
+the top figures from ``scripts/top_clock_tree.tcl``, flat over all eight
+partitions, both run by ``make signoff`` of release 1.4. The top's own
+registers hang on roots on the spine's centre net, and their latest
+(523.3 ps) is the block's latest. The partition gates are LVT ``ICGx1``,
+which keeps the partitions' registers level with the top's (mean 491.2
+against 488.1 ps). The skew across the partitions' registers is 38.6 ps
+against a limit of 100 ps. The tree itself is
 described in Clocking, reset and scan, section Clock tree.
 
 Static IR drop
@@ -390,15 +421,15 @@ the limit is shared between them:
 =========  ========  ======================================================  ====================================
 level      limit     path                                                    measured
 =========  ========  ======================================================  ====================================
-top        1.6%      bumps, M9 and M8 straps, M7 straps down to the          0.942%
+top        1.6%      bumps, M9 and M8 straps, M7 straps down to the          1.088%
                      partitions' M6 pins
 partition  0.8%      M6 straps to the M1 and M2 rails                        0.712%
-total      2.4%                                                              1.654%
+total      2.4%                                                              1.800%
 =========  ========  ======================================================  ====================================
 
 The top takes two thirds, because its straps carry the current of all eight
 partitions and the spine. The drops come from the sign-off runs of the
-release 1.3 run with the workload's activity, and ``scripts/ir_sum.tcl`` adds
+release 1.4 run with the workload's activity, and ``scripts/ir_sum.tcl`` adds
 them. Release figures, section Static IR drop, gives them for the latest run. They rest on the
 macro power below and on typical-only macro views, so they are estimates.
 

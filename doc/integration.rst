@@ -13,7 +13,7 @@ Placement
 ---------
 
 The block is hardened as one layout, ``ifu_top``, with its eight bank
-partitions inside. Its outline is 470.016 x 247.32 um (116,244 um², 1.90
+partitions inside. Its outline is 470.016 x 237.6 um (111,676 um², 1.98
 to 1), derived in Floorplan and budgets, section Top outline. Place every
 copy as drawn (``R0``), with its origin on the chip's tracks of M4, M6 and
 M7, so that the pins fall on tracks. The sign-off covers this orientation
@@ -25,7 +25,7 @@ whole outline and take the chip's bumps directly, so the chip must not route
 over the block on any layer.
 
 Inside the outline the partitions stand in two rows of four, 96.336 x
-93.96 um each, with 9.936 um channels between the columns, the 50.76 um
+93.96 um each, with 9.936 um channels between the columns, the 42.12 um
 spine between the rows, a west end of 19.008 um and an east end of
 35.856 um beside the columns. You need their places
 to locate a failing bank (see Memory test):
@@ -85,21 +85,20 @@ bump to cell:
 level                limit     path                                              measured
 ===================  ========  ================================================  ==================================
 partition            0.8%      M6 straps to the M1 and M2 rails                  0.712%
-top, nominal place   1.6%      bumps, M9 and M8 straps, M7 straps down to the    0.942%
+top, nominal place   1.6%      bumps, M9 and M8 straps, M7 straps down to the    1.088%
                                partitions' M6 pins
-top, worst offset    1.6%      as above                                          1.352%
-sum, nominal place   2.4%                                                        1.654%
-sum, worst offset    2.4%                                                        2.064%
+top, worst offset    1.6%      as above                                          1.285%
+sum, nominal place   2.4%                                                        1.800%
+sum, worst offset    2.4%                                                        1.997%
 ===================  ========  ================================================  ==================================
 
 The partition's drop and the top's drop at the nominal place come from the
-sign-off runs of ``make signoff`` of release 1.3 (``build/signoff/ifu_bank`` and
+sign-off runs of ``make signoff`` of release 1.4 (``build/signoff/ifu_bank`` and
 ``build/signoff/ifu_top``), and ``make ir-sum`` adds them. The worst offset
 comes from the ir offsets runs (``scripts/ir_offsets.sh``), which move the
 array over the block and repeat the top's power and IR checks at each place.
-Their worst case has the VDD pads at x0 = 17.5 and
-y0 = 40 um, where the drop peaks on VDD at the northeast corner of the east
-end. All drops are static, with ideal supplies
+Their worst case has the VDD pads at x0 = 0 and
+y0 = 0 um, where the drop peaks on VDD at partition 1 in the southwest. All drops are static, with ideal supplies
 at the pads, so the drop in the package and the bumps comes on top. They are
 estimates, because they rest on the estimated power of the macros (see
 Estimates).
@@ -117,18 +116,18 @@ held in the west end's lowest rows, and a trunk carries it to the middle of
 the spine.
 The tree is described in Clocking, reset and scan, section Clock tree. The
 top clock tree check of ``make signoff`` (``make top-clock-tree``) measured,
-at SS with the 5% late derate, in the release 1.3 run (Release figures,
+at SS with the 5% late derate, in the release 1.4 run (Release figures,
 section Clock insertion and slew, gives the latest run):
 
 =======================================  ==============================================  ========
 path from ``clk``                        measured                                        limit
 =======================================  ==============================================  ========
-to the partitions' clock pins            382.7 to
-                                         385.8 ps
-to the top's own registers               526.4 to
-                                         589.5 ps
-to the latest register of the block      589.5 ps                                        595 ps
-skew across the partitions' registers    35.2 ps                                         100 ps
+to the partitions' clock pins            299.7 to
+                                         305.2 ps
+to the top's own registers               338.8 to
+                                         523.3 ps
+to the latest register of the block      523.3 ps                                        595 ps
+skew across the partitions' registers    38.6 ps                                         100 ps
 =======================================  ==============================================  ========
 
 The chip's clock spine must deliver ``clk`` to the pin at 0.9 GHz with a slew
@@ -342,21 +341,11 @@ them.
 item                   value
 =====================  ==================================================================
 chains                 16 (``tst_scan_in[15:0]`` to ``tst_scan_out[15:0]``)
-
-The lengths come from the scan stitch of the layout flow in ``make
-signoff``, and ``make scan-shift`` shifts a pattern through every chain of
-the routed netlists. Release figures, section Scan chains, gives the flops in
-each chain, the top's own flops in each, the lockup latches and the time of
-one load at 100 MHz for the latest release's run. A chain can invert its data, depending on the scan
-=======
 flops in each chain    1,280 to 1,282
 top's own flops        606 or 607 in each chain
-partition chains       337 to 338
-                       flops, two in each top chain
-lockup latches         1,329 in the top,
-                       245 in each partition
-one load               1,282 ``tst_clk`` cycles,
-                       12.8 us at 100 MHz
+partition chains       337 to 338 flops, two in each top chain
+lockup latches         1,330 in the top, 245 in each partition
+one load               1,282 ``tst_clk`` cycles, 12.8 us at 100 MHz
 =====================  ==================================================================
 
 Each chain holds:
@@ -382,9 +371,11 @@ chain  top's flops  partition flops (partition)     all flops
 15     607          675 (``u_bank7``)               1,282
 =====  ===========  ==============================  ==========
 
-The figures are those of trial k2 (``make top-final`` on branch k2). The
-lengths come from the scan stitch of the layout flow, and ``make scan-shift`` shifts a pattern through every chain of
-the routed netlists. A chain can invert its data, depending on the scan
+The figures are those of the release 1.4 run (``make signoff``), and Release
+figures, section Scan chains, gives them for the latest run. The lengths
+come from the scan stitch of the layout flow, and ``make scan-shift``
+shifts a pattern through every chain of the routed netlists. A chain can
+invert its data, depending on the scan
 flops' ``QN`` taps and the inverters that repair left on it. ``make
 scan-shift`` writes the length and polarity of each chain to
 ``build/checks/scan_top/chains.args``, and your patterns must use them.
@@ -557,8 +548,8 @@ placed spares to ``spares.txt`` beside its final database, and
 ``make spare-check`` compares the final layout with that record.
 
 Every register of the partition lies within 23.3 um of a cluster (95th
-percentile 14.9 um), and every register of the top within 31.4 um (14.8 um;
-release 1.3 run).
+percentile 14.9 um), and every register of the top within 27.1 um (12.9 um;
+release 1.4 run).
 A spare gate that drives a net to a register 25 um away and back sees about
 50 um of M2 or M3 wire, some 9 fF and 2.3 kOhm by the platform's layer
 values, which adds roughly 10 ps of wire delay and keeps a ``NAND2x1``'s

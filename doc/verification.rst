@@ -55,7 +55,7 @@ so the request queue is never full and the credits never run out
 =================================  ========================================  ======================================
 figure                             result                                    run
 =================================  ========================================  ======================================
-twelve runs on the RTL             all pass                                  release 1.3 run of ``make signoff``,
+twelve runs on the RTL             all pass                                  release 1.4 run of ``make signoff``,
                                                                              group bench, ``build/signoff/ifu_top``
 window rate, ``workload``          1,000                                     same (at least 1,000)
 first window latency               12 cycles                                 same (target at most 16)
@@ -209,7 +209,7 @@ Project scripts
 
 These scripts in ``scripts/`` measure targets that sign-off does not judge.
 ``make signoff`` runs all of them on the final layouts, and the figures are
-those of its release 1.3 run. Release figures gives every figure of these
+those of its release 1.4 run. Release figures gives every figure of these
 scripts for the latest release's run.
 
 =======================  ===============================  =================  ==================================================
@@ -222,27 +222,27 @@ script                   measures                         limit              las
                                                                              36.2 ps FF
 ``utilization.tcl``      cells, taps and macros over      54%, within 1      54.16%
                          the core                         point
-``vt_share.tcl``         share of SLVT cells: partition,  32%                0.0%, 9.1%,
-                         top's own, block as placed                          4.1%
+``vt_share.tcl``         share of SLVT cells: partition,  32%                0.0%, 5.6%,
+                         top's own, block as placed                          2.5%
 ``gated_flops.tcl``      flops behind a clock gate,       at least 92%       99.4% partition,
                          spare flops as ungated                              98.0% top,
-                                                                             98.7% block
+                                                                             98.8% block
 ``check_floorplan.tcl``  die, utilization, keepouts,      each level's       15 of 15 partition
                          pin edges, macro orientation,    targets            items, 20 of 20 top
                          scan chains of a placed level                       items
-``top_clock_tree.tcl``   flat insertion to every          595 ps, 100 ps     589.5 ps,
-                         register, skew across                               35.2 ps
+``top_clock_tree.tcl``   flat insertion to every          595 ps, 100 ps     523.3 ps,
+                         register, skew across                               38.6 ps
                          partitions
-``top_clock_slew.tcl``   flat clock slew, every corner    Liberty, SDC, and  49.7 ps at TT pins
+``top_clock_slew.tcl``   flat clock slew, every corner    Liberty, SDC, and  54.8 ps at TT pins
                          and mode                         60 ps at TT pins
-``top_flat_timing.tcl``  flat setup and hold between      0 ps               +50.9 ps SS, +18.9 ps FF
-                         registers and at the ports                          registers; +54.4 ps SS,
-                                                                             +14.5 ps FF ports
-``power_workloads.sh``   idle and partial power as        15% and 45%        1.8% and
-                         shares of full load                                 40.9% at TT
+``top_flat_timing.tcl``  flat setup and hold between      0 ps               +71.4 ps SS, +14.7 ps FF
+                         registers and at the ports                          registers; +54.5 ps SS,
+                                                                             +10.8 ps FF ports
+``power_workloads.sh``   idle and partial power as        15% and 45%        1.9% and
+                         shares of full load                                 39.8% at TT
 ``scan_shift.sh``        chain trace and shift through    every bit          20,495 flops on 16
                          every chain                                         chains, all pass
-``ir_sum.tcl``           static IR drop of both levels    2.4%               1.654%
+``ir_sum.tcl``           static IR drop of both levels    2.4%               1.800%
 ``spare_report.tcl``     spares, spare ties and revision  as placed          both levels as
                          cells against their placement's                     recorded
                          record
@@ -488,5 +488,4 @@ Not run or weak
   figures, section Global routing). They stay a listed miss.
 - The gate-level runs are not a landing step.
 - DRC ran on a sample of windows at each level (36 of 100 in the partition,
-  240 of 1,200 in the top, in the release 1.3 run).
-- The congestion pictures were not made again at the final outline.
+  231 of 1,152 in the top, in the release 1.4 run).

@@ -68,6 +68,13 @@ ECO drill, release 1.3         37e3ebc  ECO sign-off     +47.3 ps   0     +17.3 
 partition release 1.3          0a8b954  sign-off         +273.6 ps  0     +14.8 ps     -                      0    1,022 um2   ifu_bank_signoff.txt
 top release 1.3                0a8b954  sign-off         +47.3 ps   0     +17.3 ps     -                      0    7,024 um2   ifu_top_signoff.txt
 landing checks, clean clone    0a8b954  CI               -          -     -            -                      -    -           (8 passed, 0 failed)
+top, slot bus chains placed    cab317f  placement        -          -     -            -                      -    -           closure_release14.rst
+top, outline and regions       -        global route     -          -     -            6 to 54 edges          -    -           closure_release14.rst
+top, balanced scan (k2)        6dc0fa0  detailed route   +49.5 ps   0     +16.2 ps     50 edges               -    -           closure_release14.rst
+top, clock trunk (k3)          b646199  detailed route   +31.0 ps   0     +5.5 ps      59 edges               0    -           closure_release14.rst
+top, trial 15                  0632720  detailed route   +54.5 ps   0     +10.8 ps     25 edges               -    -           closure_release14.rst
+make signoff, 1.4 first (c19)  cd65e9a  sign-off         +55.5 ps   0     +9.9 ps      25 edges (0 in bank)   0    6,777 um2   closure_release14.rst
+make signoff, release 1.4      b97a29d  sign-off         +55.5 ps   0     +9.9 ps      25 edges (0 in bank)   0    6,777 um2   ifu_top_signoff.txt
 =============================  =======  ===============  =========  ====  ===========  =====================  ===  ==========  ========================
 
 The depth-16 whole sign-off runs gave SIGNOFF PASS at both levels. The
@@ -140,3 +147,11 @@ replace those named above (``ifu_top_place.png`` now shows the release 1.3
 placement), and ``make eco-drill`` on its layouts is recorded in
 ``eco_drill.rst``. The hold repair trial (``top, hold repair at 170 ps``)
 gives the ECO's own view of its routed layout.
+
+In release 1.4 the trial rows give flat timing (``make top-flat``) for the
+slack and hold columns. The first clean ``make signoff`` of the release
+(cd65e9a, build ``c19``) built the same layouts as the release run and
+passed the partition's sign-off, but the top's IR check stopped on a feed
+point of the old die's bump array; the release run (b97a29d, build
+``c20``) ended with 0 steps failed, and its pictures replace those named
+above.

@@ -12,74 +12,81 @@ clocks. The bank partition `ifu_bank` is hardened once and placed eight times
 <img src="runs/ifu_top_final.png" width="480" alt="Routed top level: eight partitions in two rows around the spine">
 
 Both levels give **SIGNOFF PASS** on the layouts that `make signoff` builds
-from a clean checkout of commit 37e3ebc (release 1.3), a run that ended with
+from a clean checkout of commit b97a29d (release 1.4), a run that ended with
 0 steps failed, and again in the release runs (`--release`) on the same
-layouts. The top is a rectangle
-of 470.016 x 247.32 um, 1.90:1, with its units placed by the data flow.
-Every own check in `make signoff` passes, flat timing with the ports
-included. Both levels carry spare-cell clusters, and `ID[7:0]` is a metal
-revision; the ECO drill shows a metal-only fix at both levels on these
-layouts. Two items stay listed: global-route overflow of one track in the
-top's spine, and hold buffers on setup-critical paths (`make
-hold-on-setup`). The run record is [runs/index.rst](runs/index.rst). The
-specification is in [doc/](doc/index.rst), the ports and registers in
+layouts. The top is a rectangle of 470.016 x 237.6 um, 1.98:1, with its
+units placed by the data flow and its slot data buses built as chains that
+cross each cut between columns once. Every own check in `make signoff`
+passes, flat timing with the ports included. Both levels carry spare-cell
+clusters, and `ID[7:0]` is a metal revision; the ECO drill shows a
+metal-only fix at both levels on these layouts. Three items stay listed:
+global-route overflow of one track on 25 gcell edges along the top's spine,
+hold buffers on setup-critical paths (`make hold-on-setup`), and the scan
+inputs' setup, which the flow times at the core clock as sign-off's `func`
+mode does. The run
+record is [runs/index.rst](runs/index.rst), and the figures of the latest
+release run are on one generated page,
+[doc/figures.rst](doc/figures.rst). The specification is in
+[doc/](doc/index.rst), the ports and registers in
 [doc/interface.rst](doc/interface.rst), and the notes for chip integration
 in [doc/integration.rst](doc/integration.rst).
 
 ## Targets and results
 
-Every figure below comes from that `make signoff` run of release 1.3
-(sign-off reports in `build/signoff/ifu_bank` and `build/signoff/ifu_top`,
-own checks as named), unless the row names another run. SS is 0.63 V, 100 C with 5% OCV; hold is
-also checked at FF.
+Every figure below comes from that `make signoff` run of release 1.4
+(build `c20`; sign-off reports in `build/signoff/ifu_bank` and
+`build/signoff/ifu_top`, own checks as named), unless the row names another
+run. SS is 0.63 V, 100 C with 5% OCV; hold is also checked at FF.
 
 | target | limit | measured | check |
 |---|---|---|---|
-| core clock, setup, every mode, SS | 1.111 ns, slack >= 0 | partition +273.6 ps; top +47.3 ps by the partition's views; flat +50.9 ps between registers, +54.4 ps at the ports | sign-off `slack`; `make top-flat` |
-| hold, every mode, FF | slack >= 0 | partition +14.8 ps; top +17.3 ps; flat +18.9 ps between registers, +14.5 ps at the ports | sign-off `slack`; `make top-flat` |
+| core clock, setup, every mode, SS | 1.111 ns, slack >= 0 | partition +273.6 ps; top +55.5 ps by the partition's views; flat +71.4 ps between registers, +54.5 ps at the ports | sign-off `slack`; `make top-flat` |
+| hold, every mode, FF | slack >= 0 | partition +14.8 ps; top +9.9 ps; flat +14.7 ps between registers, +10.8 ps at the ports | sign-off `slack`; `make top-flat` |
 | AXI clock 450 MHz | closed | closed in `func` and `bist` | sign-off `slack` |
-| port budgets (ftq 500, fill 550, dec 450, AXI 800 ps) | met | met by the partition's views and flat, +54.4 ps setup at SS, +15.9 ps hold at FF (`func` and `bist`; `shift` +14.5 ps) | sign-off `slack`; `make top-flat` |
-| core clock insertion | <= 595 ps | 589.5 ps at the top's latest register, 579.7 ps at the partitions'; means 556.6 ps (top) and 566.4 ps (partitions) | `make top-clock-tree` |
-| skew across partitions | <= 100 ps | 35.2 ps | `make top-clock-tree` |
-| clock-pin slew at TT | <= 60 ps | partition 45.7 ps, top 49.7 ps | `make bank-measure top-clock-tree` |
-| SLVT share of cells | <= 32% | partition 0.0%, top's own 9.1%, block as placed 4.1% (spares left out, the stricter count) | `make vt-share` |
-| flops behind clock gates | >= 92% | partition 99.4%, top's own 98.0%, block 98.7% (spare flops counted as ungated, the stricter count) | `make gated-flops` |
+| port budgets (ftq 500, fill 550, dec 450, AXI 800 ps) | met | met by the partition's views and flat, +54.5 ps setup at SS, +10.8 ps hold at FF (`func` and `bist`; `shift` +11.1 ps) | sign-off `slack`; `make top-flat` |
+| core clock insertion | <= 595 ps | 523.3 ps at the top's latest register, 505.7 ps at the partitions'; means 488.1 ps (top) and 491.2 ps (partitions) | `make top-clock-tree` |
+| skew across partitions | <= 100 ps | 38.6 ps | `make top-clock-tree` |
+| clock-pin slew at TT | <= 60 ps | partition 45.7 ps, top 54.8 ps | `make bank-measure top-clock-tree` |
+| SLVT share of cells | <= 32% | partition 0.0%, top's own 5.6%, block as placed 2.5% (spares left out, the stricter count) | `make vt-share` |
+| flops behind clock gates | >= 92% | partition 99.4%, top's own 98.0%, block 98.8% (spare flops counted as ungated, the stricter count) | `make gated-flops` |
 | no SRAM enabled without a request | none | no macro clock edge in 6,000 idle cycles; exact macro clock and access counts in reset, idle and memory test | bench `+test=idle`, `reset`, `bist` |
-| idle power, standard cells | <= 15% of full load | 1.8% (TT), 3.8% (SS) | `make power-workloads` |
-| partial-load power, standard cells | <= 45% of full load | 40.9% (TT), 42.5% (SS) | `make power-workloads` |
+| idle power, standard cells | <= 15% of full load | 1.9% (TT), 3.5% (SS) | `make power-workloads` |
+| partial-load power, standard cells | <= 45% of full load | 39.8% (TT), 41.0% (SS) | `make power-workloads` |
 | static IR drop, partition | <= 0.8% | 0.712% | sign-off `ir` |
-| static IR drop, top | <= 1.6% | 0.942% with VDD pads at (10.5, 11) um, 1.352% at the worst of five offsets, (17.5, 40) um | sign-off `ir`; `make ir-offsets` |
-| static IR drop, both levels | <= 2.4% at full load (3% at 1.25 times) | 1.654% at the nominal place, 2.064% at the worst offset | `make ir-sum`, `make ir-offsets` |
+| static IR drop, top | <= 1.6% | 1.088% with VDD pads at (10.5, 11) um, 1.285% at the worst of five offsets, (0, 0) um | sign-off `ir`; `make ir-offsets` |
+| static IR drop, both levels | <= 2.4% at full load (3% at 1.25 times) | 1.800% at the nominal place, 1.997% at the worst offset | `make ir-sum`, `make ir-offsets` |
 | throughput | 1 window per cycle | 1,000 windows per 1,000 cycles | bench `+test=workload` |
 | first-window latency | <= 16 cycles | 12 cycles | bench `+test=latency` |
-| top outline | about 2:1 | 470.016 x 247.32 um, 1.90:1 | `make check-floorplan` |
+| top outline | about 2:1 | 470.016 x 237.6 um, 1.978:1 | `make check-floorplan` |
 | channels between partitions | <= 10 um | 9.936 um | `make check-floorplan` |
 | partition outline | near square | 96.336 x 93.96 um, 1.03:1 | `make check-floorplan` |
 | partition utilization | 54% | 53.24% placed, 54.16% routed, spares included | `make check-floorplan`, `bank-measure` |
-| die area goals | partition <= 9,100 um2, top <= 124,000 um2 | 9,051.7 um2 and 116,244 um2 | sign-off `goals`; `make check-floorplan` |
-| spare cells | 1 to 2% of each level's standard-cell area, a cluster near every register | partition 8 clusters, 13.5 um2 (1.32%), register to cluster at most 23.3 um (95th percentile 14.9 um); top 48 clusters, 81.2 um2 (1.16%), at most 31.4 um (14.8 um); all as placed after repair | `make spare-check` |
+| die area goals | partition <= 9,100 um2, top <= 124,000 um2 | 9,051.7 um2 and 111,676 um2 | sign-off `goals`; `make check-floorplan` |
+| scan chains | longest <= 1,345 flops (the mean plus 5%) | 16 chains of 1,280 to 1,282 flops, a load of 12.8 us at 100 MHz; the partition's 337 to 338 | `make scan-shift`, `make check-floorplan` |
+| spare cells | 1 to 2% of each level's standard-cell area, a cluster near every register | partition 8 clusters, 13.5 um2 (1.32%), register to cluster at most 23.3 um (95th percentile 14.9 um); top 48 clusters, 81.2 um2 (1.20%), at most 27.1 um (12.9 um); all as placed after repair | `make spare-check` |
 | routing | no violation | 0 router markers, DRC and LVS pass at both levels | sign-off `routing`, `drc`, `lvs` |
-| global route | no edge over capacity | partition none; top 51 gcell edges over by 52 tracks, counted per routing layer in the top's global route log (open) | flow logs, `make congestion-maps` |
-| hold delay off setup-critical paths (design review J2) | no hold buffer on the 100 worst setup paths | partition 1 buffer (30.2 ps) on a path with 272 ps of slack; top 196 buffers on 69 paths (7,225 ps), slack 50.9 to 135.7 ps, all of them port paths (open) | `make hold-on-setup` |
+| global route | no edge over capacity | partition none; top 25 gcell edges over by 25 tracks, counted per routing layer in the top's global route log (open) | flow logs, `make congestion-maps` |
+| hold delay off setup-critical paths (design review J2) | no hold buffer on the 100 worst setup paths | partition 1 buffer (30.2 ps) on a path with 272 ps of slack; top 51 buffers on 22 paths (1,754 ps), slack 58.6 to 95.7 ps (open) | `make hold-on-setup` |
 
-The top is 1.90:1, the specification's rectangle of about 2:1 at the least
-width. Its height is two partitions, the spine and two margins: the
-partitions are near square at 54% around the 84 um data RAMs, and the spine
-is 50.76 um because the busiest cut between columns carries 1,577 nets. The width beyond the four columns goes to a 19.008 um west end for the
-splitter beside the fetch pins and a 35.856 um east end for the window
-stages and the return buffer beside the decode pins (doc/floorplan.rst,
-sections Top outline and Unit placement).
+The top is 1.98:1, within the specification's rectangle of about 2:1. Its
+height is two partitions, the spine and two margins: the partitions are
+near square at 54% around the 84 um data RAMs, and the spine is 42.12 um
+because the busiest cut between columns carries 1,197 nets, with a quarter
+of the kept tracks for detours and a tenth of the rest spare. The width is
+the four columns, a 19.008 um west end for the splitter beside the fetch
+pins and a 35.856 um east end for the window stages and the return buffer
+beside the decode pins (doc/floorplan.rst, sections Top outline, Unit
+placement and Spine height).
 
-Cell counts against the plan, from the same run: the partition has
-4,123 synthesized cells (6,261 placed, 128 of them spares and their ties)
-against a planned 4,000 at a request queue depth of 24, the top's own
-logic 25,053 (40,755 placed, 768 spares and ties and 16 revision cells)
-against 18,000, and the block as placed 90,843 cells
-against the specification's estimate of about 178,000. The estimate is off because
-a bank's storage is in its eight macros, and its logic (a 24-entry request
-queue, the fill path, the slot control and the memory test) synthesizes to
-about 4,100 cells, not 20,000. Nothing was added to reach a size, and nothing
-was cut.
+Cell counts against the plan, from the same run: the partition has 4,123
+synthesized cells (6,261 placed, 128 of them spares and their ties) against
+a planned 4,000 at a request queue depth of 24, the top's own logic 26,247
+(39,209 placed, 768 spares and ties and 16 revision cells) against 18,000,
+and the block as placed 89,297 cells against the specification's estimate
+of about 178,000. The estimate is off because a bank's storage is in its
+eight macros, and its logic (a 24-entry request queue, the fill path, the
+slot control and the memory test) synthesizes to about 4,100 cells, not
+20,000. Nothing was added to reach a size, and nothing was cut.
 
 ## Using the repository
 
@@ -93,6 +100,8 @@ was cut.
 | `make eco-drill` | after `make signoff`: the metal-only ECO drill of the patches in `eco/` on copies of the routed layouts, with its checks (not shipped) |
 | `make power-workloads scan-shift ir-sum ir-offsets vt-share gated-flops spare-check check-floorplan` | the project's own checks, one by one |
 | `make hold-on-setup` | hold buffers on each level's 100 worst setup paths (outside `make signoff`; a listed miss) |
+| `make figures-page RUN_NAME=... RUN_COMMIT=...` | after `make signoff`: the own checks' record `runs/release_figures.csv` and the generated page `doc/figures.rst` |
+| `make top-place-report`, `make top-clock-trunk` | the top's cuts and placement paths at SS; the clock trunk's stages on the routed top |
 | `make -f flow/ifu_bank/Makefile.inc bank-final bank-views` | the partition to GDS and its abstract views |
 | `make -f flow/ifu_top/Makefile.inc top-final` | the top to GDS |
 
@@ -105,29 +114,42 @@ a check, the project writes no check of its own for it. Build outputs go to
 ## RTL freeze
 
 The RTL (`rtl/`) is frozen at commit 76fd687, the last change of the sizing
-step and of the port paths. One change was made under the freeze since, in
-commit b67c934 for release 1.2: `ID[7:0]` comes from eight pairs of kept tie
+step and of the port paths. Two changes were made under the freeze since,
+each passing the locked testbench and sign-off's equivalence checks. In
+commit b67c934 for release 1.2, `ID[7:0]` comes from eight pairs of kept tie
 cells instead of a constant in the read logic, which reads the same value
-(0x4D570100) and passes the locked testbench and sign-off's equivalence
-checks. A later change is made as an ECO: a patch in `eco/` that make
-applies to a copy, a scripted stage on the routed database, and a sign-off
-configuration of its own with the same limits, as `make eco-drill` shows.
+(0x4D570100). In commit cab317f for release 1.4, each column's slot bus
+merge is a module of its own (`rtl/top/ifu_slot_merge.sv`) that synthesis
+keeps, so that the slot data buses stay the chains that the RTL describes
+and cross each cut between columns once; flattened, the loop had become
+trees whose partial buses crossed the busiest cut twice (design review,
+row K1). The function is unchanged. A later change is made as an ECO: a
+patch in `eco/` that make applies to a copy, a scripted stage on the routed
+database, and a sign-off configuration of its own with the same limits, as
+`make eco-drill` shows.
 
 ## What is open
 
-- Global routing of the top leaves 51 gcell edges in the spine over the
-  router's 25% reserve, by 52 tracks in all, with free tracks left (counted
-  per routing layer in the global route log). Detailed routing closes them
-  with no marker (`signoff/pending`, `runs/closure_release13.rst`). The
-  partition's global route ends with none.
+- Global routing of the top leaves 25 gcell edges over the router's 25%
+  reserve, by 25 tracks in all, with free tracks left (counted per routing
+  layer in the global route log). They lie within about 15 um of the
+  spine's south edge, beside partition 1's fill pins, under fill receive's
+  west box and over partition 5's slot pins, and detailed routing closes
+  them with no marker (`signoff/pending`; doc/floorplan.rst, section
+  Congestion; `runs/closure_release14.rst`). The partition's global route
+  ends with none.
 - Hold buffers stand on setup-critical paths: `make hold-on-setup` counts
-  196 on 69 of the top's 100 worst setup paths (slack 50.9 to 135.7 ps) and
-  one on the partition's (272 ps of slack), and fails. Every one of the 69
-  is an input port's path into a register or a clock gate, whose hold the
-  port budget sets (`-min 0` at the port registers' mean arrival, with 5%
-  OCV): where the port's path is the register's only path into its data
-  pin, the short path is the setup path and has no branch of its own to
-  delay (design review, row J2; `runs/closure_release13.rst`).
+  51 on 22 of the top's 100 worst setup paths (slack 58.6 to 95.7 ps; 196 on
+  69 in release 1.3) and one on the partition's (272 ps of slack), and
+  fails. The paths end at the splitter's input registers, fed by the fetch
+  ports, whose hold the port budget sets, and at the return buffer's output
+  entries (design review, row J2; `runs/closure_release13.rst`).
+- The layout flow times the scan inputs' setup at the core clock, not at
+  the test clock of `shift`, because sign-off's `func` and `bist` modes time
+  them at 1.111 ns too: the timer keeps the scan flops' `SI` checks under
+  the scan enable's case analysis. Multicycle exceptions in the flow were
+  tried and left out (design review, row K2; doc/clocking.rst, section
+  Shift paths at the core clock).
 - A bank's request queue never holds more than about one request when it is
   driven from the top's ports, so the full queue and the reset with 24
   requests queued are shown by the partition bench (`tests/bank/`) alone.
@@ -136,10 +158,98 @@ configuration of its own with the same limits, as `make eco-drill` shows.
 - The ECO drill's equivalence is sign-off's own. The project's equivalence
   tool proved the partition's ECO netlist but ended undecided on the top's
   patched RTL, as it does on the unpatched top (`tools/README.rst`).
-- The top's spare clusters reach every register within 31.4 um (95th
-  percentile 14.8 um), where the plan aimed at about 25 um; the farthest is
+- The top's spare clusters reach every register within 27.1 um (95th
+  percentile 12.9 um), where the plan aimed at about 25 um; the farthest is
   a slot bus register of the window stages in the east end
-  (`u_reasm.u_east.even_slot[250]`).
+  (`u_reasm.u_east.odd_slot[83]`).
+
+## Release 1.4
+
+Release 1.4 is the design of commit b97a29d (the outline and the flow in
+0632720, the floorplan check's scan walk in cd65e9a and the bump array of
+the new die in b97a29d). It takes four findings from a reading of release
+1.3 (doc/design_review.rst, rows K1 to K4). The partition's layout is
+unchanged (its DEF, netlist and parasitics are those of release 1.3), and
+the locked testbench passes as it stands. The trials are in
+[runs/closure_release14.rst](runs/closure_release14.rst).
+
+- Slot bus structure (K1). Each column's slot bus merge is a module that
+  synthesis keeps (commit cab317f), so each row's bus is a chain, west to
+  east, and crosses every cut between columns once, 552 nets for both rows,
+  where the tree of release 1.3 put 1,104 on the cut between columns 2 and
+  3.
+- Spine and outline (K1). The unit regions stand off the cuts (fill
+  receive over the spine of columns 1 and 2, control and status west of
+  the channel between columns 0 and 1 with the AXI and test pins beside it),
+  the broadcast's drivers and the lockup latches join their units, and the
+  slot bands are 12.96 um. The busiest cut carries 1,197 nets, which needs
+  40.3 um of spine with a quarter of the kept tracks for detours and a tenth
+  of the rest spare; the spine is 42.12 um and the die 470.016 x 237.6 um.
+- Scan (K2). The top's flops are cut evenly along the serpentine again, and
+  the latches where a chain enters its partition stand at its pins. The
+  flow keeps the scan inputs at the core clock, as sign-off's `func` mode
+  times them (see What is open).
+- Clock trunk (K3). `make top-clock-trunk` lists the trunk's stages; the
+  cells took four fifths of the delay, so the trunk's cells are SLVT, each
+  partition gate drives its partition's pin alone, the hand-built nets have
+  twice the spacing, and the partition gates are the LVT `ICGx1` again. The
+  routed ECO may upsize any buffer of the top's tree for clock-pin slew,
+  and its hold repair keeps 13 ps, which the fill ports need flat.
+- Documents (K4). The figures that each release run changes are on one
+  generated page, [doc/figures.rst](doc/figures.rst) (`make figures-page`
+  from sign-off's record and the own checks' record of the run), which the
+  other pages cite.
+
+| figure | release 1.3 | release 1.4 |
+|---|---|---|
+| top die | 470.016 x 247.32 um, 1.90:1, 116,244 um2 | 470.016 x 237.6 um, 1.98:1, 111,676 um2 |
+| busiest cut between columns | 1,577 nets (columns 2 and 3) | 1,197 nets (columns 0 and 1) |
+| top's wire length (sign-off) | 958,330 um | 800,060 um |
+| global-route overflow, partition and top (per routing layer) | 0, 51 edges by 52 tracks | 0, 25 edges by 25 tracks |
+| standard-cell area of the top, cells as placed in the block | 7,024.1 um2, 90,843 | 6,777.2 um2, 89,297 |
+| standard-cell power of the block at full load, TT, and idle and partial load | 44.62 mW, 1.8%, 40.9% | 43.53 mW, 1.9%, 39.8% |
+| top's clock power at full load (sign-off) | 4.37 mW | 3.89 mW |
+| flat setup at SS, between registers and at the ports | +50.9 ps, +54.4 ps | +71.4 ps, +54.5 ps |
+| flat hold at FF, between registers and at the ports (`shift`) | +18.9 ps, +15.9 ps (+14.5 ps) | +14.7 ps, +10.8 ps (+11.1 ps) |
+| top setup and hold by the partition's views | +47.3 ps, +17.3 ps | +55.5 ps, +9.9 ps |
+| latest register, means (top, partitions), skew | 589.5 ps; 556.6, 566.4 ps; 35.2 ps | 523.3 ps; 488.1, 491.2 ps; 38.6 ps |
+| `clk` to the partition clock pins | 382.7 to 385.8 ps | 299.7 to 305.2 ps |
+| clock-pin slew at TT, flat top | 49.7 ps | 54.8 ps |
+| SLVT share, top's own and block | 9.1%, 4.1% | 5.6%, 2.5% |
+| longest scan chain, one load at 100 MHz | 2,177 flops, 21.8 us | 1,282 flops, 12.8 us |
+| IR drop, top at nominal and worst offset, sum at worst | 0.942%, 1.352%, 2.064% | 1.088%, 1.285%, 1.997% |
+| hold buffers on the top's 100 worst setup paths | 196 on 69 paths | 51 on 22 paths |
+
+The top gives back 4,568 um2 of outline (3.9%) and 16.5% of its wire, and
+the overflow halved. The faster trunk bought 66 ps of insertion margin
+(72 ps to the 595 ps limit) and, with the chains, 20.5 ps of flat setup
+between registers. It cost hold: the whole tree is earlier but the port
+budgets count from the registers' mean, so the top's hold by its views fell
+to +9.9 ps in `shift` at FF and the flat port hold to +10.8 ps, against the
++10 ps that flat timing aims for; the routed repair now keeps 13 ps. The
+top's nominal IR drop rose to 1.088% (the die's top row of VSS pads is
+gone), while the worst offset fell. The clock-pin slew at TT rose to 54.8
+ps, within 60 ps. Fewer hold buffers stand on setup-critical paths (51 on
+22 of the 100 worst, from 196 on 69): the 100 worst paths now lie between
+58.6 and 95.7 ps of slack and are mostly the fetch ports' paths into the
+splitter. The hold repair's settings are those of release 1.3 but for the
+routed margin, so the change came with the new outline, the slot bus chains
+and the faster trunk, which moved the setup band.
+
+`make signoff` from a clean checkout of b97a29d (build `c20`) ended with 0
+steps failed: SIGNOFF PASS at both levels (28 and 30 checks) and every own
+check passing. ECO_DRILL_SENTENCE RELEASE_SENTENCE HANDOFF_SENTENCE The first
+clean run of the release, from cd65e9a (`c19`), built the same layouts
+(identical DEF) and passed the partition's sign-off, but the top's IR check
+stopped on a VSS feed point of the old die's bump array, above the new die's
+straps; b97a29d writes the array again. Still open: the top's global-route
+overflow (`signoff/pending`), the hold buffers on setup-critical paths
+(`make hold-on-setup`) and the scan inputs' timing at the core clock.
+Figures that rest on the macros' typical-only views are estimates.
+
+Each earlier release is built by its own commit's `make signoff`: release
+1.0 by 25b9cb4, 1.1 by adc41e3, 1.2 by f9a50d3, 1.3 by 37e3ebc, and the
+first design of release 1.3 by 406608e.
 
 ## Release 1.3
 
