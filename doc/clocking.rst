@@ -123,7 +123,7 @@ The clocks and reset unit, the reassembly pointer's slot counts and flags,
 the memory test control's state, select and start registers and a few strobes
 of control and status are left ungated, because they watch events in every
 cycle. At least 92% of all flops must be behind a gate, which
-``make gated-flops`` counts on the routed databases in the release 1.3 run
+``make gated-flops`` counts on the routed databases in the release 1.4 run
 of ``make signoff`` (Release figures gives those of the latest run):
 
 =========  ============================================================  ==============================

@@ -495,14 +495,14 @@ The tolerance of 15 ps is under half the 33 ps setup uncertainty, so a view
 inside it cannot hide a miss that the uncertainty would not cover. It lies
 above the largest difference found on a correct view, which comes from the
 view's table interpolation, and a view from the wrong corner is off by 80 ps
-or more. ``make handoff`` on the databases of the release 1.3 run gives:
+or more. ``make handoff`` on the databases of the release 1.4 run gives:
 
 ============ ========================================== =========================================
 Corner       Largest difference                         Port
 ============ ========================================== =========================================
-SS           5.5 ps (hold)                                ``fill_data``
-TT           5.3 ps (hold)                                ``fill_set``
-FF           4.4 ps (hold)                                ``axi_wdata``
+SS           7.0 ps (hold)                                ``axi_bready``
+TT           7.5 ps (setup)                               ``axi_bready``
+FF           6.4 ps (setup)                               ``axi_bready``
 ============ ========================================== =========================================
 
 The check was seen to fail on the databases of the earlier depth-16 layout

@@ -1,22 +1,23 @@
-Metal-only ECO drill of release 1.3
+Metal-only ECO drill of release 1.4
 ===================================
 
-``make eco-drill`` ran on the layouts of the release 1.3 ``make signoff`` run,
-in its clean checkout of 37e3ebc. (The drills of release 1.2, on the
-layouts of f9a50d3, and of the release's first design, 406608e, passed the
+``make eco-drill`` ran on the layouts of the release 1.4 ``make signoff`` run,
+in its clean checkout of b97a29d. (The drills of release 1.2, on the
+layouts of f9a50d3, and of release 1.3, on those of 37e3ebc, passed the
 same steps; their figures are in git history.) It applies the three patches in ``eco/``
 to a copy of the sources, makes the same changes from spare cells and tie
 cells on copies of both levels' routed databases, writes the ECO layouts
 with the flow's final stage and GDS merge, and judges them. The top's drill
 uses the base partition's views and GDS. ``make eco-drill`` ended with
-0 of 7 steps failed, in 45 minutes beside the release's other runs, most of it in the sign-off decks.
+0 of 7 steps failed, in about 40 minutes beside the release's other runs,
+most of it in the sign-off decks.
 
 =======================================  ===========  ==========================================
 change                                   level        cells used
 =======================================  ===========  ==========================================
 revision 1: ``ID`` reads ``0x4D570101``  top          tie-high of ``u_csr.g_rev[0]``
-memory test start needs the strobe of    top          ``spare_12_nand2_0``, ``spare_12_inv1_0``
-the mask's byte (``axi_wstrb[0]``)                    (at most 4.8 um from the register)
+memory test start needs the strobe of    top          ``spare_11_nand2_0``, ``spare_11_inv1_0``
+the mask's byte (``axi_wstrb[0]``)                    (at most 9.9 um from the register)
 start taken only in the BIST select      partition    ``spare_02_nand2_0``, ``spare_02_inv1_0``,
 and between sweeps                                    ``spare_02_nor2_0`` (13.9 um)
 =======================================  ===========  ==========================================
@@ -43,7 +44,7 @@ patched RTL
 sign-off ``equiv``: ECO netlist against the  pass at both levels
 synthesis of the patched RTL
 sign-off timing (corners, parasitics,        pass at both levels; partition setup +273.4 ps, hold
-slack, clocks, electrical, sdc,              +14.9 ps; top setup +47.3 ps, hold +17.3 ps
+slack, clocks, electrical, sdc,              +14.9 ps; top setup +55.5 ps, hold +11.2 ps
 constrained, exceptions)
 sign-off ``routing``                         pass at both levels
 sign-off ``drc``, ``lvs``                    pass at both levels
@@ -70,7 +71,7 @@ What was not checked
   scan outputs are left out, so the scan chains through the changed
   registers are not compared.
 - The DRC deck ran on a sample of windows, as in every sign-off run of this
-  project: 36 of the partition's 100 and 240 of the top's 1,200. Nothing
+  project: 36 of the partition's 100 and 231 of the top's 1,152. Nothing
   shows that the rerouted nets lie in the windows drawn. The router's own
   check and sign-off's routing check cover every net.
 - The project's equivalence tool proved the partition's ECO netlist in a

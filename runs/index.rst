@@ -75,6 +75,10 @@ top, clock trunk (k3)          b646199  detailed route   +31.0 ps   0     +5.5 p
 top, trial 15                  0632720  detailed route   +54.5 ps   0     +10.8 ps     25 edges               -    -           closure_release14.rst
 make signoff, 1.4 first (c19)  cd65e9a  sign-off         +55.5 ps   0     +9.9 ps      25 edges (0 in bank)   0    6,777 um2   closure_release14.rst
 make signoff, release 1.4      b97a29d  sign-off         +55.5 ps   0     +9.9 ps      25 edges (0 in bank)   0    6,777 um2   ifu_top_signoff.txt
+ECO drill, release 1.4         b97a29d  ECO sign-off     +55.5 ps   0     +11.2 ps     -                      0    -           eco_drill.rst
+partition release 1.4          8055ed1  sign-off         +273.6 ps  0     +14.8 ps     -                      0    1,022 um2   ifu_bank_signoff.txt
+top release 1.4                8055ed1  sign-off         +55.5 ps   0     +9.9 ps      -                      0    6,777 um2   ifu_top_signoff.txt
+landing checks, clean clone    44a231e  CI               -          -     -            -                      -    -           (8 passed, 0 failed)
 =============================  =======  ===============  =========  ====  ===========  =====================  ===  ==========  ========================
 
 The depth-16 whole sign-off runs gave SIGNOFF PASS at both levels. The

@@ -238,7 +238,14 @@ and the faster trunk, which moved the setup band.
 
 `make signoff` from a clean checkout of b97a29d (build `c20`) ended with 0
 steps failed: SIGNOFF PASS at both levels (28 and 30 checks) and every own
-check passing. ECO_DRILL_SENTENCE RELEASE_SENTENCE HANDOFF_SENTENCE The first
+check passing. `make eco-drill` on the `c20` layouts ended with 0 of 7 steps failed
+([runs/eco_drill.rst](runs/eco_drill.rst); ECO top setup +55.5 ps and hold
++11.2 ps), and the release runs (`signoff run ... --release`, from 8055ed1,
+whose changes since b97a29d are records alone) passed at both levels on the
+same layouts, the partition with 29 checks and the top with 31. `make
+handoff` on the same databases passed its view comparison (the top's
+Liberty view within 7.5 ps of its database on all 46 ports at three
+corners, largest on `axi_bready` at TT, against 15 ps). The first
 clean run of the release, from cd65e9a (`c19`), built the same layouts
 (identical DEF) and passed the partition's sign-off, but the top's IR check
 stopped on a VSS feed point of the old die's bump array, above the new die's
