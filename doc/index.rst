@@ -14,7 +14,8 @@ floorplan and clocking pages derive the sizes and budgets, and the integration
 notes tell you what the core and L2 must do at the ports. The verification page
 gives the runs that check the design and their results. The figures that each
 release's ``make signoff`` run changes are on the release figures page, which
-is generated from that run's records.
+is generated from that run's records, and the release notes give each
+release's commit, changes and sign-off runs.
 
 .. toctree::
    :maxdepth: 2
@@ -27,4 +28,5 @@ is generated from that run's records.
    integration
    verification
    figures
+   releases
    design_review

@@ -281,9 +281,9 @@ the release run: it ended with 0 steps failed, SIGNOFF PASS at both levels
 (28 and 30 checks). The release runs (``--release``, from 0a8b954) passed
 at both levels on the same layouts (29 and 31 checks), ``make eco-drill`` ended with
 0 of 7 steps failed, and ``make handoff`` passed its view comparison (largest
-difference 5.5 ps, ``fill_data`` at SS). The figures are in the README, and
-the sign-off excerpts in ``ifu_bank_signoff.txt`` and
-``ifu_top_signoff.txt``.
+difference 5.5 ps, ``fill_data`` at SS). The figures are in the release
+notes, section Release 1.3, and the sign-off excerpts in
+``ifu_bank_signoff.txt`` and ``ifu_top_signoff.txt``.
 
 The release's first design, commit 406608e, took three runs of ``make
 signoff`` from clean checkouts. The first (``c15``) gave SIGNOFF PASS at
