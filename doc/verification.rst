@@ -167,9 +167,14 @@ mutants caught, all      96.7%                                96.7%             
 mutants caught, control  95.0%                                95.0%                                 70%
 =======================  ===================================  ====================================  ===
 
-All figures come from the sign-off runs of ``make signoff``
-(``build/signoff/ifu_top`` and ``build/signoff/ifu_bank``), with 30 mutants
-drawn at each level, 20 of them in control logic. The draws are the same as at depth 16. The partition's
+All figures come from the sign-off of the release 1.4 run (``c20``, ``make
+signoff`` of b97a29d, reports in ``build/signoff/ifu_top`` and
+``build/signoff/ifu_bank``), and the release runs (``--release``, from
+8055ed1) on the same layouts give the same figures. Each level draws 30
+mutants from all of its logic, numbered from 0, and 20 from its control
+logic, numbered from 90. A mutant that sign-off proves equivalent is left out
+of the count: one in each level's draw from all logic and two in the
+partition's control draw. The partition's
 figures count the ``ifu_tb`` runs alone, which is what binds at a release.
 With the partition bench as an extra bench, the partition's own run catches
 all 30, and control stays at 19 of 20. What is
@@ -186,20 +191,59 @@ cycles and during a memory test, and the memory test's register file write
 stuck at 1 writes them 1,280 times in a test instead of 160, which
 ``+test=idle``, ``+test=bist`` and ``+test=bist_fault`` see.
 
-================  =========================================================  =====================================
-level, number     mutant                                                     why no ``ifu_tb`` run can catch it
-================  =========================================================  =====================================
-top, 27           the memory test unit's clock enable with the reset term    an idle unit keeps its done flag and
-                  inverted (bank 7)                                          fail bits, which the top ignores
-                                                                             until the next start clears them
-top, 97           the return buffer credit at a count of eight, stuck at 1   no reachable count gives another
-                                                                             credit
-partition, 0      the fill queue's reset as the condition of ``fill_free``   differs only in the partition's
-                                                                             first reset cycle, inside the top's
-                                                                             own reset
-partition, 91     the reset value of the slice's BIST select                 differs only while neither the test
-                                                                             nor the slots use the register files
-================  =========================================================  =====================================
+The survivors below are those that the release runs of release 1.4 drew on
+the ``c20`` layouts, with each mutant's text as the release run's report
+gives it. The sign-off step of ``make signoff`` in ``c20`` drew the same
+mutants under the same numbers. The release 1.3 runs (``c18``) are compared by the
+survivors that their logs list, because their full draws were not kept.
+
+The top's draw changed with its RTL. Commit cab317f added the slot bus
+merge module, and the ``c20`` draw holds a mutant in it (number 15, in
+``rtl/top/ifu_slot_merge.sv``), so the numbers moved: the memory test
+mutant of bank 7, number 27 in ``c18``, is number 28 in ``c20``, with the
+same text. The top's control survivor keeps number 97. The partition's RTL
+is unchanged since release 1.3, and its two survivors have the numbers and
+text that they had in ``c18``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 10 40 36
+
+   * - level, run
+     - number (``c18``)
+     - mutant, as the release run's report gives it
+     - why no ``ifu_tb`` run can catch it
+   * - top, release run on ``c20``
+     - 28, all (27)
+     - ``rtl/bank/bank_mbist.sv:49: u_bank7.u_data.rst inverted in 'rst |
+       reset', in the logic of u_bank7.u_mbist.clock_enable``
+     - The memory test unit's clock enable with the reset term inverted
+       (bank 7). An idle unit keeps its done flag and fail bits, which the
+       top ignores until the next start clears them. It survives in both
+       runs.
+   * - top, release run on ``c20``
+     - 97, control (97)
+     - ``rtl/top/ifu_reasm.sv:149: 'window_count == 4'd8' stuck at 1 in
+       '(window_count == 4'd8) & taken', in the logic of
+       u_reasm.return_credit_next``
+     - The return buffer credit at a count of eight, stuck at 1. No
+       reachable count gives another credit. It survives in both runs.
+   * - partition, release run on ``c20``
+     - 0, all (0)
+     - ``rtl/bank/bank_fill.sv:72: u_fill.reset stuck at 0 as the condition
+       of 'if (reset) begin', in the logic of u_fill.fill_free``
+     - The fill queue's reset as the condition of ``fill_free``. It differs
+       only in the partition's first reset cycle, inside the top's own
+       reset. The partition bench catches it (seed 2 in the sign-off step
+       of ``make signoff``, which therefore lists no survivor in this
+       draw).
+   * - partition, release run on ``c20``
+     - 91, control (91)
+     - ``rtl/bank/bank_slice.sv:71: bit 0 of a constant inverted in
+       'bist_select <= 1'b0;', in the logic of u_slice.bist_select``
+     - The reset value of the slice's BIST select. It differs only while
+       neither the test nor the slots use the register files. The partition
+       bench misses it too, so it survives in both runs.
 
 ``tb/README.rst`` gives each reason in full. They are listed as weaknesses of
 the bench.
@@ -471,9 +515,10 @@ Not run or weak
   views, and the macro power on the specification's estimates, so these figures
   are estimates.
 - Activity comes from runs without cell delays, so glitch power is missing.
-- Four mutants survive the ``ifu_tb`` runs (top 27 and 97, partition 0 and
-  91), for the reasons in the table under Coverage and mutants. The
-  partition bench catches partition 0.
+- Four mutants survive the ``ifu_tb`` runs in the release runs of release
+  1.4 on the ``c20`` layouts (top 28 and 97, partition 0 and 91; the top's
+  28 was 27 in release 1.3), for the reasons in the table under Coverage and
+  mutants. The partition bench catches partition 0.
 - No ``ifu_tb`` run fills a bank's request queue or uses up its 24 request
   credits, because traffic at the top's ports never brings a queue past
   about one request. The partition bench fills it at the partition's ports,
