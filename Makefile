@@ -6,12 +6,14 @@
 # make signoff     every level from RTL to GDS, then the sign-off runs
 # make power-workloads, scan-shift, ir-sum, vt-share, spare-check
 #                  the project's own checks of the final layouts
-# make hold-on-setup
+# make hold-on-setup RUN_NAME=... RUN_COMMIT=...
 #                  hold buffers on each level's 100 worst setup paths (outside
-#                  make signoff: the top's count is a listed miss)
+#                  make signoff: the top's count is a listed miss) and their
+#                  own record of the build
 # make figures-page RUN_NAME=... RUN_COMMIT=...
 #                  the own checks' figures of a make signoff build and the
-#                  release figures page from them and sign-off's record
+#                  release figures page from them, sign-off's record and the
+#                  hold count's record
 
 SHELL := /bin/bash
 
@@ -23,7 +25,7 @@ include flow/eco.mk
 
 .PHONY: ci bench model signoff check-floorplan
 .PHONY: power-workloads scan-shift ir-sum vt-share bump-array gated-flops congestion-maps ir-offsets spare-check hold-on-setup
-.PHONY: release-figures figures-page
+.PHONY: hold-on-setup-figures release-figures figures-page
 
 ci:
 	bash scripts/ci.sh
@@ -141,15 +143,23 @@ IR_OFFSETS ?= 10.5:11 17.5:15 30:30 17.5:40 0:0
 ir-offsets:
 	bash scripts/ir_offsets.sh build/checks/ir_offsets 1.6 $(IR_OFFSETS)
 
+# The records name the make signoff run whose build they read
+define need_run
+@[ -n "$(RUN_NAME)" ] && [ -n "$(RUN_COMMIT)" ] || \
+  { echo "$@: FAIL, give RUN_NAME and RUN_COMMIT of the make signoff run"; exit 1; }
+endef
+
 # Hold buffers on the 100 worst setup paths of each level at SS in func,
 # none allowed: hold delay belongs on the short path's own branch.
 # HOLD_CHECK_BANK_DB, HOLD_CHECK_TOP_DB (and their .spef beside them) take
-# other databases.
+# other databases. The figures are recorded whether the count passes or
+# not, since the top's is a listed miss, and the target still fails with it.
 HOLD_CHECK_DIR     ?= build/checks/hold_on_setup
 HOLD_CHECK_BANK_DB ?= $(CURDIR)/build/ifu_bank/results/asap7/ifu_bank/base/6_final.odb
 HOLD_CHECK_TOP_DB  ?= $(CURDIR)/build/ifu_top/results/asap7/ifu_top/base/6_final.odb
 HOLD_CHECK_VARS    := RUN_SCRIPT=$(CURDIR)/scripts/hold_on_setup.tcl CHECK_CORNER=slow HOLD_SETUP_PATHS=100 HOLD_ON_SETUP_LIMIT=0
 hold-on-setup:
+	$(need_run)
 	@mkdir -p $(HOLD_CHECK_DIR)
 	@set -o pipefail; status=0; \
 	$(BANK_FLOW) run NUM_CORES=4 RUN_LOG_NAME_STEM=check_hold_on_setup $(HOLD_CHECK_VARS) \
@@ -160,16 +170,24 @@ hold-on-setup:
 	  CHECK_DB=$(HOLD_CHECK_TOP_DB) CHECK_SPEF=$(basename $(HOLD_CHECK_TOP_DB)).spef \
 	  CHECK_SDC=$(CURDIR)/constraints/ifu_top/func.sdc > $(HOLD_CHECK_DIR)/ifu_top.log 2>&1 || status=1; \
 	grep "^hold on setup\|^  " $(HOLD_CHECK_DIR)/ifu_top.log || status=1; \
+	$(HOLD_FIGURES) || status=1; \
 	exit $$status
 
+# Record of the hold count's logs, on its own since make signoff does not run it
+HOLD_FIGURES = python3 scripts/release_figures.py --hold-on-setup --logs $(HOLD_CHECK_DIR) \
+  --run "$(RUN_NAME)" --commit $(RUN_COMMIT) $(FIGURES_BUILD)
+hold-on-setup-figures:
+	$(need_run)
+	$(HOLD_FIGURES)
+
 # Figures of the own checks in a make signoff build, then the release
-# figures page from them and sign-off's record. The page names the run, so
-# its name and commit must be given (FIGURES_BUILD takes another build).
+# figures page from them, sign-off's record and the hold count's record.
+# The page names the run, so its name and commit must be given
+# (FIGURES_BUILD takes another build).
 FIGURES_BUILD ?= build
 release-figures:
 	python3 scripts/release_figures.py $(FIGURES_BUILD)
 
 figures-page: release-figures
-	@[ -n "$(RUN_NAME)" ] && [ -n "$(RUN_COMMIT)" ] || \
-	  { echo "figures-page: FAIL, give RUN_NAME and RUN_COMMIT of the make signoff run"; exit 1; }
+	$(need_run)
 	python3 scripts/figures_page.py --run "$(RUN_NAME)" --commit $(RUN_COMMIT)

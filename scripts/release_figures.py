@@ -1,10 +1,11 @@
 #!/usr/bin/env python3
-# Release figures of a make signoff build
+# Release figures of a build and its hold count
 
 import argparse
 import csv
 import json
 import re
+import subprocess
 import sys
 from pathlib import Path
 
@@ -13,6 +14,7 @@ FLAT_MODES = ("func", "bist", "shift")
 FLAT_CORNERS = ("slow", "fast")
 SLEW_CORNERS = ("slow", "typical", "fast")
 NUMBER = r"(-?[0-9][0-9.]*)"
+HOLD_COMMAND = "make hold-on-setup"
 
 
 class Unread(Exception):
@@ -37,7 +39,7 @@ class Build:
         text = self.text(relative) if text is None else text
         found = re.search(pattern, text, re.MULTILINE)
         if not found:
-            raise Unread(f"build/{relative}: no line matches '{pattern}'")
+            raise Unread(f"{self.label(relative)}: no line matches '{pattern}'")
         return found.groups()
 
     def every(self, relative, pattern, count=None, text=None):
@@ -45,11 +47,14 @@ class Build:
         found = re.findall(pattern, text, re.MULTILINE)
         if not found or (count is not None and len(found) != count):
             expected = "any" if count is None else str(count)
-            raise Unread(f"build/{relative}: {len(found)} lines match '{pattern}', expected {expected}")
+            raise Unread(f"{self.label(relative)}: {len(found)} lines match '{pattern}', expected {expected}")
         return found
 
+    def label(self, relative):
+        return relative if Path(relative).is_absolute() else f"build/{relative}"
+
     def add(self, level, figure, value, relative):
-        self.rows.append((level, figure, str(value), f"build/{relative}"))
+        self.rows.append((level, figure, str(value), self.label(relative)))
 
 
 def bank_log(name):
@@ -303,21 +308,46 @@ def ir_drop(build, source):
     return drop
 
 
-def collect_hold_on_setup(build):
-    # Outside make signoff, so a build may lack it
-    if not (build.folder / "checks/hold_on_setup").is_dir():
-        print("release figures: no hold on setup logs (make hold-on-setup is outside make signoff), no rows")
-        return
+def collect_hold_on_setup(build, logs):
     for level in ("ifu_bank", "ifu_top"):
-        source = f"checks/hold_on_setup/{level}.log"
-        paths, total, low, high, buffers, delay = build.search(
-            source, rf"^hold on setup paths: (\d+) of (\d+) paths \(slack {NUMBER} to {NUMBER} ps\) carry (\d+) hold buffers, {NUMBER} ps in all")
+        source = f"{logs}/{level}.log"
+        text = build.text(source)
+
+        # Header, summary and verdict, once each
+        asked, limit = build.every(
+            source, r"^hold on setup paths: \S+, \w+ corner, \S+, (\d+) worst paths, limit (\d+) buffers$", 1, text)[0]
+        paths, total, low, high, buffers, delay = build.every(
+            source, rf"^hold on setup paths: (\d+) of (\d+) paths \(slack {NUMBER} to {NUMBER} ps\) carry (\d+) hold buffers, {NUMBER} ps in all$", 1, text)[0]
+        (verdict,) = build.every(source, r"^hold on setup paths: (PASS|FAIL)$", 1, text)
+        over = re.findall(r"^hold on setup paths: FAIL, (\d+) hold buffers over the limit of (\d+)$", text, re.MULTILINE)
+
+        # A FAIL of any other kind means the count did not finish
+        known = r"^hold on setup paths: (?:\S+, \w+ corner, |\d+ of \d+ paths |PASS$|FAIL$|FAIL, \d+ hold buffers over the limit)"
+        for line in re.findall(r"^hold on setup paths:.*$", text, re.MULTILINE):
+            if not re.match(known, line):
+                raise Unread(f"{build.label(source)}: unread line '{line}'")
+
+        # Listed paths against the summary
+        listed = re.findall(rf"^  \S+ +slack +{NUMBER} ps, (\d+) hold buffers, {NUMBER} ps$", text, re.MULTILINE)
+        more = [int(count) for count in re.findall(r"^  \.\.\. (\d+) more paths with hold buffers$", text, re.MULTILINE)]
+        if len(more) > 1 or len(listed) + sum(more) != int(paths):
+            raise Unread(f"{build.label(source)}: {len(listed)} paths listed and {sum(more)} more, the summary gives {paths}")
+        if not more and (sum(int(line[1]) for line in listed) != int(buffers)
+                         or abs(sum(float(line[2]) for line in listed) - float(delay)) > 0.05 * len(listed) + 0.05):
+            raise Unread(f"{build.label(source)}: the listed paths do not add up to {buffers} buffers and {delay} ps")
+        if int(total) != int(asked):
+            raise Unread(f"{build.label(source)}: {total} paths counted, {asked} asked")
+        failed = int(buffers) > int(limit)
+        if bool(over) != failed or (verdict == "FAIL") != failed:
+            raise Unread(f"{build.label(source)}: {verdict} does not follow from {buffers} buffers against the limit of {limit}")
+
         build.add(level, "hold_on_setup_paths_counted", total, source)
         build.add(level, "hold_on_setup_paths", paths, source)
         build.add(level, "hold_on_setup_slack_min_ps", low, source)
         build.add(level, "hold_on_setup_slack_max_ps", high, source)
         build.add(level, "hold_on_setup_buffers", buffers, source)
         build.add(level, "hold_on_setup_delay_ps", delay, source)
+        print(f"hold on setup figures: {level} {paths} of {total} paths carry {buffers} buffers, {delay} ps, {verdict}")
 
 
 def check_record(build, record):
@@ -337,16 +367,18 @@ def check_record(build, record):
     print(f"release figures: {record} agrees with the build's sign-off reports ({len(rows)} figures)")
 
 
-def main():
-    parser = argparse.ArgumentParser(description="Collect the own checks' figures of a make signoff build")
-    parser.add_argument("build", nargs="?", default="build")
-    parser.add_argument("--record", default="runs/signoff.csv")
-    parser.add_argument("--out", default="runs/release_figures.csv")
-    arguments = parser.parse_args()
+def write(path, header, rows):
+    with open(path, "w", newline="") as handle:
+        writer = csv.writer(handle, lineterminator="\n")
+        writer.writerow(header)
+        writer.writerows(rows)
 
+
+def release(arguments):
     build = Build(arguments.build)
+    out = arguments.out or "runs/release_figures.csv"
     steps = (collect_clock, collect_slew, collect_flat, collect_floorplan, collect_cuts, collect_route,
-             collect_scan, collect_power, collect_vt_gated, collect_spares, collect_ir, collect_hold_on_setup)
+             collect_scan, collect_power, collect_vt_gated, collect_spares, collect_ir)
     try:
         check_record(build, arguments.record)
         for step in steps:
@@ -355,15 +387,61 @@ def main():
             print(f"release figures: {step.__name__[8:]}, {len(build.rows) - before} figures")
     except (Unread, OSError, KeyError) as error:
         print(f"release figures: FAIL, {error}")
-        print(f"release figures: {arguments.out} left as it was")
+        print(f"release figures: {out} left as it was")
         sys.exit(1)
 
     # Write the record only once every figure is read
-    with open(arguments.out, "w", newline="") as handle:
-        writer = csv.writer(handle, lineterminator="\n")
-        writer.writerow(("level", "figure", "value", "source"))
-        writer.writerows(build.rows)
-    print(f"release figures: {len(build.rows)} figures from {arguments.build} in {arguments.out}")
+    write(out, ("level", "figure", "value", "source"), build.rows)
+    print(f"release figures: {len(build.rows)} figures from {arguments.build} in {out}")
+
+
+def hold_on_setup(arguments):
+    build = Build(arguments.build)
+    out = arguments.out or "runs/hold_on_setup_figures.csv"
+
+    # Name logs inside the build from it
+    logs = Path(arguments.logs) if arguments.logs else build.folder / "checks/hold_on_setup"
+    try:
+        logs = logs.relative_to(build.folder)
+    except ValueError:
+        logs = logs.resolve()
+
+    try:
+        if not arguments.run or not arguments.commit:
+            raise Unread("the record needs the run's name and commit (--run, --commit)")
+        known = subprocess.run(["git", "rev-parse", "--verify", "--quiet", f"{arguments.commit}^{{commit}}"],
+                               capture_output=True, text=True)
+        if known.returncode != 0:
+            raise Unread(f"{arguments.commit} is no commit of this repository")
+        collect_hold_on_setup(build, logs)
+    except (Unread, OSError) as error:
+        print(f"hold on setup figures: FAIL, {error}")
+        print(f"hold on setup figures: {out} left as it was")
+        sys.exit(1)
+
+    # Name the command and the build in every row
+    rows = [row + (HOLD_COMMAND, arguments.run, arguments.commit) for row in build.rows]
+    write(out, ("level", "figure", "value", "source", "command", "run", "commit"), rows)
+    print(f"hold on setup figures: {len(rows)} figures of run {arguments.run} ({arguments.commit}) in {out}")
+
+
+def main():
+    parser = argparse.ArgumentParser(
+        description="Collect the own checks' figures of a make signoff build, or with --hold-on-setup "
+                    "those of make hold-on-setup on it")
+    parser.add_argument("build", nargs="?", default="build")
+    parser.add_argument("--record", default="runs/signoff.csv", help="sign-off's record of the build")
+    parser.add_argument("--out", help="runs/release_figures.csv, or runs/hold_on_setup_figures.csv with --hold-on-setup")
+    parser.add_argument("--hold-on-setup", action="store_true", help="collect the figures of make hold-on-setup")
+    parser.add_argument("--logs", help="folder of make hold-on-setup's logs (BUILD/checks/hold_on_setup)")
+    parser.add_argument("--run", help="the make signoff run that made the build, as the runs table names it")
+    parser.add_argument("--commit", help="the commit that the run built")
+    arguments = parser.parse_args()
+
+    if arguments.hold_on_setup:
+        hold_on_setup(arguments)
+    else:
+        release(arguments)
 
 
 if __name__ == "__main__":
