@@ -1,27 +1,38 @@
 Release figures
 ===============
 
-Every figure on this page comes from one run of ``make signoff``:
+The figures on this page come from the ``make signoff`` run c20 of commit
+b97a29d. The hold count's figures come from ``make hold-on-setup`` on its
+build. Each record names its command and run, and each section names the
+records that its figures come from:
 
-======  ============================
-run     c20, make signoff of b97a29d
-commit  b97a29d
-======  ============================
+==================================  ======================  ===  =======
+record                              command                 run  commit
+==================================  ======================  ===  =======
+``runs/signoff.csv``                ``make signoff``        c20  b97a29d
+``runs/release_figures.csv``        ``make signoff``        c20  b97a29d
+``runs/hold_on_setup_figures.csv``  ``make hold-on-setup``  c20  b97a29d
+==================================  ======================  ===  =======
 
 The page is generated: ``scripts/figures_page.py`` writes it from sign-off's
-record of the run, ``runs/signoff.csv``, and from
-``runs/release_figures.csv``, which ``scripts/release_figures.py`` collects
-from the reports of the project's own checks in the same build and checks
-against sign-off's reports. Do not edit it by hand. After a release's ``make
-signoff``, run ``make figures-page`` with the run's name and commit, and
-commit the page with both records. The other pages cite this one for the
-figures that each release changes.
+record of the run, ``runs/signoff.csv``, from ``runs/release_figures.csv``,
+which ``scripts/release_figures.py`` collects from the reports of the
+project's own checks in the same build and checks against sign-off's reports,
+and from ``runs/hold_on_setup_figures.csv``, which the same script collects at
+the end of ``make hold-on-setup``. Do not edit it by hand. After a release's
+``make signoff``, run ``make hold-on-setup`` and then ``make figures-page``,
+each with the run's name and commit, and commit the page with the three
+records. The other pages cite this one for the figures that each release
+changes.
 
 The corners are SS (0.63 V, 100 C), TT (0.7 V, 25 C) and FF (0.77 V, 0 C), and
 the timing figures include the 5% derates.
 
 Timing by level
 ---------------
+
+The figures in this section come from sign-off's record, ``runs/signoff.csv``,
+of the ``make signoff`` run c20.
 
 Sign-off's ``slack`` check times each level in every mode at SS, TT and FF
 with its extracted parasitics, and the top with the partition's timing views.
@@ -38,6 +49,9 @@ top        1.111 ns  +55.5 ps     +9.9 ps     74,958      12          66
 
 Flat timing
 -----------
+
+The figures in this section come from the own checks' record,
+``runs/release_figures.csv``, of the ``make signoff`` run c20.
 
 ``make top-flat`` times the top with all eight partitions flat and the port
 budgets, between registers and on the port paths, in each mode at SS and FF.
@@ -56,6 +70,9 @@ mode       corner  setup, registers  hold, registers  setup, ports  hold, ports
 
 Clock insertion and slew
 ------------------------
+
+The figures in this section come from the own checks' record,
+``runs/release_figures.csv``, of the ``make signoff`` run c20.
 
 ``make bank-measure`` gives the partition's figures and ``make
 top-clock-tree`` the top's, flat over all eight partitions, at SS with the
@@ -88,6 +105,10 @@ FF      36.2 ps          54.2 ps          64.1 ps
 
 Area, cells and placement
 -------------------------
+
+The figures in this section come from sign-off's record, ``runs/signoff.csv``,
+and the own checks' record, ``runs/release_figures.csv``, both of the ``make
+signoff`` run c20.
 
 Areas, synthesized cells and wire length come from sign-off, placed cells with
 spares and their ties from ``make vt-share``. The partition's utilization is
@@ -135,6 +156,9 @@ slot enables to the bus registers  +107.4 ps
 Global routing
 --------------
 
+The figures in this section come from the own checks' record,
+``runs/release_figures.csv``, of the ``make signoff`` run c20.
+
 Gcell edges over the router's adjusted capacity after the full global route
 that follows the clock tree, counted once for each routing layer, from each
 level's global route log. The tracks are the total of the final congestion
@@ -149,6 +173,9 @@ top        25          25
 
 Scan chains
 -----------
+
+The figures in this section come from the own checks' record,
+``runs/release_figures.csv``, of the ``make signoff`` run c20.
 
 The chain lengths come from the shift simulation of ``make scan-shift`` on the
 routed netlists, the level's own flops and the lockup latches from the
@@ -168,6 +195,10 @@ one load at 100 MHz                          1,282 cycles, 12.8 us
 
 Power
 -----
+
+The figures in this section come from sign-off's record, ``runs/signoff.csv``,
+and the own checks' record, ``runs/release_figures.csv``, both of the ``make
+signoff`` run c20.
 
 Sign-off's ``power`` check gives the partition 30.7 mW and the block 266.5 mW
 with the macros' estimates included. ``make power-workloads`` gives the
@@ -189,6 +220,9 @@ SS      block       35.315     1.247 (3.5%)  14.467 (41.0%)
 Static IR drop
 --------------
 
+The figures in this section come from the own checks' record,
+``runs/release_figures.csv``, of the ``make signoff`` run c20.
+
 Sign-off's ``ir`` check gives the worst rail of each level at full load: the
 partition 0.712%, the top 1.088% with the VDD pads at (10.5, 11) um, and
 1.800% for both (``make ir-sum``). ``make ir-offsets`` moves the bump array;
@@ -206,6 +240,9 @@ VDD pad offset (um)  top
 
 Threshold voltage, clock gating and spares
 ------------------------------------------
+
+The figures in this section come from the own checks' record,
+``runs/release_figures.csv``, of the ``make signoff`` run c20.
 
 ``make vt-share`` counts SLVT cells with the spares and without them, and
 ``make gated-flops`` counts flops behind clock gates with and without the
@@ -234,9 +271,13 @@ top        48        81.18 um²  1.20%  27.13 um           12.89 um
 Hold buffers on setup paths
 ---------------------------
 
+The figures in this section come from the hold count's record,
+``runs/hold_on_setup_figures.csv``, which ``make hold-on-setup`` wrote on the
+build of the run c20 (b97a29d).
+
 ``make hold-on-setup`` counts the hold buffers on each level's worst setup
 paths at SS in ``func``, one for each endpoint. It runs after ``make
-signoff``, on its databases.
+signoff``, on its databases, and writes its figures to a record of its own.
 
 =========  ==================  ==================  =======  ==========
 level      paths with buffers  slack of the paths  buffers  delay
@@ -247,6 +288,9 @@ top        22 of 100           58.6 to 95.7 ps     51       1,754.0 ps
 
 Testbench
 ---------
+
+The figures in this section come from sign-off's record, ``runs/signoff.csv``,
+of the ``make signoff`` run c20.
 
 Sign-off records these figures of the testbench runs in the function sign-off
 of each level, under the names given.

@@ -184,15 +184,3 @@ ifu_top,ir_drop_pct_offset_17.5_15,1.160,build/signoff/ir_17.5_15/report.json
 ifu_top,ir_drop_pct_offset_17.5_40,1.182,build/signoff/ir_17.5_40/report.json
 ifu_top,ir_drop_pct_offset_30_30,1.165,build/signoff/ir_30_30/report.json
 block,ir_drop_sum_worst_offset_pct,1.998,build/signoff/ir_0_0/report.json
-ifu_bank,hold_on_setup_paths_counted,100,build/checks/hold_on_setup/ifu_bank.log
-ifu_bank,hold_on_setup_paths,1,build/checks/hold_on_setup/ifu_bank.log
-ifu_bank,hold_on_setup_slack_min_ps,262.8,build/checks/hold_on_setup/ifu_bank.log
-ifu_bank,hold_on_setup_slack_max_ps,285.0,build/checks/hold_on_setup/ifu_bank.log
-ifu_bank,hold_on_setup_buffers,1,build/checks/hold_on_setup/ifu_bank.log
-ifu_bank,hold_on_setup_delay_ps,30.2,build/checks/hold_on_setup/ifu_bank.log
-ifu_top,hold_on_setup_paths_counted,100,build/checks/hold_on_setup/ifu_top.log
-ifu_top,hold_on_setup_paths,22,build/checks/hold_on_setup/ifu_top.log
-ifu_top,hold_on_setup_slack_min_ps,58.6,build/checks/hold_on_setup/ifu_top.log
-ifu_top,hold_on_setup_slack_max_ps,95.7,build/checks/hold_on_setup/ifu_top.log
-ifu_top,hold_on_setup_buffers,51,build/checks/hold_on_setup/ifu_top.log
-ifu_top,hold_on_setup_delay_ps,1754.0,build/checks/hold_on_setup/ifu_top.log

@@ -3,8 +3,11 @@
 
 import argparse
 import csv
+import os
 import sys
 import textwrap
+
+HOLD_COMMAND = "make hold-on-setup"
 
 
 class Missing(Exception):
@@ -12,12 +15,29 @@ class Missing(Exception):
 
 
 class Figures:
-    def __init__(self, signoff_path, release_path):
+    def __init__(self, arguments):
         self.values = {}
+        self.sources = {}
         self.used = set()
-        self.paths = (signoff_path, release_path)
-        self.read(signoff_path, "name")
-        self.read(release_path, "level")
+        self.section_records = set()
+        self.run, self.commit = arguments.run, arguments.commit
+        self.signoff, self.release, self.hold = arguments.signoff, arguments.release, arguments.hold
+        self.paths = [self.signoff, self.release]
+        self.read(self.signoff, "name")
+        self.read(self.release, "level")
+
+        # The hold count's record is optional and names its own run
+        self.hold_run = None
+        if os.path.exists(self.hold):
+            self.paths.append(self.hold)
+            rows = self.read(self.hold, "level")
+            names = {(row.get("command"), row.get("run"), row.get("commit")) for row in rows}
+            if len(names) != 1:
+                raise Missing(f"{self.hold}: the rows name {len(names)} commands or runs, not one")
+            command, run, commit = names.pop()
+            if command != HOLD_COMMAND or not run or not commit:
+                raise Missing(f"{self.hold} names command {command}, run {run}, commit {commit}")
+            self.hold_run = (run, commit)
 
     def read(self, path, level_column):
         with open(path, newline="") as handle:
@@ -31,6 +51,40 @@ class Figures:
             if not row["value"].strip():
                 raise Missing(f"{path}: {key[0]} {key[1]} has no value")
             self.values[key] = row["value"].strip()
+            self.sources[key] = path
+        return rows
+
+    def same_run(self):
+        run, commit = self.hold_run
+        return run == self.run and (commit.startswith(self.commit) or self.commit.startswith(commit))
+
+    def records(self):
+        # The records read since the last section
+        used = self.section_records
+        self.section_records = set()
+        own = [path for path in (self.signoff, self.release) if path in used]
+        if self.hold in used:
+            return self.hold_sentence()
+        if not own:
+            raise Missing("a section shows no figure of any record")
+        names = {self.signoff: f"sign-off's record, ``{self.signoff}``,",
+                 self.release: f"the own checks' record, ``{self.release}``,"}
+        both = " both" if len(own) == 2 else ""
+        return (f"The figures in this section come from {' and '.join(names[path] for path in own)}{both} "
+                f"of the ``make signoff`` run {self.run}.")
+
+    def hold_sentence(self):
+        if self.hold_run is None:
+            return (f"The hold count's record, ``{self.hold}``, is missing, so this page has no figures of "
+                    f"``{HOLD_COMMAND}`` for the run {self.run}. Run it on that run's build with the run's name "
+                    "and commit, then ``make figures-page`` again.")
+        run, commit = self.hold_run
+        sentence = (f"The figures in this section come from the hold count's record, ``{self.hold}``, which "
+                    f"``{HOLD_COMMAND}`` wrote on the build of the run {run} ({commit}).")
+        if not self.same_run():
+            sentence += (f" That is not this page's run, {self.run} ({self.commit}), so these figures do not "
+                         "describe the layouts of the other sections.")
+        return sentence
 
     def has(self, level, figure):
         return (level, figure) in self.values
@@ -39,6 +93,7 @@ class Figures:
         if (level, figure) not in self.values:
             raise Missing(f"no figure {figure} for {level} in {' or '.join(self.paths)}")
         self.used.add((level, figure))
+        self.section_records.add(self.sources[(level, figure)])
         return self.values[(level, figure)]
 
     def number(self, level, figure):
@@ -83,8 +138,8 @@ def paragraph(text):
     return text if text.startswith("=") else textwrap.fill(text, 78, break_on_hyphens=False)
 
 
-def section(title, *parts):
-    return "\n\n".join([f"{title}\n{'-' * len(title)}", *map(paragraph, parts)])
+def section(figures, title, *parts):
+    return "\n\n".join([f"{title}\n{'-' * len(title)}", paragraph(figures.records()), *map(paragraph, parts)])
 
 
 def timing(figures):
@@ -94,6 +149,7 @@ def timing(figures):
                      figures.ps_from_ns(level, "hold_slack_ns"), figures.text(level, "timed_endpoints"),
                      figures.text(level, "exceptions"), figures.text(level, "excepted_endpoints")))
     return section(
+        figures,
         "Timing by level",
         "Sign-off's ``slack`` check times each level in every mode at SS, TT and FF with its "
         "extracted parasitics, and the top with the partition's timing views. The worst setup and "
@@ -116,6 +172,7 @@ def flat(figures):
             for kind in ("setup", "hold", "port_setup", "port_hold"):
                 failing += int(figures.number("block", f"{prefix}{kind}_failing_ends"))
     return section(
+        figures,
         "Flat timing",
         "``make top-flat`` times the top with all eight partitions flat and the port budgets, "
         "between registers and on the port paths, in each mode at SS and FF. "
@@ -146,6 +203,7 @@ def clock(figures):
                      figures.text("ifu_top", f"clock_slew_{corner}_ps", "ps"),
                      figures.text("ifu_top", f"clock_tree_slew_{corner}_ps", "ps")))
     return section(
+        figures,
         "Clock insertion and slew",
         "``make bank-measure`` gives the partition's figures and ``make top-clock-tree`` the top's, "
         "flat over all eight partitions, at SS with the late derate.",
@@ -177,6 +235,7 @@ def floorplan(figures):
                         ("slot_enables", "slot enables to the bus registers")):
         paths.append((label, figures.text("ifu_top", f"place_setup_{name}_ps", "ps", sign=True)))
     return section(
+        figures,
         "Area, cells and placement",
         "Areas, synthesized cells and wire length come from sign-off, placed cells with spares and "
         "their ties from ``make vt-share``. The partition's utilization is "
@@ -200,6 +259,7 @@ def routing(figures):
     for level, name in (("ifu_bank", "partition"), ("ifu_top", "top")):
         rows.append((name, figures.text(level, "global_route_edges_over"), figures.text(level, "global_route_tracks_over")))
     return section(
+        figures,
         "Global routing",
         "Gcell edges over the router's adjusted capacity after the full global route that follows "
         "the clock tree, counted once for each routing layer, from each level's global route log. "
@@ -223,6 +283,7 @@ def scan(figures):
                                    f"{figures.text('ifu_top', 'scan_load_us_at_100mhz', 'us', 1)}"),
     ]
     return section(
+        figures,
         "Scan chains",
         "The chain lengths come from the shift simulation of ``make scan-shift`` on the routed "
         "netlists, the level's own flops and the lockup latches from the floorplan check on the "
@@ -239,6 +300,7 @@ def power(figures):
                          f"{figures.text(level, prefix + 'idle_mw')} ({figures.text(level, prefix + 'idle_pct')}%)",
                          f"{figures.text(level, prefix + 'partial_mw')} ({figures.text(level, prefix + 'partial_pct')}%)"))
     return section(
+        figures,
         "Power",
         "Sign-off's ``power`` check gives the partition "
         f"{figures.text('ifu_bank', 'power_mw', 'mW', 1)} and the block "
@@ -257,6 +319,7 @@ def ir(figures):
         x, y = offset.split("_")
         rows.append((f"({x}, {y})", figures.text("ifu_top", figure, "%")))
     return section(
+        figures,
         "Static IR drop",
         "Sign-off's ``ir`` check gives the worst rail of each level at full load: the partition "
         f"{figures.text('ifu_bank', 'ir_drop_pct', '%')}, the top "
@@ -279,6 +342,7 @@ def cells(figures):
                        figures.text(level, "spare_area_pct", "%"), figures.text(level, "spare_distance_max_um", "um"),
                        figures.text(level, "spare_distance_p95_um", "um")))
     return section(
+        figures,
         "Threshold voltage, clock gating and spares",
         "``make vt-share`` counts SLVT cells with the spares and without them, and ``make gated-flops`` "
         "counts flops behind clock gates with and without the spare flops counted as ungated. The block "
@@ -290,18 +354,20 @@ def cells(figures):
 
 
 def hold_on_setup(figures):
-    if not figures.has("ifu_top", "hold_on_setup_buffers"):
-        return section("Hold buffers on setup paths",
-                       "``make hold-on-setup`` did not run in this build, so this page has no figures of it.")
+    title = "Hold buffers on setup paths"
+    opening = (f"``{HOLD_COMMAND}`` counts the hold buffers on each level's worst setup paths at SS in ``func``, "
+               "one for each endpoint. It runs after ``make signoff``, on its databases, and writes its figures "
+               "to a record of its own.")
+    if figures.hold_run is None:
+        figures.section_records.add(figures.hold)
+        return section(figures, title, opening)
     rows = []
     for level, name in (("ifu_bank", "partition"), ("ifu_top", "top")):
         rows.append((name, f"{figures.text(level, 'hold_on_setup_paths')} of {figures.text(level, 'hold_on_setup_paths_counted')}",
                      f"{figures.text(level, 'hold_on_setup_slack_min_ps')} to {figures.text(level, 'hold_on_setup_slack_max_ps', 'ps')}",
                      figures.text(level, "hold_on_setup_buffers"), figures.text(level, "hold_on_setup_delay_ps", "ps")))
     return section(
-        "Hold buffers on setup paths",
-        "``make hold-on-setup`` counts the hold buffers on each level's worst setup paths at SS "
-        "in ``func``, one for each endpoint. It runs after ``make signoff``, on its databases.",
+        figures, title, opening,
         table(("level", "paths with buffers", "slack of the paths", "buffers", "delay"), rows))
 
 
@@ -311,6 +377,7 @@ def bench(figures):
              "bench_idle_start_ns", "bench_idle_end_ns", "bench_partial_start_ns", "bench_partial_end_ns")
     rows = [(f"``{name}``", figures.text("ifu_bank", name), figures.text("ifu_top", name)) for name in names]
     return section(
+        figures,
         "Testbench",
         "Sign-off records these figures of the testbench runs in the function sign-off of each level, "
         "under the names given.",
@@ -323,23 +390,40 @@ def main():
     parser.add_argument("--commit", required=True, help="the commit that the run built")
     parser.add_argument("--signoff", default="runs/signoff.csv")
     parser.add_argument("--release", default="runs/release_figures.csv")
+    parser.add_argument("--hold", default="runs/hold_on_setup_figures.csv", help="the record of make hold-on-setup")
     parser.add_argument("--out", default="doc/figures.rst")
     arguments = parser.parse_args()
 
     try:
-        figures = Figures(arguments.signoff, arguments.release)
+        figures = Figures(arguments)
         title = "Release figures"
+
+        # Which command and run wrote each record
+        records = [(f"``{arguments.signoff}``", "``make signoff``", arguments.run, arguments.commit),
+                   (f"``{arguments.release}``", "``make signoff``", arguments.run, arguments.commit)]
+        if figures.hold_run is None:
+            records.append((f"``{arguments.hold}``", f"``{HOLD_COMMAND}``", "missing", ""))
+            hold = "The hold count's record is missing."
+        else:
+            records.append((f"``{arguments.hold}``", f"``{HOLD_COMMAND}``", *figures.hold_run))
+            hold = ("The hold count's figures come from ``make hold-on-setup`` on its build."
+                    if figures.same_run() else
+                    "The hold count's figures come from ``make hold-on-setup`` on the build of another run, "
+                    f"{figures.hold_run[0]} ({figures.hold_run[1]}).")
+        summary = (f"The figures on this page come from the ``make signoff`` run {arguments.run} of commit "
+                   f"{arguments.commit}. {hold} Each record names its command and run, and each section names "
+                   "the records that its figures come from:")
         opening = (
             "The page is generated: ``scripts/figures_page.py`` writes it from sign-off's record of the run, "
-            f"``{arguments.signoff}``, and from ``{arguments.release}``, which "
-            "``scripts/release_figures.py`` collects from the reports of the project's own checks in the "
-            "same build and checks against sign-off's reports. Do not edit it by hand. After a release's "
-            "``make signoff``, run ``make figures-page`` with the run's name and commit, and commit the page "
-            "with both records. The other pages cite this one for the figures that each release changes.")
-        lines = table(("run", arguments.run), [("commit", arguments.commit)]).splitlines()
-        run = "\n".join(lines[:2] + lines[3:])
-        parts = [f"{title}\n{'=' * len(title)}", "Every figure on this page comes from one run of ``make signoff``:",
-                 run, paragraph(opening), paragraph(
+            f"``{arguments.signoff}``, from ``{arguments.release}``, which ``scripts/release_figures.py`` "
+            "collects from the reports of the project's own checks in the same build and checks against "
+            f"sign-off's reports, and from ``{arguments.hold}``, which the same script collects at the end of "
+            "``make hold-on-setup``. Do not edit it by hand. After a release's ``make signoff``, run "
+            "``make hold-on-setup`` and then ``make figures-page``, each with the run's name and commit, and "
+            "commit the page with the three records. The other pages cite this one for the figures that each "
+            "release changes.")
+        parts = [f"{title}\n{'=' * len(title)}", paragraph(summary),
+                 table(("record", "command", "run", "commit"), records), paragraph(opening), paragraph(
             "The corners are SS (0.63 V, 100 C), TT (0.7 V, 25 C) and FF (0.77 V, 0 C), and the timing "
             "figures include the 5% derates.")]
         for writer in (timing, flat, clock, floorplan, routing, scan, power, ir, cells, hold_on_setup, bench):
@@ -354,6 +438,10 @@ def main():
 
     with open(arguments.out, "w") as handle:
         handle.write("\n\n".join(parts) + "\n")
+    if figures.hold_run is None:
+        print(f"figures page: {arguments.hold} is missing, the page says so")
+    elif not figures.same_run():
+        print(f"figures page: {arguments.hold} is of run {figures.hold_run[0]}, not {arguments.run}, the page says so")
     print(f"figures page: {len(figures.used)} figures of {arguments.run} in {arguments.out}")
 
 
