@@ -24,7 +24,7 @@ include flow/handoff.mk
 include flow/eco.mk
 
 .PHONY: ci bench model signoff check-floorplan
-.PHONY: power-workloads scan-shift ir-sum vt-share bump-array gated-flops congestion-maps ir-offsets spare-check hold-on-setup
+.PHONY: power-workloads scan-shift ir-sum vt-share bump-array gated-flops congestion-maps ir-offsets ir-maps spare-check hold-on-setup
 .PHONY: hold-on-setup-figures release-figures figures-page
 
 ci:
@@ -142,6 +142,17 @@ congestion-maps:
 IR_OFFSETS ?= 10.5:11 17.5:15 30:30 17.5:40 0:0
 ir-offsets:
 	bash scripts/ir_offsets.sh build/checks/ir_offsets 1.6 $(IR_OFFSETS)
+
+# Static IR drop maps of both levels from sign-off's ir results, on the
+# same 0 to 1.6% scale so the two pictures compare directly
+IR_MAP_DIR ?= build/checks/ir_maps
+KIT_LEF    := $(FLOW_HOME)/platforms/asap7/lef
+ir-maps:
+	@mkdir -p $(IR_MAP_DIR)
+	$(PYTHON_EXE) scripts/ir_map.py build/signoff/ifu_bank build/ifu_bank/ifu_bank_final.def $(IR_MAP_DIR)/ifu_bank.png \
+	  $(KIT_LEF)/fakeram_256x128.lef $(KIT_LEF)/fakeregfile_32x46.lef
+	$(PYTHON_EXE) scripts/ir_map.py build/signoff/ifu_top build/ifu_top/ifu_top_final.def $(IR_MAP_DIR)/ifu_top.png \
+	  $(KIT_LEF)/fakeram_256x128.lef $(KIT_LEF)/fakeregfile_32x46.lef build/ifu_bank/views/ifu_bank.lef
 
 # The records name the make signoff run whose build they read
 define need_run

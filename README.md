@@ -81,6 +81,7 @@ the specification, section Planned sizes.
 | `make handoff` | after `make signoff`: GDS, LEF, Liberty at three corners, netlist, SPEF and SDC of both levels in `build/handoff/`, and the comparison of the top's Liberty view with its database |
 | `make eco-drill` | after `make signoff`: the metal-only ECO drill of the patches in `eco/` on copies of the routed layouts, with its checks (not shipped) |
 | `make power-workloads scan-shift ir-sum ir-offsets vt-share gated-flops spare-check check-floorplan` | the project's own checks, one by one |
+| `make ir-maps` | after `make signoff`: static IR drop maps of both levels, VDD and VSS, on a 0 to 1.6% scale in `build/checks/ir_maps/` |
 | `make hold-on-setup RUN_NAME=... RUN_COMMIT=...` | after `make signoff`: hold buffers on each level's 100 worst setup paths (a listed miss) and their own record `runs/hold_on_setup_figures.csv`, written whether the count passes or fails |
 | `make figures-page RUN_NAME=... RUN_COMMIT=...` | after `make signoff` and `make hold-on-setup`: the own checks' record `runs/release_figures.csv` and the generated page `doc/figures.rst` from it, sign-off's record and the hold count's record |
 | `make top-place-report`, `make top-clock-trunk` | the top's cuts and placement paths at SS; the clock trunk's stages on the routed top |
