@@ -21,24 +21,30 @@ set channel_west [expr {double([lindex $regfiles 1 1]) / $dbu}]
 set channel_east [expr {double([lindex $regfiles 2 0]) / $dbu}]
 set core_llx [expr {double([[$block getCoreArea] xMin]) / $dbu}]
 set strap_pair [expr {2 * 0.12 + 0.072}]
-set m5_offset [expr {fmod(($channel_west + $channel_east - $strap_pair) / 2 - $core_llx, 5.4)}]
+set m5_offset [expr {fmod(($channel_west + $channel_east - $strap_pair) / 2 - $core_llx, 2.7)}]
 set m5_offset [expr {round($m5_offset * 1000) / 1000.0}]
 
 # Standard cell grid: rails on M1 and M2, straps on M5 and M6. The M6
 # straps are the partition's supply pins, which the top joins on M7.
+# Straps every 2.7 um keep every row end within 1.35 um of an M5 strap:
+# at 5.4 um the register files' clock buffers at the ends of the rows
+# above them dropped 0.83% at full load, over 4 um of M1 and M2 rail.
 define_pdn_grid -name core -voltage_domains CORE -pins M6
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
-add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset $m5_offset
-add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513 -extend_to_boundary
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 2.7 -offset $m5_offset
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 2.7 -offset 0.513 -extend_to_boundary
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
 
 # Macro grids: M5 straps across the macros' M4 rails, joined to the M6 straps.
 # The grid's halo is half that of the rows, so the last rail beside a macro still meets a core strap.
+# Two wide pairs on each register file, 1.4 um in from both edges: a strap
+# near the edge that a mirrored file shares with its neighbour is dropped,
+# which left half the files with one pair and 0.97% of drop at full load.
 define_pdn_grid -name macros -macro -cells {fakeram_256x128 fakeregfile_32x46} -voltage_domains CORE \
   -halo [expr {$::env(MACRO_ROWS_HALO_X) / 2}]
-add_pdn_stripe -grid macros -layer M5 -width 0.12 -spacing 0.072 -pitch 2.16 -offset 0.54
+add_pdn_stripe -grid macros -layer M5 -width 0.216 -spacing 0.072 -pitch 3.072 -offset 1.44
 add_pdn_connect -grid macros -layers {M4 M5}
 add_pdn_connect -grid macros -layers {M5 M6}
