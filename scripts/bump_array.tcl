@@ -28,8 +28,8 @@ if {![regexp -line {^export DIE_AREA *= *0 0 (\S+) (\S+)} $text -> die_width die
 # Bump array and M9 straps (flow/scripts/top_pdn.tcl)
 set pitch 50.0
 set pad 16.0
-set strap_width 1.6
-set strap_pitch 6.25
+set strap_width 1.36
+set strap_pitch 4.8
 set strap_offset(VDD) [expr {$core_left + 3.0}]
 set strap_offset(VSS) [expr {$core_left + 3.0 + $strap_pitch / 2}]
 
