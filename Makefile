@@ -58,10 +58,14 @@ scan-shift:
 	GATE_SIM=$(GATE_SIM) bash scripts/scan_shift.sh bank build/checks/scan_bank
 	GATE_SIM=$(GATE_SIM) bash scripts/scan_shift.sh top build/checks/scan_top
 
-# The levels' static IR drops add: 3% at 1.25 times full load is 2.4% at full load
+# The levels' static IR drops add: 3% at 1.25 times full load is 2.4% at full
+# load. The targets keep a tenth of each share for a 1.0 GHz grade, and the sum
+# takes the top at the worst of the bump offsets below.
 IR_REPORTS ?= build/signoff/ifu_bank/report.json build/signoff/ifu_top/report.json
+IR_TARGETS ?= 0.72:1.44:2.16
+IR_OFFSET_REPORTS = $(foreach offset,$(IR_OFFSETS),build/signoff/ir_$(subst :,_,$(offset))/report.json)
 ir-sum:
-	tclsh scripts/ir_sum.tcl 2.4 $(IR_REPORTS)
+	tclsh scripts/ir_sum.tcl 2.4 $(IR_TARGETS) $(IR_REPORTS) $(IR_OFFSET_REPORTS)
 
 # SLVT share of the partition, of the top's own cells and of the block as
 # placed (the top's own cells and its eight partitions), each within 32%.

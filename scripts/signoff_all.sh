@@ -36,8 +36,8 @@ step "flat timing across the hierarchy" make --no-print-directory top-flat
 step "four-state check" bash tools/xcheck.sh
 step "scan shift through every chain" make --no-print-directory scan-shift
 step "workload power" make --no-print-directory power-workloads
-step "IR-drop sum of both levels" make --no-print-directory ir-sum
 step "top IR drop at bump array offsets" make --no-print-directory ir-offsets
+step "IR-drop sum of both levels" make --no-print-directory ir-sum
 step "SLVT share of every level" make --no-print-directory vt-share
 step "flops behind clock gates at every level" make --no-print-directory gated-flops
 step "spare cells and revision cells as placed" make --no-print-directory spare-check
