@@ -38,6 +38,7 @@ step "scan shift through every chain" make --no-print-directory scan-shift
 step "workload power" make --no-print-directory power-workloads
 step "top IR drop at bump array offsets" make --no-print-directory ir-offsets
 step "IR-drop sum of both levels" make --no-print-directory ir-sum
+step "IR drop maps of both levels" make --no-print-directory ir-maps
 step "SLVT share of every level" make --no-print-directory vt-share
 step "flops behind clock gates at every level" make --no-print-directory gated-flops
 step "spare cells and revision cells as placed" make --no-print-directory spare-check
