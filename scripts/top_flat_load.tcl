@@ -94,8 +94,14 @@ if {[llength $loaded]} {
   puts "flat: FAIL, [llength $loaded] drivers with loads have no or partial parasitics: [lrange $loaded 0 9]"
   exit 1
 }
-if {$unannotated > $::env(FLAT_UNANNOTATED_LIMIT)} {
-  puts "flat: FAIL, $unannotated drivers without parasitics, more than $::env(FLAT_UNANNOTATED_LIMIT)"
+set strange {}
+dict for {kind count} $kinds {
+  if {![string match $::env(FLAT_UNLOADED_KINDS) $kind]} {
+    lappend strange "$count $kind"
+  }
+}
+if {[llength $strange]} {
+  puts "flat: FAIL, drivers without parasitics other than $::env(FLAT_UNLOADED_KINDS): [join $strange {, }]"
   exit 1
 }
 
