@@ -116,6 +116,35 @@ for {set round 0} {$round < 3} {incr round} {
   }
 }
 
+# Give a clock pin that is still too slow behind a driver of the largest
+# size a buffer of its own beside it. The tree builder can leave a gate on
+# a gated tree's root net, 280 um of wire from its BUFx24.
+foreach pin $clock_pins {
+  set slew [get_property $pin slew_max]
+  if {$slew <= $::env(ECO_CLOCK_SLEW_PS)} continue
+  set driver [lindex [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"] 0]
+  if {$driver eq "" || ![string match $buffer_pattern [get_full_name [get_property $driver instance]]]} continue
+  set flavour [regsub {^.*(_ASAP7_75t_[A-Z]+)$} [get_property [get_property $driver instance] ref_name] {\1}]
+  set load [$block findInst [get_full_name [get_property $pin instance]]]
+  set iterm [$load findITerm [get_property $pin lib_pin_name]]
+  lassign [$iterm getAvgXY] found x y
+
+  # Clock gates and the tree's nets are held; free them for the insertion
+  set net [$iterm getNet]
+  set held_load [$load isDoNotTouch]
+  set held_net [$net isDoNotTouch]
+  $load setDoNotTouch 0
+  $net setDoNotTouch 0
+  set buffer [insert_buffer -buffer_cell BUFx12f$flavour -load_pins $pin \
+    -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] -buffer_name clkbuf_slew -net_name clknet_slew]
+  $load setDoNotTouch $held_load
+  $net setDoNotTouch $held_net
+  [$iterm getNet] setDoNotTouch $held_net
+  set_dont_touch $buffer
+  puts [format "eco: clock buffer %s (BUFx12f%s) before %s, %.1f ps behind %s" [get_full_name $buffer] $flavour \
+    [get_full_name $pin] $slew [get_full_name [get_property $driver instance]]]
+}
+
 # Repair hold, with the flow's layers and capacity for the routes to come
 source $::env(FASTROUTE_TCL)
 global_route -start_incremental
