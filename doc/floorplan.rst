@@ -342,14 +342,27 @@ show the depth-16 layouts of release 1.0.
 Power grid
 ----------
 
-The partition's grid ends in M6 straps, which are its supply pins. At the
-top, M7 straps come in pairs every 10.8 um and take an eighth of the M7
+The partition's grid has rails on M1 and M2, M5 straps every 2.7 um over the
+rows and M6 straps every 2.7 um, which are its supply pins. The M5 straps
+keep every row end within 1.35 um of a strap, because the register files'
+clock buffers stand at the ends of the rows above the files. Each register
+file gets three pairs of 0.12 um M5 straps across its M4 rails, 1.68 um
+apart and 1.2 um in from both edges, because pdngen drops a strap that
+comes within about 1.1 um of the edge that two abutted files share. The
+straps stay 0.12 um wide, because wider ones take pdngen's wide via, whose
+0.096 um M4 pads break the deck's M4 width rule (M4.W.3) at the top, where
+the register files have no layout to merge them with. The data RAMs take
+the same straps.
+
+At the top, M7 straps come in pairs every 5.4 um and take a fifth of the M7
 tracks, which leaves the rest to the fill, AXI and test wires over the
-partitions. M8 and M9 carry the current from the chip's bumps. Their straps
-are 1.6 um wide, and the straps of the two rails alternate every 3.125 um on
-both layers, so each rail has a strap every 6.25 um. Each 16 um bump pad then
-covers two or three straps of its rail wherever the chip's array falls, and
-the current spreads from a pad row across the partitions below it.
+partitions. M8 and M9 carry the current from the chip's bumps. The M8 straps
+are 2.0 um wide, the layer's widest wire, and the straps of the two rails
+alternate every 3.125 um, so each rail has an M8 strap every 6.25 um. The M9
+straps are 1.36 um wide and alternate every 2.4 um, so each rail has one
+every 4.8 um and at least three lie under each 16 um bump pad wherever the
+chip's array falls. Run record Release 1.5 gives the trials and what each
+layer cost in routing tracks.
 
 The bumps are on a 50 um pitch for each rail. For the sign-off's IR-drop
 check the VDD pad centres lie at (10.5 + 50i, 11 + 50j) um from the block's
@@ -445,11 +458,16 @@ macro                  per    in     each, at       per bank   in block
 total                  8      64                    5.4 mW     43.2 mW
 =====================  =====  =====  =============  =========  =========
 
-These figures are estimates, taken from the specification's requirements, and the
-sign-off configuration uses them for the IR-drop check. The kit's macro
-Liberty is an abstract model with a typical view only (0.7 V, 25 C). At full
-load a bank reads its data macros in about a quarter of the cycles and writes
-a fill in about one cycle in eight, so the full-rate figure is an upper bound.
+These figures are estimates, taken from the specification's requirements,
+and the limits give them to sign-off's power and IR checks. Sign-off adds
+them to the power that the kit's macro Liberty states for the workload's
+activity, so a partition counts 38.06 mW of macro power at full load
+(40.38 mW in all), where these figures alone give 5.4 mW. That reads higher
+than the specification's figures would, and it is the figure that is signed
+off, so the budgets keep it as it is. The kit's macro Liberty is an abstract
+model with a typical view only (0.7 V, 25 C). At full load a bank reads its
+data macros in about a quarter of the cycles and writes a fill in about one
+cycle in eight, so the full-rate figure is an upper bound.
 Standard-cell power at idle, partial and full load is in the run record of the
 workload power, scan shift and IR-drop sum.
 

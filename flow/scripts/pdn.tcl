@@ -40,11 +40,14 @@ add_pdn_connect -grid core -layers {M5 M6}
 
 # Macro grids: M5 straps across the macros' M4 rails, joined to the M6 straps.
 # The grid's halo is half that of the rows, so the last rail beside a macro still meets a core strap.
-# Two wide pairs on each register file, 1.44 um in from both edges. pdngen
-# drops a strap within about 1 um of the edge that two abutted files share,
-# which left each file two narrow VDD straps and 0.97% of drop at full load.
+# Three pairs on each register file, 1.2 um in from both edges. pdngen
+# drops a strap within about 1.1 um of the edge that two abutted files
+# share, which left each file two VDD straps and 0.97% of drop at full
+# load. The straps stay 0.12 um wide: wider ones take pdngen's wide via,
+# whose 0.096 um M4 pads break M4.W.3 at the top, where the register files
+# have no layout to merge them with.
 define_pdn_grid -name macros -macro -cells {fakeram_256x128 fakeregfile_32x46} -voltage_domains CORE \
   -halo [expr {$::env(MACRO_ROWS_HALO_X) / 2}]
-add_pdn_stripe -grid macros -layer M5 -width 0.216 -spacing 0.072 -pitch 3.072 -offset 1.44
+add_pdn_stripe -grid macros -layer M5 -width 0.12 -spacing 0.072 -pitch 1.68 -offset 1.2
 add_pdn_connect -grid macros -layers {M4 M5}
 add_pdn_connect -grid macros -layers {M5 M6}
