@@ -116,15 +116,17 @@ for {set round 0} {$round < 3} {incr round} {
   }
 }
 
-# Give a clock pin that is still too slow behind a driver of the largest
-# size a buffer of its own beside it. The tree builder can leave a gate on
-# a gated tree's root net, 280 um of wire from its BUFx24.
+# Give a clock pin that is still too slow a buffer of its own beside it,
+# behind a driver of the largest size or one that ECO_CLOCK_BUFFERS leaves
+# alone. The tree builder can leave a gate on a gated tree's root net,
+# 280 um of wire from its BUFx24, or on a hand-built register root's net.
 foreach pin $clock_pins {
   set slew [get_property $pin slew_max]
   if {$slew <= $::env(ECO_CLOCK_SLEW_PS)} continue
   set driver [lindex [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"] 0]
-  if {$driver eq "" || ![string match $buffer_pattern [get_full_name [get_property $driver instance]]]} continue
-  set flavour [regsub {^.*(_ASAP7_75t_[A-Z]+)$} [get_property [get_property $driver instance] ref_name] {\1}]
+  if {$driver eq ""} continue
+  set flavour _ASAP7_75t_L
+  regexp {(_ASAP7_75t_[A-Z]+)$} [get_property [get_property $driver instance] ref_name] -> flavour
   set load [$block findInst [get_full_name [get_property $pin instance]]]
   set iterm [$load findITerm [get_property $pin lib_pin_name]]
   lassign [$iterm getAvgXY] found x y
