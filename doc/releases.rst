@@ -13,7 +13,44 @@ trials behind each release are in its run record.
 Release 1.5
 -----------
 
-Release 1.5 signs off the static IR drop at full load; its notes are added with its release run.
+Release 1.5 is the design of commit c957f61. It signs off the static IR
+drop where the specification defines it, at full load, and strengthens both
+power grids at their cause until the drop keeps a tenth of each share for a
+1.0 GHz grade. The RTL, the outline and the function are those of release
+1.4, and the locked testbench passes as it stands. The trials are in the run
+record Release 1.5.
+
+- Full load (L1). The limits give sign-off's power and IR checks the
+  workload's full-load stretch (2,935 to 7,383 ns of the 8,108.7 ns run).
+  Until release 1.4 they averaged the whole run. On the release 1.4
+  layouts the window raised the partition's power from 30.71 to 40.39 mW
+  and its drop from 0.712% to 0.969%, over its limit, and the top's from
+  1.088% to 1.430%. Of the partition's 40.39 mW, 38.06 mW is macro power,
+  the kit Liberty's power for the activity with the specification's
+  full-rate figures added, which the budgets keep as signed off.
+- Partition grid. M5 straps every 2.7 um over the rows (was 5.4), so that
+  the register files' clock buffers at the row ends stand within 1.35 um
+  of a strap; M6 supply pins every 2.7 um (was 5.4); three pairs of M5
+  straps on every register file, 1.2 um in from both edges, where pdngen
+  had dropped the straps beside the edge two abutted files share.
+- Top grid. M8 straps 2.0 um wide (was 1.6), M9 straps 1.36 um wide every
+  4.8 um a rail (was 1.6 um every 6.25 um), so that at least three lie
+  under every bump pad, and M7 pairs every 5.4 um (was 10.8). The feed
+  points were generated again.
+- Checks. ``make ir-sum`` reads the partition, the top at its nominal
+  place and the top at every bump offset, refuses a report whose power was
+  not taken over the window, and holds the targets (0.72%, 1.44%, 2.16%).
+  ``make ir-maps`` draws the drop maps. The flat timing check allows the
+  full adders' unused carry outputs by kind instead of a count, and the
+  routed ECO gives a clock pin still too slow a buffer of its own and no
+  longer upsizes the hand-built clock roots. The partition's routed hold
+  repair keeps 15 ps (was 10).
+- Documents (L5 to L7). The release notes moved from the README to this
+  page, the verification page names each surviving mutant by the run that
+  drew it and by its text, and ``make hold-on-setup`` writes its figures to
+  a record of its own, which the release figures page names.
+
+@@TABLE@@
 
 Release 1.4
 -----------
