@@ -12,7 +12,9 @@ a reading of release 1.2 and were taken up in release 1.3, whose ``make
 signoff`` run is "the release 1.3 run"; J2 stays open. Rows K1 to K4 come
 from a reading of release 1.3 and were taken up in release 1.4, whose
 ``make signoff`` run is "the release 1.4 run"; the overflow in K1 stays
-open. Every other fault was fixed,
+open. Rows L1 and L5 to L7 come from a reading of release 1.4 and were
+taken up in release 1.5, whose ``make signoff`` run is "the release 1.5
+run". Every other fault was fixed,
 and the last column names the testbench run (``+test=NAME``), assertion,
 model, script or run that covers the fix and its result.
 
@@ -461,6 +463,57 @@ a test mode or simulation.
        cite it or name their run. Row J4 now says what was read and what
        was found afterwards.
      - The release 1.4 run: the page written from its records. Passed.
+   * - L1
+     - Sign-off's power and IR checks averaged the whole workload run,
+       reset, ramp and drain included, where the specification takes the
+       drop at full load. With the workload's full-load window the release
+       1.4 partition drew 40.39 mW (not 30.71) and dropped 0.969% on VDD
+       against its 0.8%, at the register files, and the top 1.430%, so the
+       sum reached about 2.4% at the worst bump offset.
+     - high
+     - The limits set the window (``workload_start_ns`` to
+       ``workload_end_ns``). The partition's grid has M5 straps and M6 pins
+       every 2.7 um and three M5 pairs on every register file clear of the
+       edges that abutted files share; the top's M8 straps are 2.0 um wide,
+       its M9 straps 1.36 um every 4.8 um a rail with at least three under
+       every pad, and its M7 pairs every 5.4 um. ``make ir-sum`` holds the
+       partition to 0.72%, the top to 1.44% and the sum at the worst
+       offset to 2.16%, and refuses a report taken without the window.
+     - The release 1.5 run: partition @@P_VDD@@% / @@P_VSS@@%, top
+       @@T_NOM@@% at the nominal place and @@T_WORST@@% at the worst offset
+       @@T_WORST_AT@@, sum @@SUM_WORST@@%. Flat timing +33.3 ps setup at
+       the ports, +13.2 ps hold (``shift`` +11.9 ps). Passed. The
+       global-route overflow of both levels rose (top 63 edges, partition
+       15), listed as pending.
+   * - L5
+     - The README had 34,157 characters, most of them the notes of
+       releases 1.0 to 1.4, where the specification asks for a short README
+       that opens with the design, a picture and the targets.
+     - low
+     - The release notes moved to their own page (Release notes). The
+       README keeps the design, the picture, the targets with the run and
+       commit of their figures, how to use the repository, the RTL freeze,
+       what is open and a list of releases with their commits.
+     - The README has @@README_CHARS@@ characters. Passed.
+   * - L6
+     - The verification page named the top's surviving mutant 27 and said
+       the draws were those of depth 16, while the release 1.4 run drew
+       it as 28 after commit cab317f changed the top's RTL.
+     - low
+     - Survivors are named by the run that drew them and by the mutant's
+       text from that run's report, with whether the draw changed.
+     - The release 1.4 run's reports; the release 1.5 run draws the same
+       mutants, the RTL being unchanged. Passed.
+   * - L7
+     - A clean ``make signoff`` rewrote the release figures record without
+       the 12 figures of ``make hold-on-setup``, which runs outside it.
+     - low
+     - ``make hold-on-setup`` writes its figures to a record of its own,
+       which names its command, run and commit, and the release figures
+       page names the record of every figure.
+     - The release 1.5 run: ``runs/release_figures.csv`` from ``make
+       signoff`` alone, ``runs/hold_on_setup_figures.csv`` from ``make
+       hold-on-setup``. Passed.
 
 The architecture review also recomputed the following and found them sound:
 the cache mapping, the 276-bit slot of six 46-bit words, the latency (14

@@ -1,17 +1,17 @@
 Release figures
 ===============
 
-The figures on this page come from the ``make signoff`` run c20 of commit
-b97a29d. The hold count's figures come from ``make hold-on-setup`` on its
+The figures on this page come from the ``make signoff`` run c23 of commit
+c957f61. The hold count's figures come from ``make hold-on-setup`` on its
 build. Each record names its command and run, and each section names the
 records that its figures come from:
 
 ==================================  ======================  ===  =======
 record                              command                 run  commit
 ==================================  ======================  ===  =======
-``runs/signoff.csv``                ``make signoff``        c20  b97a29d
-``runs/release_figures.csv``        ``make signoff``        c20  b97a29d
-``runs/hold_on_setup_figures.csv``  ``make hold-on-setup``  c20  b97a29d
+``runs/signoff.csv``                ``make signoff``        c23  c957f61
+``runs/release_figures.csv``        ``make signoff``        c23  c957f61
+``runs/hold_on_setup_figures.csv``  ``make hold-on-setup``  c23  c957f61
 ==================================  ======================  ===  =======
 
 The page is generated: ``scripts/figures_page.py`` writes it from sign-off's
@@ -32,7 +32,7 @@ Timing by level
 ---------------
 
 The figures in this section come from sign-off's record, ``runs/signoff.csv``,
-of the ``make signoff`` run c20.
+of the ``make signoff`` run c23.
 
 Sign-off's ``slack`` check times each level in every mode at SS, TT and FF
 with its extracted parasitics, and the top with the partition's timing views.
@@ -43,15 +43,15 @@ asynchronous inputs and memory test results are bounded by a maximum delay of
 =========  ========  ===========  ==========  ==========  ==========  =============
 level      period    setup slack  hold slack  timed ends  exceptions  excepted ends
 =========  ========  ===========  ==========  ==========  ==========  =============
-partition  1.111 ns  +273.6 ps    +14.8 ps    12,315      4           0
-top        1.111 ns  +55.5 ps     +9.9 ps     74,958      12          66
+partition  1.111 ns  +283.5 ps    +17.7 ps    12,315      4           0
+top        1.111 ns  +32.0 ps     +15.2 ps    74,961      12          66
 =========  ========  ===========  ==========  ==========  ==========  =============
 
 Flat timing
 -----------
 
 The figures in this section come from the own checks' record,
-``runs/release_figures.csv``, of the ``make signoff`` run c20.
+``runs/release_figures.csv``, of the ``make signoff`` run c23.
 
 ``make top-flat`` times the top with all eight partitions flat and the port
 budgets, between registers and on the port paths, in each mode at SS and FF.
@@ -60,19 +60,19 @@ Failing ends in all 24 figures: 0.
 =========  ======  ================  ===============  ============  ===========
 mode       corner  setup, registers  hold, registers  setup, ports  hold, ports
 =========  ======  ================  ===============  ============  ===========
-``func``   SS      +71.4 ps          +45.4 ps         +54.5 ps      +38.4 ps
-``func``   FF      +261.1 ps         +14.7 ps         +258.5 ps     +10.8 ps
-``bist``   SS      +71.4 ps          +45.4 ps         +54.5 ps      +38.4 ps
-``bist``   FF      +261.1 ps         +14.7 ps         +258.5 ps     +10.8 ps
-``shift``  SS      +4,513.7 ps       +45.4 ps         +542.5 ps     +35.6 ps
-``shift``  FF      +4,703.8 ps       +14.7 ps         +843.1 ps     +11.1 ps
+``func``   SS      +69.9 ps          +43.6 ps         +33.3 ps      +56.5 ps
+``func``   FF      +236.5 ps         +15.5 ps         +250.4 ps     +13.2 ps
+``bist``   SS      +69.9 ps          +43.6 ps         +33.3 ps      +56.5 ps
+``bist``   FF      +236.5 ps         +15.5 ps         +250.4 ps     +13.2 ps
+``shift``  SS      +4,512.2 ps       +43.6 ps         +487.1 ps     +56.2 ps
+``shift``  FF      +4,680.8 ps       +15.5 ps         +807.5 ps     +11.9 ps
 =========  ======  ================  ===============  ============  ===========
 
 Clock insertion and slew
 ------------------------
 
 The figures in this section come from the own checks' record,
-``runs/release_figures.csv``, of the ``make signoff`` run c20.
+``runs/release_figures.csv``, of the ``make signoff`` run c23.
 
 ``make bank-measure`` gives the partition's figures and ``make
 top-clock-tree`` the top's, flat over all eight partitions, at SS with the
@@ -81,14 +81,14 @@ late derate.
 =============================================  =====================
 figure                                         measured
 =============================================  =====================
-partition, clock pin to latest register        199.0 ps
-partition, register skew                       32.2 ps
-top, ``clk`` to the partition clock pins       299.7 to 305.2 ps
-top, ``clk`` to the partitions' registers      467.0 to 505.7 ps
-top, ``clk`` to the top's 11,033 registers     338.8 to 523.3 ps
-mean arrival, top's registers and partitions'  488.1 ps and 491.2 ps
-block, ``clk`` to the latest register          523.3 ps
-skew across the partitions' registers          38.6 ps
+partition, clock pin to latest register        198.4 ps
+partition, register skew                       31.9 ps
+top, ``clk`` to the partition clock pins       304.1 to 309.4 ps
+top, ``clk`` to the partitions' registers      471.0 to 509.3 ps
+top, ``clk`` to the top's 11,034 registers     343.7 to 558.7 ps
+mean arrival, top's registers and partitions'  505.8 ps and 495.2 ps
+block, ``clk`` to the latest register          558.7 ps
+skew across the partitions' registers          38.4 ps
 =============================================  =====================
 
 The worst clock slew is taken over the modes at each corner. In the partition
@@ -98,9 +98,9 @@ registers, latches, gates and macros and over every pin of the tree.
 ======  ===============  ===============  =========
 corner  partition, tree  top, clock pins  top, tree
 ======  ===============  ===============  =========
-SS      66.1 ps          60.0 ps          77.3 ps
-TT      45.7 ps          54.8 ps          68.2 ps
-FF      36.2 ps          54.2 ps          64.1 ps
+SS      66.3 ps          56.7 ps          89.5 ps
+TT      45.8 ps          46.3 ps          83.6 ps
+FF      36.2 ps          42.6 ps          82.2 ps
 ======  ===============  ===============  =========
 
 Area, cells and placement
@@ -108,19 +108,19 @@ Area, cells and placement
 
 The figures in this section come from sign-off's record, ``runs/signoff.csv``,
 and the own checks' record, ``runs/release_figures.csv``, both of the ``make
-signoff`` run c20.
+signoff`` run c23.
 
 Areas, synthesized cells and wire length come from sign-off, placed cells with
 spares and their ties from ``make vt-share``. The partition's utilization is
-53.24% at placement (``make check-floorplan``) and 54.16% routed (``make
+53.23% at placement (``make check-floorplan``) and 54.15% routed (``make
 bank-measure``), and the top's aspect ratio is 1.978:1.
 
 ===============  ============  ============  ============  ===========  ======  ===============  ===========
 level            die           core          cell area     synthesized  placed  spares and ties  wire
 ===============  ============  ============  ============  ===========  ======  ===============  ===========
-partition        9,051.73 um²  8,248.31 um²  1,022.23 um²  4,123        6,261   128              70,313.4 um
-top              111,676 um²   108,638 um²   6,777.24 um²  26,247       39,209  768              800,060 um
-block as placed                                                         89,297  1,792
+partition        9,051.73 um²  8,248.31 um²  1,021.65 um²  4,123        6,242   128              71,015.8 um
+top              111,676 um²   108,638 um²   6,840.97 um²  26,124       39,731  768              804,354 um
+block as placed                                                         89,667  1,792
 ===============  ============  ============  ============  ===========  ======  ===============  ===========
 
 ``make top-place-report`` counts the nets whose pins lie on both sides of each
@@ -129,35 +129,35 @@ cut across the spine, on the placed top:
 ===============================  =======  =====
 cut                              x (um)   nets
 ===============================  =======  =====
-west end of the columns          19.008   381
-channel between columns 0 and 1  120.312  1,197
-channel between columns 1 and 2  226.584  1,181
-channel between columns 2 and 3  332.856  1,055
-east end of the columns          434.160  732
+west end of the columns          19.008   385
+channel between columns 0 and 1  120.312  1,227
+channel between columns 1 and 2  226.584  1,187
+channel between columns 2 and 3  332.856  1,069
+east end of the columns          434.160  731
 ===============================  =======  =====
 
-The busiest cut carries 1,197 nets against 1,390 tracks with a quarter kept
-(86%) and needs a spine of 40.30 um. The same report gives the worst setup
+The busiest cut carries 1,227 nets against 1,390 tracks with a quarter kept
+(88%) and needs a spine of 41.31 um. The same report gives the worst setup
 slack of the paths that the unit placement sets, at SS on placement
 parasitics:
 
 =================================  ===========
 paths                              setup slack
 =================================  ===========
-input ports to registers           +581.4 ps
-registers to output ports          +560.3 ps
-requests to columns 2 and 3        +155.0 ps
-chunk reads from column 0          +260.0 ps
-chunk reads from column 3          +682.1 ps
-slot reads to column 0             +238.3 ps
-slot enables to the bus registers  +107.4 ps
+input ports to registers           +608.5 ps
+registers to output ports          +526.1 ps
+requests to columns 2 and 3        +126.9 ps
+chunk reads from column 0          +261.2 ps
+chunk reads from column 3          +675.8 ps
+slot reads to column 0             +228.8 ps
+slot enables to the bus registers  +128.9 ps
 =================================  ===========
 
 Global routing
 --------------
 
 The figures in this section come from the own checks' record,
-``runs/release_figures.csv``, of the ``make signoff`` run c20.
+``runs/release_figures.csv``, of the ``make signoff`` run c23.
 
 Gcell edges over the router's adjusted capacity after the full global route
 that follows the clock tree, counted once for each routing layer, from each
@@ -167,15 +167,15 @@ report, which must agree with the router's count of edges.
 =========  ==========  ===========
 level      edges over  tracks over
 =========  ==========  ===========
-partition  0           0
-top        25          25
+partition  15          15
+top        63          63
 =========  ==========  ===========
 
 Scan chains
 -----------
 
 The figures in this section come from the own checks' record,
-``runs/release_figures.csv``, of the ``make signoff`` run c20.
+``runs/release_figures.csv``, of the ``make signoff`` run c23.
 
 The chain lengths come from the shift simulation of ``make scan-shift`` on the
 routed netlists, the level's own flops and the lockup latches from the
@@ -188,7 +188,7 @@ figure                           partition   top
 chains                           4           16
 flops in each chain              337 to 338  1,280 to 1,282
 level's own flops in each chain  337 to 338  606 to 607
-lockup latches                   245         1,330
+lockup latches                   245         1,331
 chains failing the shift         0           0
 one load at 100 MHz                          1,282 cycles, 12.8 us
 ===============================  ==========  =====================
@@ -198,9 +198,9 @@ Power
 
 The figures in this section come from sign-off's record, ``runs/signoff.csv``,
 and the own checks' record, ``runs/release_figures.csv``, both of the ``make
-signoff`` run c20.
+signoff`` run c23.
 
-Sign-off's ``power`` check gives the partition 30.7 mW and the block 266.5 mW
+Sign-off's ``power`` check gives the partition 40.4 mW and the block 350.4 mW
 with the macros' estimates included. ``make power-workloads`` gives the
 standard cells alone at full load, idle and partial load (two banks busy), on
 the routed netlists with the workloads' activity, in mW and as a share of full
@@ -209,40 +209,40 @@ load:
 ======  ==========  =========  ============  ==============
 corner  level       full load  idle          partial load
 ======  ==========  =========  ============  ==============
-TT      partitions  16.289     0.113 (0.7%)  4.249 (26.1%)
-TT      top         27.239     0.723 (2.7%)  13.090 (48.1%)
-TT      block       43.527     0.836 (1.9%)  17.339 (39.8%)
-SS      partitions  13.132     0.280 (2.1%)  3.578 (27.2%)
-SS      top         22.183     0.967 (4.4%)  10.889 (49.1%)
-SS      block       35.315     1.247 (3.5%)  14.467 (41.0%)
+TT      partitions  16.180     0.114 (0.7%)  4.238 (26.2%)
+TT      top         28.113     0.744 (2.6%)  13.854 (49.3%)
+TT      block       44.292     0.857 (1.9%)  18.092 (40.8%)
+SS      partitions  13.042     0.280 (2.1%)  3.568 (27.4%)
+SS      top         22.973     1.058 (4.6%)  11.606 (50.5%)
+SS      block       36.015     1.338 (3.7%)  15.174 (42.1%)
 ======  ==========  =========  ============  ==============
 
 Static IR drop
 --------------
 
 The figures in this section come from the own checks' record,
-``runs/release_figures.csv``, of the ``make signoff`` run c20.
+``runs/release_figures.csv``, of the ``make signoff`` run c23.
 
 Sign-off's ``ir`` check gives the worst rail of each level at full load: the
-partition 0.712%, the top 1.088% with the VDD pads at (10.5, 11) um, and
-1.800% for both (``make ir-sum``). ``make ir-offsets`` moves the bump array;
-with the worst offset the sum is 1.998%.
+partition 0.459%, the top 0.808% with the VDD pads at (10.5, 11) um, and
+1.267% for both (``make ir-sum``). ``make ir-offsets`` moves the bump array;
+with the worst offset the sum is 1.683%.
 
 ===================  ======
 VDD pad offset (um)  top
 ===================  ======
-(0, 0)               1.285%
-(10.5, 11)           1.088%
-(17.5, 15)           1.160%
-(17.5, 40)           1.182%
-(30, 30)             1.165%
+(0, 0)               0.819%
+(10.5, 11)           0.808%
+(17.5, 15)           1.037%
+(17.5, 40)           1.224%
+(30, 30)             1.054%
 ===================  ======
 
 Threshold voltage, clock gating and spares
 ------------------------------------------
 
 The figures in this section come from the own checks' record,
-``runs/release_figures.csv``, of the ``make signoff`` run c20.
+``runs/release_figures.csv``, of the ``make signoff`` run c23.
 
 ``make vt-share`` counts SLVT cells with the spares and without them, and
 ``make gated-flops`` counts flops behind clock gates with and without the
@@ -253,8 +253,8 @@ eight partitions.
 level            SLVT   SLVT, no spares  flops behind gates  gated    gated, spares ungated
 ===============  =====  ===============  ==================  =======  =====================
 partition        0.00%  0.00%            1,349 of 1,349      100.00%  99.41%
-top's own        5.51%  5.62%            9,557 of 9,703      98.50%   98.01%
-block as placed  2.42%  2.47%            20,349 of 20,495    99.29%   98.75%
+top's own        7.10%  7.24%            9,557 of 9,703      98.50%   98.01%
+block as placed  3.14%  3.21%            20,349 of 20,495    99.29%   98.75%
 ===============  =====  ===============  ==================  =======  =====================
 
 ``make spare-check`` gives the clusters, their area as a share of the level's
@@ -264,8 +264,8 @@ cluster:
 =========  ========  =========  =====  =================  ===============
 level      clusters  area       share  farthest register  95th percentile
 =========  ========  =========  =====  =================  ===============
-partition  8         13.53 um²  1.32%  23.25 um           14.87 um
-top        48        81.18 um²  1.20%  27.13 um           12.89 um
+partition  8         13.53 um²  1.32%  23.41 um           14.83 um
+top        48        81.18 um²  1.19%  27.91 um           12.80 um
 =========  ========  =========  =====  =================  ===============
 
 Hold buffers on setup paths
@@ -273,7 +273,7 @@ Hold buffers on setup paths
 
 The figures in this section come from the hold count's record,
 ``runs/hold_on_setup_figures.csv``, which ``make hold-on-setup`` wrote on the
-build of the run c20 (b97a29d).
+build of the run c23 (c957f61).
 
 ``make hold-on-setup`` counts the hold buffers on each level's worst setup
 paths at SS in ``func``, one for each endpoint. It runs after ``make
@@ -282,15 +282,15 @@ signoff``, on its databases, and writes its figures to a record of its own.
 =========  ==================  ==================  =======  ==========
 level      paths with buffers  slack of the paths  buffers  delay
 =========  ==================  ==================  =======  ==========
-partition  1 of 100            262.8 to 285.0 ps   1        30.2 ps
-top        22 of 100           58.6 to 95.7 ps     51       1,754.0 ps
+partition  0 of 100            259.4 to 285.9 ps   0        0.0 ps
+top        58 of 100           32.6 to 103.9 ps    202      7,022.7 ps
 =========  ==================  ==================  =======  ==========
 
 Testbench
 ---------
 
 The figures in this section come from sign-off's record, ``runs/signoff.csv``,
-of the ``make signoff`` run c20.
+of the ``make signoff`` run c23.
 
 Sign-off records these figures of the testbench runs in the function sign-off
 of each level, under the names given.

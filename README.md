@@ -12,14 +12,15 @@ clocks. The bank partition `ifu_bank` is hardened once and placed eight times
 <img src="runs/ifu_top_final.png" width="480" alt="Routed top level: eight partitions in two rows around the spine">
 
 Both levels give **SIGNOFF PASS** on the layouts that `make signoff` builds
-from a clean checkout of commit b97a29d (release 1.4, build `c20`, 0 steps
-failed), and again in the release runs (`--release`) on the same layouts.
-Every own check in `make signoff` passes, flat timing with the ports
-included. Both levels carry spare-cell clusters and `ID[7:0]` is a metal
-revision, so a fix can be made in metal alone, as the ECO drill shows on
-these layouts. Three items stay listed under What is open: the top's
-global-route overflow of one track, hold buffers on setup-critical paths,
-and the scan inputs' setup, which the flow times at the core clock.
+from a clean checkout of commit c957f61 (release 1.5, build `c23`, 0 steps
+failed), with the power and IR checks taken at full load, and again in the
+release runs (`--release`) on the same layouts. Every own check in `make
+signoff` passes, flat timing with the ports included. Both levels carry
+spare-cell clusters and `ID[7:0]` is a metal revision, so a fix can be made
+in metal alone, as the ECO drill shows on these layouts. Three items stay
+listed under What is open: global-route overflow at both levels, hold
+buffers on setup-critical paths, and the scan inputs' setup, which the flow
+times at the core clock.
 
 The runs are recorded in [Runs](runs/index.rst), the figures of the latest
 release run are on one generated page, [Release figures](doc/figures.rst),
@@ -31,40 +32,41 @@ integration in the [Integration notes](doc/integration.rst).
 
 ## Targets and results
 
-Every figure below comes from that `make signoff` run of release 1.4
-(build `c20`; sign-off reports in `build/signoff/ifu_bank` and
+Every figure below comes from that `make signoff` run of release 1.5
+(build `c23`; sign-off reports in `build/signoff/ifu_bank` and
 `build/signoff/ifu_top`, own checks as named), unless the row names another
-run. SS is 0.63 V, 100 C with 5% OCV; hold is also checked at FF.
+run. SS is 0.63 V, 100 C with 5% OCV; hold is also checked at FF. Power and
+IR drop are at full load, the workload's window of 2,935 to 7,383 ns.
 
 | target | limit | measured | check |
 |---|---|---|---|
-| core clock, setup, every mode, SS | 1.111 ns, slack >= 0 | partition +273.6 ps; top +55.5 ps by the partition's views; flat +71.4 ps between registers, +54.5 ps at the ports | sign-off `slack`; `make top-flat` |
-| hold, every mode, FF | slack >= 0 | partition +14.8 ps; top +9.9 ps; flat +14.7 ps between registers, +10.8 ps at the ports | sign-off `slack`; `make top-flat` |
+| core clock, setup, every mode, SS | 1.111 ns, slack >= 0 | partition +283.5 ps; top +32.0 ps by the partition's views; flat +69.9 ps between registers, +33.3 ps at the ports | sign-off `slack`; `make top-flat` |
+| hold, every mode, FF | slack >= 0 | partition +17.7 ps; top +15.2 ps; flat +15.5 ps between registers, +13.2 ps at the ports | sign-off `slack`; `make top-flat` |
 | AXI clock 450 MHz | closed | closed in `func` and `bist` | sign-off `slack` |
-| port budgets (ftq 500, fill 550, dec 450, AXI 800 ps) | met | met by the partition's views and flat, +54.5 ps setup at SS, +10.8 ps hold at FF (`func` and `bist`; `shift` +11.1 ps) | sign-off `slack`; `make top-flat` |
-| core clock insertion | <= 595 ps | 523.3 ps at the top's latest register, 505.7 ps at the partitions'; means 488.1 ps (top) and 491.2 ps (partitions) | `make top-clock-tree` |
-| skew across partitions | <= 100 ps | 38.6 ps | `make top-clock-tree` |
-| clock-pin slew at TT | <= 60 ps | partition 45.7 ps, top 54.8 ps | `make bank-measure top-clock-tree` |
-| SLVT share of cells | <= 32% | partition 0.0%, top's own 5.6%, block as placed 2.5% (spares left out, the stricter count) | `make vt-share` |
+| port budgets (ftq 500, fill 550, dec 450, AXI 800 ps) | met | met by the partition's views and flat, +33.3 ps setup at SS, +13.2 ps hold at FF (`func` and `bist`; `shift` +11.9 ps) | sign-off `slack`; `make top-flat` |
+| core clock insertion | <= 595 ps | 558.7 ps at the top's latest register, 509.3 ps at the partitions'; means 505.8 ps (top) and 495.2 ps (partitions) | `make top-clock-tree` |
+| skew across partitions | <= 100 ps | 38.4 ps | `make top-clock-tree` |
+| clock-pin slew at TT | <= 60 ps | partition 45.8 ps, top 46.3 ps | `make bank-measure top-clock-tree` |
+| SLVT share of cells | <= 32% | partition 0.0%, top's own 7.1%, block as placed 3.1% (spares counted) | `make vt-share` |
 | flops behind clock gates | >= 92% | partition 99.4%, top's own 98.0%, block 98.8% (spare flops counted as ungated, the stricter count) | `make gated-flops` |
 | no SRAM enabled without a request | none | no macro clock edge in 6,000 idle cycles; exact macro clock and access counts in reset, idle and memory test | bench `+test=idle`, `reset`, `bist` |
-| idle power, standard cells | <= 15% of full load | 1.9% (TT), 3.5% (SS) | `make power-workloads` |
-| partial-load power, standard cells | <= 45% of full load | 39.8% (TT), 41.0% (SS) | `make power-workloads` |
-| static IR drop, partition | <= 0.8% | 0.712% | sign-off `ir` |
-| static IR drop, top | <= 1.6% | 1.088% with VDD pads at (10.5, 11) um, 1.285% at the worst of five offsets, (0, 0) um | sign-off `ir`; `make ir-offsets` |
-| static IR drop, both levels | <= 2.4% at full load (3% at 1.25 times) | 1.800% at the nominal place, 1.997% at the worst offset | `make ir-sum`, `make ir-offsets` |
+| idle power, standard cells | <= 15% of full load | 1.9% (TT), 3.7% (SS) | `make power-workloads` |
+| partial-load power, standard cells | <= 45% of full load | 40.8% (TT), 42.1% (SS) | `make power-workloads` |
+| static IR drop at full load, partition | <= 0.8% (target 0.72%) | 0.459% VDD, 0.450% VSS | sign-off `ir`; `make ir-sum` |
+| static IR drop at full load, top | <= 1.6% (target 1.44% at the nominal place) | 0.808% with VDD pads at (10.5, 11) um, 1.224% at the worst of five offsets, (17.5, 40) um | sign-off `ir`; `make ir-offsets` |
+| static IR drop, both levels | <= 2.4% at full load (3% at 1.25 times; target 2.16%) | 1.267% at the nominal place, 1.683% at the worst offset | `make ir-sum` |
 | throughput | 1 window per cycle | 1,000 windows per 1,000 cycles | bench `+test=workload` |
 | first-window latency | <= 16 cycles | 12 cycles | bench `+test=latency` |
 | top outline | about 2:1 | 470.016 x 237.6 um, 1.978:1 | `make check-floorplan` |
 | channels between partitions | <= 10 um | 9.936 um | `make check-floorplan` |
 | partition outline | near square | 96.336 x 93.96 um, 1.03:1 | `make check-floorplan` |
-| partition utilization | 54% | 53.24% placed, 54.16% routed, spares included | `make check-floorplan`, `bank-measure` |
+| partition utilization | 54% | 53.23% placed, 54.15% routed, spares included | `make check-floorplan`, `bank-measure` |
 | die area goals | partition <= 9,100 um2, top <= 124,000 um2 | 9,051.7 um2 and 111,676 um2 | sign-off `goals`; `make check-floorplan` |
 | scan chains | longest <= 1,345 flops (the mean plus 5%) | 16 chains of 1,280 to 1,282 flops, a load of 12.8 us at 100 MHz; the partition's 337 to 338 | `make scan-shift`, `make check-floorplan` |
-| spare cells | 1 to 2% of each level's standard-cell area, a cluster near every register | partition 8 clusters, 13.5 um2 (1.32%), register to cluster at most 23.3 um (95th percentile 14.9 um); top 48 clusters, 81.2 um2 (1.20%), at most 27.1 um (12.9 um); all as placed after repair | `make spare-check` |
+| spare cells | 1 to 2% of each level's standard-cell area, a cluster near every register | partition 8 clusters, 13.5 um2 (1.32%), register to cluster at most 23.4 um (95th percentile 14.8 um); top 48 clusters, 81.2 um2 (1.19%), at most 27.9 um (12.8 um) | `make spare-check` |
 | routing | no violation | 0 router markers, DRC and LVS pass at both levels | sign-off `routing`, `drc`, `lvs` |
-| global route | no edge over capacity | partition none; top 25 gcell edges over by 25 tracks, counted per routing layer in the top's global route log (open) | flow logs, `make congestion-maps` |
-| hold delay off setup-critical paths (design review J2) | no hold buffer on the 100 worst setup paths | partition 1 buffer (30.2 ps) on a path with 272 ps of slack; top 51 buffers on 22 paths (1,754 ps), slack 58.6 to 95.7 ps (open) | `make hold-on-setup` |
+| global route | no edge over capacity | partition 15 gcell edges over by 15 tracks; top 63 edges by 63 tracks, counted per routing layer in each global route log (open) | flow logs, `make congestion-maps` |
+| hold delay off setup-critical paths (design review J2) | no hold buffer on the 100 worst setup paths | partition none; top 202 buffers on 58 paths (7,023 ps), slack 32.6 to 103.9 ps (open; its own record) | `make hold-on-setup` |
 
 The outline is derived in Floorplan and budgets (sections Top outline, Unit
 placement and Spine height), and the cell counts against the plan are in
@@ -80,8 +82,7 @@ the specification, section Planned sizes.
 | `make signoff` | both levels from a clean checkout to GDS, the sign-off runs of both (`--record`), and every own check |
 | `make handoff` | after `make signoff`: GDS, LEF, Liberty at three corners, netlist, SPEF and SDC of both levels in `build/handoff/`, and the comparison of the top's Liberty view with its database |
 | `make eco-drill` | after `make signoff`: the metal-only ECO drill of the patches in `eco/` on copies of the routed layouts, with its checks (not shipped) |
-| `make power-workloads scan-shift ir-sum ir-offsets vt-share gated-flops spare-check check-floorplan` | the project's own checks, one by one |
-| `make ir-maps` | after `make signoff`: static IR drop maps of both levels, VDD and VSS, on a 0 to 1.6% scale in `build/checks/ir_maps/` |
+| `make power-workloads scan-shift ir-offsets ir-sum ir-maps vt-share gated-flops spare-check check-floorplan` | the project's own checks, one by one (`ir-maps` draws the drop maps) |
 | `make hold-on-setup RUN_NAME=... RUN_COMMIT=...` | after `make signoff`: hold buffers on each level's 100 worst setup paths (a listed miss) and their own record `runs/hold_on_setup_figures.csv`, written whether the count passes or fails |
 | `make figures-page RUN_NAME=... RUN_COMMIT=...` | after `make signoff` and `make hold-on-setup`: the own checks' record `runs/release_figures.csv` and the generated page `doc/figures.rst` from it, sign-off's record and the hold count's record |
 | `make top-place-report`, `make top-clock-trunk` | the top's cuts and placement paths at SS; the clock trunk's stages on the routed top |
@@ -103,32 +104,28 @@ commit b67c934 for release 1.2, `ID[7:0]` comes from eight pairs of kept tie
 cells instead of a constant in the read logic, which reads the same value
 (0x4D570100). In commit cab317f for release 1.4, each column's slot bus
 merge is a module of its own (`rtl/top/ifu_slot_merge.sv`) that synthesis
-keeps, so that the slot data buses stay the chains that the RTL describes
-and cross each cut between columns once; flattened, the loop had become
-trees whose partial buses crossed the busiest cut twice (design review,
-row K1). The function is unchanged. A later change is made as an ECO: a
+keeps, so that the slot data buses stay chains that cross each cut between
+columns once (design review, row K1). The function is unchanged. A later change is made as an ECO: a
 patch in `eco/` that make applies to a copy, a scripted stage on the routed
 database, and a sign-off configuration of its own with the same limits, as
 `make eco-drill` shows.
 
 ## What is open
 
-- Global routing of the top leaves 25 gcell edges over the router's 25%
-  reserve, by 25 tracks in all (counted per routing layer in the global
-  route log), with free tracks left. They lie within about 15 um of the
-  spine's south edge, and detailed routing closes them with no marker
+- Global routing leaves gcell edges over the router's 25% reserve at both
+  levels, with free tracks left: the top 63 edges by 63 tracks (25 in
+  release 1.4), within about 20 um of the spine's south edge, and the
+  partition 15 (none in release 1.4) at the mouths of the channels between
+  its register files. Detailed routing closes both with no marker
   (`signoff/pending`; Floorplan and budgets, section Congestion).
-- `make hold-on-setup` fails. It counts 51 hold buffers on 22 of the top's
-  100 worst setup paths (slack 58.6 to 95.7 ps; 196 on 69 in release 1.3)
-  and one on the partition's (272 ps of slack). The paths end at the
-  splitter's input registers, fed by the fetch ports, whose hold the port
-  budget sets, and at the return buffer's output entries (design review,
-  row J2).
+- `make hold-on-setup` fails. It counts 202 hold buffers on 58 of the top's
+  100 worst setup paths (slack 32.6 to 103.9 ps; 51 on 22 in release 1.4)
+  and none on the partition's. The paths end at the splitter's input
+  registers, fed by the fetch ports, whose hold the port budget sets, and
+  at the return buffer's output entries (design review, row J2).
 - The layout flow times the scan inputs' setup at the core clock, not at
   the test clock of `shift`, because sign-off's `func` and `bist` modes time
-  them at 1.111 ns too. Multicycle exceptions in the flow were tried and
-  left out (design review, row K2; Clocking, reset and scan, section Shift
-  paths at the core clock).
+  them at 1.111 ns too (design review, row K2).
 - Driven from the top's ports, a bank's request queue never holds more than
   about one request, so the full queue and the reset with 24 requests
   queued are shown by the partition bench (`tests/bank/`) alone.
@@ -137,10 +134,8 @@ database, and a sign-off configuration of its own with the same limits, as
 - The ECO drill's equivalence is sign-off's own. The project's equivalence
   tool proved the partition's ECO netlist but ended undecided on the top's
   patched RTL, as it does on the unpatched top (`tools/README.rst`).
-- The top's spare clusters reach every register within 27.1 um (95th
-  percentile 12.9 um), where the plan aimed at about 25 um. The farthest is
-  a slot bus register of the window stages in the east end
-  (`u_reasm.u_east.odd_slot[83]`).
+- The top's spare clusters reach every register within 27.9 um (95th
+  percentile 12.8 um), where the plan aimed at about 25 um.
 
 ## Releases
 
@@ -151,6 +146,8 @@ database, and a sign-off configuration of its own with the same limits, as
   data flow.
 - 1.4, commit b97a29d: slot bus chains, a lower spine, balanced scan chains
   and a faster clock trunk.
+- 1.5, commit c957f61: static IR drop signed off at full load, both power
+  grids strengthened.
 
 Each release's changes, its figures against the release before and the runs
 that signed it off are in the [Release notes](doc/releases.rst).
