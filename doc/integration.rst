@@ -70,36 +70,44 @@ The block takes its supply from the chip's 50 um bump array. VDD pads must
 sit at (x0 + 50i, y0 + 50j) um from the block's origin, with x0 =
 10.5 and y0 = 11, and VSS pads
 25 um east and north of them. At that place each rail has five rows of pads
-over the block, 45 for VDD and 40 for VSS. The M8 and M9 straps of the two
-rails alternate every 3.125 um, so each rail has a strap every 6.25 um and
-every 16 um pad lands on two or three straps of its rail wherever the array
-falls. The pads therefore always connect, but the drop depends on where they
-fall.
+over the block, 45 for VDD and 40 for VSS. The M8 straps are 2.0 um wide and
+those of the two rails alternate every 3.125 um, so each rail has an M8
+strap every 6.25 um. The M9 straps are 1.36 um wide and each rail has one
+every 4.8 um, so at least three straps of its rail lie under every 16 um pad
+wherever the array falls. The pads therefore always connect, but the drop
+depends on where they fall.
 
 The specification allows 3% per rail at 1.25 times full-load power. Static
-drop is proportional to current, so the limit at full load is 2.4%, and the
-block takes all of it. The drops of the two levels add along the path from
-bump to cell:
+drop is proportional to current, so the limit at full load is 2.4%. The
+drops of the two levels add along the path from bump to cell. Each level
+keeps a tenth of its share as the target, so that the block can also take
+a 1.0 GHz grade. The drops are measured at full load, with the power taken
+over the workload's full-load window (2,935 to 7,383 ns of the 8,108.7 ns
+run), in the release 1.5 run of ``make signoff`` (build ``c23``, commit
+c957f61):
 
-===================  ========  ================================================  ==================================
-level                limit     path                                              measured
-===================  ========  ================================================  ==================================
-partition            0.8%      M6 straps to the M1 and M2 rails                  0.712%
-top, nominal place   1.6%      bumps, M9 and M8 straps, M7 straps down to the    1.088%
-                               partitions' M6 pins
-top, worst offset    1.6%      as above                                          1.285%
-sum, nominal place   2.4%                                                        1.800%
-sum, worst offset    2.4%                                                        1.997%
-===================  ========  ================================================  ==================================
+===================  ========  ========  ================================================  ========
+level                limit     target    path                                              measured
+===================  ========  ========  ================================================  ========
+partition            0.8%      0.72%     M6 straps to the M1 and M2 rails                  0.459%
+top, nominal place   1.6%      1.44%     bumps, M9 and M8 straps, M7 straps down to the    0.808%
+                                         partitions' M6 pins
+top, worst offset    1.6%                as above                                          1.224%
+sum, nominal place   2.4%                                                                  1.267%
+sum, worst offset    2.4%      2.16%                                                       1.683%
+===================  ========  ========  ================================================  ========
 
 The partition's drop and the top's drop at the nominal place come from the
-sign-off runs of ``make signoff`` of release 1.4 (``build/signoff/ifu_bank`` and
-``build/signoff/ifu_top``), and ``make ir-sum`` adds them. The worst offset
-comes from the ir offsets runs (``scripts/ir_offsets.sh``), which move the
-array over the block and repeat the top's power and IR checks at each place.
-Their worst case has the VDD pads at x0 = 0 and
-y0 = 0 um, where the drop peaks on VDD at partition 1 in the southwest. All drops are static, with ideal supplies
-at the pads, so the drop in the package and the bumps comes on top. They are
+sign-off runs of ``make signoff`` (``build/signoff/ifu_bank`` and
+``build/signoff/ifu_top``). The worst offset comes from the ir offsets runs
+(``scripts/ir_offsets.sh``), which move the array over the block and repeat
+the top's power and IR checks at each place. Their worst case has the VDD
+pads at x0 = 17.5 and y0 = 40 um, where the drop peaks on VDD at a port
+buffer in the northeast corner of the east end (467.6, 209.8 um).
+``make ir-sum`` adds the partition's drop to the top's at each place and
+holds the three targets. It refuses a report whose power was not taken over
+the full-load window. All drops are static, with ideal supplies at the
+pads, so the drop in the package and the bumps comes on top. They are
 estimates, because they rest on the estimated power of the macros (see
 Estimates).
 
@@ -116,18 +124,18 @@ held in the west end's lowest rows, and a trunk carries it to the middle of
 the spine.
 The tree is described in Clocking, reset and scan, section Clock tree. The
 top clock tree check of ``make signoff`` (``make top-clock-tree``) measured,
-at SS with the 5% late derate, in the release 1.4 run (Release figures,
+at SS with the 5% late derate, in the release 1.5 run (Release figures,
 section Clock insertion and slew, gives the latest run):
 
 =======================================  ==============================================  ========
 path from ``clk``                        measured                                        limit
 =======================================  ==============================================  ========
-to the partitions' clock pins            299.7 to
-                                         305.2 ps
-to the top's own registers               338.8 to
-                                         523.3 ps
-to the latest register of the block      523.3 ps                                        595 ps
-skew across the partitions' registers    38.6 ps                                         100 ps
+to the partitions' clock pins            304.1 to
+                                         309.4 ps
+to the top's own registers               343.7 to
+                                         558.7 ps
+to the latest register of the block      558.7 ps                                        595 ps
+skew across the partitions' registers    38.4 ps                                         100 ps
 =======================================  ==============================================  ========
 
 The chip's clock spine must deliver ``clk`` to the pin at 0.9 GHz with a slew
@@ -399,7 +407,8 @@ spares.
 
 The power check of the sign-off run adds the macros from the estimates in
 Floorplan and budgets, section Macro power, and gives the total of the block
-and of each partition at full load (Release figures, section Power). These
+and of each partition at full load, over the workload's full-load window
+(Release figures, section Power). These
 totals are estimates, and the IR-drop figures rest on them.
 
 Hand-off views
@@ -547,9 +556,9 @@ and the tie cells ``spare_NN_tie_0`` and ``spare_NN_tie_1`` drive the nets
 placed spares to ``spares.txt`` beside its final database, and
 ``make spare-check`` compares the final layout with that record.
 
-Every register of the partition lies within 23.3 um of a cluster (95th
-percentile 14.9 um), and every register of the top within 27.1 um (12.9 um;
-release 1.4 run).
+Every register of the partition lies within 23.4 um of a cluster (95th
+percentile 14.8 um), and every register of the top within 27.9 um (12.8 um;
+release 1.5 run).
 A spare gate that drives a net to a register 25 um away and back sees about
 50 um of M2 or M3 wire, some 9 fF and 2.3 kOhm by the platform's layer
 values, which adds roughly 10 ps of wire delay and keeps a ``NAND2x1``'s

@@ -253,50 +253,61 @@ Project scripts
 
 These scripts in ``scripts/`` measure targets that sign-off does not judge.
 ``make signoff`` runs all of them on the final layouts, and the figures are
-those of its release 1.4 run. Release figures gives every figure of these
-scripts for the latest release's run.
+those of its release 1.5 run (build ``c23``, commit c957f61). Release
+figures gives every figure of these scripts for the latest release's run.
 
 =======================  ===============================  =================  ==================================================
 script                   measures                         limit              last figure
 =======================  ===============================  =================  ==================================================
-``clock_insertion.tcl``  latest clock arrival at a        250 ps             199.0 ps, skew
-                         register at SS, with derate                         32.2 ps
-``clock_slew.tcl``       clock slew at every tree pin,    Liberty, SDC, and  66.1 ps SS,
-                         every corner and mode            60 ps at TT pins   45.7 ps TT,
+``clock_insertion.tcl``  latest clock arrival at a        250 ps             198.4 ps, skew
+                         register at SS, with derate                         31.9 ps
+``clock_slew.tcl``       clock slew at every tree pin,    Liberty, SDC, and  66.3 ps SS,
+                         every corner and mode            60 ps at TT pins   45.8 ps TT,
                                                                              36.2 ps FF
-``utilization.tcl``      cells, taps and macros over      54%, within 1      54.16%
+``utilization.tcl``      cells, taps and macros over      54%, within 1      54.15%
                          the core                         point
-``vt_share.tcl``         share of SLVT cells: partition,  32%                0.0%, 5.6%,
-                         top's own, block as placed                          2.5%
+``vt_share.tcl``         share of SLVT cells: partition,  32%                0.0%, 7.2%,
+                         top's own, block as placed                          3.2%
 ``gated_flops.tcl``      flops behind a clock gate,       at least 92%       99.4% partition,
                          spare flops as ungated                              98.0% top,
                                                                              98.8% block
 ``check_floorplan.tcl``  die, utilization, keepouts,      each level's       15 of 15 partition
                          pin edges, macro orientation,    targets            items, 20 of 20 top
                          scan chains of a placed level                       items
-``top_clock_tree.tcl``   flat insertion to every          595 ps, 100 ps     523.3 ps,
-                         register, skew across                               38.6 ps
+``top_clock_tree.tcl``   flat insertion to every          595 ps, 100 ps     558.7 ps,
+                         register, skew across                               38.4 ps
                          partitions
-``top_clock_slew.tcl``   flat clock slew, every corner    Liberty, SDC, and  54.8 ps at TT pins
+``top_clock_slew.tcl``   flat clock slew, every corner    Liberty, SDC, and  46.3 ps at TT pins
                          and mode                         60 ps at TT pins
-``top_flat_timing.tcl``  flat setup and hold between      0 ps               +71.4 ps SS, +14.7 ps FF
-                         registers and at the ports                          registers; +54.5 ps SS,
-                                                                             +10.8 ps FF ports
+``top_flat_timing.tcl``  flat setup and hold between      0 ps; no driver    +69.9 ps SS, +15.5 ps FF
+                         registers and at the ports,      without            registers; +33.3 ps SS,
+                         with parasitics on every         parasitics but     +13.2 ps FF ports;
+                         driver                           unused ``FAx1``    1,191 ``CON`` outputs
+                                                          ``CON`` outputs    without parasitics
 ``power_workloads.sh``   idle and partial power as        15% and 45%        1.9% and
-                         shares of full load                                 39.8% at TT
+                         shares of full load                                 40.8% at TT
 ``scan_shift.sh``        chain trace and shift through    every bit          20,495 flops on 16
                          every chain                                         chains, all pass
-``ir_sum.tcl``           static IR drop of both levels    2.4%               1.800%
+``ir_offsets.sh``        the top's static IR drop at      1.6%               1.224% at VDD pads
+                         each bump array offset, at                          (17.5, 40) um
+                         full load
+``ir_sum.tcl``           static IR drop at full load:     0.72%, 1.44% and   0.459%, 0.808% and
+                         partition, top at the nominal    2.16% (targets),   1.683% at the worst
+                         bump place, sum at the worst     2.4% (limit)       offset
+                         offset, each report's power
+                         over the full-load window
 ``spare_report.tcl``     spares, spare ties and revision  as placed          both levels as
                          cells against their placement's                     recorded
                          record
 =======================  ===============================  =================  ==================================================
 
 The ``.tcl`` and ``.sv`` files beside ``power_workloads.sh`` and
-``scan_shift.sh``, and the flat loader ``top_flat_load.tcl``, serve the
-scripts above. The landing checks (``ci.sh``, ``make ci``) last passed 6 of
-their 7 steps, with mutants at 80% on a quick draw, in the run record of the
-landing checks.
+``scan_shift.sh``, ``ir_offsets_read.tcl`` beside ``ir_offsets.sh``, and
+the flat loader ``top_flat_load.tcl``, serve the scripts above.
+``ir_map.py`` draws the static IR drop maps of both levels after the IR
+sum (``make ir-maps``, ``build/checks/ir_maps/``). The landing checks
+(``ci.sh``, ``make ci``) last passed 6 of their 7 steps, with mutants at
+80% on a quick draw, in the run record of the landing checks.
 
 Project scripts seen to fail
 ----------------------------
@@ -435,6 +446,30 @@ fails at both levels and stays a listed miss (Design review, row J2): the
 partition carries one hold buffer on a clock gate's enable with 272 ps of
 setup slack, the top many on its port paths.
 
+The checks of release 1.5 were seen to fail on the release 1.4 layouts
+(``/var/cache/moneywort/c20``) and their full-load power and IR runs (run
+record Release 1.5, section Release 1.4 at full load), and the flat loader
+on a trial top of release 1.5 (trial T1 with the partition of trial 8):
+
+=======================  ============================================  ====
+script                   bad input                                     exit
+=======================  ============================================  ====
+``ir_sum.tcl``           the release 1.4 top report, whose power       1
+                         averaged the whole run
+``ir_sum.tcl``           the release 1.4 layouts at full load,         1
+                         partition 0.969%
+``top_flat_load.tcl``    a kind pattern that leaves out the LVT and    1
+                         SLVT adders
+``ir_map.py``            a voltage file cut short                      1
+=======================  ============================================  ====
+
+.. code-block:: text
+
+   ir sum: FAIL, ifu_top: .../report.json took its power over the whole workload run, not the full-load window
+   ir sum: FAIL, partition 0.969% (target 0.72%)
+   flat: FAIL, drivers without parasitics other than FAx1_ASAP7_75t_R/CON: 7 FAx1_ASAP7_75t_SL/CON, 45 FAx1_ASAP7_75t_L/CON
+   ir map: FAIL, /tmp/irbad/trunc/ir/VSS.voltage.csv line 6363 not parsed: FILLER_
+
 The raised and the cut reports of the IR sum are copies of the depth-16
 sign-off reports, whose DEF entries were pointed at ``build/d16``. The
 unchanged copies pass at 2.039%. The tight power run gave the same figures
@@ -495,7 +530,9 @@ order:
 - the four-state check,
 - the scan shift through every chain of both levels,
 - the workload power at idle, partial and full load,
-- the IR-drop sum of both levels,
+- the top's IR drop at every bump array offset,
+- the IR-drop sum of both levels at full load against its targets,
+- the IR drop maps of both levels,
 - the SLVT share and the gated flops of every level,
 - the floorplan and scan targets of both levels.
 
@@ -504,8 +541,9 @@ configurations, and the run record is written but not compared. An earlier
 ``make signoff`` run at the 96.768 um partition and the 422.928 um top
 failed two steps. The top's IR drop on VDD was 1.677% against its 1.6%, and
 the partition's utilization at placement was 52.81% against 54% +-1. The
-M8 and M9 straps of both rails now alternate every 3.125 um, the bump array
-moved to its nominal place, and the partition's core is one site step
+M8 and M9 straps of both rails were brought to alternate every 3.125 um
+(the M9 straps every 2.4 um since release 1.5), the bump array moved to its
+nominal place, and the partition's core is one site step
 narrower.
 
 Not run or weak
@@ -528,9 +566,10 @@ Not run or weak
 - Faults are injected on macro read data only, the counters' wrap is not
   reached, and a start from both memory test sources at once cannot be told
   from a start on the test port alone.
-- Global routing of the top ends with gcell edges over the adjusted
-  capacity, by about one track each, which detailed routing clears (Release
-  figures, section Global routing). They stay a listed miss.
+- Global routing of both levels ends with gcell edges over the adjusted
+  capacity, by one or two tracks each (63 in the top and 15 in the
+  partition in the release 1.5 run), which detailed routing clears
+  (Release figures, section Global routing). They stay a listed miss.
 - The gate-level runs are not a landing step.
 - DRC ran on a sample of windows at each level (36 of 100 in the partition,
   231 of 1,152 in the top, in the release 1.4 run).
