@@ -479,9 +479,9 @@ a test mode or simulation.
        every pad, and its M7 pairs every 5.4 um. ``make ir-sum`` holds the
        partition to 0.72%, the top to 1.44% and the sum at the worst
        offset to 2.16%, and refuses a report taken without the window.
-     - The release 1.5 run: partition @@P_VDD@@% / @@P_VSS@@%, top
-       @@T_NOM@@% at the nominal place and @@T_WORST@@% at the worst offset
-       @@T_WORST_AT@@, sum @@SUM_WORST@@%. Flat timing +33.3 ps setup at
+     - The release 1.5 run: partition 0.459% / 0.450%, top
+       0.808% at the nominal place and 1.224% at the worst offset
+       (17.5, 40) um, sum 1.683%. Flat timing +33.3 ps setup at
        the ports, +13.2 ps hold (``shift`` +11.9 ps). Passed. The
        global-route overflow of both levels rose (top 63 edges, partition
        15), listed as pending.

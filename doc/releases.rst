@@ -50,7 +50,91 @@ record Release 1.5.
   drew it and by its text, and ``make hold-on-setup`` writes its figures to
   a record of its own, which the release figures page names.
 
-@@TABLE@@
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 1.4 (c20)
+     - release 1.5 (c23)
+   * - partition power, whole run and full-load window (TT)
+     - 30.71 mW, 40.39 mW
+     - window only: 40.38 mW (38.06 mW macros)
+   * - top power with its partitions, whole run and window
+     - 266.5 mW, 349.7 mW
+     - window only: 350.44 mW
+   * - partition drop, VDD and VSS, at full load
+     - 0.969%, 0.953% (0.712% over the whole run)
+     - 0.459%, 0.450%
+   * - top drop at the nominal place, VDD and VSS, at full load
+     - 1.199%, 1.430% (1.088% over the whole run)
+     - 0.671%, 0.808%
+   * - top drop at the worst bump offset
+     - 1.285% at (0, 0) over the whole run; not measured at full load
+     - 1.224% at (17.5, 40)
+   * - sum of the levels, nominal place and worst offset
+     - 1.800%, 1.997% over the whole run; about 2.4% at the worst offset at full load
+     - 1.267%, 1.683%
+   * - routing resource of the partition's M5 and M6, and of the top's M7
+     - 212,614; 140,192; 1,791,635
+     - 193,576 (-9%); 116,592 (-17%); 1,534,399 (-14%, 7.5% used)
+   * - global-route overflow, partition and top (per routing layer)
+     - 0, 25 edges
+     - 15, 63 edges
+   * - partition setup and hold (sign-off)
+     - +273.6 ps, +14.8 ps
+     - +283.5 ps, +17.7 ps
+   * - top setup and hold by the partition's views
+     - +55.5 ps, +9.9 ps
+     - +32.0 ps, +15.2 ps
+   * - flat setup at SS, between registers and at the ports
+     - +71.4 ps, +54.5 ps
+     - +69.9 ps, +33.3 ps
+   * - flat hold at FF, between registers and at the ports (``shift``)
+     - +14.7 ps, +10.8 ps (+11.1 ps)
+     - +15.5 ps, +13.2 ps (+11.9 ps)
+   * - wire, partition and top (sign-off)
+     - 70,313 um, 800,060 um
+     - 71,016 um, 804,354 um
+   * - latest register, means (top, partitions), skew
+     - 523.3 ps; 488.1, 491.2 ps; 38.6 ps
+     - 558.7 ps; 505.8, 495.2 ps; 38.4 ps
+   * - clock-pin slew at TT, partition and flat top
+     - 45.7 ps, 54.8 ps
+     - 45.8 ps, 46.3 ps
+   * - standard-cell power of the block at full load, TT, idle and partial
+     - 43.53 mW, 1.9%, 39.8%
+     - 44.29 mW, 1.9%, 40.8%
+   * - SLVT share, top's own and block
+     - 5.6%, 2.5%
+     - 7.1%, 3.1%
+   * - hold buffers on the top's 100 worst setup paths
+     - 51 on 22 paths
+     - 202 on 58 paths
+
+Both drops and their sum now keep more than the tenth of margin a 1.0 GHz
+grade needs: the partition 0.459% against 0.72%, the top 0.808% against
+1.44% and the sum 1.683% at the worst offset against 2.16%. The grids cost
+routing tracks: 9% of the partition's M5 and 17% of its M6, and 14% of the
+top's M7. The partition's global route now leaves 15 edges over at the
+mouths of its register files' channels, where release 1.4 stood at 106%.
+The top's synthesis read the partition's new views, so its netlist,
+placement and tree changed with them: its overflow rose to 63 edges in the
+same places as before (13 in the first run of the new grid, c21), its setup
+by the partition's views fell to +32.0 ps, its hold buffers on the worst
+setup paths rose to 202, and its registers now arrive 10.6 ps after the
+partitions' on average, where 10 ps was the aim. The routed ECO gave two
+clock gates a buffer of their own for their slew, which made the top's
+latest register 558.7 ps. Flat timing keeps the release's margins at the
+ports, +33.3 ps of setup and +11.9 ps of hold at the least.
+
+The release 1.5 run, ``make signoff`` of c957f61 in the build ``c23``,
+ended with 0 steps failed and SIGNOFF PASS at both levels (partition 28
+checks, top 30). On its layouts ``make eco-drill`` failed 0 of 7 steps
+(ECO top +31.9/+15.2 ps, partition +283.4/+17.7 ps, 7 and 8 nets routed
+again, 18 and 16 base layers equal), ``make handoff`` compared the top's
+views within 7.8 ps (``axi_rready``, SS) against 15 ps, and ``make
+hold-on-setup`` failed as listed. @@RELEASE@@ Two earlier runs of the
+release (c21 and c22) are in its run record.
 
 Release 1.4
 -----------
