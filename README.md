@@ -112,12 +112,14 @@ database, and a sign-off configuration of its own with the same limits, as
 
 ## What is open
 
-- Global routing leaves gcell edges over the router's 25% reserve at both
-  levels, with free tracks left: the top 63 edges by 63 tracks (25 in
-  release 1.4), within about 20 um of the spine's south edge, and the
-  partition 15 (none in release 1.4) at the mouths of the channels between
-  its register files. Detailed routing closes both with no marker
-  (`signoff/pending`; Floorplan and budgets, section Congestion).
+- Global routing leaves gcell edges over the router's 25% reserve: the top
+  63 (25 in release 1.4) near the spine's south edge, the partition 15
+  (none before) at its register files' channel mouths. Detailed routing
+  closes both with no marker (`signoff/pending`; Floorplan and budgets,
+  section Congestion).
+- The top's registers arrive 10.6 ps after the partitions' on average at
+  SS, over the port budgets' aim of 10 ps (Port budgets of the bank
+  partition).
 - `make hold-on-setup` fails. It counts 202 hold buffers on 58 of the top's
   100 worst setup paths (slack 32.6 to 103.9 ps; 51 on 22 in release 1.4)
   and none on the partition's. The paths end at the splitter's input
@@ -128,14 +130,14 @@ database, and a sign-off configuration of its own with the same limits, as
   them at 1.111 ns too (design review, row K2).
 - Driven from the top's ports, a bank's request queue never holds more than
   about one request, so the full queue and the reset with 24 requests
-  queued are shown by the partition bench (`tests/bank/`) alone.
-- The macros have typical-only timing and power views, so every figure that
-  involves them is an estimate.
+  queued are shown by the partition bench alone.
+- The macros have typical-only views, so every figure that involves them
+  is an estimate.
 - The ECO drill's equivalence is sign-off's own. The project's equivalence
   tool proved the partition's ECO netlist but ended undecided on the top's
   patched RTL, as it does on the unpatched top (`tools/README.rst`).
 - The top's spare clusters reach every register within 27.9 um (95th
-  percentile 12.8 um), where the plan aimed at about 25 um.
+  percentile 12.8 um) where the plan aims at 25 um.
 
 ## Releases
 
