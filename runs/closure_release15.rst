@@ -213,3 +213,86 @@ top's mean against the partitions'         507.1,      505.8,
                                            495.3 ps    495.2 ps
 clock-pin slew at TT, worst                below 60    46.3 ps
 =========================================  ==========  ==========
+
+Release run (c23)
+-----------------
+
+``make signoff`` from a clean checkout of c957f61 (build ``c23``) ended with
+0 steps failed, SIGNOFF PASS at both levels (28 and 30 checks). Its
+partition is trial 10's, with the sign-off figures of the ``c22`` run, and
+the global route of both levels is that of ``c22`` (15 edges over in the
+partition, 63 at the top), because c957f61 changes only the routed ECO.
+Sign-off counted 40.38 mW for the partition and 350.44 mW for the top over
+the full-load window, and the drop kept the margin at both levels and in
+the sum:
+
+::
+
+   pass drop/VDD: 0.45914 % (at most 0.8), 3.21 mV at u_slice.u_rf0.u_macro (26.962, 79.824)
+   pass drop/VSS: 0.45043 % (at most 0.8), 3.15 mV at u_slice.u_rf1.u_macro (33.064, 79.056)
+   pass drop/VDD: 0.67129 % (at most 1.6), 4.7 mV at load_slew7601 (294.327, 135.81)
+   pass drop/VSS: 0.80814 % (at most 1.6), 5.66 mV at hold11362 (467.613, 225.72)
+   ir offsets: (17.5, 40) VDD 1.224% (8.57 mV) at output1997 (467.613, 209.79)
+   ir sum: PASS, 1.683% at the worst offset, at most 2.4% at full load and 2.16% with the margin kept
+
+The routed ECO gave two clock pins a ``BUFx12f`` of their own, the same two
+as in trial g22: ``clockgate$_754`` behind ``u_reasm.u_winq.u_gate.u_icg``
+at 78.6 ps of slew at SS, and the splitter's gate behind the west register
+root at 76.3 ps. Otherwise it resized only leaf buffers of the tree, and
+its log and the flat figures are those of g22:
+
+::
+
+   eco: clock buffer clkbuf_slew10471 (BUFx12f_ASAP7_75t_L) before clockgate$_754/CLK, 78.6 ps behind u_reasm.u_winq.u_gate.u_icg
+   eco: clock buffer clkbuf_slew10472 (BUFx12f_ASAP7_75t_SL) before u_split.u_gate.u_icg/CLK, 76.3 ps behind clkbuf_registers_west
+   clock tree: top's 11034 registers from 343.7 to 558.7 ps, mean 505.8 ps against the partitions' 495.2 ps
+   flat timing: func slow port paths: setup WNS 33.3 ps (0 ends failing), hold WNS 56.5 ps (0 ends failing)
+   flat timing: shift fast port paths: setup WNS 807.5 ps (0 ends failing), hold WNS 11.9 ps (0 ends failing)
+
+Release 1.4's column gives its ``make signoff`` run (``c20``). Its power and
+its drop at the worst offset were taken over the whole run, and the
+full-load figures of its layouts are those measured at the start of this
+record.
+
+=============================================  ==================  ==================
+figure (make signoff)                          release 1.4         release 1.5
+=============================================  ==================  ==================
+sign-off power, partition and top              30.71, 266.5 mW     40.38, 350.4 mW
+                                               (whole run)         (full load)
+drop of the partition at full load, VDD, VSS   0.969%, 0.953%      0.459%, 0.450%
+drop of the top at its nominal place, full     1.199%, 1.430%      0.671%, 0.808%
+load, VDD, VSS
+top at the worst offset, sum at the worst      1.285%, 1.997%      1.224%, 1.683%
+                                               (whole run)
+global-route overflow, partition and top       0, 25 edges         15, 63 edges
+partition setup and hold, sign-off             +273.6, +14.8 ps    +283.5, +17.7 ps
+top setup and hold by the partition's views    +55.5, +9.9 ps      +32.0, +15.2 ps
+flat setup SS, registers and ports             +71.4, +54.5 ps     +69.9, +33.3 ps
+flat hold FF, registers and ports (``shift``)  +14.7, +10.8 ps     +15.5, +13.2 ps
+                                               (+11.1 ps)          (+11.9 ps)
+latest register, means (top, partitions)       523.3 ps; 488.1,    558.7 ps; 505.8,
+                                               491.2 ps            495.2 ps
+standard-cell area of the top                  6,777.2 um2         6,841.0 um2
+top's wire length, sign-off                    800,060 um          804,354 um
+hold buffers on the top's 100 worst paths      51 on 22            202 on 58
+=============================================  ==================  ==================
+
+The grids halved the partition's drop and took the top's down by two
+fifths at the nominal place. The partition's 15 overflowing edges came with
+its grid (trial 10). The top's rose from 25 to 63, and its setup by the
+partition's views fell from +55.5 to +32.0 ps and its flat port setup from
++54.5 to +33.3 ps, with the netlist and placement that the top's synthesis
+made from the new partition views (section Second make signoff). Hold rose
+at both levels.
+
+``make eco-drill`` on the ``c23`` layouts ended with 0 of 7 steps failed
+(ECO partition setup +283.4 ps and hold +17.7 ps, top +31.9 ps and +15.2 ps,
+in the run record Metal-only ECO drill of release 1.5), and ``make handoff``
+passed its view comparison at all three corners, the top's Liberty views
+within 7.8 ps of its database on all 46 ports (largest on ``axi_rready``),
+against 15 ps. ``make hold-on-setup`` still fails, a listed miss: the
+partition has no hold buffer on its 100 worst setup paths, and the top has
+202 buffers (7,022.7 ps) on 58 of its 100 (slack 32.6 to 103.9 ps, where
+release 1.4 had 51 buffers on 22 paths between 58.6 and 95.7 ps). The ends
+listed first are the splitter's input registers and two clock gates'
+enables.

@@ -1,30 +1,33 @@
-Metal-only ECO drill of release 1.4
+Metal-only ECO drill of release 1.5
 ===================================
 
-``make eco-drill`` ran on the layouts of the release 1.4 ``make signoff`` run,
-in its clean checkout of b97a29d. (The drills of release 1.2, on the
-layouts of f9a50d3, and of release 1.3, on those of 37e3ebc, passed the
-same steps; their figures are in git history.) It applies the three patches in ``eco/``
-to a copy of the sources, makes the same changes from spare cells and tie
-cells on copies of both levels' routed databases, writes the ECO layouts
-with the flow's final stage and GDS merge, and judges them. The top's drill
-uses the base partition's views and GDS. ``make eco-drill`` ended with
-0 of 7 steps failed, in about 40 minutes beside the release's other runs,
-most of it in the sign-off decks.
+``make eco-drill`` ran on the layouts of the release 1.5 ``make signoff`` run,
+in its clean checkout of c957f61 (build ``c23``). The drills of releases 1.2
+to 1.4, on the layouts of f9a50d3, 37e3ebc and b97a29d, passed the same
+steps, and their figures are in git history. The drill applies the three
+patches in ``eco/`` to a copy of the sources, makes the same changes from
+spare cells and tie cells on copies of both levels' routed databases, writes
+the ECO layouts with the flow's final stage and GDS merge, and judges them.
+The top's drill uses the base partition's views and GDS. ``make eco-drill``
+ended with 0 of 7 steps failed in 39 minutes (2,334 s over its steps), of
+which the sign-off runs took 37 and the top's decks alone 19.
 
 =======================================  ===========  ==========================================
 change                                   level        cells used
 =======================================  ===========  ==========================================
 revision 1: ``ID`` reads ``0x4D570101``  top          tie-high of ``u_csr.g_rev[0]``
 memory test start needs the strobe of    top          ``spare_11_nand2_0``, ``spare_11_inv1_0``
-the mask's byte (``axi_wstrb[0]``)                    (at most 9.9 um from the register)
+the mask's byte (``axi_wstrb[0]``)                    (at most 7.7 um from the register)
 start taken only in the BIST select      partition    ``spare_02_nand2_0``, ``spare_02_inv1_0``,
-and between sweeps                                    ``spare_02_nor2_0`` (13.9 um)
+and between sweeps                                    ``spare_02_nor2_0`` (12.3 um)
 =======================================  ===========  ==========================================
 
 The router rerouted 7 nets of the top and 8 of the partition, and left no
-marker. The spares' inputs that a change takes leave their tie net, and the
-tie net keeps the rest.
+marker. At the top it cleared one M2 spacing marker of its first pass by
+moving short pieces of two neighbouring nets (``net5417`` and ``net8500``,
+near (106.8, 120.4) um), so sign-off's ``frozen`` check counts 9 rerouted
+nets there. The spares' inputs that a change takes leave their tie net, and
+the tie net keeps the rest.
 
 Results
 -------
@@ -32,19 +35,21 @@ Results
 Each sign-off run had its own folder (``build/eco/signoff_LEVEL_GROUP``), and
 its configuration was the level's own with the layout, the design and the
 synthesized netlist of the patched sources in place, and with the base
-layers of the base layout frozen.
+layers of the base layout frozen. The configurations include the level's
+limits, so they carry the full-load window of the power and IR checks
+(2,935 to 7,383 ns) as well, but the drill's groups run neither check.
 
 ===========================================  =====================================================
 check                                        result
 ===========================================  =====================================================
 sign-off ``frozen``: base layers, pins and   pass at both levels: 0 cells added, removed, resized
-outline against the base layout              or moved; 8 nets rerouted (partition), 7 (top)
+outline against the base layout              or moved; 8 nets rerouted (partition), 9 (top)
 sign-off ``rtl``: ECO netlist against the    pass at both levels
 patched RTL
 sign-off ``equiv``: ECO netlist against the  pass at both levels
 synthesis of the patched RTL
-sign-off timing (corners, parasitics,        pass at both levels; partition setup +273.4 ps, hold
-slack, clocks, electrical, sdc,              +14.9 ps; top setup +55.5 ps, hold +11.2 ps
+sign-off timing (corners, parasitics,        pass at both levels; partition setup +283.4 ps, hold
+slack, clocks, electrical, sdc,              +17.7 ps; top setup +31.9 ps, hold +15.2 ps
 constrained, exceptions)
 sign-off ``routing``                         pass at both levels
 sign-off ``drc``, ``lvs``                    pass at both levels
@@ -74,6 +79,9 @@ What was not checked
   project: 36 of the partition's 100 and 231 of the top's 1,152. Nothing
   shows that the rerouted nets lie in the windows drawn. The router's own
   check and sign-off's routing check cover every net.
+- The drill runs no power or IR check, so the ECO layouts' power and
+  drop at full load are not measured. The release run's figures are those
+  of the base layouts.
 - The project's equivalence tool proved the partition's ECO netlist in a
   trial of the drill, but its proof of the top's patched RTL against its
   synthesis ended undecided, as it does on the unpatched top. The drill
