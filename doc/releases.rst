@@ -131,9 +131,13 @@ The release 1.5 run, ``make signoff`` of c957f61 in the build ``c23``,
 ended with 0 steps failed and SIGNOFF PASS at both levels (partition 28
 checks, top 30). On its layouts ``make eco-drill`` failed 0 of 7 steps
 (ECO top +31.9/+15.2 ps, partition +283.4/+17.7 ps, 7 and 8 nets routed
-again, 18 and 16 base layers equal), ``make handoff`` compared the top's
+again by the router, 9 and 8 touched in sign-off's frozen check, 18 and 16
+base layers equal), ``make handoff`` compared the top's
 views within 7.8 ps (``axi_rready``, SS) against 15 ps, and ``make
-hold-on-setup`` failed as listed. @@RELEASE@@ Two earlier runs of the
+hold-on-setup`` failed as listed. The release runs (``signoff run ...
+--release``, from e62d84b, which adds only records to c957f61) gave
+SIGNOFF PASS on the same layouts, the partition with 29 checks and the top
+with 31. Two earlier runs of the
 release (c21 and c22) are in its run record.
 
 Release 1.4

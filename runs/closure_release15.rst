@@ -296,3 +296,7 @@ partition has no hold buffer on its 100 worst setup paths, and the top has
 release 1.4 had 51 buffers on 22 paths between 58.6 and 95.7 ps). The ends
 listed first are the splitter's input registers and two clock gates'
 enables.
+
+The release runs (``signoff run ... --release``) from e62d84b, which adds
+only the records of c23 to c957f61, gave SIGNOFF PASS on the same layouts:
+the partition with 29 checks and the top with 31.

@@ -86,6 +86,9 @@ make signoff, 1.5 second (c22)  4135380  sign-off         +25.3 ps   0     +15.0
 flat port trial (g22)           -        detailed route   +33.3 ps   0     +13.2 ps     -                      -      -           closure_release15.rst
 make signoff, release 1.5       c957f61  sign-off         +32.0 ps   0     +15.2 ps     63 edges (15 in bank)  0      6,841 um2   ifu_top_signoff.txt
 ECO drill, release 1.5          c957f61  ECO sign-off     +31.9 ps   0     +15.2 ps     -                      0      -           eco_drill.rst
+partition release 1.5           e62d84b  sign-off         +283.5 ps  0     +17.7 ps     -                      0      1,022 um2   ifu_bank_signoff.txt
+top release 1.5                 e62d84b  sign-off         +32.0 ps   0     +15.2 ps     -                      0      6,841 um2   ifu_top_signoff.txt
+landing checks, clean clone     f351ffd  CI               -          -     -            -                      -      -           (8 passed, 0 failed)
 ==============================  =======  ===============  =========  ====  ===========  =====================  =====  ==========  ========================
 
 The depth-16 whole sign-off runs gave SIGNOFF PASS at both levels. The
