@@ -82,7 +82,7 @@ the specification, section Planned sizes.
 | `make signoff` | both levels from a clean checkout to GDS, the sign-off runs of both (`--record`), and every own check |
 | `make handoff` | after `make signoff`: GDS, LEF, Liberty at three corners, netlist, SPEF and SDC of both levels in `build/handoff/`, and the comparison of the top's Liberty view with its database |
 | `make eco-drill` | after `make signoff`: the metal-only ECO drill of the patches in `eco/` on copies of the routed layouts, with its checks (not shipped) |
-| `make power-workloads scan-shift ir-offsets ir-sum ir-maps vt-share gated-flops spare-check check-floorplan` | the project's own checks, one by one (`ir-maps` draws the drop maps) |
+| `make power-workloads scan-shift ir-offsets ir-sum ir-maps vt-share gated-flops spare-check check-floorplan` | the own checks, one by one (`ir-maps` draws drop maps) |
 | `make hold-on-setup RUN_NAME=... RUN_COMMIT=...` | after `make signoff`: hold buffers on each level's 100 worst setup paths (a listed miss) and their own record `runs/hold_on_setup_figures.csv`, written whether the count passes or fails |
 | `make figures-page RUN_NAME=... RUN_COMMIT=...` | after `make signoff` and `make hold-on-setup`: the own checks' record `runs/release_figures.csv` and the generated page `doc/figures.rst` from it, sign-off's record and the hold count's record |
 | `make top-place-report`, `make top-clock-trunk` | the top's cuts and placement paths at SS; the clock trunk's stages on the routed top |
@@ -137,7 +137,7 @@ database, and a sign-off configuration of its own with the same limits, as
   tool proved the partition's ECO netlist but ended undecided on the top's
   patched RTL, as it does on the unpatched top (`tools/README.rst`).
 - The top's spare clusters reach every register within 27.9 um (95th
-  percentile 12.8 um) where the plan aims at 25 um.
+  percentile 12.8 um), where the plan aims at 25 um.
 
 ## Releases
 
