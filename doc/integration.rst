@@ -228,15 +228,15 @@ top and needs at least 4 cycles of it, which the 16-cycle minimum covers with
 margin. The derivation is in Clocking, reset and scan, section Reset.
 
 Reset the AXI4-Lite master, or its port to the block, with the block. A
-transfer that is open when the reset starts gets no response.
+transfer that is open when the reset starts gets no response. The interface
+specification, section Clocks and reset, gives the first edges at which the
+slave takes a transfer after reset.
 
 A reset in mid-traffic loses every block and fill beat in flight. The core
 must fetch the lost blocks again, and must invalidate or refill any line whose
 beats were in flight, because the line may be partly written. The cache keeps
 its contents through reset, so after power-up the core must invalidate every
 line before the first fetch.
-
-Transfers in the first cycle after reset are taken as at any other time.
 
 Fill link
 ---------
@@ -255,7 +255,8 @@ pulse a cycle, one for each entry of its fill buffer. L2 must:
 - add one credit for each pulse on ``fill_credit`` and take one for each beat,
   since the link has no ready and a beat sent without a credit is lost,
 - expect no credits during a memory test. The credits of beats that arrive
-  during a test are returned after it ends.
+  during a test, and any initial credits not yet returned when it is taken,
+  are returned after it ends.
 
 Fills and fetches of one row are ordered by the edge at which each was
 accepted at its port, as the interface specification gives in section Order of
@@ -312,7 +313,7 @@ carries its own test and a fail response isolates the fault to that module.
 To run a memory test from the tester:
 
 #. Hold ``tst_bist_start`` low through reset, with ``tst_mode`` at 0 and
-   ``clk`` running. A level held high through reset starts nothing.
+   ``clk`` running. A level that is high when ``rst_n`` rises starts nothing.
 #. Raise ``tst_bist_start`` once the block is out of reset, and hold it high
    for at least one ``tst_clk`` period (10 ns).
 #. Bring it low again for at least one ``tst_clk`` period before the next

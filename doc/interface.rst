@@ -46,16 +46,19 @@ port              dir    bits  meaning
 ``ftq_block_id``  in     6     tag returned with every window of the block
 ================  =====  ====  ====================================================
 
-The block covers bytes ``S = ftq_start`` to ``E = S + ftq_len - 1``. Its chunks
-are ``C(i) = S[47:5] + i`` for ``i = 0 .. n-1``, where ``n = E[47:5] - S[47:5] + 1``
-(1 to 5). Chunk ``i`` is read from bank ``C(i)[2:0]`` at row
+The block covers bytes ``S = ftq_start`` to ``E = S + ftq_len - 1``. Addresses
+wrap modulo 2^48, so a block may run past the top of the address space and go
+on at address 0. Its chunks are ``C(i) = S[47:5] + i`` for ``i = 0 .. n-1``,
+where ``n = E[47:5] - S[47:5] + 1`` (1 to 5).
+Chunk ``i`` is read from bank ``C(i)[2:0]`` at row
 ``{w, C(i)[8:3]}``, where ``w`` is the way of its line ``j = C(i)[42:1] -
 S[47:6]`` (0 to 2). ``C(i)`` is the 43-bit chunk index, address bits ``[47:5]``. Because consecutive chunks lie in consecutive banks, the
 chunks of one block always use distinct banks.
 
 ``ftq_ready`` is low during reset and while a memory test is pending or
 running. It can fall for any number of cycles when queues or buffers are full.
-A length of 0 or above 128 is not allowed. The block has no check for it.
+An offer that has not been taken may change or be withdrawn. A length of 0 or
+above 128 is not allowed. The block has no check for it.
 
 Decode window output (``dec_``)
 -------------------------------
@@ -105,7 +108,8 @@ A beat writes row ``{fill_way, fill_set}`` of bank ``fill_bank``. The fill
 buffer holds 8 beats. L2 may send a beat only while it holds a credit, and
 spends one credit for each beat. ``fill_link_rst`` is high from the first edge
 of the internal reset until 4 cycles after it ends. In the 8 cycles after
-``fill_link_rst`` falls, the block returns 8 credits, one pulse a cycle. Beats
+``fill_link_rst`` falls, the block returns 8 credits, one pulse a cycle. A
+memory test taken during these cycles holds the rest back until it ends. Beats
 that arrive while ``fill_link_rst`` is high are dropped and earn no credit.
 After that, one credit is returned for every beat that leaves the buffer.
 The credits of beats that arrive during a memory test are held back until the
@@ -165,11 +169,12 @@ port               dir    bits  meaning
 A write takes effect when both its address and its data have been accepted.
 ``axi_awready`` and ``axi_wready`` rise together, for one AXI cycle, once both
 ``axi_awvalid`` and ``axi_wvalid`` are high and no write response is waiting.
-``axi_arready`` is high while no read response is waiting. A response stays
-valid until its ready is high. One write and one read can be in progress at
-once and do not affect each other, except through the registers. Protection
-bits are not used, so the slave has no ``prot`` ports. Bytes whose strobe is
-low are left unchanged.
+Once the slave is out of reset, ``axi_arready`` is high while no read response
+is waiting. A response stays valid until its ready is high. One write and one
+read can be in progress at once and do not affect each other, except through
+the registers. A read accepted at the same edge as a write to its register
+returns the value from before the write. Protection bits are not used, so the
+slave has no ``prot`` ports. Bytes whose strobe is low are left unchanged.
 
 Registers
 ~~~~~~~~~
@@ -200,11 +205,16 @@ and read ``ID[7:0]`` as the revision.
 Any other offset reads zero with SLVERR, and a write there has no effect and
 answers SLVERR. Counters count on the core clock, so every event is counted
 exactly. A read returns the count of the events at every edge up to and
-including the edge before the AXI edge that accepted the read.
+including the edge before the AXI edge that accepted the read. A fill beat is
+counted at the edge at which the fill buffer forwards it to its bank, at the
+earliest the edge after the one that accepted it. Apart from ``ID`` and the
+bank mask, every field resets to 0, and bits without a field read 0.
 Within a bank's byte lane of ``BIST_FAIL``, bit 0 is the first 256x128 macro
 (bytes 0 to 15 of each row), bit 1 the second, and bits 2 to 7 the six 32x46
 macros. A write of 1 to bit 31 of ``BIST_CTRL`` starts a memory test of the
-banks in the mask that the same write gives.
+banks in the mask that the same write gives. A start with a mask of 0 drains
+the block and posts done with no bank tested, and leaves ``STATUS[2]`` as it
+was.
 
 A window has a check error when a 32-bit word fails its parity, the slot's tag
 parity fails, or the slot's block ID or sequence tag differs from the one
@@ -228,22 +238,32 @@ port                dir    bits  meaning
 ``tst_bist_fail``   out    8     fail of each bank in the last test, valid with done
 ==================  =====  ====  ==================================================
 
-A memory test can be started from ``BIST_CTRL`` or from ``tst_bist_start``
-(synchronised, then edge-detected; a level held high through reset starts
-nothing, and each level must last at least one ``tst_clk`` period). A start is taken only when no test is
-pending or running, and one that comes during a test is ignored. When both
-sources start in the same cycle, the test covers the union of their banks.
-Once a start is taken, ``ftq_ready`` goes low, no new fill credit is returned,
-and the block waits until every queue, buffer and slot is empty. Decode must
-take the remaining windows for this to happen. The BIST select then rises to
-the chosen banks, and the banks start 8 cycles later, so that the select has
-settled at every macro. Each bank runs March C- on its eight macros. When all
-chosen banks are done, the select falls 8 cycles later, and the results are
-posted: ``STATUS[1]``, ``tst_bist_done``, the fail bits, and ``STATUS[2]``,
-which says that the cache contents are lost. The core must then invalidate
-every line. Beats that arrive while the select is high are dropped without any
-macro access, and their credits are returned after the test. Because of that,
-a line with any beat sent before ``tst_bist_done`` rose must be refilled.
+A memory test can be started from ``BIST_CTRL`` or from ``tst_bist_start``,
+which is synchronised and then edge-detected. Each level of ``tst_bist_start``
+must last at least one ``tst_clk`` period, and a level that is high when
+``rst_n`` rises starts nothing, whenever it rose. A start is taken only when no
+test is pending or running, and one that comes during a test is ignored. A
+start written to ``BIST_CTRL`` is taken at the core edge after the AXI edge
+that accepts the write, and one on ``tst_bist_start`` at the second core edge
+after the first that samples it high. When both sources start in the same
+cycle, the test covers the union of their banks.
+
+From the cycle after a start is taken, ``ftq_ready`` and ``tst_bist_done`` are
+low. From the cycle after that, no fill credit is returned until the test
+ends. The block waits until every queue, buffer and slot is empty, and decode
+must take the remaining windows for this to happen. The BIST select then rises
+to the chosen banks (to none for a mask of 0), and the banks start 8 cycles
+later, so that the select has settled at every macro. Each bank runs March C-
+on its eight macros. When all chosen banks are done, the select falls 8 cycles
+later, and the results are posted: ``STATUS[1]``, ``tst_bist_done``, the fail
+bits, and ``STATUS[2]``, which says that the cache contents are lost. The core
+must then invalidate every line. A clear of ``STATUS[2]`` accepted at the edge
+at which ``tst_bist_done`` rises clears the new flag too, and one accepted
+earlier leaves it set. Every beat that arrives from the edge at which the
+select rises to the edge at which ``tst_bist_done`` rises, both included, is
+dropped without any macro access, whatever its bank and also for a mask of 0.
+Its credit is returned after the test. Because of that, a line with any beat
+sent before ``tst_bist_done`` rose must be refilled.
 
 Clocks and reset
 ----------------
@@ -265,10 +285,13 @@ domain cannot be reset alone. During reset ``ftq_ready``, ``dec_valid``,
 ``axi_bvalid`` and ``axi_rvalid`` are low, ``fill_link_rst`` is high, and
 ``fill_valid`` and every AXI input are ignored. After reset every queue,
 buffer, counter and register is empty or at its reset value, the cache
-contents are whatever they were, and ``tst_bist_done`` is low. A transfer in
-the first cycle after reset is taken as at any other time. A reset in the
-middle of traffic loses every block and beat in flight. L2 must then treat the
-link as new, which ``fill_link_rst`` tells it.
+contents are whatever they were, and ``tst_bist_done`` and ``tst_bist_fail``
+are 0. The AXI slave's registers leave reset at the first ``axi_clk`` edge after
+the internal reset falls, and ``axi_arready`` rises there. A read offered in the
+first cycle after reset is therefore taken one AXI cycle later than at other
+times, and a write is taken as at any other time. A reset in the middle of
+traffic loses every block and beat in flight. L2 must then treat the link as
+new, which ``fill_link_rst`` tells it.
 
 Bank partition ``ifu_bank``
 ---------------------------

@@ -12,7 +12,7 @@ equivalence of the ECO netlist to this RTL stands for it.
 ---
 --- a/doc/interface.rst
 +++ b/doc/interface.rst
-@@ -177,7 +177,7 @@
+@@ -182,7 +182,7 @@
  =========  =================  ======  ==========================================================
  offset     name               access  fields
  =========  =================  ======  ==========================================================
@@ -21,7 +21,7 @@ equivalence of the ECO netlist to this RTL stands for it.
  ``0x004``  ``BIST_CTRL``      RW      ``[7:0]`` bank mask (reset ``0xFF``); bit ``[31]`` start, write 1, reads 0
  ``0x008``  ``STATUS``         RO/W1C  ``[0]`` BIST busy (RO), ``[1]`` BIST done (RO), ``[2]`` cache contents lost (W1C),
                                        ``[3]`` parity error seen (W1C, clears ``ERR_INFO`` too)
-@@ -191,11 +191,12 @@
+@@ -196,11 +196,12 @@
  ``0x02C``  ``ERRORS``         RO      windows with a check error
  =========  =================  ======  ==========================================================
  

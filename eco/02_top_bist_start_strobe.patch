@@ -27,7 +27,7 @@ the two cells fit in the slack that the path already has.
  A start is taken only when no test is pending or running, so one that comes
 --- a/doc/interface.rst
 +++ b/doc/interface.rst
-@@ -178,7 +178,7 @@
+@@ -183,7 +183,7 @@
  offset     name               access  fields
  =========  =================  ======  ==========================================================
  ``0x000``  ``ID``             RO      ``0x4D570101``: ``[31:8]`` design and version ``0x4D5701``, ``[7:0]`` metal revision (1)
@@ -36,15 +36,19 @@ the two cells fit in the slack that the path already has.
  ``0x008``  ``STATUS``         RO/W1C  ``[0]`` BIST busy (RO), ``[1]`` BIST done (RO), ``[2]`` cache contents lost (W1C),
                                        ``[3]`` parity error seen (W1C, clears ``ERR_INFO`` too)
  ``0x00C``  ``BIST_BANKFAIL``  RO      ``[7:0]`` fail of each bank in the last test (0 for banks outside its mask)
-@@ -205,7 +205,10 @@
+@@ -213,9 +213,12 @@
  Within a bank's byte lane of ``BIST_FAIL``, bit 0 is the first 256x128 macro
  (bytes 0 to 15 of each row), bit 1 the second, and bits 2 to 7 the six 32x46
  macros. A write of 1 to bit 31 of ``BIST_CTRL`` starts a memory test of the
--banks in the mask that the same write gives.
+-banks in the mask that the same write gives. A start with a mask of 0 drains
+-the block and posts done with no bank tested, and leaves ``STATUS[2]`` as it
+-was.
 +banks in the mask that the same write gives. The write must have the strobes
 +of bytes 0 and 3. Without the strobe of byte 0 the start bit is ignored, so a
 +test never runs on the mask of an earlier write (revision 1; revision 0
-+started a test of the banks of the mask already held).
++started a test of the banks of the mask already held). A start with a mask of
++0 drains the block and posts done with no bank tested, and leaves
++``STATUS[2]`` as it was.
  
  A window has a check error when a 32-bit word fails its parity, the slot's tag
  parity fails, or the slot's block ID or sequence tag differs from the one

@@ -17,7 +17,7 @@ has room for them.
 ---
 --- a/doc/interface.rst
 +++ b/doc/interface.rst
-@@ -302,7 +302,7 @@
+@@ -325,7 +325,7 @@
  ``slot_read``      in     1     read the oldest slot
  ``slot_rdata``     out    276   the slot read two cycles after ``slot_read``, zero otherwise
  ``bist_mode``      in     1     BIST select: the macros belong to the memory test
@@ -26,7 +26,7 @@ has room for them.
  ``bist_done``      out    1     high from the end of a test until the next start, 0 after reset
  ``bist_fail``      out    8     fail of each macro in the last test, 0 after reset
  =================  =====  ====  ===================================================
-@@ -336,4 +336,7 @@
+@@ -359,4 +359,7 @@
  
  A fill sampled at the same edge as a request is ordered after it. The BIST
  select must be stable for 8 cycles before ``bist_start`` and while the test
