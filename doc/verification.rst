@@ -306,8 +306,8 @@ The ``.tcl`` and ``.sv`` files beside ``power_workloads.sh`` and
 the flat loader ``top_flat_load.tcl``, serve the scripts above.
 ``ir_map.py`` draws the static IR drop maps of both levels after the IR
 sum (``make ir-maps``, ``build/checks/ir_maps/``). The landing checks
-(``ci.sh``, ``make ci``) last passed 6 of their 7 steps, with mutants at
-80% on a quick draw, in the run record of the landing checks.
+(``ci.sh``, ``make ci``) run the bench, coverage and mutants of both levels,
+and their last run is in the run record of the landing checks.
 
 Project scripts seen to fail
 ----------------------------

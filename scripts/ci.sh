@@ -44,9 +44,9 @@ export -f signoff_step
 step "function checks of the top (lock, design, bench, coverage, mutants)" 60 \
   bash -c 'signoff_step "$@"' _ build/ci/top_function.log signoff/ifu_top.toml \
   --only lock,design,bench,coverage,mutants --out build/ci/top_function
-step "function checks of the partition (lock, design)" 10 \
+step "function checks of the partition (lock, design, bench, coverage, mutants)" 20 \
   bash -c 'signoff_step "$@"' _ build/ci/bank_function.log signoff/ifu_bank.toml \
-  --only lock,design --out build/ci/bank_function
+  --only lock,design,bench,coverage,mutants --out build/ci/bank_function
 step "four-state check: no control output unknown after reset" 10 \
   bash tools/xcheck.sh
 step "partition flow through global placement" 30 \

@@ -76,7 +76,7 @@ the specification, section Planned sizes.
 
 | command | what it does |
 |---|---|
-| `bash .ci/run` | the landing checks (the test command): function sign-off of both levels with mutants, the four-state check, the partition flow through global placement, equivalence of its netlist to the RTL, early sign-off of both levels, and the floorplan and scan target check; ends with `N passed, M failed` |
+| `bash .ci/run` | the landing checks (the test command): function sign-off of both levels with bench, coverage and mutants, the four-state check, the partition flow to global placement, equivalence of its netlist to the RTL, early sign-off of both levels, and the floorplan and scan check; ends with `N passed, M failed` |
 | `make bench` | the testbench on the RTL |
 | `make model` | the ordering models (installs rumur; outside CI) |
 | `make signoff` | both levels from a clean checkout to GDS, the sign-off runs of both (`--record`), and every own check |
