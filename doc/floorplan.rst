@@ -75,6 +75,13 @@ width that the register file pins need. The die width, 96.336 um, is a
 multiple of the site width and the M5 pitch. The partition meets the die
 area goal of 9,100 um² set at RTL freeze.
 
+The specification asks for a partition outline near square, and ``make
+check-floorplan`` holds the partition's die to an aspect ratio of at most
+1.10 to 1. A partition 1.10 times as wide as it is tall (103.4 um) would
+make the top, with its three channels and two ends, 498.1 um wide, which is
+2.10 times its height and the edge of the top's band (see Top outline). The
+die of 96.336 x 93.96 um is 1.03 to 1.
+
 The core width holds the two data RAMs (16.72 um each) at its ends and,
 between them, the six slot register files (6.08 um each, in back-to-back
 pairs 12.18 um wide). That leaves 22.0 um for the four channels of the
@@ -164,6 +171,13 @@ return buffer beside the decode pins. The channel width of 9.936 um keeps
 every partition's x on the M5 pitch and the site width (a column step of
 106.272 um, 246 steps of 0.432 um). The margins at the north and south
 edges keep the partitions' y on a multiple of 2.16 um.
+
+The specification's limit of 10 um for the channels between partitions
+applies to the gaps between neighbouring partitions in a row. The spine
+between the two rows is the top's own region, sized by the nets that cross
+it (see Spine height), and is not a channel. ``make check-floorplan``
+measures the gap from each placed partition to its east neighbour and holds
+the widest to 10 um.
 
 =====  =====  ======  ====================  ===========
 bank   row    column  die origin (um)       orientation

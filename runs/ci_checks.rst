@@ -111,7 +111,6 @@ Not checked
 - The top is placed with an abstract of the partition's placed database,
   since CI builds no routed partition views.
 - The floorplan check holds pins to their edges, not to their spans along
-  the edge, and does not check the channel widths between partitions or the
-  scan enable's connections. Signal wires are judged only in a routed DEF,
-  up to the top signal layer, with M1 allowed for pin access.
-- The four-state check (``tools/xcheck.sh``) is not a landing step.
+  the edge, and does not check the scan enable's connections. Signal wires
+  are judged only in a routed DEF, up to the top signal layer, with M1
+  allowed for pin access.

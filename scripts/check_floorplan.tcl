@@ -8,6 +8,7 @@ puts "floorplan: $design from $def_file"
 set targets {
   ifu_bank {
     utilization_pct 54 utilization_band_pct 1 halo_um 2.16
+    aspect {1.00 1.10}
     chains 4 signal_layers {M2 M6} supply_layer M6
     pins {{* north}}
     macros {fakeram_256x128 logic fakeregfile_32x46 channel}
@@ -17,6 +18,7 @@ set targets {
     pins {{ftq_* west} {dec_* east} {fill_* north} {axi_* south} {tst_* south}
           {clk southwest} {clk_axi_en southwest} {rst_n southwest}}
     corner_um 5.0 aspect {1.90 2.10}
+    partitions {u_bank* 8} channel_um 10.0
     macros {ifu_bank rows}
   }
 }
@@ -62,8 +64,9 @@ judge outline $die_match [format "die %.3f x %.3f um, settings %s" \
   [um [$die dx]] [um [$die dy]] $::env(DIE_AREA)]
 
 # Die area against the specification's goal (DIE_AREA_GOAL_UM2, read from
-# the level's limits by the make target), and for the top the aspect ratio
-# of the specification's "rectangle about 2:1", held to 1.90 to 2.10
+# the level's limits by the make target), and the aspect ratio against the
+# band that Floorplan and budgets derives, 1.90 to 2.10 for the top's
+# "rectangle about 2:1" and at most 1.10 for the partition's "near square"
 set die_w [um [$die dx]]
 set die_h [um [$die dy]]
 set die_area [expr {$die_w * $die_h}]
@@ -75,9 +78,13 @@ if {![info exists ::env(DIE_AREA_GOAL_UM2)] || ![string is double -strict $::env
 }
 if {[dict exists $target aspect]} {
   lassign [dict get $target aspect] aspect_min aspect_max
-  set aspect [expr {max($die_w, $die_h) / min($die_w, $die_h)}]
-  judge aspect [expr {$aspect >= $aspect_min && $aspect <= $aspect_max}] \
-    [format "%.3f:1 (%.3f x %.3f um) against %.2f to %.2f" $aspect $die_w $die_h $aspect_min $aspect_max]
+  if {min($die_w, $die_h) <= 0} {
+    judge aspect 0 [format "no outline in the DEF (die %.3f x %.3f um)" $die_w $die_h]
+  } else {
+    set aspect [expr {max($die_w, $die_h) / min($die_w, $die_h)}]
+    judge aspect [expr {$aspect >= $aspect_min && $aspect <= $aspect_max}] \
+      [format "%.3f:1 (%.3f x %.3f um) against %.2f to %.2f" $aspect $die_w $die_h $aspect_min $aspect_max]
+  }
 }
 
 set rows_inside 1
@@ -170,6 +177,51 @@ foreach macro $macros {
 judge keepouts [expr {[llength $intruders] == 0}] [format "cells within %.2f x %.2f um of %d macros: %d (and %d on the clock entry's corner rows)%s" \
   $halo_x $halo_y [llength $macros] [llength $intruders] $in_corner \
   [expr {[llength $intruders] ? ": [lrange $intruders 0 4]" : ""}]]
+
+# Channels between partitions: the gap from each partition to its east
+# neighbour in the same row, from the placed instances and their outline.
+# The spine between the rows is the top's own region, not a channel.
+if {[dict exists $target channel_um]} {
+  lassign [dict get $target partitions] pattern wanted
+  set limit [dict get $target channel_um]
+  set partitions {}
+  set unplaced {}
+  foreach inst $macros {
+    if {![string match $pattern [$inst getName]]} continue
+    lappend partitions $inst
+    if {![$inst isPlaced]} {
+      lappend unplaced [$inst getName]
+    }
+  }
+  set channels {}
+  foreach inst $partitions {
+    set box [$inst getBBox]
+    set nearest ""
+    foreach other $partitions {
+      set near [$other getBBox]
+      if {$other eq $inst || [$near xMin] + [$near xMax] <= [$box xMin] + [$box xMax]} continue
+      if {[$near yMin] >= [$box yMax] || [$near yMax] <= [$box yMin]} continue
+      set gap [expr {[$near xMin] - [$box xMax]}]
+      if {$nearest eq "" || $gap < [lindex $nearest 0]} {
+        set nearest [list $gap [$other getName]]
+      }
+    }
+    if {$nearest ne ""} {
+      lassign $nearest gap neighbour
+      lappend channels [list [um $gap] [$inst getName] $neighbour]
+      puts [format "floorplan: %s   channel %s to %s: %.3f um" $design [$inst getName] $neighbour [um $gap]]
+    }
+  }
+  if {[llength $channels] == 0} {
+    judge channels 0 "[llength $partitions] partitions $pattern found, $wanted wanted, no channel between them"
+  } else {
+    lassign [lindex [lsort -real -index 0 -decreasing $channels] 0] widest west east
+    judge channels [expr {[llength $partitions] == $wanted && [llength $unplaced] == 0 && $widest <= $limit + 0.0005}] \
+      [format "widest %.3f um (%s to %s) of %d channels between %d of %d partitions%s, limit %.1f um" \
+        $widest $west $east [llength $channels] [llength $partitions] $wanted \
+        [expr {[llength $unplaced] ? ", unplaced: $unplaced" : ""}] $limit]
+  }
+}
 
 # Pins on their planned edges
 proc pin_edge {bterm} {
