@@ -100,6 +100,90 @@ The equivalence check ran on a copy of the placed netlist with one gate
 changed from an AND to an OR, in the enable of the data unit's clock gate.
 The second proof found the difference in 2 s and the check failed.
 
+Partition function checks and floorplan measures
+------------------------------------------------
+
+The partition's function step ran sign-off with ``--only lock,design``, so
+the partition bench, the only run that fills a bank's request queue, wraps
+it and resets it full, ran first at the next ``make signoff``. The step now
+runs lock, design, bench, coverage and mutants, as the top's step does,
+with a limit of 20 minutes. Run alone on a loaded machine, it passed in
+275 s:
+
+.. code-block:: text
+
+   PASS  bench        15 of 15 items passed, 240 s
+   PASS  coverage     3 of 3 items passed, 256 s
+   PASS  mutants      2 of 2 items passed, 273 s
+           note: survivor 91 (control): rtl/bank/bank_slice.sv:71: bit 0 of a constant inverted in 'bist_select <= 1'b0;', in the logic of u_slice.bist_select
+
+Lines are at 100% (226 of 226) and branches at 99.1% (105 of 106). All 30
+mutants of the draw from all logic are caught (one more proved
+equivalent) and 19 of 20 from the control logic (two more equivalent).
+Survivor 91 is the reset value of the slice's BIST select, which the
+partition bench misses too. It is listed in Verification, section Coverage
+and mutants, and the locked bench is unchanged.
+
+The floorplan check took the channel width only from the top's settings
+and had no aspect item for the partition. Two items now measure the placed
+design: ``channels`` at the top, the widest gap from a placed partition to
+its east neighbour in the same row, against 10 um, and ``aspect`` at the
+partition, its die against at most 1.10 to 1. The spine is not counted as
+a channel (Floorplan and budgets, section Top outline).
+
+=============================================  ==============================================  ====
+input                                          item                                            exit
+=============================================  ==============================================  ====
+placed layouts of this run                     channels 9.936 um, aspect 1.025:1, all pass     0
+top DEF with ``u_bank3`` moved 2 um east       channels 11.936 um, 1 of 21 items failed        2
+top floorplan with ``TOP_CHANNEL_WIDTH=12``    channels 12.096 um (with pins and scan, which   2
+                                               the floorplan has not placed yet)
+top DEF with the partitions renamed            channels, 0 of 8 partitions found               2
+partition DEF with a die of 106.272 um         aspect 1.131:1 (with outline and die area)      2
+partition DEF without its ``DIEAREA``          aspect, no outline (with outline)               2
+=============================================  ==============================================  ====
+
+.. code-block:: text
+
+   floorplan: ifu_top channels: PASS, widest 9.936 um (u_bank0 to u_bank2) of 6 channels between 8 of 8 partitions, limit 10.0 um
+   floorplan: ifu_bank aspect: PASS, 1.025:1 (96.336 x 93.960 um) against 1.00 to 1.10
+   floorplan: ifu_top channels: FAIL, widest 11.936 um (u_bank1 to u_bank3) of 6 channels between 8 of 8 partitions, limit 10.0 um
+   floorplan: ifu_top channels: FAIL, widest 12.096 um (u_bank0 to u_bank2) of 6 channels between 8 of 8 partitions, limit 10.0 um
+   floorplan: ifu_top channels: FAIL, 0 partitions u_bank* found, 8 wanted, no channel between them
+   floorplan: ifu_bank aspect: FAIL, 1.131:1 (106.272 x 93.960 um) against 1.00 to 1.10
+   floorplan: ifu_bank aspect: FAIL, no outline in the DEF (die 0.000 x 0.000 um)
+
+The check exits with 1 on each bad input, which make reports as 2. The
+12 um channel run stopped in global placement, because the east end's
+region lost 6.5 um and its cells came to 100.2% of its rows, so its
+floorplan DEF was checked. With the die's outline removed the die area
+item still passes at 0 um², and the check fails on the outline and the
+aspect.
+
+The landing checks then ran on a clean clone of ``a26d348`` with an empty
+home folder, while a layout build ran beside them::
+
+    env -i PATH=/usr/local/sbin:/usr/local/bin:/usr/sbin:/usr/bin:/sbin:/bin HOME=/tmp/ci31home bash .ci/run
+
+They took 11 min 21 s and ended with ``8 passed, 0 failed``.
+
+=====================================================  ======  ==========================================
+step                                                   time    result
+=====================================================  ======  ==========================================
+function checks of the top (lock, design, bench,       305 s   passed, mutants 29 of 30 and 19 of 20
+coverage, mutants)
+function checks of the partition (lock, design,        199 s   passed, mutants 30 of 30 and 19 of 20
+bench, coverage, mutants)
+four-state check                                       0 s     passed in 253 cycles
+partition flow through global placement                27 s    passed
+partition netlist equal to the RTL                     11 s    passed
+early sign-off of the partition                        21 s    passed (PARTIAL)
+early sign-off of the top                              60 s    passed (PARTIAL)
+floorplan and scan targets                             58 s    passed, 16 partition and 21 top items
+=====================================================  ======  ==========================================
+
+The lock check was again not applicable in the clone.
+
 Not checked
 -----------
 

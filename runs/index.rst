@@ -89,6 +89,7 @@ ECO drill, release 1.5          c957f61  ECO sign-off     +31.9 ps   0     +15.2
 partition release 1.5           e62d84b  sign-off         +283.5 ps  0     +17.7 ps     -                      0      1,022 um2   ifu_bank_signoff.txt
 top release 1.5                 e62d84b  sign-off         +32.0 ps   0     +15.2 ps     -                      0      6,841 um2   ifu_top_signoff.txt
 landing checks, clean clone     f351ffd  CI               -          -     -            -                      -      -           (8 passed, 0 failed)
+landing checks, clean clone     a26d348  CI               -          -     -            -                      -      -           ci_checks.rst
 ==============================  =======  ===============  =========  ====  ===========  =====================  =====  ==========  ========================
 
 The depth-16 whole sign-off runs gave SIGNOFF PASS at both levels. The
