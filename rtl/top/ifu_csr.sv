@@ -93,6 +93,10 @@ module ifu_csr
   endfunction
 
   logic        write_ready;
+  logic        write_ready_reg;
+  logic        write_response_reg;
+  logic        read_ready_reg;
+  logic        read_response_reg;
   logic        write_error;
   logic        read_error;
   logic        write_fire;
@@ -124,15 +128,19 @@ module ifu_csr
   logic        unused_axi_bits;
 
   // AXI side on axi_clk
+  // The readys and valids are masked with the reset itself, because their registers clear only
+  // at an AXI edge, up to two core cycles into the reset, and no transfer may be taken or
+  // answered once the reset has begun.
 
   // Accept address and data together
   always_ff @(posedge axi_clk) begin
     if (rst)
-      write_ready <= 1'b0;
+      write_ready_reg <= 1'b0;
     else
-      write_ready <= ~write_ready & axi_awvalid & axi_wvalid & ~axi_bvalid;
+      write_ready_reg <= ~write_ready_reg & axi_awvalid & axi_wvalid & ~write_response_reg;
   end
 
+  assign write_ready = write_ready_reg & ~rst;
   assign axi_awready = write_ready;
   assign axi_wready  = write_ready;
   assign write_fire  = write_ready & axi_awvalid & axi_wvalid;
@@ -141,17 +149,19 @@ module ifu_csr
   // Answer the write
   always_ff @(posedge axi_clk) begin
     if (rst) begin
-      axi_bvalid  <= 1'b0;
-      write_error <= 1'b0;
+      write_response_reg <= 1'b0;
+      write_error        <= 1'b0;
     end
     else if (write_fire) begin
-      axi_bvalid  <= 1'b1;
-      write_error <= ~word_mapped(write_word);
+      write_response_reg <= 1'b1;
+      write_error        <= ~word_mapped(write_word);
     end
     else if (axi_bready) begin
-      axi_bvalid <= 1'b0;
+      write_response_reg <= 1'b0;
     end
   end
+
+  assign axi_bvalid = write_response_reg & ~rst;
 
   // Answer OKAY or SLVERR
   assign axi_bresp = {write_error, 1'b0};
@@ -181,23 +191,25 @@ module ifu_csr
   end
 
   // Take a read while no response waits
-  assign read_fire = axi_arready & axi_arvalid;
-  assign read_word = axi_araddr[11:2];
+  assign axi_arready = read_ready_reg & ~rst;
+  assign axi_rvalid  = read_response_reg & ~rst;
+  assign read_fire   = axi_arready & axi_arvalid;
+  assign read_word   = axi_araddr[11:2];
 
   always_ff @(posedge axi_clk) begin
     if (rst) begin
-      axi_arready <= 1'b0;
-      axi_rvalid  <= 1'b0;
-      read_error  <= 1'b0;
+      read_ready_reg    <= 1'b0;
+      read_response_reg <= 1'b0;
+      read_error        <= 1'b0;
     end
     else begin
-      axi_arready <= ~(read_fire | (axi_rvalid & ~axi_rready));
+      read_ready_reg <= ~(read_fire | (read_response_reg & ~axi_rready));
       if (read_fire) begin
-        axi_rvalid <= 1'b1;
-        read_error <= ~word_mapped(read_word);
+        read_response_reg <= 1'b1;
+        read_error        <= ~word_mapped(read_word);
       end
       else if (axi_rready) begin
-        axi_rvalid <= 1'b0;
+        read_response_reg <= 1'b0;
       end
     end
   end

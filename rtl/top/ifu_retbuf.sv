@@ -46,6 +46,7 @@ module ifu_retbuf
   logic [2:0]            read_pointer;
   logic [2:0]            store_count;
   logic                  store_empty;
+  logic                  output_valid;
   logic                  output_next;
   logic                  output_load;
   logic                  store_write;
@@ -61,13 +62,17 @@ module ifu_retbuf
 
   // Move the output on when it is empty or taken, from the store first
   assign output_next = ~store_empty | window_valid;
-  assign taken       = dec_valid & dec_ready;
-  assign output_load = (~dec_valid | dec_ready) & output_next;
+  assign output_load = (~output_valid | dec_ready) & output_next;
+
+  // Mask the output with the reset itself, so that decode takes nothing from the first cycle of
+  // the reset, before the register has cleared
+  assign dec_valid = output_valid & ~rst;
+  assign taken     = dec_valid & dec_ready;
 
   // Store every window that finds the output register full
   // The store write ignores dec_ready, which arrives late, and a window that goes straight
   // through to the output is dropped from the store in the same cycle.
-  assign store_write       = window_valid & dec_valid;
+  assign store_write       = window_valid & output_valid;
   assign store_read        = taken & output_next;
   assign count_after_write = store_count + 3'(store_write);
 
@@ -102,13 +107,13 @@ module ifu_retbuf
 
   always_ff @(posedge buffer_clk) begin
     if (rst) begin
-      dec_valid     <= 1'b0;
+      output_valid  <= 1'b0;
       write_pointer <= '0;
       read_pointer  <= '0;
       store_count   <= '0;
     end else begin
-      if (~dec_valid | dec_ready)
-        dec_valid <= output_next;
+      if (~output_valid | dec_ready)
+        output_valid <= output_next;
       if (store_write)
         write_pointer <= next_entry(write_pointer);
       if (store_read)
