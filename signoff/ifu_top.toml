@@ -117,7 +117,7 @@ names = ["scan_lockup_*"]
 reason = "lockup latches where a scan chain passes from one clock branch to another, into a partition or out of one"
 
 # Power enters at the chip's bumps, 50 um apart for each rail with VSS
-# 25 um east and north of VDD, over M9 straps of both rails every 6.25 um.
+# 25 um east and north of VDD, over M9 straps of each rail every 4.8 um.
 # The feed points are generated (make bump-array) for the array's place
 # over the block that the integration notes give.
 

@@ -40,9 +40,10 @@ export ADDITIONAL_LEFS = $(TOP_BANK_VIEWS)/ifu_bank.lef
 # Four columns of two partitions with 9.936 um channels take 4 x 96.336
 # + 3 x 9.936 = 415.152 um; the spine between the rows carries every
 # east-west net of the top. The die is a rectangle of about 2:1, as the
-# specification asks: with the spine of TOP_SPINE_HEIGHT and 4.32 um
-# margins it is 2 x 93.96 + spine + 8.64 um high, and 1.90 times that
-# wide at least. The width beyond the columns goes to the two ends, where
+# specification asks: the rows and the spine of TOP_SPINE_HEIGHT take
+# 2 x 93.96 + spine, with the rows 4.32 um from the south edge and 3.24 um
+# from the north (centred on the 2.16 um grid), so the die is 237.6 um high
+# and 1.90 times that wide at least. The width beyond the columns goes to the two ends, where
 # the data flow needs it (Floorplan and budgets, sections Outline and
 # Unit placement): TOP_WEST_END from the west edge to column 0 for the
 # splitter beside the fetch pins (rows of at least 14 um for their taps),

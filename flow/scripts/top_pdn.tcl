@@ -23,10 +23,9 @@ add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 2.156 -pitch 5.4 -offs
 
 # M8 and M9 carry the current from the chip's bumps, 50 um apart for each
 # rail, which the chip places over the block at an offset of its own. The
-# straps of the two rails alternate every 3.125 um on both layers, so that
-# each 16 um pad covers two or three straps of its rail wherever the array
-# falls, and the current spreads from a pad row across the partitions
-# below it. With M8 straps of a rail every 12.5 um, the drop reached 1.96%
+# M8 straps of the two rails alternate every 3.125 um, so that each 16 um
+# pad covers two or three straps of its rail wherever the array falls, and
+# the current spreads from a pad row across the partitions below it. With M8 straps of a rail every 12.5 um, the drop reached 1.96%
 # where a rail had four pad rows, and 1.38% with them every 6.25 um. M8
 # straps take the layer's widest wire (2 um). M9 straps of a rail every
 # 4.8 um put at least three under every pad wherever the array falls
