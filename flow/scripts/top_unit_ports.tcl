@@ -8,5 +8,14 @@
 # and the flow's own buffering is turned off for this step.
 buffer_ports
 set ::env(DONT_BUFFER_PORTS) 1
+
+# Keep repair off the pin nets of the AXI readys and valids
+# They carry the reset's mask, with one core cycle less the port budget.
+# The south row has no cell rows, so repair could only buffer these nets
+# through the west end, a detour of 75 ps to the pins below control and
+# status; the port buffer drives the straight wire down to the pin instead.
+foreach name {axi_awready axi_wready axi_arready axi_bvalid axi_rvalid} {
+  [[[ord::get_db_block] findBTerm $name] getNet] setDoNotTouch 1
+}
 source [file join [file dirname [info script]] top_units.tcl]
 join_units [ord::get_db_block] $::env(TOP_UNIT_PLAN)
