@@ -156,9 +156,18 @@ partition DEF without its ``DIEAREA``          aspect, no outline (with outline)
 The check exits with 1 on each bad input, which make reports as 2. The
 12 um channel run stopped in global placement, because the east end's
 region lost 6.5 um and its cells came to 100.2% of its rows, so its
-floorplan DEF was checked. With the die's outline removed the die area
-item still passes at 0 um², and the check fails on the outline and the
-aspect.
+floorplan DEF was checked. Two older items passed on bad inputs: the die
+area item at 0 um2 on the DEF without its outline, and the scan chains
+item on chains with no flop. Each now fails there as well:
+
+.. code-block:: text
+
+   floorplan: ifu_bank die_area: FAIL, 0 um2 against the goal of at most 9100 um2
+   floorplan: ifu_top scan chains: FAIL, 16 of 16 complete, 16 with no flop, flops 0 0 0 0 0 0 0 0 0 0 0 0 0 0 0 0
+
+The second line is from the top's floorplan DEF, before the chains are
+stitched, where each scan input already reaches its output through the
+partitions' chains. On the placed layouts both items pass as before.
 
 The landing checks then ran on a clean clone of ``a26d348`` with an empty
 home folder, while a layout build ran beside them::

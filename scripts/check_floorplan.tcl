@@ -73,7 +73,7 @@ set die_area [expr {$die_w * $die_h}]
 if {![info exists ::env(DIE_AREA_GOAL_UM2)] || ![string is double -strict $::env(DIE_AREA_GOAL_UM2)]} {
   judge die_area 0 "no die area goal given (DIE_AREA_GOAL_UM2)"
 } else {
-  judge die_area [expr {$die_area <= $::env(DIE_AREA_GOAL_UM2)}] \
+  judge die_area [expr {$die_area > 0 && $die_area <= $::env(DIE_AREA_GOAL_UM2)}] \
     [format "%.0f um2 against the goal of at most %s um2" $die_area $::env(DIE_AREA_GOAL_UM2)]
 }
 if {[dict exists $target aspect]} {
@@ -486,8 +486,9 @@ set extra 0
 while {[$block findBTerm "tst_scan_in\[[expr {$chain_count + $extra}]\]"] ne "NULL"} {
   incr extra
 }
-judge "scan chains" [expr {[llength $broken] == 0 && $extra == 0}] \
-  "[expr {$chain_count - [llength $broken]}] of $chain_count complete[expr {$extra ? ", $extra more scan inputs" : ""}], flops [lsort -integer $lengths][expr {[llength $broken] ? "; $broken" : ""}]"
+set empty [llength [lsearch -all -exact $lengths 0]]
+judge "scan chains" [expr {[llength $broken] == 0 && $extra == 0 && $empty == 0}] \
+  "[expr {$chain_count - [llength $broken]}] of $chain_count complete[expr {$extra ? ", $extra more scan inputs" : ""}][expr {$empty ? ", $empty with no flop" : ""}], flops [lsort -integer $lengths][expr {[llength $broken] ? "; $broken" : ""}]"
 if {[llength $spare_flops]} {
   puts "floorplan: $design   spare flops: [lsort $spare_flops]"
 }
