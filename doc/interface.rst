@@ -142,7 +142,9 @@ The slave is AXI4-Lite with a 12-bit address and 32-bit data. It runs on
 high in the preceding cycle. ``clk_axi_en`` is the phase of the core's clock
 unit and must alternate every cycle. The master's clock enable is
 ``clk_axi_en`` itself, so both sides see the same edges. Every AXI input is
-sampled and every AXI output changes only at those edges.
+sampled and every AXI output changes only at those edges, except that the
+readys and valids fall at the core edge at which the internal reset begins
+(section Clocks and reset).
 
 =================  =====  ====  ===================================================
 port               dir    bits  meaning
