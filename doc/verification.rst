@@ -30,7 +30,11 @@ run                    what it covers
 ``+test=fill_order``   reads one edge before, at and after a fill, blocks held behind beats,
                        fills at all 24 positions of a bank's request queue over 40 wraps
 ``+test=reset``        resets from power-up, idle, in mid-traffic and with queued requests,
-                       and the edges at which the macro clocks stop after a quiet reset
+                       and the edges at which the macro clocks stop after a quiet reset,
+                       then resets in both control clock phases with windows owed and AXI
+                       transfers waiting, in which every output held by the reset must be
+                       at its reset value from the first reset cycle and no transfer may
+                       complete
 ``+test=axi``          every register, SLVERR, strobes, held responses, exact counters
 ``+test=bist``         memory tests from both sources in mid-traffic, beats during a test, a
                        reset in mid-test, exact macro accesses and clock edges of a test
