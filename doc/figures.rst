@@ -1,17 +1,17 @@
 Release figures
 ===============
 
-The figures on this page come from the ``make signoff`` run c23 of commit
-c957f61. The hold count's figures come from ``make hold-on-setup`` on its
+The figures on this page come from the ``make signoff`` run c30 of commit
+59d436a. The hold count's figures come from ``make hold-on-setup`` on its
 build. Each record names its command and run, and each section names the
 records that its figures come from:
 
 ==================================  ======================  ===  =======
 record                              command                 run  commit
 ==================================  ======================  ===  =======
-``runs/signoff.csv``                ``make signoff``        c23  c957f61
-``runs/release_figures.csv``        ``make signoff``        c23  c957f61
-``runs/hold_on_setup_figures.csv``  ``make hold-on-setup``  c23  c957f61
+``runs/signoff.csv``                ``make signoff``        c30  59d436a
+``runs/release_figures.csv``        ``make signoff``        c30  59d436a
+``runs/hold_on_setup_figures.csv``  ``make hold-on-setup``  c30  59d436a
 ==================================  ======================  ===  =======
 
 The page is generated: ``scripts/figures_page.py`` writes it from sign-off's
@@ -32,7 +32,7 @@ Timing by level
 ---------------
 
 The figures in this section come from sign-off's record, ``runs/signoff.csv``,
-of the ``make signoff`` run c23.
+of the ``make signoff`` run c30.
 
 Sign-off's ``slack`` check times each level in every mode at SS, TT and FF
 with its extracted parasitics, and the top with the partition's timing views.
@@ -44,14 +44,14 @@ asynchronous inputs and memory test results are bounded by a maximum delay of
 level      period    setup slack  hold slack  timed ends  exceptions  excepted ends
 =========  ========  ===========  ==========  ==========  ==========  =============
 partition  1.111 ns  +283.5 ps    +17.7 ps    12,315      4           0
-top        1.111 ns  +32.0 ps     +15.2 ps    74,961      12          66
+top        1.111 ns  +50.7 ps     +10.7 ps    74,955      12          66
 =========  ========  ===========  ==========  ==========  ==========  =============
 
 Flat timing
 -----------
 
 The figures in this section come from the own checks' record,
-``runs/release_figures.csv``, of the ``make signoff`` run c23.
+``runs/release_figures.csv``, of the ``make signoff`` run c30.
 
 ``make top-flat`` times the top with all eight partitions flat and the port
 budgets, between registers and on the port paths, in each mode at SS and FF.
@@ -60,19 +60,19 @@ Failing ends in all 24 figures: 0.
 =========  ======  ================  ===============  ============  ===========
 mode       corner  setup, registers  hold, registers  setup, ports  hold, ports
 =========  ======  ================  ===============  ============  ===========
-``func``   SS      +69.9 ps          +43.6 ps         +33.3 ps      +56.5 ps
-``func``   FF      +236.5 ps         +15.5 ps         +250.4 ps     +13.2 ps
-``bist``   SS      +69.9 ps          +43.6 ps         +33.3 ps      +56.5 ps
-``bist``   FF      +236.5 ps         +15.5 ps         +250.4 ps     +13.2 ps
-``shift``  SS      +4,512.2 ps       +43.6 ps         +487.1 ps     +56.2 ps
-``shift``  FF      +4,680.8 ps       +15.5 ps         +807.5 ps     +11.9 ps
+``func``   SS      +41.5 ps          +51.3 ps         +50.0 ps      +47.8 ps
+``func``   FF      +244.6 ps         +16.8 ps         +158.0 ps     +7.2 ps
+``bist``   SS      +41.5 ps          +51.3 ps         +50.0 ps      +47.8 ps
+``bist``   FF      +244.6 ps         +16.8 ps         +158.0 ps     +7.2 ps
+``shift``  SS      +4,488.8 ps       +51.3 ps         +479.0 ps     +45.2 ps
+``shift``  FF      +4,688.8 ps       +16.8 ps         +812.0 ps     +4.3 ps
 =========  ======  ================  ===============  ============  ===========
 
 Clock insertion and slew
 ------------------------
 
 The figures in this section come from the own checks' record,
-``runs/release_figures.csv``, of the ``make signoff`` run c23.
+``runs/release_figures.csv``, of the ``make signoff`` run c30.
 
 ``make bank-measure`` gives the partition's figures and ``make
 top-clock-tree`` the top's, flat over all eight partitions, at SS with the
@@ -83,12 +83,12 @@ figure                                         measured
 =============================================  =====================
 partition, clock pin to latest register        198.4 ps
 partition, register skew                       31.9 ps
-top, ``clk`` to the partition clock pins       304.1 to 309.4 ps
-top, ``clk`` to the partitions' registers      471.0 to 509.3 ps
-top, ``clk`` to the top's 11,034 registers     343.7 to 558.7 ps
-mean arrival, top's registers and partitions'  505.8 ps and 495.2 ps
-block, ``clk`` to the latest register          558.7 ps
-skew across the partitions' registers          38.4 ps
+top, ``clk`` to the partition clock pins       303.6 to 308.9 ps
+top, ``clk`` to the partitions' registers      470.7 to 508.9 ps
+top, ``clk`` to the top's 11,032 registers     341.4 to 542.3 ps
+mean arrival, top's registers and partitions'  503.0 ps and 494.8 ps
+block, ``clk`` to the latest register          542.3 ps
+skew across the partitions' registers          38.2 ps
 =============================================  =====================
 
 The worst clock slew is taken over the modes at each corner. In the partition
@@ -98,9 +98,9 @@ registers, latches, gates and macros and over every pin of the tree.
 ======  ===============  ===============  =========
 corner  partition, tree  top, clock pins  top, tree
 ======  ===============  ===============  =========
-SS      66.3 ps          56.7 ps          89.5 ps
-TT      45.8 ps          46.3 ps          83.6 ps
-FF      36.2 ps          42.6 ps          82.2 ps
+SS      66.3 ps          60.5 ps          76.5 ps
+TT      45.8 ps          53.0 ps          66.5 ps
+FF      36.2 ps          51.1 ps          62.0 ps
 ======  ===============  ===============  =========
 
 Area, cells and placement
@@ -108,7 +108,7 @@ Area, cells and placement
 
 The figures in this section come from sign-off's record, ``runs/signoff.csv``,
 and the own checks' record, ``runs/release_figures.csv``, both of the ``make
-signoff`` run c23.
+signoff`` run c30.
 
 Areas, synthesized cells and wire length come from sign-off, placed cells with
 spares and their ties from ``make vt-share``. The partition's utilization is
@@ -119,8 +119,8 @@ bank-measure``), and the top's aspect ratio is 1.978:1.
 level            die           core          cell area     synthesized  placed  spares and ties  wire
 ===============  ============  ============  ============  ===========  ======  ===============  ===========
 partition        9,051.73 um²  8,248.31 um²  1,021.65 um²  4,123        6,242   128              71,015.8 um
-top              111,676 um²   108,638 um²   6,840.97 um²  26,124       39,731  768              804,354 um
-block as placed                                                         89,667  1,792
+top              111,676 um²   108,638 um²   6,828.65 um²  26,182       39,711  768              810,344 um
+block as placed                                                         89,647  1,792
 ===============  ============  ============  ============  ===========  ======  ===============  ===========
 
 ``make top-place-report`` counts the nets whose pins lie on both sides of each
@@ -129,35 +129,35 @@ cut across the spine, on the placed top:
 ===============================  =======  =====
 cut                              x (um)   nets
 ===============================  =======  =====
-west end of the columns          19.008   385
-channel between columns 0 and 1  120.312  1,227
-channel between columns 1 and 2  226.584  1,187
-channel between columns 2 and 3  332.856  1,069
-east end of the columns          434.160  731
+west end of the columns          19.008   395
+channel between columns 0 and 1  120.312  1,229
+channel between columns 1 and 2  226.584  1,189
+channel between columns 2 and 3  332.856  1,091
+east end of the columns          434.160  732
 ===============================  =======  =====
 
-The busiest cut carries 1,227 nets against 1,390 tracks with a quarter kept
-(88%) and needs a spine of 41.31 um. The same report gives the worst setup
+The busiest cut carries 1,229 nets against 1,390 tracks with a quarter kept
+(88%) and needs a spine of 41.38 um. The same report gives the worst setup
 slack of the paths that the unit placement sets, at SS on placement
 parasitics:
 
 =================================  ===========
 paths                              setup slack
 =================================  ===========
-input ports to registers           +608.5 ps
-registers to output ports          +526.1 ps
-requests to columns 2 and 3        +126.9 ps
-chunk reads from column 0          +261.2 ps
-chunk reads from column 3          +675.8 ps
-slot reads to column 0             +228.8 ps
-slot enables to the bus registers  +128.9 ps
+input ports to registers           +611.2 ps
+registers to output ports          +448.4 ps
+requests to columns 2 and 3        +184.1 ps
+chunk reads from column 0          +256.0 ps
+chunk reads from column 3          +676.6 ps
+slot reads to column 0             +207.3 ps
+slot enables to the bus registers  +106.7 ps
 =================================  ===========
 
 Global routing
 --------------
 
 The figures in this section come from the own checks' record,
-``runs/release_figures.csv``, of the ``make signoff`` run c23.
+``runs/release_figures.csv``, of the ``make signoff`` run c30.
 
 Gcell edges over the router's adjusted capacity after the full global route
 that follows the clock tree, counted once for each routing layer, from each
@@ -168,14 +168,14 @@ report, which must agree with the router's count of edges.
 level      edges over  tracks over
 =========  ==========  ===========
 partition  15          15
-top        63          63
+top        59          59
 =========  ==========  ===========
 
 Scan chains
 -----------
 
 The figures in this section come from the own checks' record,
-``runs/release_figures.csv``, of the ``make signoff`` run c23.
+``runs/release_figures.csv``, of the ``make signoff`` run c30.
 
 The chain lengths come from the shift simulation of ``make scan-shift`` on the
 routed netlists, the level's own flops and the lockup latches from the
@@ -188,7 +188,7 @@ figure                           partition   top
 chains                           4           16
 flops in each chain              337 to 338  1,280 to 1,282
 level's own flops in each chain  337 to 338  606 to 607
-lockup latches                   245         1,331
+lockup latches                   245         1,329
 chains failing the shift         0           0
 one load at 100 MHz                          1,282 cycles, 12.8 us
 ===============================  ==========  =====================
@@ -198,9 +198,9 @@ Power
 
 The figures in this section come from sign-off's record, ``runs/signoff.csv``,
 and the own checks' record, ``runs/release_figures.csv``, both of the ``make
-signoff`` run c23.
+signoff`` run c30.
 
-Sign-off's ``power`` check gives the partition 40.4 mW and the block 350.4 mW
+Sign-off's ``power`` check gives the partition 40.4 mW and the block 350.1 mW
 with the macros' estimates included. ``make power-workloads`` gives the
 standard cells alone at full load, idle and partial load (two banks busy), on
 the routed netlists with the workloads' activity, in mW and as a share of full
@@ -209,40 +209,40 @@ load:
 ======  ==========  =========  ============  ==============
 corner  level       full load  idle          partial load
 ======  ==========  =========  ============  ==============
-TT      partitions  16.180     0.114 (0.7%)  4.238 (26.2%)
-TT      top         28.113     0.744 (2.6%)  13.854 (49.3%)
-TT      block       44.292     0.857 (1.9%)  18.092 (40.8%)
+TT      partitions  16.179     0.114 (0.7%)  4.238 (26.2%)
+TT      top         27.730     0.763 (2.8%)  13.265 (47.8%)
+TT      block       43.910     0.876 (2.0%)  17.503 (39.9%)
 SS      partitions  13.042     0.280 (2.1%)  3.568 (27.4%)
-SS      top         22.973     1.058 (4.6%)  11.606 (50.5%)
-SS      block       36.015     1.338 (3.7%)  15.174 (42.1%)
+SS      top         22.617     1.050 (4.6%)  11.091 (49.0%)
+SS      block       35.659     1.330 (3.7%)  14.659 (41.1%)
 ======  ==========  =========  ============  ==============
 
 Static IR drop
 --------------
 
 The figures in this section come from the own checks' record,
-``runs/release_figures.csv``, of the ``make signoff`` run c23.
+``runs/release_figures.csv``, of the ``make signoff`` run c30.
 
 Sign-off's ``ir`` check gives the worst rail of each level at full load: the
-partition 0.459%, the top 0.808% with the VDD pads at (10.5, 11) um, and
-1.267% for both (``make ir-sum``). ``make ir-offsets`` moves the bump array;
-with the worst offset the sum is 1.683%.
+partition 0.459%, the top 0.774% with the VDD pads at (10.5, 11) um, and
+1.233% for both (``make ir-sum``). ``make ir-offsets`` moves the bump array;
+with the worst offset the sum is 1.667%.
 
 ===================  ======
 VDD pad offset (um)  top
 ===================  ======
-(0, 0)               0.819%
-(10.5, 11)           0.808%
-(17.5, 15)           1.037%
-(17.5, 40)           1.224%
-(30, 30)             1.054%
+(0, 0)               0.811%
+(10.5, 11)           0.774%
+(17.5, 15)           1.012%
+(17.5, 40)           1.208%
+(30, 30)             1.043%
 ===================  ======
 
 Threshold voltage, clock gating and spares
 ------------------------------------------
 
 The figures in this section come from the own checks' record,
-``runs/release_figures.csv``, of the ``make signoff`` run c23.
+``runs/release_figures.csv``, of the ``make signoff`` run c30.
 
 ``make vt-share`` counts SLVT cells with the spares and without them, and
 ``make gated-flops`` counts flops behind clock gates with and without the
@@ -253,8 +253,8 @@ eight partitions.
 level            SLVT   SLVT, no spares  flops behind gates  gated    gated, spares ungated
 ===============  =====  ===============  ==================  =======  =====================
 partition        0.00%  0.00%            1,349 of 1,349      100.00%  99.41%
-top's own        7.10%  7.24%            9,557 of 9,703      98.50%   98.01%
-block as placed  3.14%  3.21%            20,349 of 20,495    99.29%   98.75%
+top's own        6.41%  6.54%            9,557 of 9,703      98.50%   98.01%
+block as placed  2.84%  2.90%            20,349 of 20,495    99.29%   98.75%
 ===============  =====  ===============  ==================  =======  =====================
 
 ``make spare-check`` gives the clusters, their area as a share of the level's
@@ -265,7 +265,7 @@ cluster:
 level      clusters  area       share  farthest register  95th percentile
 =========  ========  =========  =====  =================  ===============
 partition  8         13.53 um²  1.32%  23.41 um           14.83 um
-top        48        81.18 um²  1.19%  27.91 um           12.80 um
+top        48        81.18 um²  1.19%  20.02 um           13.07 um
 =========  ========  =========  =====  =================  ===============
 
 Hold buffers on setup paths
@@ -273,7 +273,7 @@ Hold buffers on setup paths
 
 The figures in this section come from the hold count's record,
 ``runs/hold_on_setup_figures.csv``, which ``make hold-on-setup`` wrote on the
-build of the run c23 (c957f61).
+build of the run c30 (59d436a).
 
 ``make hold-on-setup`` counts the hold buffers on each level's worst setup
 paths at SS in ``func``, one for each endpoint. It runs after ``make
@@ -283,14 +283,14 @@ signoff``, on its databases, and writes its figures to a record of its own.
 level      paths with buffers  slack of the paths  buffers  delay
 =========  ==================  ==================  =======  ==========
 partition  0 of 100            259.4 to 285.9 ps   0        0.0 ps
-top        58 of 100           32.6 to 103.9 ps    202      7,022.7 ps
+top        41 of 100           43.4 to 101.5 ps    57       2,085.8 ps
 =========  ==================  ==================  =======  ==========
 
 Testbench
 ---------
 
 The figures in this section come from sign-off's record, ``runs/signoff.csv``,
-of the ``make signoff`` run c23.
+of the ``make signoff`` run c30.
 
 Sign-off records these figures of the testbench runs in the function sign-off
 of each level, under the names given.

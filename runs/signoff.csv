@@ -31,16 +31,16 @@ ifu_top,bench_partial_window_rate_per_kcycle,500
 ifu_top,bench_window_rate_per_kcycle,1000
 ifu_top,bench_workload_end_ns,7383
 ifu_top,bench_workload_start_ns,2935
-ifu_top,cell_area_um2,6840.97
+ifu_top,cell_area_um2,6828.65
 ifu_top,core_area_um2,108638
 ifu_top,die_area_um2,111676
 ifu_top,excepted_endpoints,66
 ifu_top,exceptions,12
-ifu_top,hold_slack_ns,0.015175
+ifu_top,hold_slack_ns,0.010653
 ifu_top,max_delays_ns,1.111
 ifu_top,period_ns,1.111
-ifu_top,power_mw,350.443
-ifu_top,setup_slack_ns,0.031951
-ifu_top,synth_cells,26124
-ifu_top,timed_endpoints,74961
-ifu_top,wire_length_um,804354
+ifu_top,power_mw,350.123
+ifu_top,setup_slack_ns,0.050651
+ifu_top,synth_cells,26182
+ifu_top,timed_endpoints,74955
+ifu_top,wire_length_um,810344
