@@ -10,6 +10,91 @@ figures against the release before, and the runs that signed it off. The
 figures of the latest release run are on the page Release figures, and the
 trials behind each release are in its run record.
 
+Release 1.6
+-----------
+
+Release 1.6 is the design of commit 59d436a. It holds every output that the
+interface specification lists as low during reset at its reset value from
+the first cycle of the internal reset. The partition's layout is that of
+release 1.5 (its DEF, netlist and parasitics are unchanged), and the top was
+laid out again from the changed RTL. The trials are in the run record
+Release 1.6.
+
+- Reset (commit 7ad3fc8). ``dec_valid`` and the AXI slave's ``axi_awready``,
+  ``axi_wready``, ``axi_arready``, ``axi_bvalid`` and ``axi_rvalid`` are
+  masked with the internal reset, as ``ftq_ready`` and ``fill_credit``
+  already were, and the handshakes behind them use the masked values. In
+  release 1.5 decode could take a window, and the slave take or answer a
+  transfer, in the first one or two cycles of the reset. The exit from reset
+  is unchanged.
+- Port paths (commit 64b8d67). The masks give the AXI outputs one core cycle
+  less the port budget. Repair had buffered their pin nets through the west
+  end, because the south row has no cell rows, and the five paths stood at
+  +7.2 to +21.6 ps. Their pin nets are now held from repair, and the port
+  buffers drive the straight wires to the pins.
+- Testbench. The reset run checks every output held by the reset in each
+  cycle from the first of the internal reset, in six resets with windows
+  owed and AXI transfers waiting, in both phases of ``clk_axi_en``. The rule
+  that AXI outputs change only at AXI edges lets the readys and valids fall
+  at the start of the reset.
+- Landing checks. The partition's function step runs its bench, coverage
+  and mutants. The floorplan check measures the widest channel between
+  partitions and the partition's aspect ratio, and its die area and scan
+  chain items fail on an outline of 0 and on a chain with no flop.
+- Documents. The interface specification states the outcomes that it left
+  open (reset values, starts and drops of the memory test, a read and a
+  write of one register at one edge, the count of ``FILLS``, withdrawn
+  offers, address wrap) and the AXI slave's first edges after reset.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 1.5 (c23)
+     - release 1.6 (c30)
+   * - top setup and hold by the partition's views
+     - +32.0 ps, +15.2 ps
+     - +50.7 ps, +10.7 ps
+   * - flat setup at SS, between registers and at the ports
+     - +69.9 ps, +33.3 ps
+     - +41.5 ps, +50.0 ps
+   * - flat hold at FF, between registers and at the ports (``shift``)
+     - +15.5 ps, +13.2 ps (+11.9 ps)
+     - +16.8 ps, +7.2 ps (+4.3 ps)
+   * - latest register, means (top, partitions), skew
+     - 558.7 ps; 505.8, 495.2 ps; 38.4 ps
+     - 542.3 ps; 503.0, 494.8 ps; 38.2 ps
+   * - clock-pin slew at TT, partition and flat top
+     - 45.8 ps, 46.3 ps
+     - 45.8 ps, 53.0 ps
+   * - top drop at the nominal place, VDD and VSS; worst offset; sum
+     - 0.671%, 0.808%; 1.224%; 1.683%
+     - 0.692%, 0.774%; 1.208%; 1.667%
+   * - top power with its partitions, full load
+     - 350.44 mW
+     - 350.12 mW
+   * - standard-cell power of the block at full load, TT, idle and partial
+     - 44.29 mW, 1.9%, 40.8%
+     - 43.91 mW, 2.0%, 39.9%
+   * - SLVT share, top's own and block
+     - 7.1%, 3.1%
+     - 6.4%, 2.8%
+   * - top spares, register to cluster at most (95th percentile)
+     - 27.9 um (12.8 um)
+     - 20.0 um (13.1 um)
+   * - global-route overflow, partition and top (per routing layer)
+     - 15, 63 edges
+     - 15, 59 edges
+   * - wire of the top (sign-off)
+     - 804,354 um
+     - 810,344 um
+   * - hold buffers on the top's 100 worst setup paths
+     - 202 on 58 paths
+     - 57 on 41 paths
+   * - top's Liberty view against its database (``make handoff``)
+     - within 7.8 ps at three corners
+     - five AXI outputs 31.5 to 53.3 ps early at SS, 18.8 to 27.2 ps at TT
+
 Release 1.5
 -----------
 

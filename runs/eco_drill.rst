@@ -1,32 +1,32 @@
-Metal-only ECO drill of release 1.5
+Metal-only ECO drill of release 1.6
 ===================================
 
-``make eco-drill`` ran on the layouts of the release 1.5 ``make signoff`` run,
-in its clean checkout of c957f61 (build ``c23``). The drills of releases 1.2
-to 1.4, on the layouts of f9a50d3, 37e3ebc and b97a29d, passed the same
-steps, and their figures are in git history. The drill applies the three
+``make eco-drill`` ran on the layouts of the release 1.6 ``make signoff`` run,
+in its clean checkout of 59d436a (build ``c30``). The drills of releases 1.2
+to 1.5, on the layouts of f9a50d3, 37e3ebc, b97a29d and c957f61, passed the
+same steps, and their figures are in git history. The drill applies the three
 patches in ``eco/`` to a copy of the sources, makes the same changes from
 spare cells and tie cells on copies of both levels' routed databases, writes
 the ECO layouts with the flow's final stage and GDS merge, and judges them.
 The top's drill uses the base partition's views and GDS. ``make eco-drill``
-ended with 0 of 7 steps failed in 39 minutes (2,334 s over its steps), of
-which the sign-off runs took 37 and the top's decks alone 19.
+ended with 0 of 7 steps failed in 45 minutes (2,683 s over its steps), of
+which the sign-off runs took 43 and the top's DRC alone 21, while the
+release run's own checks ran beside it.
 
 =======================================  ===========  ==========================================
 change                                   level        cells used
 =======================================  ===========  ==========================================
 revision 1: ``ID`` reads ``0x4D570101``  top          tie-high of ``u_csr.g_rev[0]``
-memory test start needs the strobe of    top          ``spare_11_nand2_0``, ``spare_11_inv1_0``
-the mask's byte (``axi_wstrb[0]``)                    (at most 7.7 um from the register)
+memory test start needs the strobe of    top          ``spare_12_nand2_0``, ``spare_12_inv1_0``
+the mask's byte (``axi_wstrb[0]``)                    (at most 6.2 um from the register)
 start taken only in the BIST select      partition    ``spare_02_nand2_0``, ``spare_02_inv1_0``,
 and between sweeps                                    ``spare_02_nor2_0`` (12.3 um)
 =======================================  ===========  ==========================================
 
 The router rerouted 7 nets of the top and 8 of the partition, and left no
-marker. At the top it cleared one M2 spacing marker of its first pass by
-moving short pieces of two neighbouring nets (``net5417`` and ``net8500``,
-near (106.8, 120.4) um), so sign-off's ``frozen`` check counts 9 rerouted
-nets there. The spares' inputs that a change takes leave their tie net, and
+marker. At the top it cleared one marker of its first pass by moving short
+pieces of neighbouring nets, so sign-off's ``frozen`` check counts 9
+rerouted nets there. The spares' inputs that a change takes leave their tie net, and
 the tie net keeps the rest.
 
 Results
@@ -49,7 +49,7 @@ patched RTL
 sign-off ``equiv``: ECO netlist against the  pass at both levels
 synthesis of the patched RTL
 sign-off timing (corners, parasitics,        pass at both levels; partition setup +283.4 ps, hold
-slack, clocks, electrical, sdc,              +17.7 ps; top setup +31.9 ps, hold +15.2 ps
+slack, clocks, electrical, sdc,              +17.7 ps; top setup +50.7 ps, hold +10.7 ps
 constrained, exceptions)
 sign-off ``routing``                         pass at both levels
 sign-off ``drc``, ``lvs``                    pass at both levels

@@ -90,6 +90,11 @@ partition release 1.5           e62d84b  sign-off         +283.5 ps  0     +17.7
 top release 1.5                 e62d84b  sign-off         +32.0 ps   0     +15.2 ps     -                      0      6,841 um2   ifu_top_signoff.txt
 landing checks, clean clone     f351ffd  CI               -          -     -            -                      -      -           (8 passed, 0 failed)
 landing checks, clean clone     a26d348  CI               -          -     -            -                      -      -           ci_checks.rst
+reset masks, trials r30-1 to 3  -        detailed route   +7.1 ps    0     +13.6 ps     -                      -      -           closure_release16.rst
+AXI pin nets held, r30-4 and 5  64b8d67  sign-off         +50.7 ps   0     +10.7 ps     59 edges (15 in bank)  0      6,829 um2   closure_release16.rst
+landing checks, clean clone     59d436a  CI               -          -     -            -                      -      -           (8 passed, 0 failed)
+make signoff, release 1.6       59d436a  sign-off         +50.7 ps   0     +10.7 ps     59 edges (15 in bank)  0      6,829 um2   ifu_top_signoff.txt
+ECO drill, release 1.6          59d436a  ECO sign-off     +50.7 ps   0     +10.7 ps     -                      0      -           eco_drill.rst
 ==============================  =======  ===============  =========  ====  ===========  =====================  =====  ==========  ========================
 
 The depth-16 whole sign-off runs gave SIGNOFF PASS at both levels. The
@@ -187,3 +192,16 @@ and ``make eco-drill`` on its layouts with 0 of 7 steps failed. Its layout,
 spare and congestion pictures replace those named above, and
 ``ifu_bank_ir.png`` and ``ifu_top_ir.png`` are its static drop maps at full
 load.
+
+Release 1.6 masks ``dec_valid`` and the AXI slave's readys and valids with
+the internal reset. Its layout trials ran in one trial build (``r30``); the
+partition's layout is that of release 1.5. The trial rows give the flow's
+own slack after its routed ECO, except the r30-5 row, a trial of ``make
+signoff`` whose sign-off passed every layout check and failed the bench
+checks on the bench of release 1.5. The landing checks passed on a clean
+clone of 59d436a (8 passed, 0 failed, 12 min 36 s). The release run
+(59d436a, build ``c30``) ended with 0 steps failed and SIGNOFF PASS at both
+levels, and ``make eco-drill`` on its layouts with 0 of 7 steps failed. Its
+top layout, spare, congestion and drop map pictures replace those named
+above; the partition's are those of release 1.5, whose partition layout it
+keeps.
