@@ -87,16 +87,14 @@ The port registers sit within 14.5 ps of their mean
 clock arrival at SS, against a limit of 55.6 ps (release 1.2 run). The top side of each budget
 is checked flat, with the partitions' netlists and parasitics under the
 top's (``scripts/top_flat_timing.tcl``, run by ``make signoff``). In the
-release 1.5 run the worst setup slack between registers is +69.9 ps at SS
-and the worst hold slack +15.5 ps at FF, and at the ports +33.3 ps and
-+13.2 ps (+11.9 ps in ``shift``). Flat, the budgets count from the mean
-clock arrival over the top's and the partitions' registers together, while
-the top's own sign-off counts it over the top's registers alone. The top's
-clock is therefore balanced so that both means lie within 10 ps. In the
-release 1.5 run they lie 10.6 ps apart at SS, the top's later (3.1 ps, the
-partitions' later, in release 1.4), because its synthesis and tree changed
-with the partition's new views and the routed ECO gave two clock gates a
-buffer of their own. The top's repair after the clock tree aims 30 ps
+release 1.6 run (build ``c30``) the worst setup slack between registers is
++41.5 ps at SS and the worst hold slack +16.8 ps at FF, and at the ports
++50.0 ps and +7.2 ps (+4.3 ps in ``shift``). Flat, the budgets count from
+the mean clock arrival over the top's and the partitions' registers
+together, while the top's own sign-off counts it over the top's registers
+alone. The top's clock is therefore balanced so that both means lie within
+10 ps. In the release 1.6 run they lie 8.2 ps apart at SS, the top's
+later. The top's repair after the clock tree aims 30 ps
 above the setup limit. Hold delay for the ports goes behind their buffers
 where 170 ps of setup stays after it, then on each short path's own branch
 where as much stays, and only then at the capture register's data pin,

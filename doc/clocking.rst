@@ -241,41 +241,40 @@ and fill port paths, gives the path.
 
 The partition's figures come from its clock insertion check
 (``scripts/clock_insertion.tcl``) and the top's from ``make
-top-clock-tree``, flat over all eight partitions, both in the release 1.5
-run (``make signoff`` of c957f61, build ``c23``):
+top-clock-tree``, flat over all eight partitions, both in the release 1.6
+run (``make signoff`` of 59d436a, build ``c30``):
 
 ============================================  ==============================================  ===============
 figure at SS, late, with derate               measured                                        limit
 ============================================  ==============================================  ===============
 partition, clock pin to latest register       198.4 ps                                        262.5 ps (plan)
 partition, register skew                      31.9 ps
-top, ``clk`` to the partition clock pins      304.1 to                                        315 ps (plan)
-                                              309.4 ps
-top, ``clk`` to the top's registers           343.7 to
-                                              558.7 ps
-block, ``clk`` to the latest register         558.7 ps                                        595 ps
-skew across the partitions' registers         38.4 ps                                         100 ps
-mean arrival, top's registers                 505.8 ps
-mean arrival, partitions' registers           495.2 ps                                        within 10 ps
+top, ``clk`` to the partition clock pins      303.6 to                                        315 ps (plan)
+                                              308.9 ps
+top, ``clk`` to the top's registers           341.4 to
+                                              542.3 ps
+block, ``clk`` to the latest register         542.3 ps                                        595 ps
+skew across the partitions' registers         38.2 ps                                         100 ps
+mean arrival, top's registers                 503.0 ps
+mean arrival, partitions' registers           494.8 ps                                        within 10 ps
                                                                                               of the top's
 ============================================  ==============================================  ===============
 
 The plan gave the top 300 ps (315 ps with derate) and the partition 250 ps
 (262.5 ps). Both shares come out within their plans, and the latest
-register keeps 36.3 ps to the specification's 595 ps. The two means are
-10.6 ps apart, the top's later, which misses the 10 ps aim by 0.6 ps. In
-release 1.4 they were 3.1 ps apart. The top's synthesis read the new
-partition views of release 1.5, and its netlist and placement changed with
-them (run record Release 1.5, section Second make signoff). The flat port
-paths still meet setup and hold in every mode (Release figures, section
-Flat timing). The top's earliest sinks are the lockup latches behind the
-partition gates' ``BUFx4``. The budgets and the wire behind them are
-derived in Floorplan and budgets, section Clock insertion.
+register keeps 52.7 ps to the specification's 595 ps. The two means are
+8.2 ps apart, the top's later, within the 10 ps aim. They were 3.1 ps apart
+in release 1.4 and 10.6 ps in release 1.5, where the top's synthesis first
+read the new partition views (run record Release 1.5, section Second make
+signoff). The flat port paths meet setup and hold in every mode (Release
+figures, section Flat timing). The top's earliest sinks are the lockup
+latches behind the partition gates' ``BUFx4``. The budgets and the wire
+behind them are derived in Floorplan and budgets, section Clock insertion.
 
 Clock slew stays within the Liberty and SDC limits at every corner and
 mode, and within the kit's 60 ps at clock pins at the typical corner. The
-worst is 45.8 ps in the partition and 46.3 ps in the flat top, at the
-register gate ``clockgate$_1184``, in the release 1.5 run (54.8 ps in
+worst is 45.8 ps in the partition and 53.0 ps in the flat top, at the
+register gate ``clockgate$_353``, in the release 1.6 run (54.8 ps in
 release 1.4). The routed ECO of each level mends the clock pins whose slew
 at SS is over 60 ps. It upsizes only the tree builder's buffers
 (``clkbuf_leaf*`` in the partition, ``clkbuf_[0-9l]*`` at the top) and
@@ -284,18 +283,16 @@ built, because upsizing a register root loads the spine's centre net. In
 the second ``make signoff`` of release 1.5 (``c22``) the ECO upsized the
 west register root to ``BUFx24``, and the top's registers came 11.8 ps
 after the partitions'. A clock pin that is still over 60 ps then gets a
-``BUFx12f`` of its own beside it, whatever drives it. In the release 1.5
-run the top's ECO upsized 27 leaf buffers (25 from ``BUFx4`` to ``BUFx8``
-and two from ``BUFx12`` to ``BUFx16f``) and gave two clock pins a buffer of
-their own:
+``BUFx12f`` of its own beside it, whatever drives it. In the release 1.6
+run the top's ECO upsized six leaf buffers (five from ``BUFx8`` to
+``BUFx12`` and one from ``BUFx12`` to ``BUFx16f``) and gave one clock pin a
+buffer of its own:
 
 ==================================  ======================================  ==========
 clock pin                           driver                                  slew at SS
 ==================================  ======================================  ==========
-``clockgate$_754/CLK``              window queue's unit gate                78.6 ps
+``clockgate$_725/CLK``              window queue's unit gate                62.7 ps
                                     (``u_reasm.u_winq.u_gate.u_icg``)
-``u_split.u_gate.u_icg/CLK``        west register root                      76.3 ps
-                                    (``clkbuf_registers_west``)
 ==================================  ======================================  ==========
 
 The partition's ECO found no clock pin over 60 ps.
@@ -303,9 +300,9 @@ The partition's ECO found no clock pin over 60 ps.
 The flat runs of the top allow drivers without parasitics by kind, not by
 count. Only the unused inverted carry outputs of full adders (``FAx1``
 ``CON``), none of which drives a load, may lack them, and a driver of any
-other kind fails the load. There are 1,191 of them in the release 1.5 run,
-1,190 in release 1.4 and 1,200 in a trial of release 1.5, because the
-count moves with each synthesis of the top. The open outputs of the spare
+other kind fails the load. There are 1,189 of them in the release 1.6 run,
+1,191 in release 1.5 and 1,190 in release 1.4, because the count moves
+with each synthesis of the top. The open outputs of the spare
 cells and the revision's tie-high cells are counted apart. The spare flops have their clock pins tied low, and the
 clock checks leave them out.
 

@@ -15,8 +15,8 @@ and the runs named with them. Macro sizes, cell sizes and track pitches are
 read from the kit's LEF files. Figures of the final layouts on this page are
 those of the release 1.4 run of ``make signoff`` (build ``c20``, commit
 b97a29d) unless the text names another run. Sections Congestion, Clock
-insertion and Static IR drop give those of the release 1.5 run (build
-``c23``, commit c957f61). The figures of the latest release's run are given
+insertion and Static IR drop give those of the release 1.6 run (build
+``c30``, commit 59d436a). The figures of the latest release's run are given
 in Release figures.
 
 Cells and area
@@ -326,20 +326,20 @@ column's merge and back to the bus registers, have +107.4 ps.
 Congestion
 ----------
 
-In the release 1.5 run, global routing of the top ends with 63 gcell edges
-over the router's adjusted capacity (8 on M2, 53 on M4 and 2 on M6, each
+In the release 1.6 run, global routing of the top ends with 59 gcell edges
+over the router's adjusted capacity (5 on M2, 52 on M4 and 2 on M6, each
 edge counted once for each routing layer in the top's global route log),
-each by one or two tracks. None of them is short of real tracks, and
-detailed routing of the top ends with 0 violations. They lie in the same
-three places as in release 1.4, most of them within 15 um of the spine's
-south edge:
+each by one track. None of them is short of real tracks, and detailed
+routing of the top ends with 0 violations. They lie in the same three
+places as in release 1.4, most of them within 15 um of the spine's south
+edge:
 
-- at x = 96 to 107 um, beside partition 1's fill pins, where the AXI and
+- at x = 96 to 103 um, beside partition 1's fill pins, where the AXI and
   test pins' wires turn west into control and status,
-- at x = 134 to 156 um, in the west box of fill receive, where the odd slot
+- at x = 134 to 205 um, in the west box of fill receive, where the odd slot
   bus, the fill broadcast to the south row and the partitions' pin escapes
   share the south band,
-- at x = 236 to 307 um, over partition 5's slot pins.
+- at x = 241 to 308 um, over partition 5's slot pins.
 
 In release 1.3 there were 51 edges along both spine edges, and in the
 release 1.4 run 25. The trials of release 1.4 ranged from 6 to 54 edges
@@ -347,12 +347,12 @@ between settings that change little (run record Release 1.4), and the slot
 bands' height was the one setting with a clear effect: 54 edges with
 6.48 um bands, 21 to 52 with 10.8 um and 6 to 45 with 12.96 um. The top's
 stronger grid of release 1.5 ended with 13 to 20 edges in its trials, and
-the count rose to 63 when the top's synthesis read the new partition views
-and its netlist and placement changed with them (run record Release 1.5).
-The edges stay listed as pending.
+the count rose to 63 in the release 1.5 run when the top's synthesis read
+the new partition views and its netlist and placement changed with them
+(run record Release 1.5). The edges stay listed as pending.
 
 Global routing of the partition ends with 15 gcell edges over the adjusted
-capacity in the release 1.5 run (10 on M3 and 5 on M5), each by one track.
+capacity in the release 1.6 run (10 on M3 and 5 on M5), each by one track.
 They lie at the mouths of the channels beside and between the register
 files, where the files' pin wires enter (y = 70.7 to 72.4 um). That was
 the tightest place of release 1.4 too, and the denser M5 straps of
@@ -361,9 +361,10 @@ The trials of the partition's grid, with 0 to 46 edges, are in
 the run record Release 1.5, section Partition trials. Detailed routing of
 the partition ends with 0 violations.
 
-``runs/ifu_top_congestion.png`` and ``runs/ifu_bank_congestion.png`` show
-the edges of the release 1.4 run (``make congestion-maps``, which draws the
-router's congestion report; that report merges an edge's layers).
+``make congestion-maps`` draws the router's congestion report, which merges
+an edge's layers. ``runs/ifu_top_congestion.png`` shows the top's edges in
+the release 1.6 run, and ``runs/ifu_bank_congestion.png`` the partition's
+in release 1.5, whose layout is unchanged in release 1.6.
 ``ifu_bank_congestion_depth16.png`` and ``ifu_top_congestion_depth16.png``
 show the depth-16 layouts of release 1.0.
 
@@ -433,27 +434,26 @@ plan split it between the levels as follows:
 =============================================  ===========  ============  ==============================================
 share                                          plan, SS     with derate   measured, SS late
 =============================================  ===========  ============  ==============================================
-top, ``clk`` to the partition clock pins       300 ps       315 ps        304.1 to
-                                                                          309.4 ps
+top, ``clk`` to the partition clock pins       300 ps       315 ps        303.6 to
+                                                                          308.9 ps
 partition, clock pin to registers              250 ps       262.5 ps      198.4 ps (latest)
-total, ``clk`` to the latest register          550 ps       577.5 ps      509.3 ps (partitions),
-                                                                          558.7 ps (top)
+total, ``clk`` to the latest register          550 ps       577.5 ps      508.9 ps (partitions),
+                                                                          542.3 ps (top)
 =============================================  ===========  ============  ==============================================
 
 Both shares come out within their plans, and the total is what the limit
 binds. The partition figure comes from ``scripts/clock_insertion.tcl`` and
 the top figures from ``scripts/top_clock_tree.tcl``, flat over all eight
-partitions, both run by ``make signoff`` in the release 1.5 run. The top's
+partitions, both run by ``make signoff`` in the release 1.6 run. The top's
 own registers hang on roots on the spine's centre net, and their latest
-(558.7 ps) is the block's latest, 36.3 ps inside the limit. The partition
+(542.3 ps) is the block's latest, 52.7 ps inside the limit. The partition
 gates are LVT ``ICGx1``. In release 1.4 they kept the partitions' registers
-level with the top's, and in the release 1.5 run the top's registers come
-10.6 ps after the partitions' on average (505.8 against 495.2 ps), just
-over the 10 ps to which the port budgets balance the two means. The flat
-port paths still meet setup and hold (Release figures, section Flat
-timing). The skew across the partitions' registers is 38.4 ps against a
-limit of 100 ps. The tree itself is
-described in Clocking, reset and scan, section Clock tree.
+level with the top's, and in the release 1.6 run the top's registers come
+8.2 ps after the partitions' on average (503.0 against 494.8 ps), within
+the 10 ps to which the port budgets balance the two means. The flat port
+paths meet setup and hold (Release figures, section Flat timing). The skew
+across the partitions' registers is 38.2 ps against a limit of 100 ps. The
+tree itself is described in Clocking, reset and scan, section Clock tree.
 
 Static IR drop
 --------------
@@ -467,15 +467,15 @@ share in hand for a 1.0 GHz grade:
 =========  ========  ========  ===============================================  ===================================
 level      limit     target    path                                             measured at full load
 =========  ========  ========  ===============================================  ===================================
-top        1.6%      1.44%     bumps, M9 and M8 straps, M7 straps down to the   0.808% at the nominal bump place,
-                               partitions' M6 pins                              1.224% at the worst offset
+top        1.6%      1.44%     bumps, M9 and M8 straps, M7 straps down to the   0.774% at the nominal bump place,
+                               partitions' M6 pins                              1.208% at the worst offset
 partition  0.8%      0.72%     M6 straps to the M1 and M2 rails                 0.459%
-total      2.4%      2.16%                                                      1.683% at the worst offset
+total      2.4%      2.16%                                                      1.667% at the worst offset
 =========  ========  ========  ===============================================  ===================================
 
 The top takes two thirds, because its straps carry the current of all eight
 partitions and the spine. The drops come from the sign-off runs of the
-release 1.5 run. Sign-off takes their power over the workload's full-load
+release 1.6 run. Sign-off takes their power over the workload's full-load
 window (2,935 to 7,383 ns of the 8,108.7 ns run), not over the whole run
 with its reset, ramp and drain. ``scripts/ir_sum.tcl`` adds the partition's
 drop to the top's at the nominal place and at every bump offset, and holds

@@ -83,18 +83,18 @@ drops of the two levels add along the path from bump to cell. Each level
 keeps a tenth of its share as the target, so that the block can also take
 a 1.0 GHz grade. The drops are measured at full load, with the power taken
 over the workload's full-load window (2,935 to 7,383 ns of the 8,108.7 ns
-run), in the release 1.5 run of ``make signoff`` (build ``c23``, commit
-c957f61):
+run), in the release 1.6 run of ``make signoff`` (build ``c30``, commit
+59d436a):
 
 ===================  ========  ========  ================================================  ========
 level                limit     target    path                                              measured
 ===================  ========  ========  ================================================  ========
 partition            0.8%      0.72%     M6 straps to the M1 and M2 rails                  0.459%
-top, nominal place   1.6%      1.44%     bumps, M9 and M8 straps, M7 straps down to the    0.808%
+top, nominal place   1.6%      1.44%     bumps, M9 and M8 straps, M7 straps down to the    0.774%
                                          partitions' M6 pins
-top, worst offset    1.6%                as above                                          1.224%
-sum, nominal place   2.4%                                                                  1.267%
-sum, worst offset    2.4%      2.16%                                                       1.683%
+top, worst offset    1.6%                as above                                          1.208%
+sum, nominal place   2.4%                                                                  1.233%
+sum, worst offset    2.4%      2.16%                                                       1.667%
 ===================  ========  ========  ================================================  ========
 
 The partition's drop and the top's drop at the nominal place come from the
@@ -102,8 +102,8 @@ sign-off runs of ``make signoff`` (``build/signoff/ifu_bank`` and
 ``build/signoff/ifu_top``). The worst offset comes from the ir offsets runs
 (``scripts/ir_offsets.sh``), which move the array over the block and repeat
 the top's power and IR checks at each place. Their worst case has the VDD
-pads at x0 = 17.5 and y0 = 40 um, where the drop peaks on VDD at a port
-buffer in the northeast corner of the east end (467.6, 209.8 um).
+pads at x0 = 17.5 and y0 = 40 um, where the drop peaks on VDD in the
+northeast corner of the east end (460.6, 217.4 um).
 ``make ir-sum`` adds the partition's drop to the top's at each place and
 holds the three targets. It refuses a report whose power was not taken over
 the full-load window. All drops are static, with ideal supplies at the
@@ -124,18 +124,17 @@ held in the west end's lowest rows, and a trunk carries it to the middle of
 the spine.
 The tree is described in Clocking, reset and scan, section Clock tree. The
 top clock tree check of ``make signoff`` (``make top-clock-tree``) measured,
-at SS with the 5% late derate, in the release 1.5 run (Release figures,
-section Clock insertion and slew, gives the latest run):
+at SS with the 5% late derate, in the release 1.6 run (build ``c30``):
 
 =======================================  ==============================================  ========
 path from ``clk``                        measured                                        limit
 =======================================  ==============================================  ========
-to the partitions' clock pins            304.1 to
-                                         309.4 ps
-to the top's own registers               343.7 to
-                                         558.7 ps
-to the latest register of the block      558.7 ps                                        595 ps
-skew across the partitions' registers    38.4 ps                                         100 ps
+to the partitions' clock pins            303.6 to
+                                         308.9 ps
+to the top's own registers               341.4 to
+                                         542.3 ps
+to the latest register of the block      542.3 ps                                        595 ps
+skew across the partitions' registers    38.2 ps                                         100 ps
 =======================================  ==============================================  ========
 
 The chip's clock spine must deliver ``clk`` to the pin at 0.9 GHz with a slew
@@ -488,6 +487,11 @@ chip level:
   500 ps at SS).
 * The view covers the core clock only. The scan shift mode (``tst_clk``) has
   no arcs in it.
+* ``axi_awready``, ``axi_wready``, ``axi_arready``, ``axi_bvalid`` and
+  ``axi_rvalid`` fall at the core edge at which the internal reset begins,
+  and the view's arc of each follows that path from the reset register.
+  Their setup arcs are early by up to 53 ps at SS, as the comparison below
+  shows, so take up to 53 ps off their setup slack on the view.
 
 Comparison of the view with the full database
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -505,15 +509,38 @@ The tolerance of 15 ps is under half the 33 ps setup uncertainty, so a view
 inside it cannot hide a miss that the uncertainty would not cover. It lies
 above the largest difference found on a correct view, which comes from the
 view's table interpolation, and a view from the wrong corner is off by 80 ps
-or more. ``make handoff`` on the databases of the release 1.4 run gives:
+or more.
 
-============ ========================================== =========================================
-Corner       Largest difference                         Port
-============ ========================================== =========================================
-SS           7.0 ps (hold)                                ``axi_bready``
-TT           7.5 ps (setup)                               ``axi_bready``
-FF           6.4 ps (setup)                               ``axi_bready``
-============ ========================================== =========================================
+``make handoff`` on the databases of the release 1.6 run (build ``c30``)
+fails at SS and TT and passes at FF:
+
+======  ======  ================  ==================  ===============
+corner  result  ports over 15 ps  largest difference  port
+======  ======  ================  ==================  ===============
+SS      FAIL    5 of 46           53.3 ps (setup)     ``axi_bvalid``
+TT      FAIL    4 of 46           27.2 ps (setup)     ``axi_bvalid``
+FF      PASS    0 of 46           12.6 ps (setup)     ``axi_bvalid``
+======  ======  ================  ==================  ===============
+
+The ports that miss are the five AXI readys and valids that release 1.6
+masks with the reset. On each of them the view gives more setup slack than
+the database, by 31.5 ps (``axi_arready``) to 53.3 ps (``axi_bvalid``) at SS
+and by 18.8 to 27.2 ps at TT, where ``axi_arready`` passes. Their hold
+agrees within 0.4 ps, and the other 41 ports agree within 7.7 ps
+(``axi_araddr`` setup at SS).
+
+These outputs are reached through their mask gates from the reset register
+at every core edge and from the slave's registers at the AXI edges. The
+timing model gives each port one clock-to-output arc, and it takes the
+reset register's path (680.2 ps from ``clk`` to ``axi_arready`` at SS)
+rather than the slave registers' path (711.7 ps). A trial view with the
+reset's arcs into the mask gates disabled agreed on setup within 0.6 ps,
+but its hold came out 17.5 to 40.4 ps optimistic, because the reset's path
+is also the shortest. A false path from the core clock to these ports in
+the views' constraints changed nothing. The views are therefore shipped as
+written, and the comparison stays a listed miss. With the 800 ps AXI budget
+of the comparison, the database gives these outputs 652 to 674 ps of setup
+slack at SS.
 
 The check was seen to fail on the databases of the earlier depth-16 layout
 (``build/d16``). Given the FF view as the SS one, it failed at SS with
@@ -558,8 +585,8 @@ placed spares to ``spares.txt`` beside its final database, and
 ``make spare-check`` compares the final layout with that record.
 
 Every register of the partition lies within 23.4 um of a cluster (95th
-percentile 14.8 um), and every register of the top within 27.9 um (12.8 um;
-release 1.5 run).
+percentile 14.8 um), and every register of the top within 20.0 um (13.1 um),
+in the release 1.6 run.
 A spare gate that drives a net to a register 25 um away and back sees about
 50 um of M2 or M3 wire, some 9 fF and 2.3 kOhm by the platform's layer
 values, which adds roughly 10 ps of wire delay and keeps a ``NAND2x1``'s

@@ -257,7 +257,7 @@ Project scripts
 
 These scripts in ``scripts/`` measure targets that sign-off does not judge.
 ``make signoff`` runs all of them on the final layouts, and the figures are
-those of its release 1.5 run (build ``c23``, commit c957f61). Release
+those of its release 1.6 run (build ``c30``, commit 59d436a). Release
 figures gives every figure of these scripts for the latest release's run.
 
 =======================  ===============================  =================  ==================================================
@@ -270,33 +270,35 @@ script                   measures                         limit              las
                                                                              36.2 ps FF
 ``utilization.tcl``      cells, taps and macros over      54%, within 1      54.15%
                          the core                         point
-``vt_share.tcl``         share of SLVT cells: partition,  32%                0.0%, 7.2%,
-                         top's own, block as placed                          3.2%
+``vt_share.tcl``         share of SLVT cells: partition,  32%                0.0%, 6.5%,
+                         top's own, block as placed                          2.9% without spares
 ``gated_flops.tcl``      flops behind a clock gate,       at least 92%       99.4% partition,
                          spare flops as ungated                              98.0% top,
                                                                              98.8% block
-``check_floorplan.tcl``  die, utilization, keepouts,      each level's       15 of 15 partition
-                         pin edges, macro orientation,    targets            items, 20 of 20 top
-                         scan chains of a placed level                       items
-``top_clock_tree.tcl``   flat insertion to every          595 ps, 100 ps     558.7 ps,
-                         register, skew across                               38.4 ps
+``check_floorplan.tcl``  die, partition aspect,           each level's       16 of 16 partition
+                         utilization, keepouts, channels  targets            items, 21 of 21 top
+                         between partitions, pin edges,                      items
+                         macro orientation, scan chains
+                         of a placed level
+``top_clock_tree.tcl``   flat insertion to every          595 ps, 100 ps     542.3 ps,
+                         register, skew across                               38.2 ps
                          partitions
-``top_clock_slew.tcl``   flat clock slew, every corner    Liberty, SDC, and  46.3 ps at TT pins
+``top_clock_slew.tcl``   flat clock slew, every corner    Liberty, SDC, and  53.0 ps at TT pins
                          and mode                         60 ps at TT pins
-``top_flat_timing.tcl``  flat setup and hold between      0 ps; no driver    +69.9 ps SS, +15.5 ps FF
-                         registers and at the ports,      without            registers; +33.3 ps SS,
-                         with parasitics on every         parasitics but     +13.2 ps FF ports;
-                         driver                           unused ``FAx1``    1,191 ``CON`` outputs
-                                                          ``CON`` outputs    without parasitics
-``power_workloads.sh``   idle and partial power as        15% and 45%        1.9% and
-                         shares of full load                                 40.8% at TT
+``top_flat_timing.tcl``  flat setup and hold between      0 ps; no driver    +41.5 ps SS, +16.8 ps FF
+                         registers and at the ports,      without            registers; +50.0 ps SS,
+                         with parasitics on every         parasitics but     +7.2 ps FF ports (+4.3 ps
+                         driver                           unused ``FAx1``    in ``shift``); 1,189 ``CON``
+                                                          ``CON`` outputs    outputs without parasitics
+``power_workloads.sh``   idle and partial power as        15% and 45%        2.0% and
+                         shares of full load                                 39.9% at TT
 ``scan_shift.sh``        chain trace and shift through    every bit          20,495 flops on 16
                          every chain                                         chains, all pass
-``ir_offsets.sh``        the top's static IR drop at      1.6%               1.224% at VDD pads
+``ir_offsets.sh``        the top's static IR drop at      1.6%               1.208% at VDD pads
                          each bump array offset, at                          (17.5, 40) um
                          full load
-``ir_sum.tcl``           static IR drop at full load:     0.72%, 1.44% and   0.459%, 0.808% and
-                         partition, top at the nominal    2.16% (targets),   1.683% at the worst
+``ir_sum.tcl``           static IR drop at full load:     0.72%, 1.44% and   0.459%, 0.774% and
+                         partition, top at the nominal    2.16% (targets),   1.667% at the worst
                          bump place, sum at the worst     2.4% (limit)       offset
                          offset, each report's power
                          over the full-load window
@@ -393,7 +395,7 @@ partition's parasitics (7,193 drivers without parasitics, 6,023 of them
 with a load).
 
 The checks that count the spares were seen to fail on the release 1.2 trial
-build (``/var/cache/moneywort/r12``) or on copies of it, and the layer XOR
+build (``r12``) or on copies of it, and the layer XOR
 in the ECO drill of the release 1.2 run:
 
 =======================  ============================================  ====
@@ -427,7 +429,7 @@ script                   bad input                                     exit
    eco xor, moved copy: FAIL, 12 of 16 layers differ; shapes in build/eco/ifu_bank/xor_moved.gds
 
 The checks of release 1.3 were seen to fail on the release 1.2 layouts
-(``/var/cache/moneywort/c13``):
+(build ``c13``):
 
 =========================  ============================================  ====
 script                     bad input                                     exit
@@ -448,10 +450,12 @@ The floorplan check passed the other 19 items of that DEF, the die area of
 partition (no hold buffer on its 100 worst setup paths). On release 1.3 it
 fails at both levels and stays a listed miss (Design review, row J2): the
 partition carries one hold buffer on a clock gate's enable with 272 ps of
-setup slack, the top many on its port paths.
+setup slack, the top many on its port paths. In the release 1.6 run the
+partition passes and the top still fails (Release figures, section Hold
+buffers on setup paths).
 
 The checks of release 1.5 were seen to fail on the release 1.4 layouts
-(``/var/cache/moneywort/c20``) and their full-load power and IR runs (run
+(build ``c20``) and their full-load power and IR runs (run
 record Release 1.5, section Release 1.4 at full load), and the flat loader
 on a trial top of release 1.5 (trial T1 with the partition of trial 8):
 
@@ -508,12 +512,15 @@ Comparison of the top's Liberty view
 ``make handoff`` times every port of the top at each corner in functional
 mode twice, once on the top's Liberty view and once on its final database
 with the partitions' views, and fails when a port's worst setup or hold
-slack differs by more than 15 ps or a port is timed on one side only. The
-largest difference on the correct views is 10.1 ps
-(on ``axi_wdata``), from the table interpolation of the view. Given
-the FF view as the SS one, the check failed at SS with 42 of 46 ports apart
-by up to 433 ps (``dec_data`` setup). The integration notes describe the
-views and the comparison.
+slack differs by more than 15 ps or a port is timed on one side only. On
+the release 1.6 run (build ``c30``) it fails at SS and TT and passes at FF.
+The ports that miss are the five AXI readys and valids that release 1.6
+masks with the reset, because the view's one arc for each of them follows
+the reset register's path and not the slave's. The views are shipped as
+written, and the comparison stays a listed miss. Given the FF view as the
+SS one, the check failed at SS with 42 of 46 ports apart by up to 433 ps
+(``dec_data`` setup). The integration notes describe the views and give
+the comparison's figures and the trials on the five outputs.
 
 The final run
 -------------
@@ -571,9 +578,12 @@ Not run or weak
   reached, and a start from both memory test sources at once cannot be told
   from a start on the test port alone.
 - Global routing of both levels ends with gcell edges over the adjusted
-  capacity, by one or two tracks each (63 in the top and 15 in the
-  partition in the release 1.5 run), which detailed routing clears
+  capacity, by one track each (59 in the top and 15 in the partition in
+  the release 1.6 run), which detailed routing clears
   (Release figures, section Global routing). They stay a listed miss.
+- The comparison of the top's Liberty view with its database fails at SS
+  and TT on five AXI outputs (see Comparison of the top's Liberty view). It
+  stays a listed miss.
 - The gate-level runs are not a landing step.
 - DRC ran on a sample of windows at each level (36 of 100 in the partition,
   231 of 1,152 in the top, in the release 1.4 run).
