@@ -494,7 +494,7 @@ a test mode or simulation.
        README keeps the design, the picture, the targets with the run and
        commit of their figures, how to use the repository, the RTL freeze,
        what is open and a list of releases with their commits.
-     - The README has 11,995 characters. Passed.
+     - The README has 12,805 characters. Passed.
    * - L6
      - The verification page named the top's surviving mutant 27 and said
        the draws were those of depth 16, while the release 1.4 run drew
