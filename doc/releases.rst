@@ -95,6 +95,30 @@ Release 1.6.
      - within 7.8 ps at three corners
      - five AXI outputs 31.5 to 53.3 ps early at SS, 18.8 to 27.2 ps at TT
 
+The top was laid out again from the changed RTL, so its netlist and
+placement changed with it. Its setup by the partition's views rose to
++50.7 ps and its flat port setup to +50.0 ps, while flat hold at the ports
+fell to +7.2 ps (+4.3 ps in ``shift``). Its registers now arrive 8.2 ps
+after the partitions' on average, within the 10 ps aim, and its spare
+clusters reach every register within 20.0 um, within the plan's 25 um. The
+five masked AXI outputs keep +73.1 ps of setup in the flow's timing. The
+top's Liberty view gives each of them one clock-to-output arc, which follows
+the reset register's path and not the slave registers' later one, so ``make
+handoff`` fails its comparison at SS and TT on those five ports (listed in
+the README, section What is open).
+
+The release 1.6 run, ``make signoff`` of 59d436a in the build ``c30``,
+ended with 0 steps failed and SIGNOFF PASS at both levels (partition 28
+checks, top 30). On its layouts ``make eco-drill`` failed 0 of 7 steps
+(ECO top +50.7/+10.7 ps, partition +283.4/+17.7 ps, 7 and 8 nets routed
+again by the router, 9 and 8 touched in sign-off's frozen check, 18 and 16
+base layers equal), and ``make hold-on-setup`` failed as listed. The release
+runs (``signoff run ... --release``, from 227c1ba, which adds only records to
+59d436a) gave SIGNOFF PASS on the same layouts, the partition with 29 checks
+and the top with 31.
+The landing checks passed on a clean clone of 59d436a (8 passed, 0
+failed).
+
 Release 1.5
 -----------
 

@@ -171,10 +171,11 @@ mutants caught, all      96.7%                                96.7%             
 mutants caught, control  95.0%                                95.0%                                 70%
 =======================  ===================================  ====================================  ===
 
-All figures come from the sign-off of the release 1.4 run (``c20``, ``make
-signoff`` of b97a29d, reports in ``build/signoff/ifu_top`` and
+All figures come from the sign-off of the release 1.6 run (``c30``, ``make
+signoff`` of 59d436a, reports in ``build/signoff/ifu_top`` and
 ``build/signoff/ifu_bank``), and the release runs (``--release``, from
-8055ed1) on the same layouts give the same figures. Each level draws 30
+227c1ba) on the same layouts give the same figures. The release 1.4 run
+(``c20``) gave the same figures too. Each level draws 30
 mutants from all of its logic, numbered from 0, and 20 from its control
 logic, numbered from 90. A mutant that sign-off proves equivalent is left out
 of the count: one in each level's draw from all logic and two in the
@@ -198,7 +199,9 @@ stuck at 1 writes them 1,280 times in a test instead of 160, which
 The survivors below are those that the release runs of release 1.4 drew on
 the ``c20`` layouts, with each mutant's text as the release run's report
 gives it. The sign-off step of ``make signoff`` in ``c20`` drew the same
-mutants under the same numbers. The release 1.3 runs (``c18``) are compared by the
+mutants under the same numbers. The release 1.6 run (``c30``) and its
+release runs list the same survivors, under the same numbers and with the
+same texts. The release 1.3 runs (``c18``) are compared by the
 survivors that their logs list, because their full draws were not kept.
 
 The top's draw changed with its RTL. Commit cab317f added the slot bus

@@ -95,6 +95,8 @@ AXI pin nets held, r30-4 and 5  64b8d67  sign-off         +50.7 ps   0     +10.7
 landing checks, clean clone     59d436a  CI               -          -     -            -                      -      -           (8 passed, 0 failed)
 make signoff, release 1.6       59d436a  sign-off         +50.7 ps   0     +10.7 ps     59 edges (15 in bank)  0      6,829 um2   ifu_top_signoff.txt
 ECO drill, release 1.6          59d436a  ECO sign-off     +50.7 ps   0     +10.7 ps     -                      0      -           eco_drill.rst
+partition release 1.6           227c1ba  sign-off         +283.5 ps  0     +17.7 ps     -                      0      1,022 um2   ifu_bank_signoff.txt
+top release 1.6                 227c1ba  sign-off         +50.7 ps   0     +10.7 ps     -                      0      6,829 um2   ifu_top_signoff.txt
 ==============================  =======  ===============  =========  ====  ===========  =====================  =====  ==========  ========================
 
 The depth-16 whole sign-off runs gave SIGNOFF PASS at both levels. The
@@ -201,7 +203,8 @@ signoff`` whose sign-off passed every layout check and failed the bench
 checks on the bench of release 1.5. The landing checks passed on a clean
 clone of 59d436a (8 passed, 0 failed, 12 min 36 s). The release run
 (59d436a, build ``c30``) ended with 0 steps failed and SIGNOFF PASS at both
-levels, and ``make eco-drill`` on its layouts with 0 of 7 steps failed. Its
-top layout, spare, congestion and drop map pictures replace those named
+levels, and ``make eco-drill`` on its layouts with 0 of 7 steps failed. The
+release runs from 227c1ba gave SIGNOFF PASS on the same layouts (29 and 31
+checks). Its top layout, spare, congestion and drop map pictures replace those named
 above; the partition's are those of release 1.5, whose partition layout it
 keeps.
